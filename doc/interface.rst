@@ -274,5 +274,9 @@ The boundary-scan register covers every signal pad except tck, tms, tdi, tdo,
 trst_n, test_mode and scan_en. tms and tdi are sampled on the rising edge of
 tck and must be stable from 10 ns after the preceding rising edge; tdo
 changes on the falling edge and is valid 10 ns after it. In test mode the scan
-inputs on car_re[3:0] and outputs on res_data[3:0] follow the same timing
-against tck.
+outputs on res_data[3:0] follow the timing of tdo. The tester drives the scan
+inputs on car_re[3:0] on the falling edge of tck, so they change 20 ns after
+a rising edge and are stable from 30 ns after it until the next falling edge.
+The test clock reaches the first flop of each chain through the core or
+carrier tree, about 2 ns after the pin edge at the fast corner, and an input
+launched on the rising edge would race it.

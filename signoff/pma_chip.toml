@@ -79,11 +79,12 @@ name = ["tdo"]
 modes = ["func", "mbist"]
 output_ns = [0.0, 10.0]
 
-# Scan in and out share car_re[3:0] and res_data[3:0], timed against tck in shift.
+# Scan in and out share car_re[3:0] and res_data[3:0], timed against tck in shift. The tester
+# drives scan in on the falling edge of tck, 20 ns after the rising edge, within 10 ns.
 [[timing.port]]
 name = ["car_re[0]", "car_re[1]", "car_re[2]", "car_re[3]"]
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [20.0, 30.0]
 
 [[timing.port]]
 name = ["res_data[0]", "res_data[1]", "res_data[2]", "res_data[3]"]

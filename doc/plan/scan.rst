@@ -211,19 +211,14 @@ Open items
 * Scan took 14.5% of the standard-cell area at the floorplan (run 19), most
   of the 20% that the die size allows for scan, trees and repair. The
   floorplan check projects 1.10 on a scanned database instead of 1.20.
-* Shift hold at the scan inputs fails. Each scan input pad feeds both the
-  SCD pin of the first flop of its chain and the D pin of the carrier input
-  register, and the input budget of [0, 10] ns against tck leaves the tck
-  tree's insertion (about 2 ns at the fast corner) to be made up on the
-  input. Repair of the whole shift mode buffered the shared pad net and
-  broke the carrier setup in func by 2.7 ns (run 22), and delay cells on the
-  SCD branch alone would need about 10 cells, which the SCD arc, timed in
-  func too, cannot take. The fix is on the tester's side: drive the scan
-  inputs at the falling edge of tck, which makes the budget [20, 30] ns, in
-  ``scan_ports.sdc`` and the sign-off configuration together.
-* Since the D and SCD checks carry no condition, shift also times D pins
-  that SCE deselects. A false path from the four scan inputs to D pins in
-  shift, with its reason, is the narrow exception that removes them.
+* Shift hold at the scan inputs failed in run 22 (2.66 ns). Each scan input
+  pad feeds both the SCD pin of the first flop of its chain and the D pin of
+  the carrier input register, and the old budget of [0, 10] ns against tck
+  left the tree's insertion to be made up on the shared pad net, whose
+  repair broke the carrier setup in func by 2.7 ns. The tester now drives
+  the scan inputs on the falling edge of tck, a budget of [20, 30] ns in
+  ``scan_ports.sdc`` and the sign-off configuration together, which leaves
+  more than 15 ns of hold at both pins and needs no exception.
 * The scan wire figure above is a centre-to-centre estimate from global
   placement.
 * The scan shift and launch-on-capture simulations run without cell delays
