@@ -3,7 +3,7 @@ source flow/scripts/clock_network.tcl
 read_sdc $::env(SDC)
 
 # TRIAL SETTINGS
-foreach {name value} {TRUNK_STEP 700 BUFFER_DISTANCE 400 SRAM_LEAD 0.5 SKEW_BUDGET 0.36} {
+foreach {name value} {TRUNK_STEP 700 BUFFER_DISTANCE 400 SRAM_LEAD 0.5 SKEW_BUDGET 0.36 TCK_FLOOR 3.3 CORE_SPREAD 0.40} {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
   }
@@ -378,6 +378,46 @@ clock_tree_synthesis -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf
   -clk_nets [join $tree_nets " "]
 puts "runtime clock_tree_synthesis [expr {[clock seconds] - $start}] s"
 
+# TCK LEAVES
+# The tck sinks are a compact TAP and a thin ring of boundary-scan cells, and the builder's H-tree leaves
+# some TAP clusters on a leaf point up to 600 um away (234 ps of slope at the typical corner, run 22).
+# Such a cluster gets a buffer of its own at its centre.
+set moved_leaves 0
+foreach net [clock_network_nets [list $tck_rise $tck_fall]] {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  # TAP and boundary-scan registers only, since the walk also passes the test clock muxes
+  set names [lmap iterm $loads {[$iterm getInst] getName}]
+  if {![llength $loads] || [llength [lsearch -all -regexp -not $names {^u_core\.u_(jtag_tap|bsr)\.}]]} {
+    continue
+  }
+  lassign [load_centre_of $loads] x y
+  lassign [iterm_xy $driver] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) < 100} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_tck_leaf_$moved_leaves]
+  place_at $buffer $x $y
+  set output [odb::dbNet_create $block clk_tck_leaf_$moved_leaves]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  incr moved_leaves
+}
+puts "tck leaves given a buffer at their centre: $moved_leaves"
+
 # BALANCING
 # The builder does not balance the gated branches against the free ones, and the SRAM pins are still
 # off the tree. Each clock gate and each SRAM buffer is hung on a tap of the ungated core tree by
@@ -610,9 +650,11 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   set tck_latest [tcl::mathfunc::max {*}[dict values $tck_latency]]
   set tck_earliest [tcl::mathfunc::min {*}[dict values $tck_latency]]
   # The latest register of the first pass stays the reference, so that a string that comes out long
-  # does not raise the goal for all the others.
+  # does not raise the goal for all the others. The reference is TCK_FLOOR at least, because in shift
+  # the scan ports' registers take tck through the core and carrier trees, about 1.5 ns later than the
+  # boundary-scan cells on the same ports at the slow corner (run 22).
   if {$pass == 1} {
-    set tck_reference $tck_latest
+    set tck_reference [expr {max($tck_latest, $::env(TCK_FLOOR))}]
   }
   if {!$measure_only} {
     dict for {net range} $leaves {
@@ -629,6 +671,46 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
       }
     }
   }
+
+  # Core leaves. Leaves near the trunk end come early, and the routed skew of run 22 was 0.686 ns. A leaf
+  # whose earliest flop is more than CORE_SPREAD below the latest flop of the first pass gets delay
+  # ahead of its driver, as far as its own latest flop allows.
+  if {$pass == 1} {
+    set core_reference $register_max
+  }
+  set lifted 0
+  if {!$measure_only} {
+    dict for {net unused} $core_tree {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] \
+          || [regexp {^clkbuf_(sram|balance|core_trunk|result_trunk)_} [[$driver getInst] getName]]} {
+        continue
+      }
+      set latencies {}
+      set other 0
+      foreach iterm [$net getITerms] {
+        if {[dict exists $flop_latency [register_pin_name $iterm]]} {
+          lappend latencies [dict get $flop_latency [register_pin_name $iterm]]
+        } elseif {[$iterm isInputSignal]} {
+          incr other
+        }
+      }
+      if {![llength $latencies] || $other} {
+        continue
+      }
+      set delay [expr {min($core_reference - $::env(CORE_SPREAD) - [tcl::mathfunc::min {*}$latencies], \
+        $core_reference - [tcl::mathfunc::max {*}$latencies])}]
+      if {$delay >= $tck_unit} {
+        set pin [[$driver getInst] findITerm A]
+        for {set count 0} {$count < int($delay / $tck_unit)} {incr count} {
+          add_delay $pin
+        }
+        incr lifted
+        incr moves
+      }
+    }
+  }
+  puts "  core leaves lifted: $lifted"
 
   # SRAMs, each SRAM_LEAD ahead of its interface flops, but no further ahead of the latest register
   # than the skew budget allows
