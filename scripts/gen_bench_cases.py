@@ -572,26 +572,37 @@ def run_fading():
 
 
 def run_p2():
-    # Frames of 2 P2 and 3 data symbols of 8K PP2 (L_F = 5). The channel
-    # locks in the first frame, and its window must come through the P2 run
-    # of the second frame untouched: the P2 symbols write no SPs, the fill
-    # holds, and the first data symbol after them completes a window of
-    # slots from both frames. That symbol is not correlated with the P2
-    # symbol before it, and the next one gives rho again.
+    # Frames of 2 P2 and 4 data symbols of 8K PP2 (L_F = 6). The channel
+    # locks in the first frame, whose last two data symbols fill a window of
+    # both phases, and that window must come through the P2 run of the second
+    # frame untouched: the P2 symbols write no SPs, the fill holds, and the
+    # first data symbol after them completes a window with the other phase
+    # from the first frame. That symbol is not correlated with the P2 symbol
+    # before it, and the next one gives rho again.
+    #
+    # The data symbols per frame must be a multiple of Dy here. With an odd
+    # count the row across the P2 run repeats a phase, and the first window
+    # after the lock holds slots that nothing has written since power-up.
     run = Run("p2")
     mode = channel.Mode(0, 3, 1)
-    length = 5
+    length = 6
     source = Source(mode, still(35.0, 81), 800, frame_length=length)
     configure(run, 2, mode, cp_entries=12, frame_length=length)
-    # Slots 1 to 3 get known words first, because a memory powers up at
-    # random: the check below must tell a P2 write from power-up content,
-    # and the pipeline's writes leave the top byte of a slot as it was.
+    enable(run, 0x4)
+    run.resume()
+    for _ in range(length):
+        run.symbols([(2, source.next())])
+
+    # Known words in slots of both phases before the P2 run, so that the
+    # check after it tells a P2 write from the first frame's estimates. The
+    # load of the first window has read these slots long before the first
+    # write lands.
+    run.pause()
     run.write(0x6000 + 0x200 * 2 + 1, 0x5A5A5A5A)
     run.write(0x6000 + 0x200 * 2 + 2, 0x00000000)
     run.write(0x6000 + 0x200 * 2 + 3, 0x3C3C3C3C)
-    enable(run, 0x4)
     run.resume()
-    for _ in range(length + P2_COUNT[mode.fft]):
+    for _ in range(P2_COUNT[mode.fft]):
         run.symbols([(2, source.next())])
 
     # slots of both phases after the P2 run, with the stream parked
@@ -609,7 +620,7 @@ def run_p2():
     readback(run, 2)
     run.read(0x0003, 0x00000F1F)
     profiles = [word[3] for word in run.model.words if word[0] == 2 and word[1] == chain.KIND_TIMING]
-    assert profiles == [length + 2, length + 3], f"channel 2 gives profiles for symbols {profiles}"
+    assert profiles == [length - 1, length + 2, length + 3], f"channel 2 gives profiles for symbols {profiles}"
     return run
 
 

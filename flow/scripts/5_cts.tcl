@@ -1,6 +1,8 @@
 source flow/scripts/two_corners.tcl
 source flow/scripts/clock_network.tcl
 read_sdc $::env(SDC)
+# clock arrivals at every corner, as the port budgets count them
+source /opt/signoff/sdc.tcl
 
 # TRIAL SETTINGS
 foreach {name value} {TRUNK_STEP 700 BUFFER_DISTANCE 400 SRAM_LEAD 0.5 SKEW_BUDGET 0.36 TCK_FLOOR 3.3 CORE_SPREAD 0.40} {
