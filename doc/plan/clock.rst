@@ -146,7 +146,7 @@ Balancing
 
 After the build, ``5_cts.tcl`` measures the slow-corner latency of every
 register (the mean of early and late, as the port budgets count it) and
-balances three kinds of load. Every change moves the arrivals, so it does
+balances four kinds of load. Every change moves the arrivals, so it does
 this in up to five passes, and a sixth pass only measures.
 
 * Clock gates. A gate whose registers are early against the mean of all
@@ -163,12 +163,27 @@ this in up to five passes, and a sixth pass only measures.
   ahead of the latest core flop, so that the skew holds (see Targets). The
   interface flops are the flops on the macro's signal nets, found through at
   most one repair buffer.
+* Core leaves. A leaf net of the ungated core tree whose earliest flop is
+  more than 0.40 ns (``CORE_SPREAD``) below the latest core flop of the
+  first pass gets ``sg13g2_buf_1`` ahead of its driver, about 0.12 ns each,
+  as far as its own latest flop allows. Run 22 balanced only gates and
+  SRAMs and routed to 0.686 ns of core skew.
 * tck leaves. The TAP sits beside the tck pad and the boundary-scan cells
   round the ring, so the rising tree spreads by 0.6 ns. Every leaf net (one
   that drives registers alone) whose earliest register is more than 0.40 ns
-  below the latest tck register of the first pass gets ``sg13g2_buf_1``
-  ahead of its driver, about 0.12 ns each, as far as its own latest register
-  allows. A leaf that comes out later than that reference loses a buffer.
+  below the reference gets ``sg13g2_buf_1`` ahead of its driver, as far as
+  its own latest register allows. A leaf that comes out later than the
+  reference loses a buffer. The reference is the latest tck register of the
+  first pass, but at least 3.3 ns (``TCK_FLOOR``). In shift the first and
+  last flops of each chain take tck through the core and carrier trees,
+  and in run 22 they came 1.48 ns after the boundary-scan cells on the same
+  ports, against the 1.2 ns that the port skew allows at 40 ns.
+
+Before balancing, a TAP or boundary-scan cluster whose leaf driver stands
+100 um or more from the cluster's centre gets an ``sg13g2_buf_8`` there. The
+builder's H-tree serves the sparse tck sinks badly, and in run 22 it left
+clusters of the TAP 600 um from their driver, with 234 ps of slope at the
+typical corner against 150 ps.
 
 The lockup latches open on the falling edge and are left out of the SRAM
 target, because the check counts rising edges. The delay buffers are named
