@@ -112,7 +112,8 @@ predicted grid phase and is not left out after a timing word. A DVB-T2
 symbol is good only when the channel has found the frame start (FRAME) and
 knows the symbol's PN chip. The lock symbol and the symbol after it, and the
 symbol after one that ends early, are not good. P2 symbols of a found frame
-neither count nor break the row. A DVB-T2 channel with FRAME[4:0] = 0 gives
+neither count nor break a row that has reached Dy, and a shorter row starts
+again after them. A DVB-T2 channel with FRAME[4:0] = 0 gives
 no timing or depth words.
 
 Gain words are sent before timing and depth words. When the bus is idle a

@@ -23,15 +23,19 @@ class SpWindow:
     def sym_end(self, c, ok, p2, phase, lost, fresh):
         """Symbol end; an SP of the next symbol in the same cycle is passed to sp() after this.
 
-        A P2 symbol of a locked frame writes no SPs and leaves the fill alone.
+        A P2 symbol of a locked frame writes no SPs and keeps a complete fill;
+        a shorter row starts again.
         """
         seen = self.sp_seen[c]
         self.sp_seen[c] = False
+        dy = pattern_dy(self.cfg[c].std, self.cfg[c].pp)
         if ok and p2 and not lost:
+            if self.fill[c] < dy:
+                self.fill[c] = 0
             return
         if not (ok and not lost and not fresh and seen):
             self.fill[c] = 0
             return
         self.fill[c] = min(self.fill[c] + 1, 16)
-        if self.fill[c] >= pattern_dy(self.cfg[c].std, self.cfg[c].pp):
+        if self.fill[c] >= dy:
             self.ready.append(c)

@@ -232,8 +232,11 @@ The new symbol is signed when its chip was held at its ``in_sym``:
 SPs. A DVB-T2 symbol sends SPs only when it is signed and is a data symbol
 by position. An unlocked DVB-T2 channel, or one with ``cfg_p2_count = 0``,
 therefore writes no SPs and never gives a window. A P2 symbol of a locked
-frame writes neither SPs nor window state, so a window filled before the P2
-run stays valid across it. ISDB-T carries no frame PN sequence, and its
+frame writes no SPs, so a window filled before the P2 run stays valid
+across it. A row shorter than Dy starts again after the P2 run, because
+when the data symbols of a frame are not a multiple of Dy, the row across
+the run repeats a phase, and the phase that it misses would hold slots from
+before the lock or the last reset. ISDB-T carries no frame PN sequence, and its
 channels write SPs as before.
 
 CPs are scaled with the same reference bit, so a signed symbol's CP values
@@ -422,7 +425,8 @@ symbol end                                     fill
 ============================================== ==================================
 good: ``sym_ok``, not P2, no ``phase_lost``,   fill + 1 (at most 16), and
 no ``sym_fresh``, at least one SP sent         ``win_ready`` when it reaches Dy
-P2 with ``sym_ok`` and no ``phase_lost``       unchanged
+P2 with ``sym_ok`` and no ``phase_lost``       unchanged once it has reached
+                                               Dy, else 0
 any other                                      0
 ============================================== ==================================
 
