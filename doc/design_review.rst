@@ -213,13 +213,15 @@ Second round
        count and frame length (FRAME). After the first P2 run is followed by
        a data symbol of the expected phase, the type and grid phase of every
        symbol come from its frame position at car_sym, a P2 symbol writes no
-       SPs and keeps the window, and a disagreeing detector drops the lock.
+       SPs and keeps a complete window (a shorter row starts again), and a
+       disagreeing detector drops the lock.
        The first data symbol after P2 is still not correlated. The phase
        after P2 is now ``N_P2`` mod Dy, not 0.
      - unit sets ``basic`` (locked P2 runs, lock loss and relock), ``modes``
        and ``dense``; bench run ``p2``, where the SP slots read after a P2
        run hold no estimate and the profile and DOPPLER of the next data
-       symbols match the model
+       symbols match the model, and a channel with an odd number of data
+       symbols per frame restarts its fill after the P2 run
    * - R2-4
      - A 1K symbol fills at most 342 of the 512 slots, so after a change from
        8K the unwritten slots keep old estimates.

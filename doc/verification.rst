@@ -156,8 +156,9 @@ symbols (pilots on k mod 3 = 0) and then data symbols, and starts the next
 frame after the frame length. The frame length is the shortest multiple of 8
 that holds the P2 run and the symbols up to the first profile, so the table
 takes one SP word for 1K and 8K and two for 2K and 4K. ``p2`` uses frames of
-5 symbols and ``length`` of 16. Channel 1 of ``patterns`` runs past its
-frame length and so takes a P2 symbol of a locked frame in mid-run.
+6 symbols on channel 2 and 4 on channel 1, and ``length`` of 16. Channel 1
+of ``patterns`` runs past its frame length and so takes a P2 symbol of a
+locked frame in mid-run.
 
 2K, 4K and 8K frames carry the standard's 8, 4 and 2 P2 symbols. 1K frames
 carry one P2 symbol instead of 16, because a P2 run of 16 symbols costs
@@ -266,16 +267,21 @@ quantized with a unit-power data cell at 256.
      - DR-2
    * - p2
      - 8K PP2 on channel 2 in frames of 2 P2 symbols (pilots on
-       k mod 3 = 0, amplitude √31/5) and 3 data symbols: the first frame,
-       in which the channel locks and its third data symbol writes the
-       first SPs, then the P2 run and two data symbols of the second frame.
-       The stream is parked after the P2 run and after the second data
-       symbol.
-     - SP slots 0 to 3 after the P2 run (PN chips and estimates, so no P2
-       pilot was written); the profile of the first data symbol after the
-       P2 run, from a window filled across it; DOPPLER after the second
-       data symbol, exactly and at least threshold 2; STATUS (grid phase
-       lost), rho at the end, independent of the model
+       k mod 3 = 0, amplitude √31/5) and 4 data symbols: the first frame,
+       in which the channel locks and its last two data symbols give the
+       first profile, then the P2 run and two data symbols of the second
+       frame. Known words are written into SP slots 1 to 3 with the stream
+       parked before the P2 run, and the stream is parked again after the
+       P2 run and after the second data symbol. Channel 1 runs alongside
+       with 1K PP2 in frames of 1 P2 symbol and 3 data symbols, 10 symbols.
+     - SP slots 0 to 3 after the P2 run (slots 1 to 3 keep the known words,
+       so no P2 pilot was written); the profile of the first data symbol
+       after the P2 run, from a window filled across it; DOPPLER after the
+       second data symbol, exactly and at least threshold 2; STATUS (grid
+       phase lost), rho at the end, independent of the model. Channel 1:
+       no profile for the first data symbol after its first P2 run,
+       profiles for the next two and for the first data symbol after its
+       second P2 run
      - DR-3, R2-3
    * - length
      - PP2, frames of 16 symbols, 9 symbols. Channel 0: symbols of 853
@@ -367,14 +373,25 @@ Cases of the second review round
   by T·N/(512·Dx) samples. The chip marks the moved symbol and the next
   one, so rho is first measured again on the third symbol, and the next
   profile comes Dy symbols later, from slots of the new timing.
-* P2 run of a locked frame (R2-3): run ``p2``. The P2 symbols of the second
-  frame must write no SP and keep the fill. The bench writes known words
-  into SP slots 1 to 3 before the stream, since a memory powers up at
-  random, and reads the slots of both phases after the P2 run; the first
-  data symbol after them completes a
-  window with the SPs of the first frame. That symbol is not measured by
-  the Doppler estimator, and DOPPLER after the second data symbol must
-  equal the model's and show a still channel.
+* P2 run of a locked frame (R2-3): run ``p2``. Channel 2 has four data
+  symbols per frame, so its first frame ends with a complete window, and
+  the P2 symbols of the second frame must write no SP and keep the fill.
+  The bench writes known words into SP slots 1 to 3 just before the P2 run
+  and reads the slots of both phases after it. The first data symbol after
+  the run completes a window with the SPs of the first frame. That symbol
+  is not measured by the Doppler estimator, and DOPPLER after the second
+  data symbol must equal the model's and show a still channel.
+* Short row across a P2 run (R2-3): run ``p2``, channel 1. With three data
+  symbols per frame the channel enters its first P2 run one signed symbol
+  into a window, and the first data symbol after the run has the same grid
+  phase. A fill kept across the run would complete a window whose other
+  phase nothing has written since reset. The fill must start again
+  instead, so the channel gives no profile for that symbol and one for
+  each of the next two. Its second frame ends with a complete window,
+  which the second P2 run keeps, so the first data symbol after that run
+  gives a profile again. No profile depends on the memory's power-up
+  content, and in RTL simulation the run passes from a zeroed start, from
+  random starts and from all ones.
 
 Known failures
 --------------
@@ -505,8 +522,9 @@ Open points of the interface
   the grid phase and the second one has no sign. The interface document
   says a profile comes once the channel has seen Dy data symbols, which
   reads as the symbol with index Dy - 1. The RTL and the models agree with
-  each other. After a symbol that ends early, or after P2, a profile again
-  needs two measured symbols more than Dy.
+  each other. After a symbol that ends early, or after a P2 run that
+  meets an incomplete row, a profile again needs two measured symbols more
+  than Dy. A complete row is kept across a P2 run.
 * The power of a symbol that ends early stays in the AGC sum and is added
   to the next symbol's gain word. The interface document does not say so.
 * The interface does not say whether a channel reset clears DOPPLER. The
@@ -520,24 +538,6 @@ Status
 ------
 
 The figures below come from the sign-off bench check
-run        result figures and failures
-========== ====== =============================================================
-workload   pass   profile latency 12,237 core cycles, AGC latency 15
-agc        pass
-mbist      pass   MBIST 20,491 cycles, no failure, rho 0x3FFF, 17 polls while
-                  the test runs
-patterns   pass
-isdbt      pass   maximum echo delay 232 bins, first path -1
-echo       pass   maximum echo delay 234 bins, first path -2
-fading     pass   rho 16,381 and depth code 3 (still), rho 4,428 and code 0
-                  (fading), rho 16,381 (weak channel)
-p2         pass
-length     open   the two listed failures (R2-2, R2-1)
-spi        pass
-tap        pass
-resets     pass
-========== ====== =============================================================
-=======
 (``signoff run signoff/pma_chip.toml --only lock,design,bench``) on the tree
 of commit c1c353a with the run files of this document, with Verilator 5.046.
 All twelve runs pass. The check still fails on the pending row of
@@ -559,9 +559,10 @@ isdbt      pass   760 us    maximum echo delay 232 bins, first path -1
 echo       pass   933 us    maximum echo delay 234 bins, first path -2
 fading     pass   1,114 us  rho 16,381 and depth code 3 (still), rho 7,480 and
                             code 0 (fading), rho 16,381 (weak channel)
-p2         pass   1,225 us  rho 15,384 after the second data symbol behind the
-                            P2 run, SP slots 1 and 3 keep the words written
-                            before the stream
+p2         pass   1,460 us  rho 15,379 of channel 2 after the second data
+                            symbol behind the P2 run, SP slots 1 to 3 keep
+                            the words written before the run; channel 1
+                            gives profiles for symbols 6, 7 and 9
 length     pass   1,610 us  rho of channel 1 16,381 after the moved symbol and
                             16,380 after the first measured one, RMS_DELAY of
                             channel 3 0x01EB
@@ -569,6 +570,13 @@ spi        pass   888 us
 tap        pass   18 us
 resets     pass   1,398 us
 ========== ====== ========= ===================================================
+
+The ``p2`` row comes from a later check (``signoff run signoff/pma_chip.toml
+--only bench``) on the tree of commit bda7a92 with the two-channel ``p2``
+case, in which all twelve runs passed in 49 s together with a load of about
+18 on the machine. On the same build the single-channel case of bda7a92
+simulated 1,338 us. Channel 1 adds 122 us, almost all of it set-up writes,
+because its 1K symbols fit between channel 2's.
 
 We also wrote eight of the runs (``workload``, ``agc``, ``mbist``, ``echo``,
 ``p2``, ``length``, ``spi`` and ``resets``) with the standard 16 P2 symbols
@@ -590,6 +598,13 @@ generated runs on each:
   from the prefetch): ``length`` fails on the timing words of channels 1 and
   3 and on DELAY of channel 3 (0x01FF0300 against 0x000803FC), and so do
   eight other runs. ``mbist`` and ``isdbt`` pass.
+* A P2 run keeping a row shorter than Dy (``skip`` in ``sp_window``
+  without ``fill >= dy``): ``p2`` fails on channel 1, which gives a profile
+  for the first data symbol after its first P2 run (timing word 0xFEF8
+  where the model's next word is 0xFFF4) and 34 result words against 32.
+  It fails alike from a zeroed start, from three random starts and from
+  all ones (Verilator's own initialization, which also fills the
+  memories). Every other run passes.
 * The window ignoring ``sym_fresh`` (``sp_window``): ``length`` fails on
   channel 1's first profile after the move (timing word 0xFEF8 where the
   model gives 0). Every other run passes.

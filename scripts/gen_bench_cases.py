@@ -572,26 +572,35 @@ def run_fading():
 
 
 def run_p2():
-    # Frames of 2 P2 and 4 data symbols of 8K PP2 (L_F = 6). The channel
-    # locks in the first frame, whose last two data symbols fill a window of
-    # both phases, and that window must come through the P2 run of the second
-    # frame untouched: the P2 symbols write no SPs, the fill holds, and the
-    # first data symbol after them completes a window with the other phase
-    # from the first frame. That symbol is not correlated with the P2 symbol
-    # before it, and the next one gives rho again.
+    # Channel 2: frames of 2 P2 and 4 data symbols of 8K PP2 (L_F = 6). The
+    # channel locks in the first frame, whose last two data symbols fill a
+    # window of both phases, and that window must come through the P2 run of
+    # the second frame untouched: the P2 symbols write no SPs, the fill
+    # holds, and the first data symbol after them completes a window with the
+    # other phase from the first frame. That symbol is not correlated with
+    # the P2 symbol before it, and the next one gives rho again.
     #
-    # The data symbols per frame must be a multiple of Dy here. With an odd
-    # count the row across the P2 run repeats a phase, and the first window
-    # after the lock holds slots that nothing has written since power-up.
+    # Channel 1: frames of 1 P2 and 3 data symbols of 1K PP2 (L_F = 4). The
+    # first frame ends one signed symbol into a window, so the row across the
+    # first P2 run would repeat phase 1 and leave the phase 0 slots unwritten
+    # since reset. The fill must start again after that run, which gives no
+    # profile for the first data symbol of the second frame. The second
+    # frame ends with a whole window, which the next P2 run keeps. The 1K
+    # symbols fit between channel 2's, where a second 8K channel would take
+    # nearly all of the bench's carrier memory.
     run = Run("p2")
     mode = channel.Mode(0, 3, 1)
+    short_mode = channel.Mode(0, 0, 1)
     length = 6
+    short = 4
     source = Source(mode, still(35.0, 81), 800, frame_length=length)
+    other = Source(short_mode, still(35.0, 84), 802, frame_length=short)
     configure(run, 2, mode, cp_entries=12, frame_length=length)
-    enable(run, 0x4)
+    configure(run, 1, short_mode, cp_entries=4, frame_length=short)
+    enable(run, 0x6)
     run.resume()
     for _ in range(length):
-        run.symbols([(2, source.next())])
+        run.symbols([(2, source.next()), (1, other.next())])
 
     # Known words in slots of both phases before the P2 run, so that the
     # check after it tells a P2 write from the first frame's estimates. The
@@ -603,7 +612,7 @@ def run_p2():
     run.write(0x6000 + 0x200 * 2 + 3, 0x3C3C3C3C)
     run.resume()
     for _ in range(P2_COUNT[mode.fft]):
-        run.symbols([(2, source.next())])
+        run.symbols([(2, source.next()), (1, other.next())])
 
     # slots of both phases after the P2 run, with the stream parked
     run.pause()
@@ -611,7 +620,7 @@ def run_p2():
         run.read(0x6000 + 0x200 * 2 + slot)
     run.resume()
     for _ in range(2):
-        run.symbols([(2, source.next())])
+        run.symbols([(2, source.next()), (1, other.next())])
     run.pause()
     run.read(0x0321, 0xFFFF3FFF)
     run.read_range(0x0321, 0x3FFF, RHO_THRESHOLDS[2], 0x3FFF)
@@ -621,6 +630,8 @@ def run_p2():
     run.read(0x0003, 0x00000F1F)
     profiles = [word[3] for word in run.model.words if word[0] == 2 and word[1] == chain.KIND_TIMING]
     assert profiles == [length - 1, length + 2, length + 3], f"channel 2 gives profiles for symbols {profiles}"
+    profiles = [word[3] for word in run.model.words if word[0] == 1 and word[1] == chain.KIND_TIMING]
+    assert profiles == [short + 2, short + 3, 2 * short + 1], f"channel 1 gives profiles for symbols {profiles}"
     return run
 
 
