@@ -207,36 +207,125 @@ count = fill(pitch, pitch, config["FILL_CELL_SPACE"], outlines, [
 ])
 log(f"Activ and GatPoly fill: {count} tiles at {pitch} um pitch")
 
+# Metal1 to Metal5 take two passes over the space that lies at least the fine keep-out from every
+# drawn shape of the layer, the cells' own included. Regular squares fill the open ground first.
+# What is left between wires and squares is then cut into pieces across the routing direction, so
+# a channel between two wires is filled to its full width. Pieces narrower than the fill width, or
+# closer than the fill space after trimming, are dropped. Metal1 pieces stay out of the logic cells.
+direction = {}
+for line in open(lef_files[0]):
+    parts = line.split()
+    if parts[:1] == ["LAYER"]:
+        layer_name = parts[1]
+    elif parts[:1] == ["DIRECTION"]:
+        direction[layer_name] = parts[1]
+
+filler_names = set(words(config["FILL_CELLS"], config))
+logic = pya.Region([instance.bbox() for instance in components
+                    if instance.cell.name not in filler_names and instance.cell_index not in block_cells])
+piece_width, piece_space = config["FINE_FILL_SIZE"], config["FINE_FILL_SPACE"]
+piece_length = 5.0  # the kit's largest fill shape
+ceiling = 0.59  # under the kit's 60% global density of Metal1 to Metal5
+window = fill_area.bbox()
+
+
+class Total(pya.TileOutputReceiver):
+    def __init__(self):
+        self.value = 0
+
+    def put(self, ix, iy, tile, value, dbu, clip):
+        self.value += value
+
+
+def stripes(horizontal):
+    width, pitch = round(piece_length * um), round((piece_length + piece_space) * um)
+    region = pya.Region()
+    if horizontal:
+        for y in range(die.bottom, window.top, pitch):
+            region.insert(pya.Box(window.left, y, window.right, y + width))
+    else:
+        for x in range(die.left, window.right, pitch):
+            region.insert(pya.Box(x, window.bottom, x + width, window.top))
+    return region
+
+
+# Each tile works on its own copy of the layout around it and hands back every shape that touches
+# it, whole. The border covers a piece and its neighbours, so the tiles on either side of an edge
+# draw the same shape and the merge keeps one.
+def fine_fill(name, drawing, fill_layer, size_x, size_y, space, keepout):
+    piece_keepout = round(config["FINE_FILL_KEEPOUT"] * um)
+    margin = round(keepout * um) - piece_keepout
+    step_x, step_y = round((size_x + space) * um), round((size_y + space) * um)
+    reach_x, reach_y = round(size_x * um / 2) + margin, round(size_y * um / 2) + margin
+    envelopes = pya.Region()
+    for x in range(die.left + step_x // 2, window.right, step_x):
+        for y in range(die.bottom + step_y // 2, window.top, step_y):
+            envelopes.insert(pya.Box(x - reach_x, y - reach_y, x + reach_x, y + reach_y))
+    vertical = direction[name] == "VERTICAL"
+    bounds = "with_bbox_width" if vertical else "with_bbox_height"
+    metal = top.begin_shapes_rec(drawing)
+    metal.unselect_cells(list(block_cells))
+    inputs = {"blocks": block_outlines(drawing) + (logic if name == "Metal1" else pya.Region()),
+              "ground": fill_area, "envelopes": envelopes,
+              "across": stripes(vertical), "along": stripes(not vertical)}
+
+    tiles = pya.TilingProcessor()
+    tiles.dbu = layout.dbu
+    tiles.threads = 4
+    tiles.frame = pya.DBox(window.left / um, window.bottom / um, window.right / um, window.top / um)
+    tiles.tile_size(200.0, 200.0)
+    tiles.tile_border(10.0, 10.0)
+    tiles.input("metal", metal)
+    tiles.input("drawn", top.begin_shapes_rec(drawing))
+    for key, region in inputs.items():
+        tiles.input(key, region)
+    squares, pieces = pya.Region(), pya.Region()
+    tiles.output("square_out", squares)
+    tiles.output("piece_out", pieces)
+    drawn = Total()
+    tiles.output("drawn_out", drawn)
+    tiles.var("reach", round(10.0 * um))
+    tiles.var("keepout", piece_keepout)
+    tiles.var("margin", margin)
+    tiles.var("space", round(piece_space * um))
+    tiles.var("limit", round(piece_length * um) + 1)
+    tiles.var("half", round(piece_width * um / 2))
+    tiles.queue(f"""
+        var free = (ground & _tile.sized(reach)) - metal.sized(keepout) - blocks.sized(keepout);
+        var squares = envelopes.inside(free).sized(-margin);
+        var cut = (free - squares.sized(space)) & across;
+        cut = cut.{bounds}(limit, 1000000000, true) + (cut.{bounds}(limit, 1000000000, false) & along);
+        var pieces = cut.sized(-half).sized(half);
+        pieces = pieces.not_interacting(pieces.width_check(2 * half).polygons(1) + pieces.space_check(space).polygons(1));
+        _output(square_out, squares.interacting(_tile), false);
+        _output(piece_out, pieces.interacting(_tile), false);
+        _output(drawn_out, (drawn & _tile).area);
+    """)
+    tiles.execute(f"{name} fill")
+    squares.merge()
+    pieces.merge()
+    top.shapes(fill_layer).insert(squares)
+    density = (drawn.value + squares.area() + pieces.area()) / die.area()
+    if density > ceiling:
+        log(f"{name} fill: {density:.1%} with pieces, over {ceiling:.0%}, so the pieces are left out")
+        pieces.clear()
+    top.shapes(fill_layer).insert(pieces)
+    return squares.count(), pieces.count(), pieces.area() / um / um
+
+
 for name in words(config["METAL_FILL_LAYERS"], config):
     drawing = layout.layer(int(config[f"{name}_LAYER"]), 0)
     fill_layer = layout.layer(int(config[f"{name}_LAYER"]), int(config["FILL_DATATYPE"]))
     kind = "TOPMETAL" if name.startswith("TopMetal") else "METAL1" if name == "Metal1" else "METAL"
     size_x, size_y = config[f"{kind}_FILL_X"], config[f"{kind}_FILL_Y"]
-    space = config[f"{kind}_FILL_SPACE"]
-    obstacles = existing(drawing) + block_outlines(drawing)
-    count = fill(size_x + space, size_y + space, config[f"{kind}_FILL_KEEPOUT"], obstacles,
-                 [(fill_layer, size_x, size_y)])
-    log(f"{name} fill: {count} shapes of {size_x} x {size_y} um")
-
-# Metal1 between the rails of the filler cells takes only small squares, so a second pass fills
-# the filler cells' free band, kept clear of their rails, the vias, the top cell's wires and the
-# ends of each run of filler cells, beyond which the logic cells' Metal1 is not read.
-filler_names = set(words(config["FILL_CELLS"], config))
-filler_cells = [cell.cell_index() for cell in layout.each_cell() if cell.name in filler_names]
-via_cells = [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("VIA_")]
-runs = pya.Region([instance.bbox() for instance in components if instance.cell_index in filler_cells])
-size, space = config["FINE_FILL_SIZE"], config["FINE_FILL_SPACE"]
-for name in words(config["FINE_FILL_LAYERS"], config):
-    drawing = layout.layer(int(config[f"{name}_LAYER"]), 0)
-    fill_layer = layout.layer(int(config[f"{name}_LAYER"]), int(config["FILL_DATATYPE"]))
-    shapes = top.begin_shapes_rec(drawing)
-    shapes.unselect_all_cells()
-    shapes.select_cells(filler_cells + via_cells)
-    obstacles = pya.Region(shapes) + pya.Region(top.shapes(drawing)) + pya.Region(top.shapes(fill_layer))
-    keep_out = round(config["FINE_FILL_KEEPOUT"] * um)
-    free = runs.sized(-keep_out, 0) - obstacles.sized(keep_out)
-    count = fill(size + space, size + space, 0.0, pya.Region(), [(fill_layer, size, size)], free)
-    log(f"{name} fine fill: {count} shapes of {size} x {size} um")
+    space, keepout = config[f"{kind}_FILL_SPACE"], config[f"{kind}_FILL_KEEPOUT"]
+    if kind == "TOPMETAL":
+        obstacles = existing(drawing) + block_outlines(drawing)
+        count = fill(size_x + space, size_y + space, keepout, obstacles, [(fill_layer, size_x, size_y)])
+        log(f"{name} fill: {count} shapes of {size_x} x {size_y} um")
+    else:
+        squares, pieces, area = fine_fill(name, drawing, fill_layer, size_x, size_y, space, keepout)
+        log(f"{name} fill: {squares} shapes of {size_x} x {size_y} um, {pieces} pieces of {area:.0f} um2")
 
 layout.cleanup()
 if top.child_instances() != instance_count:
