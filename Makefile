@@ -157,7 +157,7 @@ $(OUT)/5_4_groute_repair.odb: $(STAMPS)/groute_repair.sha
 	STAGE_IN=$(OUT)/5_3_groute.odb OUT=$@ SDC=flow/sdc/func.sdc REPORTS=$(REPORTS) SPEF=$(OUT)/5_4_groute_repair.spef \
 	  $(OPENROAD) -log $(OUT)/5_4_groute_repair.log flow/scripts/6_repair.tcl
 
-# Hold is repaired once more one corner a session, fast first, in the functional mode.
+# Hold is repaired once more one corner a session, in func and then in shift.
 hold: $(OUT)/5_4_hold.odb
 
 $(STAMPS)/hold.sha: $(OUT)/5_4_groute_repair.odb flow/scripts/6_hold.tcl $(COMMON) $(SDC_FILES) FORCE
@@ -166,8 +166,12 @@ $(STAMPS)/hold.sha: $(OUT)/5_4_groute_repair.odb flow/scripts/6_hold.tcl $(COMMO
 $(OUT)/5_4_hold.odb: $(STAMPS)/hold.sha
 	STAGE_IN=$(OUT)/5_4_groute_repair.odb OUT=$(OUT)/5_4_hold_1.odb CORNER=fast MODE=func REPORTS=$(REPORTS) \
 	  $(OPENROAD) -log $(OUT)/5_4_hold_1.log flow/scripts/6_hold.tcl
-	STAGE_IN=$(OUT)/5_4_hold_1.odb OUT=$@ CORNER=slow MODE=func REPORTS=$(REPORTS) \
+	STAGE_IN=$(OUT)/5_4_hold_1.odb OUT=$(OUT)/5_4_hold_2.odb CORNER=slow MODE=func REPORTS=$(REPORTS) \
 	  $(OPENROAD) -log $(OUT)/5_4_hold_2.log flow/scripts/6_hold.tcl
+	STAGE_IN=$(OUT)/5_4_hold_2.odb OUT=$(OUT)/5_4_hold_3.odb CORNER=slow MODE=shift REPORTS=$(REPORTS) \
+	  $(OPENROAD) -log $(OUT)/5_4_hold_3.log flow/scripts/6_hold.tcl
+	STAGE_IN=$(OUT)/5_4_hold_3.odb OUT=$@ CORNER=fast MODE=shift REPORTS=$(REPORTS) \
+	  $(OPENROAD) -log $(OUT)/5_4_hold_4.log flow/scripts/6_hold.tcl
 
 $(STAMPS)/route.sha: $(OUT)/5_4_hold.odb flow/scripts/7_route.tcl $(COMMON) FORCE
 	$(call stamp,KIT FLOORPLAN ROUTING)

@@ -383,11 +383,12 @@ puts "runtime clock_tree_synthesis [expr {[clock seconds] - $start}] s"
 # TCK LEAVES
 # The tck sinks are a compact TAP and a thin ring of boundary-scan cells, and the builder's H-tree leaves
 # some TAP clusters on a leaf point up to 600 um away (234 ps of slope at the typical corner, run 22).
-# Such a cluster gets a buffer of its own at its centre.
+# Such a cluster gets a buffer of its own at its centre. The builder's own repair names the buffers that
+# it adds on long leaf nets max_length*, and those leaves count too.
 set moved_leaves 0
 foreach net [clock_network_nets [list $tck_rise $tck_fall]] {
   set driver [net_driver $net]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+  if {$driver eq "NULL" || ![regexp {^(clkbuf_|max_length)} [[$driver getInst] getName]]} {
     continue
   }
   set loads {}
@@ -631,7 +632,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   set leaves {}
   foreach net [clock_network_nets [list $tck_rise $tck_fall]] {
     set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(clkbuf_|max_length)} [[$driver getInst] getName]]} {
       continue
     }
     # Only a net that drives registers alone is a leaf, because delay ahead of any other net reaches
@@ -684,7 +685,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   if {!$measure_only} {
     dict for {net unused} $core_tree {
       set driver [net_driver $net]
-      if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] \
+      if {$driver eq "NULL" || ![regexp {^(clkbuf_|max_length)} [[$driver getInst] getName]] \
           || [regexp {^clkbuf_(sram|balance|core_trunk|result_trunk)_} [[$driver getInst] getName]]} {
         continue
       }

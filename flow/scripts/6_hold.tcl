@@ -30,10 +30,9 @@ foreach net [get_nets -of_objects [get_pins */pad]] {
 set_dont_touch $pad_nets
 
 # HOLD BY MODE
-# Each mode gets a session of its own, because a port budget with a reference pin cannot be replaced by
-# the next mode's. Only func is repaired. In shift the scan inputs share their pad nets with the D pins
-# of the carrier input registers, and a repair of the whole mode buffered those nets and broke the
-# carrier setup in func by 2.7 ns (run 22).
+# Each mode gets a session of its own. Shift is repaired after func, because in shift the carrier and
+# core trees both carry tck, and paths that cross between them in func (the FIFO pointers into their
+# synchronizers) missed hold by up to 0.40 ns at the slow corner once the core leaves were lifted.
 set mode $::env(MODE)
 set ::clock_tree_built 1
 read_sdc flow/sdc/$mode.sdc
