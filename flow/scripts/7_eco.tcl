@@ -1,0 +1,270 @@
+source flow/scripts/two_corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# LAYERS
+# The same layers and adjustments as the routes before, so that the rerouted nets see the same capacity.
+set_routing_layers -signal $SIGNAL_LAYER_MIN-$SIGNAL_LAYER_MAX -clock Metal4-$SIGNAL_LAYER_MAX
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# SLOW WIRE ESTIMATES
+# The extracted long nets here carry up to 1.8 times the platform's capacitance per micron at the slow
+# corner (coupling, and the corner's 1.12), at the same resistance. repair_design plans its buffers on
+# Steiner trees of its own, and with the platform's values it passed over nets that the extraction
+# puts over their limits. It runs with that factor.
+foreach {layer resistance capacitance} {Metal2 2.53519e-3 1.69121e-4 Metal3 1.54329e-3 1.82832e-4
+                                        Metal4 6.31424e-4 1.66454e-4 Metal5 6.84051e-4 8.57431e-5} {
+  set_layer_rc -corner slow -layer $layer -resistance $resistance -capacitance [expr {1.8 * $capacitance}]
+}
+set_wire_rc -corner slow -signal -resistance 2.07259e-3 -capacitance [expr {1.8 * 1.73072e-4}]
+
+# PAD NETS
+set pad_nets {}
+foreach net [get_nets -of_objects [get_pins */pad]] {
+  if {[[sta::sta_to_db_net $net] getSigType] ni {POWER GROUND}} {
+    lappend pad_nets $net
+  }
+}
+puts "pad nets left alone: [llength $pad_nets]"
+set_dont_touch $pad_nets
+
+# ROUTED PARASITICS
+# The kit's rules are nominal. Sign-off scales their capacitance by 1.12 at the slow corner and by 0.88
+# at the fast one, and so does this stage. The factors of adjust_rc apply to the extracted values, not
+# to the last adjustment. Each extraction runs in a session of its own, because OpenRCX rewrites the
+# wires that it reads, and the detailed router then stops on them (DRT-1010, non-orthogonal wires).
+proc read_routed_parasitics {database name} {
+  set script ${name}_extract.tcl
+  set stream [open $script w]
+  puts $stream [join [list "read_db $database" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $::PLATFORM_DIR/IHP_rcx_patterns.rules" \
+    "adjust_rc -cc_factor 1.12 -gndc_factor 1.12" \
+    "write_spef ${name}_slow.spef" \
+    "adjust_rc -cc_factor 0.88 -gndc_factor 0.88" \
+    "write_spef ${name}_fast.spef"] \n]
+  close $stream
+  exec openroad -exit -no_init -threads $::THREADS -log ${name}_extract.log $script >& /dev/null
+  read_spef -corner slow ${name}_slow.spef
+  read_spef -corner fast ${name}_fast.spef
+}
+
+proc report_corners {file} {
+  set summary {}
+  foreach corner {slow fast} {
+    foreach {side check} {max setup min hold} {
+      lappend summary [format "%s %s wns %.3f tns %.3f" $corner $check \
+        [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
+    }
+  }
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits > $file.electrical
+  set stream [open $file.electrical]
+  set lines [split [read $stream] \n]
+  close $stream
+  set violators [llength [lsearch -all $lines *VIOLATED*]]
+  set pad_pins [llength [lsearch -all -regexp $lines {^\S+/pad\s.*VIOLATED}]]
+  lappend summary "slew and capacitance violators: $violators, on pad pins: $pad_pins"
+  set stream [open $file w]
+  puts $stream [join $summary \n]
+  close $stream
+  puts [join $summary \n]
+}
+
+# NETLIST BEFORE REPAIR
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+set block [ord::get_db_block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# TIMING FROM THE ROUTED WIRES
+# The nets that repair changes are estimated from the incremental global route. The extraction read
+# after the estimate holds for every other net.
+set spef_base [file rootname $::env(SPEF)]
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+read_routed_parasitics $::env(STAGE_IN) ${spef_base}_before
+report_corners $reports/7_eco_before.rpt
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 > $reports/7_eco_before_setup.rpt
+report_checks -path_delay min -corner fast -digits 3 > $reports/7_eco_before_hold.rpt
+
+# ELECTRICAL REPAIR
+# The scan-enable tree is constant in this mode, and repair_design passes over constant nets, though
+# sign-off holds them to their slew limits and shift mode switches them. The case is lifted while it runs.
+# A second pass mends the few nets that the first one leaves over their limits, such as the BIST inputs
+# of an SRAM at up to 1.25 ns of slew.
+unset_case_analysis [get_ports scan_en]
+set start [clock seconds]
+repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20
+puts "runtime repair_design [expr {[clock seconds] - $start}] s"
+set_case_analysis 0 [get_ports scan_en]
+
+# SETUP AND HOLD
+# Timing repair resizes drivers, whose nets keep their wires but are estimated again. The platform's
+# values are restored for it, because most of those nets carry no more than that once extracted, and
+# the margin covers the rest. Buffer removal and buffering stay out, so that timing repair only resizes
+# cells and swaps pins, and fewer nets are routed again.
+source $PLATFORM_DIR/setRC.tcl
+set start [clock seconds]
+repair_timing -setup -setup_margin 0.2 -sequence "sizeup,swap,clone"
+puts "runtime repair_timing -setup [expr {[clock seconds] - $start}] s"
+
+# With both corners in one session the forwarded result clock mixes their latencies, and the result
+# outputs read up to 4.4 ns short of hold at the fast corner, where a session of that corner alone
+# passes them. Their hold is repaired one corner a session before routing, and it is left out of this
+# session and of its reports.
+set_false_path -hold -to [all_outputs]
+set start [clock seconds]
+repair_timing -hold -hold_margin $HOLD_MARGIN -setup_margin 0.0
+puts "runtime repair_timing -hold [expr {[clock seconds] - $start}] s"
+
+# REMAINING HOLD
+# Hold repair leaves some endpoints behind (RSZ-0064). A delay cell goes in front of each such pin while
+# its setup slack exceeds 1 ns.
+set dbu [$block getDbUnitsPerMicron]
+set delay_cells 0
+for {set round 0} {$round < 4} {incr round} {
+  set inserted 0
+  set ends [lmap path [find_timing_paths -path_delay min -group_path_count 20 -slack_max 0.0] {
+    get_property $path endpoint
+  }]
+  foreach pin $ends {
+    if {[get_property $pin is_port] || [get_property $pin slack_max] < 1.0} {
+      continue
+    }
+    if {[[sta::sta_to_db_net [get_nets -of_objects $pin]] isDoNotTouch]} {
+      continue
+    }
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells
+    incr delay_cells
+    incr inserted
+  }
+  if {$inserted == 0} {
+    break
+  }
+}
+puts "hold delay cells: $delay_cells"
+report_corners $reports/7_eco_repaired.rpt
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move and the wires of every other net
+# stay valid.
+set changed [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "new or resized cells: [dict size $changed]"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# TOUCHED NETS
+# A net whose pins changed or moved loses its wires, so that the router connects it afresh.
+proc remove_wires {nets} {
+  set removed 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  return $removed
+}
+set touched_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set redo [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed [[$iterm getInst] getName]]} {
+      set redo 1
+    }
+  }
+  if {$redo} {
+    lappend touched_nets $net
+  }
+}
+puts "nets touched: [llength $touched_nets], wires removed: [remove_wires $touched_nets]"
+global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+
+# ANTENNAS AND FILL
+# Antenna repair writes wires along the global route, at gcell centres and off the pin access points,
+# into every net that has none, and leaves them there because the rest of the design is routed. The
+# detailed router takes them for real routing, so that it starts from tens of thousands of violations
+# and stops on pins that such a wire reaches outside their access points (DRT-1231). They are removed
+# again before routing.
+set unrouted_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+    lappend unrouted_nets $net
+  }
+}
+repair_antennas -ratio_margin 30 -iterations 5
+puts "global-route wires removed: [remove_wires $unrouted_nets]"
+check_placement -verbose
+filler_placement $FILL_CELLS
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+set start [clock seconds]
+detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter $DROUTE_END_ITER -verbose 1
+puts "runtime detailed_route [expr {[clock seconds] - $start}] s"
+
+# ANTENNAS AFTER ROUTING
+set antenna_nets [check_antennas -report_file $reports/7_eco_antenna_1.rpt]
+for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
+  puts "antenna round $round: $antenna_nets nets"
+  remove_fillers
+  repair_antennas -ratio_margin 30
+  filler_placement $FILL_CELLS
+  global_connect
+  detailed_route -output_drc $reports/7_eco_drc_$round.rpt -droute_end_iter $DROUTE_END_ITER -verbose 1
+  set antenna_nets [check_antennas -report_file $reports/7_eco_antenna_[expr {$round + 1}].rpt]
+}
+
+# ROUTING RESULT
+# A database with routing or antenna violations is kept under another name for inspection, and the
+# stage fails.
+set route_violations [drt::detailed_route_num_drvs]
+puts "routing violations: $route_violations, antenna violations: $antenna_nets nets"
+if {$route_violations > 0 || $antenna_nets > 0} {
+  write_db [file rootname $::env(OUT)]_failed.odb
+  error "routing left $route_violations violations and $antenna_nets antenna nets"
+}
+write_db $::env(OUT)
+
+# REPORTS
+read_routed_parasitics $::env(OUT) $spef_base
+report_corners $reports/7_eco.rpt
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 > $reports/7_eco_setup.rpt
+report_checks -path_delay min -corner fast -digits 3 > $reports/7_eco_hold.rpt
