@@ -30,7 +30,7 @@ res_data[15:0] out   east   the word; bits 3:0 are scan_out[3:0] in test mode
 core_clk       in    south  core clock, 120 MHz (southwest corner)
 rst_n          in    south  chip reset, asynchronous assertion
 test_mode      in    south  1 selects scan and at-speed test; static
-scan_en        in    south  1 shifts the scan chains; static within a mode
+scan_en        in    south  1 shifts the scan chains; its fall starts a capture of two pulses
 spi_sck        in    south  SPI clock, at most 7.5 MHz
 spi_csn        in    south  SPI select, active low
 spi_mosi       in    south  SPI data in

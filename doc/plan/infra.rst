@@ -15,16 +15,23 @@ Three kit multiplexers (``clock_mux``) select the trees. One AND gate,
 ``u_shift_select`` in ``clk_rst``, combines the two static test pads into the
 shift select, so that the shift case analysis has one pin to hold.
 
-=========== ============================ ============= ================
-tree        functional                   capture       shift
-=========== ============================ ============= ================
-clk_core    core_clk                     core_clk      tck
-clk_car     car_clk                      car_clk       tck
-clk_res     divider output (core / 2)    clk_core      tck
-clk_tck     tck                          tck           tck
-=========== ============================ ============= ================
+=========== ============================ ================ ================
+tree        functional                   capture          shift
+=========== ============================ ================ ================
+clk_core    core_clk                     two core_clk     tck
+                                         pulses (gated)
+clk_car     car_clk                      two car_clk      tck
+                                         pulses (gated)
+clk_res     divider output (core / 2)    clk_core         tck
+clk_tck     tck                          tck              tck
+=========== ============================ ================ ================
 
-Capture is test_mode high with scan_en low, shift is both high. The result
+Capture is test_mode high with scan_en low, shift is both high. In test
+mode the pad clocks reach the core and carrier muxes through the capture
+gates ``u_core_pulse`` and ``u_car_pulse``, which hold the pad clock low
+while the mux switches and pass exactly two pulses once the fall of scan_en
+has crossed their synchronizer (see the design review, R2-5). The gates are
+open whenever test_mode is low. The result
 tree mux is selected by test_mode alone and its test input is the output of
 the core tree mux, so in shift it also carries tck.
 
