@@ -44,22 +44,23 @@ set_dont_touch $pad_nets
 # Extracted after detailed routing, the long nets of run 22 carried up to 1.8 times the capacitance that
 # the global route estimates at the slow corner (coupling, and the corner's 1.12), at the same resistance,
 # and 108 slopes and 72 loads came out over their limits. repair_design plans with that factor at the
-# slow corner. The scan-enable tree is constant in func and repair_design passes over constant nets,
-# though sign-off holds them to their limits and shift switches them, so the case is lifted meanwhile.
+# slow corner. The scan-enable and test-mode trees are constant in func and repair_design passes over
+# constant nets, though sign-off holds them to their limits and the test modes switch them, so their
+# case is lifted meanwhile (run 24 left test_mode at 2.81 ns of slope on one sg13g2_buf_1).
 foreach {layer resistance capacitance} {Metal2 2.53519e-3 1.69121e-4 Metal3 1.54329e-3 1.82832e-4
                                         Metal4 6.31424e-4 1.66454e-4 Metal5 6.84051e-4 8.57431e-5} {
   set_layer_rc -corner slow -layer $layer -resistance $resistance -capacitance [expr {1.8 * $capacitance}]
 }
 set_wire_rc -corner slow -signal -resistance 2.07259e-3 -capacitance [expr {1.8 * 1.73072e-4}]
 estimate_parasitics -global_routing
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 set start [clock seconds]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental
 puts "runtime repair_design [expr {[clock seconds] - $start}] s"
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 source $PLATFORM_DIR/setRC.tcl
 estimate_parasitics -global_routing
 report_summary $reports/6_repair_design.rpt

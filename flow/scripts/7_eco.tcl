@@ -103,16 +103,17 @@ report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 >
 report_checks -path_delay min -corner fast -digits 3 > $reports/7_eco_before_hold.rpt
 
 # ELECTRICAL REPAIR
-# The scan-enable tree is constant in this mode, and repair_design passes over constant nets, though
-# sign-off holds them to their slew limits and shift mode switches them. The case is lifted while it runs.
+# The scan-enable and test-mode trees are constant in this mode, and repair_design passes over constant
+# nets, though sign-off holds them to their slew limits and the test modes switch them. Their case is
+# lifted while it runs.
 # A second pass mends the few nets that the first one leaves over their limits, such as the BIST inputs
 # of an SRAM at up to 1.25 ns of slew.
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 set start [clock seconds]
 repair_design -slew_margin 20 -cap_margin 20
 repair_design -slew_margin 20 -cap_margin 20
 puts "runtime repair_design [expr {[clock seconds] - $start}] s"
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # SETUP AND HOLD
 # Timing repair resizes drivers, whose nets keep their wires but are estimated again. The platform's
