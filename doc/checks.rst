@@ -258,14 +258,17 @@ Launch-on-capture simulation
 [--window N] [--seed S] [--work DIR]`` uses the same models. It loads the
 chains with random bits, reads every flop to confirm the load, drops scan_en
 with tck low, gives the capture clocks, raises scan_en again and unloads.
-With ``--clock pulsed`` (the default, for the present netlist) core_clk and
-car_clk stay low through the shifts, as the tester holds them, and each gets
-two pulses at its own period, core_clk at 8.333 ns and car_clk at 10 ns,
-both starting 20 ns after scan_en falls. With ``--clock free`` both clocks
-run through the whole test and scan_en stays low for N core_clk cycles (16
-by default). This is the case of an on-chip pulse controller (Design
-review, R2-5), which must pass exactly two pulses of each clock after
-scan_en falls.
+With ``--clock free`` (the default) both clocks run through the whole test
+and scan_en stays low for N core_clk cycles (16 by default), so the capture
+gates (Design review, R2-5) must pick exactly two pulses of each clock after
+scan_en falls. With ``--clock pulsed`` core_clk and car_clk stay low through
+the shifts and each gets only two pulses, 20 ns after scan_en falls. That
+was the case before the capture gates. On a gated netlist the gates'
+synchronizers take both pulses, and because the pad clocks are low while the
+gates' flops are cleared, what passes then depends on the flops' random
+start values, so ``pulsed`` is not a test of the gated netlist. Run 24's
+first check used it by mistake (``make check-capture`` gave no ``--clock``
+and ``pulsed`` was the default) and failed with one core edge.
 
 For every chain flop the bench counts the rising edges at its CLK pin from
 just before scan_en falls to just after it rises again, and keeps their
@@ -278,24 +281,25 @@ For the result tree this is DR-5 of the design review: its flops take the
 launch and the capture edge of the core tree and never an edge of the
 divider.
 
-On the same netlist the check passes::
+On run 24's final netlist the check passes with free clocks::
 
-  carrier tree (car_clk): 482 flops, 2 edges: 482, capture edges at 99910.000 and 99920.000 ns for 482 flops, 482 unloaded values match D at the capture edge
-  core tree (core_clk): 9463 flops, 2 edges: 9463, capture edges at 99910.000 and 99918.333 ns for 9463 flops, 9463 unloaded values match D at the capture edge
-  result tree (core_clk): 23 flops, 2 edges: 23, capture edges at 99910.000 and 99918.333 ns for 23 flops, 23 unloaded values match D at the capture edge
-  PASS: every flop took exactly 2 at-speed edges of its own clock and unloaded its captured value, the result tree with the core tree
+  carrier tree (car_clk): 482 flops, 2 edges: 482, capture edges at 100505.000 and 100515.000 ns ...
+  core tree (core_clk): 9520 flops, 2 edges: 9520, capture edges at 100500.146 and 100508.479 ns ..., 9520 unloaded values match D
+  result tree (core_clk): 23 flops, 2 edges: 23, capture edges at 100500.146 and 100508.479 ns ...
+  PASS: every flop took exactly 2 at-speed edges ...
+
+The edges are the third and fourth pad edges after scan_en falls.
 
 The build takes about 10 minutes, because the bench holds one edge
-recorder for each of the 9,968 flops, and the simulation about 2 s. It
-fails on these inputs:
+recorder for each flop, and the simulation a few seconds. It failed on
+these inputs, which have not been run again on a gated netlist:
 
 .. list-table::
    :header-rows: 1
 
    * - input
      - failure
-   * - the same netlist with ``--clock free``, which has no pulse
-       controller yet
+   * - a netlist before the capture gates, with ``--clock free``
      - ``core tree: flops see 16 edges: 9463, expected 2 each``, the same
        for the result tree (16 edges) and the carrier tree (13 edges), each
        with edges that are not two pulses one period apart

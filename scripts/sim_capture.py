@@ -181,8 +181,9 @@ def main():
     parser = argparse.ArgumentParser(description="Launch-on-capture simulation of the pma_chip netlist in Verilator.")
     parser.add_argument("netlist")
     parser.add_argument("chains", help="chain view written by the stitch")
-    parser.add_argument("--clock", choices=["pulsed", "free"], default="pulsed",
-                        help="pulsed: the tester gives two pulses; free: the clocks run and the chip gates them")
+    parser.add_argument("--clock", choices=["pulsed", "free"], default="free",
+                        help="free: the pad clocks run and the capture gates pick two pulses, as in the test; "
+                        "pulsed: two pad pulses only, which the gates' synchronizers take, so no pulse passes")
     parser.add_argument("--window", type=int, default=16, help="core cycles with scan_en low for --clock free")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--work", default="build/checks/scan_capture")
