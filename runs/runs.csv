@@ -24,3 +24,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 21_route,2026-12-20,f44c7a5+,detailed route + sign-off without decks,-2.02,-46.01,-1.36,0,0,1327400,52.4
 22_signoff,2026-12-20,8d39483,GDS + sign-off in full,-1.03,-83.17,-2.66,0,1075,1341502,52.7
 23_trees,2026-12-20,4187a50,detailed route + sign-off timing group,-1.28,-113.5,-0.40,0,,1338457,53
+24_eco,2026-12-20,5aa5bec+ae531bf,GDS + ECO + sign-off in full,0.036,0,-0.49,0,0,1357191,53.0
+25_trees,2026-12-20,6b0d21e,detailed route + sign-off timing group,-0.75,-3.53,-0.045,0,,,

@@ -15,8 +15,9 @@ The core is sized for 52% utilization (cells and macros over the core area)
 at RTL freeze. The first sizing took the synthesized cell area plus 20% for
 scan, the clock trees and repair, and gave a die of 2,725 um. The first full
 pass measured the growth instead, and the die is now derived from the
-final cell area of run 22 (commit 8d39483, scan, trees, hold cells and
-antenna diodes included, fill cells left out).
+final cell area of run 24 (RTL of commit 256205e, scan, trees, hold cells,
+ECO cells and antenna diodes included, fill cells left out). Run 22 gave
+1.342 mm2 and 2,815 um.
 
 .. list-table::
    :header-rows: 1
@@ -28,25 +29,26 @@ antenna diodes included, fill cells left out).
      - 0.955 mm2
      - run 20 (N_BFLY = 1, dc2 -l)
    * - cell area of the final database
-     - 1.342 mm2
-     - run 22, sign-off placement check
+     - 1.357 mm2
+     - run 24, ``scripts/check_utilization.py``
    * - macro area, 8 x 416.64 x 191.34 um and 4 x 702.83 x 136.97 um
      - 1.023 mm2
      - macro LEFs
    * - core area at 52%
-     - 4.547 mm2, 2,132 um square
+     - 4.577 mm2, 2,139 um square
      - ``scripts/check_utilization.py``
    * - ring space per side: seal ring offset 70, bond pad 70, IO cell 180, core ring 20
      - 340 um
      - kit pad cells
-   * - die side for exactly 52%, 2,132 + 2 x 340 = 2,812 um, rounded up to 5 um
-     - 2,815 um (7.924 mm2)
+   * - die side for exactly 52%, 2,139 + 2 x 340 = 2,819 um, rounded up to 5 um
+     - 2,820 um (7.952 mm2)
      -
 
 The flow builds a die of 2,800 um, whose core of 2,119.68 x 2,116.80 um
-(4.487 mm2) the final cells fill to 52.7%, within the 4 points that the
-floorplan allows. Growth from synthesis to the final database was 40% of the
-synthesized area: 15% for scan, the rest for the trees, repair and hold.
+(4.487 mm2) the final cells fill to 53.0% (run 24), within the 4 points that
+the floorplan allows. Growth from synthesis to the final database was 42% of
+the synthesized area: 15% for scan, the rest for the trees, repair, hold and
+the ECO.
 
 The north rows set a lower bound as well: four memories of 416.64 um with
 three 40 um gaps and the two 60 um edge strips need 1,907 um of core width.
