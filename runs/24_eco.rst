@@ -8,8 +8,9 @@ commit ae531bf for the ECO, final and GDS stages (the ECO stage, the tiled
 fill and the Makefile; the tree and hold scripts of later commits were not
 used). The stages after placement were started once more at the global-route
 repair, when that script changed. The sign-off tool then ran in full
-(``signoff run signoff/pma_chip.toml -j 12 --record``), and the project's own
-checks with the arguments that ``make signoff`` gives them.
+(``signoff run signoff/pma_chip.toml -j 12 --record``) with the bench of
+commit 256205e, and the project's own checks with the arguments that
+``make signoff`` gives them.
 
 Flow
 ----
