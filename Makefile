@@ -8,7 +8,7 @@ SDC_FILES := $(wildcard flow/sdc/*.sdc)
 COMMON := flow/scripts/libraries.tcl flow/scripts/settings.py
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: scan-swap cts repair groute groute-repair hold route antenna eco final gds check-scan-shift check-capture check-ir check-ir-fails check-utilization check-utilization-fails signoff ci ci-bench ci-early check-pads check-four-state check-clocks check-hold-buffers check-chains synth synth-engines floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-constraints layout-image clean-flow FORCE
+.PHONY: scan-swap cts repair groute groute-repair hold route eco final gds check-scan-shift check-capture check-ir check-ir-fails check-utilization check-utilization-fails signoff ci ci-bench ci-early check-pads check-four-state check-clocks check-hold-buffers check-chains synth synth-engines floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-constraints layout-image clean-flow FORCE
 FORCE:
 
 # A stage reruns when the hash of its inputs changes, never on timestamps alone. Its inputs are the
@@ -180,24 +180,24 @@ $(OUT)/5_5_route.odb: $(STAMPS)/route.sha
 	STAGE_IN=$(OUT)/5_4_hold.odb OUT=$@ REPORTS=$(REPORTS) \
 	  $(OPENROAD) -log $(OUT)/5_5_route.log flow/scripts/7_route.tcl
 
-antenna: $(OUT)/5_6_antenna.odb
-
-$(STAMPS)/antenna.sha: $(OUT)/5_5_route.odb flow/scripts/7_antenna.tcl $(COMMON) FORCE
-	$(call stamp,KIT FLOORPLAN ROUTING)
-
-$(OUT)/5_6_antenna.odb: $(STAMPS)/antenna.sha
-	STAGE_IN=$(OUT)/5_5_route.odb OUT=$@ REPORTS=$(REPORTS) \
-	  $(OPENROAD) -log $(OUT)/5_6_antenna.log flow/scripts/7_antenna.tcl
-
 # ECO after routing: repair of setup, hold and the electrical limits against the routed parasitics,
-# then an incremental route. It stops with an error if routing or antennas are left unclean.
+# then an incremental route with antenna repair. The second round starts from the first round's
+# extraction and changes nothing where that is clean. A round stops with an error if routing or
+# antennas are left unclean.
 eco: $(OUT)/5_7_eco.odb
 
-$(STAMPS)/eco.sha: $(OUT)/5_6_antenna.odb flow/scripts/7_eco.tcl $(POST_PLACE) FORCE
+$(STAMPS)/eco_1.sha: $(OUT)/5_5_route.odb flow/scripts/7_eco.tcl $(POST_PLACE) FORCE
 	$(call stamp,KIT FLOORPLAN HOLD ROUTING)
 
-$(OUT)/5_7_eco.odb: $(STAMPS)/eco.sha
-	STAGE_IN=$(OUT)/5_6_antenna.odb OUT=$@ SDC=flow/sdc/func.sdc SPEF=$(OUT)/5_7_eco.spef REPORTS=$(REPORTS) \
+$(OUT)/5_6_eco.odb: $(STAMPS)/eco_1.sha
+	STAGE_IN=$(OUT)/5_5_route.odb OUT=$@ ROUND=1 SDC=flow/sdc/func.sdc SPEF=$(OUT)/5_6_eco.spef REPORTS=$(REPORTS) \
+	  $(OPENROAD) -log $(OUT)/5_6_eco.log flow/scripts/7_eco.tcl
+
+$(STAMPS)/eco_2.sha: $(OUT)/5_6_eco.odb flow/scripts/7_eco.tcl $(POST_PLACE) FORCE
+	$(call stamp,KIT FLOORPLAN HOLD ROUTING)
+
+$(OUT)/5_7_eco.odb: $(STAMPS)/eco_2.sha
+	STAGE_IN=$(OUT)/5_6_eco.odb OUT=$@ ROUND=2 SDC=flow/sdc/func.sdc SPEF=$(OUT)/5_7_eco.spef REPORTS=$(REPORTS) \
 	  $(OPENROAD) -log $(OUT)/5_7_eco.log flow/scripts/7_eco.tcl
 
 # The final netlist is the hand-off netlist for simulation; the parasitics file serves the project's

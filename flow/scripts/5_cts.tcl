@@ -5,7 +5,7 @@ read_sdc $::env(SDC)
 source /opt/signoff/sdc.tcl
 
 # TRIAL SETTINGS
-foreach {name value} {TRUNK_STEP 700 BUFFER_DISTANCE 400 SRAM_LEAD 0.5 SKEW_BUDGET 0.36 TCK_FLOOR 3.3 CORE_SPREAD 0.40 LEAF_SPAN 350} {
+foreach {name value} {TRUNK_STEP 700 BUFFER_DISTANCE 400 SRAM_LEAD 0.5 SKEW_BUDGET 0.36 TCK_PORT_GAP 0.8 CORE_SPREAD 0.40 LEAF_SPAN 350} {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
   }
@@ -610,12 +610,17 @@ proc balance {iterm offset unit} {
   return 0
 }
 
+# Clock nets are routed on Metal4 and Metal5. On run 24's tree the platform's clock wire estimate
+# (2.49 ohm/um, Metal4 has 0.63) put the clock of u_sp_mem[0] 0.62 ns and the latest register 0.37 ns
+# later than routed at the slow corner, so that the SRAM came out 0.74 ns ahead of that register. With
+# Metal4's values the errors were 0.22 and 0.11 ns, so balancing estimates clock wires as Metal4.
+set_wire_rc -clock -layer Metal4
 set_propagated_clock [all_clocks]
 set sram_lead $::env(SRAM_LEAD)
 set delay_unit 0.08
 # tck registers within this much of the latest one are left alone. A buffer ahead of a leaf driver,
 # whose input is a sg13g2_buf_16, takes about 0.12 ns.
-set tck_spread 0.40
+set tck_spread 0.30
 set tck_unit 0.12
 set sram_buffers {}
 set sram_interface {}
@@ -716,11 +721,16 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   set tck_latest [tcl::mathfunc::max {*}[dict values $tck_latency]]
   set tck_earliest [tcl::mathfunc::min {*}[dict values $tck_latency]]
   # The latest register of the first pass stays the reference, so that a string that comes out long
-  # does not raise the goal for all the others. The reference is TCK_FLOOR at least, because in shift
-  # the scan ports' registers take tck through the core and carrier trees, about 1.5 ns later than the
-  # boundary-scan cells on the same ports at the slow corner (run 22).
+  # does not raise the goal for all the others. In shift the scan ports' first and last flops take tck
+  # through the core and carrier trees, and the port skew allows them 1.2 ns against the boundary-scan
+  # cells on the same ports, so the reference is at least TCK_PORT_GAP below the mean core register.
+  # Run 28 aimed the tck leaves at a fixed 3.3 ns instead, with strings of up to eleven buffers ahead of
+  # the TAP. Legalization spread them over the crowded TAP area (5 to 24 fF a stage once routed), and
+  # the latest tck register, 2.87 ns on the estimate, routed at 3.97 ns.
   if {$pass == 1} {
-    set tck_reference [expr {max($tck_latest, $::env(TCK_FLOOR))}]
+    set tck_reference [expr {max($tck_latest, $register_mean - $::env(TCK_PORT_GAP))}]
+    puts [format "  tck reference %.3f ns (latest tck register %.3f ns, mean core register %.3f ns)" \
+      $tck_reference $tck_latest $register_mean]
   }
   if {!$measure_only} {
     dict for {net range} $leaves {

@@ -15,6 +15,8 @@ foreach name $MACRO_NAMES {
 }
 read_db $::env(STAGE_IN)
 source $PLATFORM_DIR/setRC.tcl
+# clock wires as the tree stage balanced them
+set_wire_rc -clock -layer Metal4
 set_dont_use $DONT_USE
 set_routing_layers -signal $SIGNAL_LAYER_MIN-$SIGNAL_LAYER_MAX -clock Metal4-$SIGNAL_LAYER_MAX
 set reports $::env(REPORTS)

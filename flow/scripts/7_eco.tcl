@@ -4,6 +4,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set reports $::env(REPORTS)
 file mkdir $reports
+set eco_name 7_eco_$::env(ROUND)
 
 # LAYERS
 # The same layers and adjustments as the routes before, so that the rerouted nets see the same capacity.
@@ -98,9 +99,9 @@ remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
 read_routed_parasitics $::env(STAGE_IN) ${spef_base}_before
-report_corners $reports/7_eco_before.rpt
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 > $reports/7_eco_before_setup.rpt
-report_checks -path_delay min -corner fast -digits 3 > $reports/7_eco_before_hold.rpt
+report_corners $reports/${eco_name}_before.rpt
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 > $reports/${eco_name}_before_setup.rpt
+report_checks -path_delay min -corner fast -digits 3 > $reports/${eco_name}_before_hold.rpt
 
 # ELECTRICAL REPAIR
 # The scan-enable and test-mode trees are constant in this mode, and repair_design passes over constant
@@ -163,7 +164,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 puts "hold delay cells: $delay_cells"
-report_corners $reports/7_eco_repaired.rpt
+report_corners $reports/${eco_name}_repaired.rpt
 
 # LEGALIZATION
 # Unchanged cells are locked, so that only new and resized cells move and the wires of every other net
@@ -215,7 +216,7 @@ foreach net [$block getNets] {
   }
 }
 puts "nets touched: [llength $touched_nets], wires removed: [remove_wires $touched_nets]"
-global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion.rpt
 
 # ANTENNAS AND FILL
 # Antenna repair writes wires along the global route, at gcell centres and off the pin access points,
@@ -238,19 +239,19 @@ check_placement -verbose
 
 # DETAILED ROUTE
 set start [clock seconds]
-detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter $DROUTE_END_ITER -verbose 1
+detailed_route -output_drc $reports/${eco_name}_drc.rpt -droute_end_iter $DROUTE_END_ITER -verbose 1
 puts "runtime detailed_route [expr {[clock seconds] - $start}] s"
 
 # ANTENNAS AFTER ROUTING
-set antenna_nets [check_antennas -report_file $reports/7_eco_antenna_1.rpt]
+set antenna_nets [check_antennas -report_file $reports/${eco_name}_antenna_1.rpt]
 for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
   puts "antenna round $round: $antenna_nets nets"
   remove_fillers
   repair_antennas -ratio_margin 30
   filler_placement $FILL_CELLS
   global_connect
-  detailed_route -output_drc $reports/7_eco_drc_$round.rpt -droute_end_iter $DROUTE_END_ITER -verbose 1
-  set antenna_nets [check_antennas -report_file $reports/7_eco_antenna_[expr {$round + 1}].rpt]
+  detailed_route -output_drc $reports/${eco_name}_drc_$round.rpt -droute_end_iter $DROUTE_END_ITER -verbose 1
+  set antenna_nets [check_antennas -report_file $reports/${eco_name}_antenna_[expr {$round + 1}].rpt]
 }
 
 # ROUTING RESULT
@@ -266,6 +267,6 @@ write_db $::env(OUT)
 
 # REPORTS
 read_routed_parasitics $::env(OUT) $spef_base
-report_corners $reports/7_eco.rpt
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 > $reports/7_eco_setup.rpt
-report_checks -path_delay min -corner fast -digits 3 > $reports/7_eco_hold.rpt
+report_corners $reports/${eco_name}.rpt
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 > $reports/${eco_name}_setup.rpt
+report_checks -path_delay min -corner fast -digits 3 > $reports/${eco_name}_hold.rpt
