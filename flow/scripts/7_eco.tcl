@@ -114,6 +114,81 @@ set start [clock seconds]
 repair_design -slew_margin 20 -cap_margin 20
 repair_design -slew_margin 20 -cap_margin 20
 puts "runtime repair_design [expr {[clock seconds] - $start}] s"
+
+# LEFTOVER SLOPES AND LOADS
+# repair_design plans its buffers on Steiner trees of its own and passes over some nets that the
+# extraction puts over their limits. In run 27 these were three SRAM inputs at up to 0.647 ns against
+# the macros' 0.595 ns, and an o21ai_1 driving 2.87 ns into a long wire. The driver of each such net is
+# sized up to twice its drive or more, and where the kit has no stronger size, an sg13g2_buf_4 beside it
+# takes the whole net. SRAM inputs are held to 0.50 ns, because the rerouted nets read a little
+# differently at sign-off.
+proc stronger_master {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base drive]} {
+    return NULL
+  }
+  foreach size {2 4 8 16} {
+    set candidate [[ord::get_db] findMaster ${base}_$size]
+    if {$size >= 2 * $drive && $candidate ne "NULL"} {
+      return $candidate
+    }
+  }
+  return NULL
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set electrical_nets [dict create]
+report_check_types -max_slew -max_capacitance -violators -no_line_splits > $reports/${eco_name}_leftover.rpt
+set stream [open $reports/${eco_name}_leftover.rpt]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && ![string match */pad $name]} {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    dict set electrical_nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+}
+close $stream
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [get_property $pin slew_max] > 0.50} {
+    dict set electrical_nets [$net getName] $net
+  }
+}
+set sized 0
+set buffered 0
+dict for {name net} $electrical_nets {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || [$net isDoNotTouch] || [[$driver getInst] isDoNotTouch]} {
+    puts "left alone: $name"
+    continue
+  }
+  set inst [$driver getInst]
+  set master [stronger_master [[$inst getMaster] getName]]
+  if {$master ne "NULL"} {
+    puts "sized up: [$inst getName] [[$inst getMaster] getName] to [$master getName] on $name"
+    replace_cell [$inst getName] [$master getName]
+    incr sized
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_slope_$buffered -net_name eco_slope_net_$buffered
+  puts "buffered: [$inst getName] [[$inst getMaster] getName] on $name, [llength $loads] loads"
+  incr buffered
+}
+puts "leftover slopes and loads: [dict size $electrical_nets] nets, $sized drivers sized up, $buffered buffered"
+
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # SETUP AND HOLD
@@ -121,9 +196,18 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # values are restored for it, because most of those nets carry no more than that once extracted, and
 # the margin covers the rest. Buffer removal and buffering stay out, so that timing repair only resizes
 # cells and swaps pins, and fewer nets are routed again.
+# The second round mends only what the first round's route left, with small margins, so that it
+# changes few cells and leaves a clean database as it is.
+if {$::env(ROUND) == 1} {
+  set setup_margin 0.2
+  set hold_margin $HOLD_MARGIN
+} else {
+  set setup_margin 0.05
+  set hold_margin 0.02
+}
 source $PLATFORM_DIR/setRC.tcl
 set start [clock seconds]
-repair_timing -setup -setup_margin 0.2 -sequence "sizeup,swap,clone"
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,clone"
 puts "runtime repair_timing -setup [expr {[clock seconds] - $start}] s"
 
 # With both corners in one session the forwarded result clock mixes their latencies, and the result
@@ -132,7 +216,7 @@ puts "runtime repair_timing -setup [expr {[clock seconds] - $start}] s"
 # session and of its reports.
 set_false_path -hold -to [all_outputs]
 set start [clock seconds]
-repair_timing -hold -hold_margin $HOLD_MARGIN -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 puts "runtime repair_timing -hold [expr {[clock seconds] - $start}] s"
 
 # REMAINING HOLD
@@ -166,29 +250,18 @@ for {set round 0} {$round < 4} {incr round} {
 puts "hold delay cells: $delay_cells"
 report_corners $reports/${eco_name}_repaired.rpt
 
-# LEGALIZATION
-# Unchanged cells are locked, so that only new and resized cells move and the wires of every other net
-# stay valid.
+# CHANGED CELLS
+# The first round always routes, because the routed database still has the antenna violations that
+# the route stage left. A second round that touches no net keeps the first round's database.
 set changed [dict create]
-set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
     dict set changed $name 1
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
 puts "new or resized cells: [dict size $changed]"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# TOUCHED NETS
-# A net whose pins changed or moved loses its wires, so that the router connects it afresh.
 proc remove_wires {nets} {
   set removed 0
   foreach net $nets {
@@ -199,6 +272,10 @@ proc remove_wires {nets} {
   }
   return $removed
 }
+
+# TOUCHED NETS
+# A net whose pins changed, or that reaches a changed cell, loses its wires, so that the router connects
+# it afresh. Pin swaps change nets without changing a cell.
 set touched_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -215,53 +292,77 @@ foreach net [$block getNets] {
     lappend touched_nets $net
   }
 }
-puts "nets touched: [llength $touched_nets], wires removed: [remove_wires $touched_nets]"
-global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion.rpt
+puts "nets touched: [llength $touched_nets]"
 
-# ANTENNAS AND FILL
-# Antenna repair writes wires along the global route, at gcell centres and off the pin access points,
-# into every net that has none, and leaves them there because the rest of the design is routed. The
-# detailed router takes them for real routing, so that it starts from tens of thousands of violations
-# and stops on pins that such a wire reaches outside their access points (DRT-1231). They are removed
-# again before routing.
-set unrouted_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
-    lappend unrouted_nets $net
+if {$::env(ROUND) == 1 || [llength $touched_nets] > 0} {
+  # LEGALIZATION
+  # Unchanged cells are locked, so that only new and resized cells move and the wires of every other net
+  # stay valid.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-repair_antennas -ratio_margin 30 -iterations 5
-puts "global-route wires removed: [remove_wires $unrouted_nets]"
-check_placement -verbose
-filler_placement $FILL_CELLS
-global_connect
-check_placement -verbose
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 
-# DETAILED ROUTE
-set start [clock seconds]
-detailed_route -output_drc $reports/${eco_name}_drc.rpt -droute_end_iter $DROUTE_END_ITER -verbose 1
-puts "runtime detailed_route [expr {[clock seconds] - $start}] s"
+  puts "wires removed: [remove_wires $touched_nets]"
+  global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion.rpt
 
-# ANTENNAS AFTER ROUTING
-set antenna_nets [check_antennas -report_file $reports/${eco_name}_antenna_1.rpt]
-for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
-  puts "antenna round $round: $antenna_nets nets"
-  remove_fillers
-  repair_antennas -ratio_margin 30
+  # ANTENNAS AND FILL
+  # Antenna repair writes wires along the global route, at gcell centres and off the pin access points,
+  # into every net that has none, and leaves them there because the rest of the design is routed. The
+  # detailed router takes them for real routing, so that it starts from tens of thousands of violations
+  # and stops on pins that such a wire reaches outside their access points (DRT-1231). They are removed
+  # again before routing.
+  set unrouted_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+      lappend unrouted_nets $net
+    }
+  }
+  repair_antennas -ratio_margin 30 -iterations 5
+  puts "global-route wires removed: [remove_wires $unrouted_nets]"
+  check_placement -verbose
   filler_placement $FILL_CELLS
   global_connect
-  detailed_route -output_drc $reports/${eco_name}_drc_$round.rpt -droute_end_iter $DROUTE_END_ITER -verbose 1
-  set antenna_nets [check_antennas -report_file $reports/${eco_name}_antenna_[expr {$round + 1}].rpt]
-}
+  check_placement -verbose
 
-# ROUTING RESULT
-# A database with routing or antenna violations is kept under another name for inspection, and the
-# stage fails.
-set route_violations [drt::detailed_route_num_drvs]
-puts "routing violations: $route_violations, antenna violations: $antenna_nets nets"
-if {$route_violations > 0 || $antenna_nets > 0} {
-  write_db [file rootname $::env(OUT)]_failed.odb
-  error "routing left $route_violations violations and $antenna_nets antenna nets"
+  # DETAILED ROUTE
+  set start [clock seconds]
+  detailed_route -output_drc $reports/${eco_name}_drc.rpt -droute_end_iter $DROUTE_END_ITER -verbose 1
+  puts "runtime detailed_route [expr {[clock seconds] - $start}] s"
+
+  # ANTENNAS AFTER ROUTING
+  set antenna_nets [check_antennas -report_file $reports/${eco_name}_antenna_1.rpt]
+  for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
+    puts "antenna round $round: $antenna_nets nets"
+    remove_fillers
+    repair_antennas -ratio_margin 30
+    filler_placement $FILL_CELLS
+    global_connect
+    detailed_route -output_drc $reports/${eco_name}_drc_$round.rpt -droute_end_iter $DROUTE_END_ITER -verbose 1
+    set antenna_nets [check_antennas -report_file $reports/${eco_name}_antenna_[expr {$round + 1}].rpt]
+  }
+
+  # ROUTING RESULT
+  # A database with routing or antenna violations is kept under another name for inspection, and the
+  # stage fails.
+  set route_violations [drt::detailed_route_num_drvs]
+  puts "routing violations: $route_violations, antenna violations: $antenna_nets nets"
+  if {$route_violations > 0 || $antenna_nets > 0} {
+    write_db [file rootname $::env(OUT)]_failed.odb
+    error "routing left $route_violations violations and $antenna_nets antenna nets"
+  }
+} else {
+  puts "no net touched: the routed database stands"
+  filler_placement $FILL_CELLS
+  global_connect
 }
 write_db $::env(OUT)
 
