@@ -152,7 +152,12 @@ Balancing
 
 After the build, ``5_cts.tcl`` measures the slow-corner latency of every
 register (the mean of early and late, as the port budgets count it) and
-balances four kinds of load. Every change moves the arrivals, so it does
+balances four kinds of load. It estimates clock wires with Metal4's values
+(0.63 ohm and 0.166 fF per micron), because the clock is routed on Metal4
+and Metal5. On run 24's tree the platform's clock wire values put the clock
+of ``u_sp_mem[0]`` 0.62 ns and the latest register 0.37 ns later than
+routed, and Metal4's values 0.22 and 0.11 ns (run 28). The hold stage uses
+the same values. Every change moves the arrivals, so it does
 this in up to five passes, and a sixth pass only measures.
 
 * Clock gates. A gate whose registers are early against the mean of all
@@ -176,14 +181,18 @@ this in up to five passes, and a sixth pass only measures.
   SRAMs and routed to 0.686 ns of core skew.
 * tck leaves. The TAP sits beside the tck pad and the boundary-scan cells
   round the ring, so the rising tree spreads by 0.6 ns. Every leaf net (one
-  that drives registers alone) whose earliest register is more than 0.40 ns
+  that drives registers alone) whose earliest register is more than 0.30 ns
   below the reference gets ``sg13g2_buf_1`` ahead of its driver, as far as
   its own latest register allows. A leaf that comes out later than the
   reference loses a buffer. The reference is the latest tck register of the
-  first pass, but at least 3.3 ns (``TCK_FLOOR``). In shift the first and
-  last flops of each chain take tck through the core and carrier trees,
-  and in run 22 they came 1.48 ns after the boundary-scan cells on the same
-  ports, against the 1.2 ns that the port skew allows at 40 ns.
+  first pass, but no lower than 0.8 ns (``TCK_PORT_GAP``) below the mean
+  core register. In shift the first and last flops of each chain take tck
+  through the core and carrier trees, and the port skew allows them 1.2 ns
+  against the boundary-scan cells on the same ports at 40 ns (in run 22
+  they came 1.48 ns apart). Runs 22 to 28 used a fixed floor of 3.3 ns
+  instead. In run 28 it strung up to eleven buffers ahead of the TAP, which
+  legalization spread over the crowded TAP area, and the latest tck
+  register, 2.87 ns on the estimate, routed at 3.97 ns.
 
 Before balancing, the tck registers of a leaf net above the test clock muxes
 get buffers of their own when the driver stands 100 um or more from their

@@ -119,9 +119,9 @@ puts "runtime repair_design [expr {[clock seconds] - $start}] s"
 # repair_design plans its buffers on Steiner trees of its own and passes over some nets that the
 # extraction puts over their limits. In run 27 these were three SRAM inputs at up to 0.647 ns against
 # the macros' 0.595 ns, and an o21ai_1 driving 2.87 ns into a long wire. The driver of each such net is
-# sized up to twice its drive or more, and where the kit has no stronger size, an sg13g2_buf_4 beside it
-# takes the whole net. SRAM inputs are held to 0.50 ns, because the rerouted nets read a little
-# differently at sign-off.
+# sized up to twice its drive or more, and where the kit has no stronger size (an SRAM output, for
+# one), an sg13g2_buf_4 at its output pin takes the whole net. SRAM inputs are held to 0.50 ns,
+# because the rerouted nets read a little differently at sign-off.
 proc stronger_master {master} {
   if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base drive]} {
     return NULL
@@ -180,9 +180,10 @@ dict for {name net} $electrical_nets {
       lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
-  lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+  set box [$driver getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list $x $y] \
     -buffer_name eco_slope_$buffered -net_name eco_slope_net_$buffered
   puts "buffered: [$inst getName] [[$inst getMaster] getName] on $name, [llength $loads] loads"
   incr buffered
