@@ -23,9 +23,10 @@ in ``design.json`` from the project's root.
 Bench structure
 ---------------
 
-Clocks are free-running from time 0: core_clk at ``+period_ns`` (8.333 ns
-unless the sign-off tool appends another value), car_clk at 10.0 ns with an
-offset of 3.1 ns, tck at 40.0 ns. rst_n and trst_n start low.
+core_clk is free-running from time 0 at ``+period_ns`` (8.333 ns unless the
+sign-off tool appends another value). car_clk runs at 10.0 ns with an offset
+of 3.1 ns and tck at 40.0 ns, each on a fixed grid from time 0. rst_n and
+trst_n start low.
 
 ================= ==========================================================
 part              behaviour
@@ -42,6 +43,27 @@ TAP master        TMS and TDI changed on the falling edge of tck, TDO sampled
 result monitor    samples on every rising edge of res_clk and checks each
                   word against the expected list of its channel and kind
 ================= ==========================================================
+
+Most of the simulation time goes to clock edges, whether or not any logic
+moves. In every run except ``workload`` and ``tap`` the bench therefore stops
+car_clk and tck low where nothing needs them, and starts them again on their
+grid, so every edge falls where a free-running clock's would:
+
+* tck runs only for the TAP steps of the script (TAP_RESET, IDCODE and
+  MBIST). It stops after the falling edge that follows the return to
+  Run-Test/Idle, which also ends the one-period MBIST request.
+* car_clk stops 16 edges after the last carrier before a gap of more than
+  40 idle cycles and starts 8 edges before the next carrier. It also stops
+  16 edges after the end of the stream.
+* car_clk stops 16 edges after the stream parks at a marker and starts when
+  the script releases it. The next carrier then comes at least four edges
+  after the restart, because an ingress reset released while the stream was
+  parked needs car_clk edges to pass its synchronizer.
+
+The interface gives car_clk as free-running. The stops come only when the
+last carrier has reached the core, so the write side of the ingress, the
+only logic on car_clk, holds still. ``workload`` keeps both clocks running
+because it gives the activity for power, and ``tap`` uses tck throughout.
 
 The script runs in order. Writes that must land at a given point of the
 carrier stream are made while the stream is parked at a marker, so the
@@ -123,21 +145,33 @@ channel to fall behind do so by spreading its carriers, never by starting
 symbols early.
 
 With that spacing every symbol costs 112 us of simulated time, and an SPI
-frame costs 7.5 us. Verilator simulates the chip at about 250 to 300 us per
-second, so the runs are kept short:
+frame costs 7.5 us. On the shared machine Verilator simulates the chip at
+about 200 to 400 us per second, fastest while only core_clk runs and slowest
+while the carriers of several channels flow, so the runs are kept short:
 
 * Channels that do not test the Doppler estimator load only the first 8 or
   12 words of their CP table (CP_COUNT set to match).
 * Registers that keep their reset value of 0 are not written by the set-up.
+  A channel that makes no profile in its run also leaves FT_MARGIN,
+  PATH_SHIFT and the rho thresholds at reset.
 * Runs that only need profiles use PP2 (Dy = 2), whose first 1K profile comes
   with the fifth symbol instead of the seventh.
 * Each run makes the fewest profiles that show its case, mostly one per
   channel.
+* Where the channels of a run need different numbers of symbols (``agc``
+  and ``patterns``), the later ones join the stream while it runs. Their
+  set-up frames are sent while the running channels' symbols flow, and the
+  stream parks at the next symbol start of those channels for the write to
+  CONTROL that enables them (``join`` in the generator). If the set-up takes
+  longer than a symbol period, the stream waits at that marker, which only
+  spaces the symbols further apart.
 
 Before frame counting the twelve runs took about 9 ms of simulated time. The
 frame rules add two 1K symbols before the first profile of every run, the
 FRAME and PN writes of every DVB-T2 channel and the longer ``p2`` and
-``length`` cases, and the runs now take 13.0 ms, over the 40 s (see Status).
+``length`` cases, which brought the runs to 13.2 ms. The clock stops, the
+joins, the shorter ``spi`` and ``resets`` cases and the compact symbols of
+channel 3 in ``length`` bring them to 12.4 ms (see Status).
 
 Frames, PN chips and timing moves
 ---------------------------------
@@ -158,7 +192,8 @@ that holds the P2 run and the symbols up to the first profile, so the table
 takes one SP word for 1K and 8K and two for 2K and 4K. ``p2`` uses frames of
 6 symbols on channel 2 and 4 on channel 1, and ``length`` of 16. Channel 1
 of ``patterns`` runs past its frame length and so takes a P2 symbol of a
-locked frame in mid-run.
+locked frame in mid-run, followed by a profile from the row kept across
+it.
 
 2K, 4K and 8K frames carry the standard's 8, 4 and 2 P2 symbols. 1K frames
 carry one P2 symbol instead of 16, because a P2 run of 16 symbols costs
@@ -211,7 +246,8 @@ quantized with a unit-power data cell at 256.
        stepping 256, 128, 512 and 90, gain word after reset -1.0, loop
        shift 1. Channels 1 and 2, with no CP entries and loop shift 0,
        2 symbols each: target 0xFFFF from +127.0, and target 0 from
-       -127.0.
+       -127.0. Channels 1 and 2 are set up while channel 0's first symbol
+       flows and send with its second and third.
      - every gain word, the gain word held at 0x7FFF and 0x8000, rho of a
        channel without CPs, GAIN and the other read-back registers
      - budget
@@ -234,7 +270,10 @@ quantized with a unit-power data cell at 256.
        symbol of channel 3, the host holds channel 3 in reset, changes it to
        1K PP2 and releases it, while the others go on. The 8K symbol wrote
        every other slot of all 512, the 1K symbols from the new frame start
-       fill the first 143.
+       fill the first 143. Channels 0 and 3 start together, channel 2 joins
+       one symbol period later and channel 1 two, so the run takes the 12
+       symbols of channel 0. Channel 1 runs for 10 symbols, past the P2
+       symbol of its second frame.
      - profiles of Dy = 2 and Dy = 4 patterns; the 1K profile of channel 3
        with the stale 8K slots loaded as zeros; DELAY, RMS_DELAY, STEERING
      - R2-4
@@ -289,8 +328,10 @@ quantized with a unit-power data cell at 256.
        600 (short); STATUS read, cleared and read. Channel 1 with
        FT_APPLY = 1: a front end that moves its window by each nonzero
        timing word at the first car_sym after the word. Channel 3, without
-       noise: carriers every 12th car_clk edge, so a symbol spans 91% of the
-       spacing, ending just after channel 1.
+       noise: in the symbol of its first profile and the next one, carriers
+       every 12th car_clk edge, so a symbol spans 91% of the spacing,
+       ending just after channel 1. Its other symbols come one carrier per
+       edge together with channel 0.
      - length-error bit, no words for the short symbol, a gain word and no
        profile for the long one; channel 1: DOPPLER after the moved symbol
        and after the first symbol measured behind the move, exactly and at
@@ -299,11 +340,11 @@ quantized with a unit-power data cell at 256.
        symbol
      - DR-4, R2-1, R2-2
    * - spi
-     - While one channel runs: CHIP_ID and CONTROL, all channel registers
-       and two seeds of an idle channel written and read back, an unlisted
-       address, CP gaps of the running channel, SP and CP memory words of an
-       idle channel written and read back, frames cut after 40, 55 and 30
-       bits, two writes to one register.
+     - While one PP2 channel runs (5 symbols): CHIP_ID and CONTROL, all
+       channel registers and two seeds of an idle channel written and read
+       back, an unlisted address, CP gaps of the running channel, SP and CP
+       memory words of an idle channel written and read back, frames cut
+       after 40, 55 and 30 bits, two writes to one register.
      - every read; the cut frames write nothing; PATH_SHIFT 0, so no bin
        is a path and the profile gives first path and maximum delay 0
      - DR-16
@@ -326,7 +367,9 @@ quantized with a unit-power data cell at 256.
        while carriers flow with IDCODE right after; ingress reset in
        mid-symbol; rst_n in mid-symbol while
        carriers flow with CHIP_ID read in the first allowed cycle, then
-       channel 0 set up again for one symbol.
+       channel 0 set up again for one symbol. That set-up writes only
+       CARRIERS, MODE and the AGC registers, because the symbol gives a
+       gain word and nothing else.
      - words after each reset, dropped profile, GAIN back to its reset
        value, CHIP_ID, CONTROL back to 0
      - DR-4, DR-14
@@ -537,46 +580,59 @@ Open points of the interface
 Status
 ------
 
-The figures below come from the sign-off bench check
-(``signoff run signoff/pma_chip.toml --only lock,design,bench``) on the tree
-of commit c1c353a with the run files of this document, with Verilator 5.046.
-All twelve runs pass. The check still fails on the pending row of
-``length``, under which nothing fails any more. The runs took 50.9 s
-together (``rtl_simulation_s``) for 13.0 ms of simulated time, and 52.1 s in
-a second check, on a shared machine with a load of 16 to 18 on 15 cores, so
-the bench is over its 40 s. Before frame counting the same check took
-36.2 s (commit 79b72e8).
+The figures below come from the sign-off bench and coverage check
+(``signoff run signoff/pma_chip.toml --only bench,coverage``) on this tree,
+with the run files of this document and Verilator 5.046. All twelve runs
+pass. The runs took 45.5 s together (``rtl_simulation_s``) for 12.4 ms of
+simulated time, on the shared machine with a load of about 16 on its 15
+cores, so at that load the bench is still over its 40 s. Right after it, at
+the same load, the bench check (``--only bench``) on the tree of commit
+0944a97, with free-running clocks and the run files from before the changes
+described under Symbol spacing and run length, took 59.6 s for 13.2 ms. A
+second pair of bench checks half an hour later, at a load of about 12, took
+44.4 s for this tree and 57.6 s for commit 0944a97. The run times on this
+machine vary by a quarter or more with its load, so only checks made side by
+side compare. The figures of a run are unchanged where its reads are.
 
-========== ====== ========= ===================================================
-run        result simulated figures
-========== ====== ========= ===================================================
-workload   pass   1,585 us  profile latency 12,232 core cycles, AGC latency 16
-agc        pass   659 us
-mbist      pass   578 us    MBIST 20,491 cycles, no failure, rho 0x3FFF, 17 polls
-                            while the test runs
-patterns   pass   2,195 us
-isdbt      pass   760 us    maximum echo delay 232 bins, first path -1
-echo       pass   933 us    maximum echo delay 234 bins, first path -2
-fading     pass   1,114 us  rho 16,381 and depth code 3 (still), rho 7,480 and
-                            code 0 (fading), rho 16,381 (weak channel)
-p2         pass   1,460 us  rho 15,379 of channel 2 after the second data
-                            symbol behind the P2 run, SP slots 1 to 3 keep
-                            the words written before the run; channel 1
-                            gives profiles for symbols 6, 7 and 9
-length     pass   1,610 us  rho of channel 1 16,381 after the moved symbol and
-                            16,380 after the first measured one, RMS_DELAY of
-                            channel 3 0x01EB
-spi        pass   888 us
-tap        pass   18 us
-resets     pass   1,398 us
-========== ====== ========= ===================================================
+========== ====== ========= ========= ====== ====== ==================================
+run        result simulated was       time   was    figures
+========== ====== ========= ========= ====== ====== ==================================
+workload   pass   1,585 us  1,585 us  7.3 s  8.0 s  profile latency 12,232 core
+                                                    cycles, AGC latency 16
+agc        pass   508 us    659 us    2.8 s  2.7 s
+mbist      pass   548 us    578 us    2.0 s  3.1 s  MBIST 20,491 cycles, no failure,
+                                                    rho 0x3FFF, 17 polls while the
+                                                    test runs
+patterns   pass   1,902 us  2,195 us  8.7 s  13.0 s
+isdbt      pass   761 us    761 us    4.5 s  4.3 s  maximum echo delay 232 bins,
+                                                    first path -1
+echo       pass   934 us    934 us    3.0 s  5.3 s  maximum echo delay 234 bins,
+                                                    first path -2
+fading     pass   1,085 us  1,115 us  3.7 s  5.6 s  rho 16,381 and depth code 3
+                                                    (still), rho 7,480 and code 0
+                                                    (fading), rho 16,381 (weak
+                                                    channel)
+p2         pass   1,460 us  1,460 us  6.7 s  9.0 s  rho 15,379 of channel 2 after
+                                                    the second data symbol behind
+                                                    the P2 run, SP slots 1 to 3
+                                                    keep the words written before
+                                                    the run; channel 1 gives
+                                                    profiles for symbols 6, 7 and 9
+length     pass   1,584 us  1,611 us  5.4 s  8.5 s  rho of channel 1 16,381 after
+                                                    the moved symbol and 16,380
+                                                    after the first measured one,
+                                                    RMS_DELAY of channel 3 0x01EB
+spi        pass   679 us    896 us    2.2 s  4.4 s
+tap        pass   55 us     55 us     0.2 s  0.2 s
+resets     pass   1,341 us  1,399 us  4.1 s  6.9 s
+========== ====== ========= ========= ====== ====== ==================================
 
-The ``p2`` row comes from a later check (``signoff run signoff/pma_chip.toml
---only bench``) on the tree of commit bda7a92 with the two-channel ``p2``
-case, in which all twelve runs passed in 49 s together with a load of about
-18 on the machine. On the same build the single-channel case of bda7a92
-simulated 1,338 us. Channel 1 adds 122 us, almost all of it set-up writes,
-because its 1K symbols fit between channel 2's.
+The runs of one check go three at a time, and under this load a single
+run's time moves by a quarter or more between checks (``isdbt``, whose clocks
+now stop and whose case is unchanged, came out slower here). Most of the gain
+comes from the clock stops, because the simulated time fell by only 6%.
+``workload`` keeps its clocks and its case, and at about 7 s it is now the
+second longest run.
 
 We also wrote eight of the runs (``workload``, ``agc``, ``mbist``, ``echo``,
 ``p2``, ``length``, ``spi`` and ``resets``) with the standard 16 P2 symbols
@@ -693,9 +749,22 @@ round RTL          bench                                         all (26)   cont
 7     5057d90      as round 6                                    25 of 30   15 of 20
 8     8b37784      MBIST_STAT checked while the test runs        26 of 30   15 of 20
 9     f9ab799      as round 8                                    26 of 30   14 of 20
+10    this tree    clock stops, joins in ``agc`` and             26 of 30   14 of 20
+                   ``patterns``, shorter ``spi``, ``resets`` and
+                   ``length``
 ===== ============ ============================================= ========== ==========
 
-Since round 8 both bars are met. In round 9 neither has a mutant to spare.
+Since round 8 both bars are met. In rounds 9 and 10 neither has a mutant to
+spare. Round 10 (``signoff run signoff/pma_chip.toml --only mutants``) ran on
+this tree and drew the same 50 mutants as the last mutant check on the bench
+before this round. The survivors are the same (9, 15, 18 and 30, and in control
+92, 98, 99, 103, 105 and 108). Mutant 22 now hangs the ``mbist`` run where it
+failed it, and ``length`` is now the first run to catch mutant 10. Which run
+reports first and whether a run fails or hangs first can change between two
+checks of the same bench: an earlier check of this round, on the bench
+before its last change (the failure message of a marker that the stream never
+reaches), gave the same survivors with four such differences.
+
 Round 8 added this check for a survivor of round 7:
 
 * ``sync_2ff.sv:21``, stage 2 of MBIST_STAT bit 18 (bit 4 of the cycle
@@ -748,9 +817,9 @@ These survive round 8, as in rounds 5 to 7:
      - ``sp_window.sv:92``, fill count of channel 3 not held at 16
      - The count wraps to 0 on the 32nd sign in a row and the 33rd good
        symbol gives no profile. 33 symbols at the minimum spacing need
-       3.7 ms in one run, 2.7 ms more than the longest run. At about 270 us
-       per second that adds about 10 s, and the bench already takes 34 to
-       37 s of its 40 s.
+       3.7 ms in one run, 1.8 ms more than the longest run (``patterns``).
+       At about 250 us per second that adds about 7 s to a bench that took
+       45.5 s in the check of Status.
    * - 29
      - ``sram_tp256x32.sv:49``, BIST_EN of port A not held low in test mode
      - Shows only with test_mode high while MBIST runs. The interface holds
@@ -826,7 +895,10 @@ Coverage
 Coverage (``signoff run ... --only coverage``) also needs every run to pass,
 so it ran on the same ``--without-misses`` files. Rounds 1 and 2 ran on the
 working tree on top of commit 87cbb30. Round 3 ran on commit c7b4b4e and
-again on commit 5057d90, with the same figures.
+again on commit 5057d90, with the same figures. Round 4 ran on this tree and
+on the tree of commit 0944a97 with the run files from before round 10 of the
+mutants. Both give the figures of round 4 and the same ten points left
+uncovered, so the shorter runs lose no line or branch.
 
 ===== ===================================================== =============== ===============
 round bench                                                 lines           branches
@@ -837,6 +909,8 @@ round bench                                                 lines           bran
                                                             2,267)          1,189)
 3     round 6 of the mutants, four exclusions               99.6% (2,289 of 99.5% (1,189 of
                                                             2,299)          1,195)
+4     round 10 of the mutants, three exclusions             99.2% (2,373 of 99.2% (1,229 of
+                                                            2,391)          1,239)
 ===== ===================================================== =============== ===============
 
 The new cases reach the saturation of the AGC gain word, rho of a channel

@@ -242,16 +242,23 @@ class Run:
 
 def configure(run, chan, mode, target=AGC_TARGET, shift=AGC_SHIFT, init=AGC_INIT, margin=FT_MARGIN,
               path_shift=PATH_SHIFT, thresholds=RHO_THRESHOLDS, sp_start=0, carriers=None, cp_entries=None,
-              frame_length=None, ft_apply=0):
-    """Set a channel up after reset; registers that keep their reset value of 0 are not written."""
+              frame_length=None, ft_apply=0, profiles=True, frames=True):
+    """Set a channel up after reset; registers that keep their reset value of 0 are not written.
+
+    A channel that makes no profile in its run (profiles False) keeps FT_MARGIN, PATH_SHIFT and the rho
+    thresholds at reset, and one that only gives gain words (frames False) also goes without FRAME and
+    the PN chips, because every SPI frame costs 7.5 us of simulated time.
+    """
     base = chain.channel_base(chan)
     frame_length = frame_length or default_frame_length(mode)
     words = mode.cp_table_words()[:cp_entries]
     run.modes[chan] = mode
     values = [mode_word(mode), carriers if carriers is not None else mode.carriers, sp_start, len(words), target,
-              (init << 16) | shift, margin, path_shift, thresholds[0] | thresholds[1] << 16, thresholds[2]]
-    if mode.std == channel.STD_DVBT2:
-        values += [frame_word(mode, frame_length), ft_apply]
+              (init << 16) | shift]
+    if profiles:
+        values += [margin, path_shift, thresholds[0] | thresholds[1] << 16, thresholds[2]]
+    if mode.std == channel.STD_DVBT2 and frames:
+        values += [0] * (0x0A - len(values)) + [frame_word(mode, frame_length), ft_apply]
     for offset, value in enumerate(values):
         if value:
             run.write(base + offset, value)
@@ -260,7 +267,7 @@ def configure(run, chan, mode, target=AGC_TARGET, shift=AGC_SHIFT, init=AGC_INIT
     if mode.std == channel.STD_ISDBT:
         for segment, seed in enumerate(mode.seeds):
             run.write(base + 0x10 + segment, channel.seed_register(seed))
-    else:
+    elif frames:
         load_pn_table(run, chan, frame_length)
     load_cp_table(run, chan, mode, cp_entries)
 
@@ -324,6 +331,18 @@ def change_mode(run, chan, mode, cp_entries=None):
 
 def enable(run, mask):
     run.write(0x0001, mask)
+
+
+def join(run, chans, mask):
+    """Enable more channels at the next symbol start of the running ones, with the stream parked.
+
+    The new channels are set up beforehand while the stream flows. If their SPI frames take longer, the
+    stream waits at the marker, which only spaces the symbols further apart.
+    """
+    run.space(chans)
+    run.pause()
+    enable(run, mask)
+    run.resume()
 
 
 class Source:
@@ -400,16 +419,21 @@ def run_workload():
 
 def run_agc():
     # Channels 1 and 2 have no CPs and drive the gain word into both limits.
+    # Channel 0 starts alone, and the other two are set up during its first
+    # symbol. None of the three makes a profile. Channels 1 and 2 keep frame
+    # counting, so their lock symbols are measured for rho without CPs.
     run = Run("agc")
     mode = channel.Mode(0, 0, 0)
     sources = [Source(mode, still(35.0, 21 + chan), 200 + chan) for chan in range(3)]
-    configure(run, 0, mode, init=0xFF00, shift=1, cp_entries=8)
-    configure(run, 1, mode, target=0xFFFF, shift=0, init=0x7F00, cp_entries=0)
-    configure(run, 2, mode, target=0, shift=0, init=0x8100, cp_entries=0)
-    enable(run, 0x7)
+    configure(run, 0, mode, init=0xFF00, shift=1, cp_entries=8, profiles=False)
+    enable(run, 0x1)
     run.resume()
+    configure(run, 1, mode, target=0xFFFF, shift=0, init=0x7F00, cp_entries=0, profiles=False)
+    configure(run, 2, mode, target=0, shift=0, init=0x8100, cp_entries=0, profiles=False)
     for number, scale in enumerate((256, 128, 512, 90)):
-        others = [(chan, sources[chan].next()) for chan in (1, 2)] if number < 2 else []
+        if number == 1:
+            join(run, [0, 1, 2], 0x7)
+        others = [(chan, sources[chan].next()) for chan in (1, 2)] if number in (1, 2) else []
         run.symbols([(0, sources[0].next(scale=scale))] + others)
     run.drain()
     readback(run, 0)
@@ -424,7 +448,7 @@ def run_mbist():
     # the divider's quotient bits fall short of all ones, so only its overflow
     # check gives 0x3FFF.
     source = Source(mode, channel.Channel([channel.Path(0.0)], seed=31), 300, scale=254)
-    configure(run, 0, mode, cp_entries=8)
+    configure(run, 0, mode, cp_entries=8, profiles=False)
     enable(run, 0x1)
     run.resume()
     run.symbols([(0, source.next())])
@@ -467,32 +491,55 @@ def run_patterns():
     # other slot of all 512, and then 1K PP2 from a new frame start, which
     # fills only the first 143 slots. Its 1K profile must load zeros for the
     # others. The other channels go on while the host reprograms channel 3.
+    #
+    # Channels 0 and 3 need the most symbols and start together. Channels 2
+    # and 1 join one symbol period apart, each set up while the ones before
+    # it run. Channel 1 goes on past its frame length to the profile after
+    # the P2 symbol of its second frame, from a row kept across it.
     run = Run("patterns")
     modes = [channel.Mode(0, 1, 1), channel.Mode(0, 0, 3), channel.Mode(0, 2, 4), channel.Mode(0, 3, 1)]
     sources = []
     for chan, mode in enumerate(modes):
         test_channel = channel.Channel([channel.Path(0.0), channel.Path(12.0, -8.0)], snr_db=35.0, seed=40 + chan)
         sources.append(Source(mode, test_channel, 400 + chan))
-        configure(run, chan, mode, cp_entries=8)
-    enable(run, 0xF)
-    run.resume()
     first = P2_COUNT[modes[3].fft] + 3
-    for _ in range(first):
-        run.symbols([(chan, sources[chan].next()) for chan in range(4)])
-    run.pause()
-    run.resume()
     short = channel.Mode(0, 0, 1)
-    test_channel = channel.Channel([channel.Path(0.0), channel.Path(12.0, -8.0)], snr_db=35.0, seed=44)
-    sources[3] = Source(short, test_channel, 404)
-    change_mode(run, 3, short, cp_entries=8)
-    old = list(run.model.sp_memory[3])
-    run.symbols([(chan, sources[chan].next()) for chan in range(3)])
-    run.pause()
-    run.resume()
+    needed = [profile_symbols(modes[0]), default_frame_length(modes[1]) + 2, profile_symbols(modes[2]),
+              first + profile_symbols(short)]
+    sent = [0] * 4
+    live = [0, 3]
 
-    # until channel 0, with its 8 P2 symbols, and the new channel 3 give profiles
-    for _ in range(max(profile_symbols(short), profile_symbols(modes[0]) - first - 1)):
-        run.symbols([(chan, sources[chan].next()) for chan in range(4)])
+    def step(chans):
+        run.symbols([(chan, sources[chan].next()) for chan in chans])
+        for chan in chans:
+            sent[chan] += 1
+
+    for chan in live:
+        configure(run, chan, modes[chan], cp_entries=8)
+    enable(run, 0x9)
+    run.resume()
+    for chan in (2, 1):
+        configure(run, chan, modes[chan], cp_entries=8)
+        step(live)
+        live.append(chan)
+        join(run, live, sum(1 << number for number in live))
+
+    # until every channel has the symbols it needs; channel 3 changes mode
+    # after its first signed 8K symbol
+    old = None
+    while any(sent[chan] < needed[chan] for chan in range(4)):
+        if sent[3] == first and old is None:
+            run.pause()
+            run.resume()
+            test_channel = channel.Channel([channel.Path(0.0), channel.Path(12.0, -8.0)], snr_db=35.0, seed=44)
+            sources[3] = Source(short, test_channel, 404)
+            change_mode(run, 3, short, cp_entries=8)
+            old = list(run.model.sp_memory[3])
+            step([0, 1, 2])
+            run.space(range(4))
+            run.pause()
+            run.resume()
+        step(range(4))
     run.drain()
     stale = sum(1 for slot in range(143, 512) if run.model.sp_memory[3][slot] == old[slot] and old[slot])
     assert stale > 150, f"only {stale} stale 8K slots beyond the 1K carriers"
@@ -553,7 +600,7 @@ def run_fading():
     # pass for P2, which leaves DOPPLER at 0.
     weak = channel.Mode(0, 0, 0)
     sources.append(Source(weak, still(35.0, 73), 702, scale=40))
-    configure(run, 2, weak, cp_entries=4)
+    configure(run, 2, weak, cp_entries=4, profiles=False)
     enable(run, 0x7)
     run.resume()
     for _ in range(profile_symbols(mode)):
@@ -657,12 +704,14 @@ def run_length():
     # channel stays high across the move, and the next profile comes from
     # slots of the new timing only.
     #
-    # Channel 3: carriers spread over 91% of the symbol period, ending just
-    # after channel 1. Its first profile waits for channel 1's, so its load
-    # reads the first slots after its next symbol has rewritten them. The
-    # channel has no noise, so every symbol writes the same sign-free
-    # estimates and the profile equals the model's only if the chip removes
-    # each symbol's PN chip.
+    # Channel 3: in the symbol of its first profile and the next one,
+    # carriers spread over 91% of the symbol period, ending just after
+    # channel 1. That profile waits for channel 1's, so its load reads the
+    # first slots after the next symbol has rewritten them. The channel has
+    # no noise, so every symbol writes the same sign-free estimates and the
+    # profile equals the model's only if the chip removes each symbol's PN
+    # chip. Its other symbols come one carrier per edge with channel 0, so
+    # car_clk can stop for most of the symbol period.
     run = Run("length")
     mode = channel.Mode(0, 0, 1)
     apply = 1
@@ -702,7 +751,8 @@ def run_length():
                 sources[1].window_shift += move[0] * mode.size / (512 * mode.dx)
         moves = [move for move in moves if move[1] > 0]
 
-        run.paced([(3, slow, 12, 0), (0, carriers, 1, 0), (1, sources[1].next(), 1, offset)])
+        run.paced([(3, slow, 12 if number in (due, due + 1) else 1, 0), (0, carriers, 1, 0),
+                   (1, sources[1].next(), 1, offset)])
         if number in (due + 1, due + 3):
             run.pause()
             if number == due + 1:
@@ -728,7 +778,7 @@ def run_length():
 
 def run_spi():
     run = Run("spi")
-    mode = channel.Mode(0, 0, 0)
+    mode = channel.Mode(0, 0, 1)
     # PATH_SHIFT 0 puts the path threshold at the peak, so no bin is a path
     source = Source(mode, still(35.0, 101), 1000)
     configure(run, 0, mode, cp_entries=8, path_shift=0)
@@ -851,8 +901,9 @@ def run_resets():
     run.read(0x0001)
     run.symbols([(0, carriers[0][400:]), (1, carriers[1][400:])], first=False)
     run.idle(200)
+    # one gain word after the reset, which needs only the carrier count and the AGC
     run.pause()
-    configure(run, 0, mode, cp_entries=8)
+    configure(run, 0, mode, cp_entries=0, profiles=False, frames=False)
     enable(run, 0x1)
     run.resume()
     run.symbols([(0, sources[0].next())])

@@ -100,6 +100,9 @@ module pma_chip_tb;
   int    error_count;
   bit    clocks_running;
   bit    verbose;
+  bit    free_clocks;                   // car_clk and tck never stop
+  bit    car_clk_hold;
+  bit    tck_hold;
 
   // CLOCKS
   initial begin
@@ -112,23 +115,42 @@ module pma_chip_tb;
     end
   end
 
+  // car_clk and tck stop low while held and start again on their own grid, so
+  // every edge they give falls where a free-running clock's would. Most of the
+  // simulation time goes to clock edges, whether or not any logic moves.
   initial begin
+    longint edge_count;
     car_clk = 1'b0;
-    #3.1;
+    edge_count = 0;
     forever begin
-      #(car_period_ns / 2.0);
+      edge_count++;
+      #(3.1 + edge_count * car_period_ns / 2.0 - $realtime);
       if (clocks_running) begin
         car_clk = ~car_clk;
+      end
+      if (car_clk_hold && !car_clk) begin
+        wait (!car_clk_hold);
+        while (3.1 + (edge_count + 1) * car_period_ns / 2.0 < $realtime) begin
+          edge_count += 2;
+        end
       end
     end
   end
 
   initial begin
+    longint edge_count;
     tck = 1'b0;
-    #7.0;
+    edge_count = 0;
     forever begin
-      #(tck_period_ns / 2.0);
+      edge_count++;
+      #(7.0 + edge_count * tck_period_ns / 2.0 - $realtime);
       tck = ~tck;
+      if (tck_hold && !tck) begin
+        wait (!tck_hold);
+        while (7.0 + (edge_count + 1) * tck_period_ns / 2.0 < $realtime) begin
+          edge_count += 2;
+        end
+      end
     end
   end
 
@@ -320,9 +342,47 @@ module pma_chip_tb;
   int      marker_parked;
   bit      marker_release;
   bit      carriers_done;
+  bit      stream_ended;
   int      symbol_count [4];
   realtime last_sample_time [4][MAX_SYMBOLS];
   realtime symbol_start_time [4];
+
+  // Waits for rising car_clk edges. A long wait lets car_clk stop after the
+  // last carrier has had 16 edges to reach the core, and start 8 edges before
+  // the end, so a reset released meanwhile is through its synchronizer.
+  task automatic car_edges(input int count);
+    if (free_clocks || count < 40) begin
+      repeat (count) @(posedge car_clk);
+      return;
+    end
+    repeat (16) @(posedge car_clk);
+    car_clk_hold = 1'b1;
+    #((count - 23) * car_period_ns - 1.0);
+    car_clk_hold = 1'b0;
+    repeat (8) @(posedge car_clk);
+  endtask
+
+  // A parked stream lets car_clk stop 16 edges after it parks. A soft reset
+  // of the ingress may be released meanwhile, so the next carrier then
+  // comes at least four edges after the restart.
+  int restart_edges;
+
+  task automatic park_stop();
+    int edges;
+    edges = 0;
+    while (!marker_release && edges < 16) begin
+      @(posedge car_clk or posedge marker_release);
+      edges++;
+    end
+    if (!marker_release && !free_clocks) begin
+      car_clk_hold = 1'b1;
+      wait (marker_release);
+      car_clk_hold = 1'b0;
+      restart_edges = 4;
+    end else begin
+      wait (marker_release);
+    end
+  endtask
 
   task automatic drive_idle();
     car_valid = 1'b0;
@@ -338,6 +398,8 @@ module pma_chip_tb;
     int channel;
     carrier_index = 0;
     carriers_done = 1'b0;
+    stream_ended = 1'b0;
+    restart_edges = 0;
     forever begin
       entry = carrier_mem[carrier_index];
       if (entry === 44'hFFF_FFFF_FFFF || entry === CARRIER_UNSET || $isunknown(entry)) begin
@@ -346,19 +408,25 @@ module pma_chip_tb;
       carrier_index++;
       wait_cycles = int'(entry[35:24]);
 
+      // after a stop, edges for the ingress reset synchronizer before the next carrier
+      if (restart_edges > wait_cycles) begin
+        repeat (restart_edges - wait_cycles) @(posedge car_clk);
+      end
+      restart_edges = 0;
+
       // Idle data changes once per gap, which keeps long gaps cheap to simulate.
       if (wait_cycles > 0) begin
         @(posedge car_clk);
         #3.0;
         drive_idle();
-        repeat (wait_cycles - 1) @(posedge car_clk);
+        car_edges(wait_cycles - 1);
       end
       if (entry[40]) begin
         @(posedge car_clk);
         #3.0;
         drive_idle();
         marker_parked = int'(entry[23:0]);
-        wait (marker_release);
+        park_stop();
         marker_release = 1'b0;
         marker_parked = -1;
       end else if (entry[43]) begin
@@ -395,6 +463,11 @@ module pma_chip_tb;
     #3.0;
     drive_idle();
     carriers_done = 1'b1;
+    stream_ended = 1'b1;
+    if (!free_clocks) begin
+      repeat (16) @(posedge car_clk);
+      car_clk_hold = 1'b1;
+    end
   endtask
 
   // RESULT MONITOR
@@ -682,13 +755,13 @@ module pma_chip_tb;
         end
         OP_WAIT: wait_core(int'(op[95:64]));
         OP_MARK_WAIT: begin
-          limit = 0;
-          while (marker_parked != int'(op[119:96]) && limit < 4000000) begin
-            @(posedge car_clk);
-            limit++;
-          end
           if (marker_parked != int'(op[119:96])) begin
-            fail($sformatf("carrier stream never reached marker %0d", op[119:96]));
+            wait (marker_parked == int'(op[119:96]) || stream_ended);
+            if (marker_parked != int'(op[119:96])) begin
+              fail($sformatf("carrier stream never reached marker %0d", op[119:96]));
+            end else begin
+              @(posedge car_clk);
+            end
           end
         end
         OP_RELEASE: marker_release = 1'b1;
@@ -707,18 +780,28 @@ module pma_chip_tb;
           wait_core(400);
         end
         OP_TAP_RESET: begin
+          tck_hold = 1'b0;
           @(negedge tck);
           trst_n = 1'b0;
           @(negedge tck);
           trst_n = 1'b1;
           tap_idle(1);
+          tck_hold = !free_clocks;
         end
         OP_SPI_CUT: begin
           spi_frame(op[31], op[110:96], op[95:64], int'(op[63:32]), data);
         end
-        OP_MBIST: run_mbist(op[65:64]);
+        OP_MBIST: begin
+          tck_hold = 1'b0;
+          run_mbist(op[65:64]);
+          tck_hold = !free_clocks;
+        end
         OP_QUIET: quiet_window = op[64];
-        OP_IDCODE: tap_check_idcode("script");
+        OP_IDCODE: begin
+          tck_hold = 1'b0;
+          tap_check_idcode("script");
+          tck_hold = !free_clocks;
+        end
         default: fail($sformatf("script step %0d has unknown op %0d", step - 1, op[127:120]));
       endcase
     end
@@ -993,6 +1076,9 @@ module pma_chip_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     verbose = $test$plusargs("verbose");
+
+    // The workload gives the activity for power, and the tap run needs tck throughout.
+    free_clocks = test_name == "workload" || test_name == "tap";
     case_dir = {"tests/cases/bench/", test_name};
     void'($value$plusargs("cases=%s", case_dir));
 
@@ -1020,6 +1106,7 @@ module pma_chip_tb;
     trst_n = 1'b1;
     chip_reset(10);
     tap_idle(2);
+    tck_hold = !free_clocks;
 
     if (test_name == "tap") begin
       run_tap();
