@@ -92,12 +92,18 @@ foreach net [$block getNets] {
 }
 
 # TIMING FROM THE ROUTED WIRES
-# The nets that repair changes are estimated from the incremental global route. The extraction read
-# after the estimate holds for every other net.
+# The nets that repair changes are estimated from the incremental global route in the first round.
+# The extraction read after the estimate holds for every other net. The guides of the first round's
+# database miss the antenna diodes that it added after its global route, and repair_design stopped on
+# such a net in run 29 (RSZ-0074), so the second round estimates from placement.
 set spef_base [file rootname $::env(SPEF)]
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
+if {$::env(ROUND) == 1} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 read_routed_parasitics $::env(STAGE_IN) ${spef_base}_before
 report_corners $reports/${eco_name}_before.rpt
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 > $reports/${eco_name}_before_setup.rpt
@@ -198,17 +204,22 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # the margin covers the rest. Buffer removal and buffering stay out, so that timing repair only resizes
 # cells and swaps pins, and fewer nets are routed again.
 # The second round mends only what the first round's route left, with small margins, so that it
-# changes few cells and leaves a clean database as it is.
+# changes few cells and leaves a clean database as it is. In run 29 the first round's repair read
+# +0.062 ns and its route -0.331 ns, on an MBIST compare path whose sg13g2_nor4_2 drives 0.147 pF once
+# extracted: resizing the gate behind it had put that net back on the platform's values. The second
+# round keeps the slow factor of 1.8 for timing repair too, and may buffer.
 if {$::env(ROUND) == 1} {
   set setup_margin 0.2
   set hold_margin $HOLD_MARGIN
+  set setup_sequence "sizeup,swap,clone"
+  source $PLATFORM_DIR/setRC.tcl
 } else {
-  set setup_margin 0.05
+  set setup_margin 0.1
   set hold_margin 0.02
+  set setup_sequence "sizeup,swap,buffer,clone"
 }
-source $PLATFORM_DIR/setRC.tcl
 set start [clock seconds]
-repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,clone"
+repair_timing -setup -setup_margin $setup_margin -sequence $setup_sequence
 puts "runtime repair_timing -setup [expr {[clock seconds] - $start}] s"
 
 # With both corners in one session the forwarded result clock mixes their latencies, and the result
