@@ -252,11 +252,15 @@ ci-flow: check-constraints check-floorplan check-floorplan-fails
 
 # PROJECT CHECKS
 # Targets that the sign-off tool does not measure. They judge the final database unless told
-# otherwise; the clock check reads the flow's own extraction for every corner.
+# otherwise. The clock check reads the last ECO round's extraction at the slow and fast corners,
+# which scales capacitance as sign-off does (1.12 and 0.88), and the final extraction at the typical
+# corner.
 CHECKS := $(OUT)/checks
 TREE_DB ?= $(OUT)/6_final.odb
 TREE_LOG ?= $(OUT)/5_2_repair.log
 TREE_SPEF ?= $(OUT)/6_final.spef
+TREE_SPEF_SLOW ?= $(OUT)/5_7_eco_slow.spef
+TREE_SPEF_FAST ?= $(OUT)/5_7_eco_fast.spef
 
 check-pads: $(OUT)/1_synth.v
 	python3 scripts/check_pads.py $<
@@ -266,7 +270,7 @@ check-four-state:
 
 check-clocks:
 	openroad -python -exit scripts/check_clocks.py $(TREE_DB) \
-	  $(if $(wildcard $(TREE_SPEF)),--spef slow=$(TREE_SPEF) --spef typical=$(TREE_SPEF) --spef fast=$(TREE_SPEF))
+	  $(if $(wildcard $(TREE_SPEF)),--spef slow=$(TREE_SPEF_SLOW) --spef typical=$(TREE_SPEF) --spef fast=$(TREE_SPEF_FAST))
 
 check-hold-buffers:
 	openroad -python -exit scripts/check_hold_buffers.py $(TREE_DB) --log $(TREE_LOG)

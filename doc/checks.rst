@@ -38,7 +38,9 @@ script                       reads                            target
 
 ``make signoff`` runs every one of them on the final database after the
 sign-off run. The clock check reads the flow's own extraction of the final
-database for each corner, and leaves the divider flop and the flops of the
+database, with its capacitance scaled by 1.12 at the slow corner and 0.88 at
+the fast one as sign-off scales it (the extraction of the last ECO round,
+whose wires the final database keeps), and leaves the divider flop and the flops of the
 capture gates, which sit ahead of the test clock muxes, out of their domains.
 
 Pad registration
