@@ -1,4 +1,5 @@
 source flow/scripts/two_corners.tcl
+source flow/scripts/clock_network.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -108,6 +109,114 @@ read_routed_parasitics $::env(STAGE_IN) ${spef_base}_before
 report_corners $reports/${eco_name}_before.rpt
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 > $reports/${eco_name}_before_setup.rpt
 report_checks -path_delay min -corner fast -digits 3 > $reports/${eco_name}_before_hold.rpt
+
+# CLOCK TRIM
+# The tree stage balances on placement estimates, and routing moves single clock pins by up to 0.25 ns
+# against them. In run 29 one SRAM clock (u_sp_mem[1], 2.633 ns) and a few boundary-scan leaves (from
+# 2.778 ns) came more than 0.6 ns ahead of the latest register of their domain at the slow corner,
+# while every other pin was within it. The second round reads the extraction and puts one or more
+# sg13g2_buf_1 ahead of the clock buffer of each such SRAM and ahead of the driver of each such tck leaf
+# (a net that drives registers alone), as far as its own latest register allows. A time is the slow
+# corner's mean of early and late, which reads about 2.5% below the late arrival that the clock check
+# takes, so the goal is a spread of 0.52 ns. Hold repair follows, because a later SRAM clock takes hold
+# margin from its inputs.
+proc trim_delay {iterm count} {
+  set block [ord::get_db_block]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$iterm getNet]
+    set name clkbuf_trim_$::trim_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
+    set output [odb::dbNet_create $block clk_trim_$::trim_count]
+    incr ::trim_count
+    $output setSigType CLOCK
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $iterm connect $output
+  }
+}
+
+set ::trim_count 0
+set trim_spread 0.52
+set trim_unit 0.10
+if {$::env(ROUND) == 2} {
+  source /opt/signoff/sdc.tcl
+  set all_latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+
+  # SRAM clocks against the latest core flop
+  set flop_latest 0.0
+  dict for {pin corners} [dict get $all_latencies core_clk] {
+    set name [get_full_name $pin]
+    if {[string match */CLK $name] && $name ne "u_core.u_clk_rst.divider_q_reg/CLK"} {
+      set flop_latest [expr {max($flop_latest, [dict get $corners slow] * 1e9)}]
+    }
+  }
+  set sram_drivers {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ni {A_CLK B_CLK}} {
+      continue
+    }
+    set latency [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk slow] * 1e9}]
+    set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      continue
+    }
+    set key [[$driver getInst] getName]
+    if {![dict exists $sram_drivers $key] || $latency < [lindex [dict get $sram_drivers $key] 1]} {
+      dict set sram_drivers $key [list $driver $latency [get_full_name $pin]]
+    }
+  }
+  dict for {key entry} $sram_drivers {
+    lassign $entry driver latency name
+    set behind [expr {$flop_latest - $trim_spread - $latency}]
+    if {$behind <= 0} {
+      continue
+    }
+    set count [expr {int(ceil($behind / $trim_unit))}]
+    trim_delay [[$driver getInst] findITerm A] $count
+    puts [format "clock trim: %s at %.3f ns, latest flop %.3f ns, %d buffers ahead of %s" \
+      $name $latency $flop_latest $count $key]
+  }
+
+  # tck leaves against the latest tck register
+  set tck_latency {}
+  dict for {pin corners} [dict get $all_latencies tck] {
+    dict set tck_latency [get_full_name $pin] [expr {[dict get $corners slow] * 1e9}]
+  }
+  set tck_latest [tcl::mathfunc::max {*}[dict values $tck_latency]]
+  set leaves {}
+  dict for {pin corners} [dict get $all_latencies tck] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend leaves [$net getName] [dict get $tck_latency [get_full_name $pin]]
+  }
+  dict for {net_name latencies} $leaves {
+    set net [$block findNet $net_name]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      incr registers [expr {[$iterm isInputSignal] && [dict exists $tck_latency [register_pin_name $iterm]]}]
+    }
+    set early [tcl::mathfunc::min {*}$latencies]
+    set late [tcl::mathfunc::max {*}$latencies]
+    if {$registers != [net_loads $net] || $early >= $tck_latest - $trim_spread} {
+      continue
+    }
+    set count [expr {min(int(ceil(($tck_latest - $trim_spread - $early) / $trim_unit)), \
+      int(($tck_latest - $late) / $trim_unit))}]
+    if {$count < 1} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      continue
+    }
+    trim_delay [[$driver getInst] findITerm A] $count
+    puts [format "clock trim: tck leaf %s, %d registers at %.3f to %.3f ns, latest %.3f ns, %d buffers" \
+      $net_name $registers $early $late $tck_latest $count]
+  }
+  puts "clock trim buffers: $::trim_count"
+}
 
 # ELECTRICAL REPAIR
 # The scan-enable and test-mode trees are constant in this mode, and repair_design passes over constant
