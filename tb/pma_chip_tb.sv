@@ -491,10 +491,21 @@ module pma_chip_tb;
   bit      timing_pending [4];
   bit      quiet_window;
 
+  // Outputs are judged once rst_n has been seen low at a core_clk edge. The
+  // gate-level runs start from random flop states, and at time 0 a res_clk
+  // edge can sample res_valid before the reset has reached the result flops.
+  bit      reset_acted;
+
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b0) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   always @(posedge res_clk) begin
     res_edge_count <= res_edge_count + 1;
-    if (!clocks_running) begin
-      // outputs follow the boundary-scan register in the TAP run
+    if (!clocks_running || !reset_acted) begin
+      // not judged: before the reset, or boundary-scan outputs in the TAP run
     end else if (res_valid === 1'b1) begin
       check_word(res_chan, res_kind, res_data);
       last_busy_edge <= res_edge_count;
