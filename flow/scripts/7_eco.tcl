@@ -252,7 +252,16 @@ proc stronger_master {master} {
 
 set dbu [$block getDbUnitsPerMicron]
 set electrical_nets [dict create]
+# The second round's route is the last, and in run 29 repair_design put a buffer 2.94 ns of slope away
+# from an o21ai_1 there, on a net that its estimate kept under the limit. That round also mends every
+# net over 2.0 ns, 80% of the standard cells' 2.51 ns.
+if {$::env(ROUND) == 2} {
+  set_max_transition 2.0 [current_design]
+}
 report_check_types -max_slew -max_capacitance -violators -no_line_splits > $reports/${eco_name}_leftover.rpt
+if {$::env(ROUND) == 2} {
+  set_max_transition 2.51 [current_design]
+}
 set stream [open $reports/${eco_name}_leftover.rpt]
 foreach line [split [read $stream] \n] {
   if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && ![string match */pad $name]} {
