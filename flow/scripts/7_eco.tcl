@@ -216,6 +216,14 @@ if {$::env(ROUND) == 2} {
       $net_name $registers $early $late $tck_latest $count]
   }
   puts "clock trim buffers: $::trim_count"
+
+  # The new nets need estimates, and the extraction is read again for the others, or repair stops on
+  # the mixed state (EST-0104).
+  if {$::trim_count > 0} {
+    estimate_parasitics -placement
+    read_spef -corner slow ${spef_base}_before_slow.spef
+    read_spef -corner fast ${spef_base}_before_fast.spef
+  }
 }
 
 # ELECTRICAL REPAIR
