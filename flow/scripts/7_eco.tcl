@@ -232,11 +232,16 @@ if {$::env(ROUND) == 2} {
 # lifted while it runs.
 # A second pass mends the few nets that the first one leaves over their limits, such as the BIST inputs
 # of an SRAM at up to 1.25 ns of slew.
+# The second round leaves repair_design out and mends only what the extraction shows. In run 29 it
+# buffered again a net that the first round had left clean, on its estimate of 1.8 times the
+# capacitance, and an o21ai_1 drove its new buffer through 2.94 ns of slope once routed.
 unset_case_analysis [get_ports {scan_en test_mode}]
-set start [clock seconds]
-repair_design -slew_margin 20 -cap_margin 20
-repair_design -slew_margin 20 -cap_margin 20
-puts "runtime repair_design [expr {[clock seconds] - $start}] s"
+if {$::env(ROUND) == 1} {
+  set start [clock seconds]
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 20 -cap_margin 20
+  puts "runtime repair_design [expr {[clock seconds] - $start}] s"
+}
 
 # LEFTOVER SLOPES AND LOADS
 # repair_design plans its buffers on Steiner trees of its own and passes over some nets that the
