@@ -40,8 +40,9 @@ SPI master        mode 0, 56-bit frame, SCK at core_clk / 16 (the maximum),
                   to be 0 outside the data bits of a read
 TAP master        TMS and TDI changed on the falling edge of tck, TDO sampled
                   on the rising edge, shifts least significant bit first
-result monitor    samples on every rising edge of res_clk and checks each
-                  word against the expected list of its channel and kind
+result monitor    samples on every rising edge of res_clk, once rst_n has
+                  been low at a core_clk edge, and checks each word against
+                  the expected list of its channel and kind
 ================= ==========================================================
 
 Most of the simulation time goes to clock edges, whether or not any logic
