@@ -181,10 +181,10 @@ $(OUT)/5_5_route.odb: $(STAMPS)/route.sha
 	  $(OPENROAD) -log $(OUT)/5_5_route.log flow/scripts/7_route.tcl
 
 # ECO after routing: repair of setup, hold and the electrical limits against the routed parasitics,
-# then an incremental route with antenna repair. The second round starts from the first round's
-# extraction and changes nothing where that is clean. A round stops with an error if routing or
+# then an incremental route with antenna repair. The later rounds start from the extraction of the
+# round before and change nothing where that is clean. A round stops with an error if routing or
 # antennas are left unclean.
-eco: $(OUT)/5_7_eco.odb
+eco: $(OUT)/5_8_eco.odb
 
 $(STAMPS)/eco_1.sha: $(OUT)/5_5_route.odb flow/scripts/7_eco.tcl $(POST_PLACE) FORCE
 	$(call stamp,KIT FLOORPLAN HOLD ROUTING)
@@ -200,13 +200,20 @@ $(OUT)/5_7_eco.odb: $(STAMPS)/eco_2.sha
 	STAGE_IN=$(OUT)/5_6_eco.odb OUT=$@ ROUND=2 SDC=flow/sdc/func.sdc SPEF=$(OUT)/5_7_eco.spef REPORTS=$(REPORTS) \
 	  $(OPENROAD) -log $(OUT)/5_7_eco.log flow/scripts/7_eco.tcl
 
+$(STAMPS)/eco_3.sha: $(OUT)/5_7_eco.odb flow/scripts/7_eco.tcl $(POST_PLACE) FORCE
+	$(call stamp,KIT FLOORPLAN HOLD ROUTING)
+
+$(OUT)/5_8_eco.odb: $(STAMPS)/eco_3.sha
+	STAGE_IN=$(OUT)/5_7_eco.odb OUT=$@ ROUND=3 SDC=flow/sdc/func.sdc SPEF=$(OUT)/5_8_eco.spef REPORTS=$(REPORTS) \
+	  $(OPENROAD) -log $(OUT)/5_8_eco.log flow/scripts/7_eco.tcl
+
 # The final netlist is the hand-off netlist for simulation; the parasitics file serves the project's
 # own reports.
-$(STAMPS)/final.sha: $(OUT)/5_7_eco.odb flow/scripts/8_final.tcl $(COMMON) FORCE
+$(STAMPS)/final.sha: $(OUT)/5_8_eco.odb flow/scripts/8_final.tcl $(COMMON) FORCE
 	$(call stamp,KIT ROUTING)
 
 $(OUT)/6_final.odb: $(STAMPS)/final.sha
-	STAGE_IN=$(OUT)/5_7_eco.odb OUT=$@ NETLIST=$(OUT)/6_final.v SPEF=$(OUT)/6_final.spef REPORTS=$(REPORTS) \
+	STAGE_IN=$(OUT)/5_8_eco.odb OUT=$@ NETLIST=$(OUT)/6_final.v SPEF=$(OUT)/6_final.spef REPORTS=$(REPORTS) \
 	  $(OPENROAD) -log $(OUT)/6_final.log flow/scripts/8_final.tcl
 
 # GDS
@@ -259,8 +266,8 @@ CHECKS := $(OUT)/checks
 TREE_DB ?= $(OUT)/6_final.odb
 TREE_LOG ?= $(OUT)/5_2_repair.log
 TREE_SPEF ?= $(OUT)/6_final.spef
-TREE_SPEF_SLOW ?= $(OUT)/5_7_eco_slow.spef
-TREE_SPEF_FAST ?= $(OUT)/5_7_eco_fast.spef
+TREE_SPEF_SLOW ?= $(OUT)/5_8_eco_slow.spef
+TREE_SPEF_FAST ?= $(OUT)/5_8_eco_fast.spef
 
 check-pads: $(OUT)/1_synth.v
 	python3 scripts/check_pads.py $<

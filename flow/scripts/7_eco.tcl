@@ -96,7 +96,7 @@ foreach net [$block getNets] {
 # The nets that repair changes are estimated from the incremental global route in the first round.
 # The extraction read after the estimate holds for every other net. The guides of the first round's
 # database miss the antenna diodes that it added after its global route, and repair_design stopped on
-# such a net in run 29 (RSZ-0074), so the second round estimates from placement.
+# such a net in run 29 (RSZ-0074), so the later rounds estimate from placement.
 set spef_base [file rootname $::env(SPEF)]
 remove_fillers
 global_route -start_incremental
@@ -114,7 +114,7 @@ report_checks -path_delay min -corner fast -digits 3 > $reports/${eco_name}_befo
 # The tree stage balances on placement estimates, and routing moves single clock pins by up to 0.25 ns
 # against them. In run 29 one SRAM clock (u_sp_mem[1], 2.633 ns) and a few boundary-scan leaves (from
 # 2.778 ns) came more than 0.6 ns ahead of the latest register of their domain at the slow corner,
-# while every other pin was within it. The second round reads the extraction and puts one or more
+# while every other pin was within it. The later rounds read the extraction and put one or more
 # sg13g2_buf_1 ahead of the clock buffer of each such SRAM and ahead of the driver of each such tck leaf
 # (a net that drives registers alone), as far as its own latest register allows. A time is the slow
 # corner's mean of early and late, which reads about 2.5% below the late arrival that the clock check
@@ -141,7 +141,7 @@ proc trim_delay {iterm count} {
 set ::trim_count 0
 set trim_spread 0.52
 set trim_unit 0.10
-if {$::env(ROUND) == 2} {
+if {$::env(ROUND) >= 2} {
   source /opt/signoff/sdc.tcl
   set all_latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 
@@ -232,7 +232,7 @@ if {$::env(ROUND) == 2} {
 # lifted while it runs.
 # A second pass mends the few nets that the first one leaves over their limits, such as the BIST inputs
 # of an SRAM at up to 1.25 ns of slew.
-# The second round leaves repair_design out and mends only what the extraction shows. In run 29 it
+# The later rounds leave repair_design out and mend only what the extraction shows. In run 29 it
 # buffered again a net that the first round had left clean, on its estimate of 1.8 times the
 # capacitance, and an o21ai_1 drove its new buffer through 2.94 ns of slope once routed.
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -265,14 +265,14 @@ proc stronger_master {master} {
 
 set dbu [$block getDbUnitsPerMicron]
 set electrical_nets [dict create]
-# The second round's route is the last, and in run 29 repair_design put a buffer 2.94 ns of slope away
-# from an o21ai_1 there, on a net that its estimate kept under the limit. That round also mends every
+# The later rounds end the flow, and in run 29's second round repair_design put a buffer 2.94 ns of
+# slope away from an o21ai_1, on a net that its estimate kept under the limit. They also mend every
 # net over 2.0 ns, 80% of the standard cells' 2.51 ns.
-if {$::env(ROUND) == 2} {
+if {$::env(ROUND) >= 2} {
   set_max_transition 2.0 [current_design]
 }
 report_check_types -max_slew -max_capacitance -violators -no_line_splits > $reports/${eco_name}_leftover.rpt
-if {$::env(ROUND) == 2} {
+if {$::env(ROUND) >= 2} {
   set_max_transition 2.51 [current_design]
 }
 set stream [open $reports/${eco_name}_leftover.rpt]
@@ -334,11 +334,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # values are restored for it, because most of those nets carry no more than that once extracted, and
 # the margin covers the rest. Buffer removal and buffering stay out, so that timing repair only resizes
 # cells and swaps pins, and fewer nets are routed again.
-# The second round mends only what the first round's route left, with small margins, so that it
-# changes few cells and leaves a clean database as it is. In run 29 the first round's repair read
+# The later rounds mend only what the route before left, with small margins, so that they
+# change few cells and leave a clean database as it is. In run 29 the first round's repair read
 # +0.062 ns and its route -0.331 ns, on an MBIST compare path whose sg13g2_nor4_2 drives 0.147 pF once
-# extracted: resizing the gate behind it had put that net back on the platform's values. The second
-# round keeps the slow factor of 1.8 for timing repair too, and may buffer.
+# extracted: resizing the gate behind it had put that net back on the platform's values. The later
+# rounds keep the slow factor of 1.8 for timing repair too, and may buffer.
 if {$::env(ROUND) == 1} {
   set setup_margin 0.2
   set hold_margin $HOLD_MARGIN
@@ -395,7 +395,7 @@ report_corners $reports/${eco_name}_repaired.rpt
 
 # CHANGED CELLS
 # The first round always routes, because the routed database still has the antenna violations that
-# the route stage left. A second round that touches no net keeps the first round's database.
+# the route stage left. A later round that touches no net keeps the database of the round before.
 set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -441,9 +441,39 @@ if {$::env(ROUND) == 1 || [llength $touched_nets] > 0} {
   # LEGALIZATION
   # Unchanged cells are locked, so that only new and resized cells move and the wires of every other net
   # stay valid.
+  # From the second round on, cells within 20 um of a changed cell may move as well, and their nets are
+  # routed again. In run 31 a buffer meant for the output pin of an o21ai_1 in the full strip below a
+  # transform bank was legalized 200 um away, above the bank.
+  set boxes {}
+  if {$::env(ROUND) >= 2} {
+    set reach [expr {20 * $dbu}]
+    dict for {name unused} $changed {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      }
+    }
+  }
   set locked {}
+  set neighbours {}
   foreach inst [$block getInsts] {
-    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set near 0
+    foreach area $boxes {
+      lassign $area x_min y_min x_max y_max
+      if {[$box xMax] > $x_min && [$box xMin] < $x_max && [$box yMax] > $y_min && [$box yMin] < $y_max} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      dict set neighbours [$inst getName] [$inst getLocation]
+    } else {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -453,6 +483,21 @@ if {$::env(ROUND) == 1 || [llength $touched_nets] > 0} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  set moved 0
+  dict for {name location} $neighbours {
+    set inst [$block findInst $name]
+    if {[$inst getLocation] eq $location} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $touched_nets $net] < 0} {
+        lappend touched_nets $net
+      }
+    }
+  }
+  puts "neighbours free to move: [dict size $neighbours], moved: $moved"
 
   puts "wires removed: [remove_wires $touched_nets]"
   global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion.rpt
