@@ -83,6 +83,7 @@ proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -120,12 +121,12 @@ report_checks -path_delay min -corner fast -digits 3 > $reports/${eco_name}_befo
 # corner's mean of early and late, which reads about 2.5% below the late arrival that the clock check
 # takes, so the goal is a spread of 0.52 ns. Hold repair follows, because a later SRAM clock takes hold
 # margin from its inputs.
-proc trim_delay {iterm count} {
+proc trim_delay {iterm count {master sg13g2_buf_1}} {
   set block [ord::get_db_block]
   for {set index 0} {$index < $count} {incr index} {
     set net [$iterm getNet]
     set name clkbuf_trim_$::trim_count
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set output [odb::dbNet_create $block clk_trim_$::trim_count]
     incr ::trim_count
     $output setSigType CLOCK
@@ -215,6 +216,43 @@ if {$::env(ROUND) >= 2} {
     puts [format "clock trim: tck leaf %s, %d registers at %.3f to %.3f ns, latest %.3f ns, %d buffers" \
       $net_name $registers $early $late $tck_latest $count]
   }
+
+  # Clock sinks far out on a tree net. In run 31 bist_sp_dout[67] shared a net with four leaf buffers
+  # 330 um away across the SP row, 485 um from its driver, and its clock pin took 157.65 ps of slope at
+  # the typical corner against 150 ps. A register 300 um or more from the driver of a net that also
+  # drives clock buffers gets an sg13g2_buf_8 of its own beside it, about 0.1 ns later.
+  foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+        incr buffers
+      } elseif {[$master isSequential] && ![$master isBlock]} {
+        lappend registers $iterm
+      }
+    }
+    if {!$buffers} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      if {$distance >= 300} {
+        trim_delay $iterm 1 sg13g2_buf_8
+        puts [format "clock sink %s: %.0f um from %s, own buffer" [register_pin_name $iterm] $distance \
+          [[$driver getInst] getName]]
+      }
+    }
+  }
   puts "clock trim buffers: $::trim_count"
 
   # The new nets need estimates, and the extraction is read again for the others, or repair stops on
@@ -263,7 +301,6 @@ proc stronger_master {master} {
   return NULL
 }
 
-set dbu [$block getDbUnitsPerMicron]
 set electrical_nets [dict create]
 # The later rounds end the flow, and in run 29's second round repair_design put a buffer 2.94 ns of
 # slope away from an o21ai_1, on a net that its estimate kept under the limit. They also mend every
@@ -365,7 +402,6 @@ puts "runtime repair_timing -hold [expr {[clock seconds] - $start}] s"
 # REMAINING HOLD
 # Hold repair leaves some endpoints behind (RSZ-0064). A delay cell goes in front of each such pin while
 # its setup slack exceeds 1 ns.
-set dbu [$block getDbUnitsPerMicron]
 set delay_cells 0
 for {set round 0} {$round < 4} {incr round} {
   set inserted 0
