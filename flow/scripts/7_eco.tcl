@@ -125,9 +125,9 @@ proc trim_delay {iterm count {master sg13g2_buf_1}} {
   set block [ord::get_db_block]
   for {set index 0} {$index < $count} {incr index} {
     set net [$iterm getNet]
-    set name clkbuf_trim_$::trim_count
+    set name clkbuf_trim_$::env(ROUND)_$::trim_count
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block clk_trim_$::trim_count]
+    set output [odb::dbNet_create $block clk_trim_$::env(ROUND)_$::trim_count]
     incr ::trim_count
     $output setSigType CLOCK
     $buffer setLocation {*}[[$iterm getInst] getLocation]
@@ -219,8 +219,9 @@ if {$::env(ROUND) >= 2} {
 
   # Clock sinks far out on a tree net. In run 31 bist_sp_dout[67] shared a net with four leaf buffers
   # 330 um away across the SP row, 485 um from its driver, and its clock pin took 157.65 ps of slope at
-  # the typical corner against 150 ps. A register 300 um or more from the driver of a net that also
-  # drives clock buffers gets an sg13g2_buf_8 of its own beside it, about 0.1 ns later.
+  # the typical corner against 150 ps, while such registers up to 380 um from their driver stayed under
+  # it. A flop or latch 400 um or more from the driver of a net that also drives clock buffers gets an
+  # sg13g2_buf_8 of its own beside it, about 0.1 ns later. Clock gates keep their place in the tree.
   foreach net [$block getNets] {
     set driver [net_driver $net]
     if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
@@ -235,7 +236,7 @@ if {$::env(ROUND) >= 2} {
       set master [[$iterm getInst] getMaster]
       if {[string match clkbuf_* [[$iterm getInst] getName]]} {
         incr buffers
-      } elseif {[$master isSequential] && ![$master isBlock]} {
+      } elseif {[$master isSequential] && ![$master isBlock] && ![string match *lgcp* [$master getName]]} {
         lappend registers $iterm
       }
     }
@@ -246,7 +247,7 @@ if {$::env(ROUND) >= 2} {
     foreach iterm $registers {
       lassign [[$iterm getInst] getLocation] x y
       set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
-      if {$distance >= 300} {
+      if {$distance >= 400} {
         trim_delay $iterm 1 sg13g2_buf_8
         puts [format "clock sink %s: %.0f um from %s, own buffer" [register_pin_name $iterm] $distance \
           [[$driver getInst] getName]]
