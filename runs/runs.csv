@@ -29,3 +29,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 26_clean,2026-12-20,b14038d,make signoff from a clean checkout: GDS + sign-off in full,-0.017,-0.021,0.044,0,0,1358287,53.07
 28_clock_rc,2026-12-20,bd46503 (side branch),GDS; sign-off stopped early,-0.007,-0.007,0.048,0,0,1362148,53.15
 27_leaves,2026-12-20,f18fe34,GDS + ECO + sign-off in full,0.240,0,-0.0002,0,0,1362604,53.16
+29_two_rounds,2026-12-21,4589a90 + ECO of ac98c2c and 8136f95,GDS; sign-off stopped early,0.218,0,0.043,0,0,,
+30_second_round,2026-12-21,0944a97 on run 27's routed database,GDS + sign-off to mutants (stopped),0.240,0,0.006,0,0,,
+31_clock_trim,2026-12-21,ee61a42 on run 29's first ECO round,GDS + sign-off in full,0.129,0,0.011,0,0,1358107,53.06

@@ -215,6 +215,29 @@ target, because the check counts rising edges. The delay buffers are named
 Run 18 placed 348 of them. The passes made 125, 70, 15, 5 and 0 changes,
 against about 100 moves in every pass of run 09.
 
+Trim after routing
+------------------
+
+Routing moves single clock pins by up to 0.25 ns against the placement
+estimate, so every ECO round after the first reads the extraction and trims
+the tree before it repairs timing (``7_eco.tcl``):
+
+* An SRAM whose clock comes more than 0.52 ns (mean of early and late, about
+  0.55 ns late) before the latest core flop gets ``sg13g2_buf_1`` ahead of
+  its clock buffer, about 0.1 ns each.
+* A tck leaf whose earliest register is that far before the latest tck
+  register gets ``sg13g2_buf_1`` ahead of its driver, as far as its own
+  latest register allows.
+* A flop or latch 400 um or more from the driver of a tree net that also
+  drives clock buffers gets an ``sg13g2_buf_8`` of its own beside it.
+
+In run 31 the first two put in eight buffers (one SRAM, seven tck leaves)
+and took the slow-corner skew from 0.609 to 0.538 ns (core_clk) and from
+0.647 to 0.536 ns (tck). The third comes from run 31's one clock pin over
+the slope limit, a register 485 um from its driver across the SP row
+(157.65 ps at the typical corner). The trim buffers are named
+``clkbuf_trim_*``.
+
 Budget
 ------
 
