@@ -478,39 +478,9 @@ if {$::env(ROUND) == 1 || [llength $touched_nets] > 0} {
   # LEGALIZATION
   # Unchanged cells are locked, so that only new and resized cells move and the wires of every other net
   # stay valid.
-  # From the second round on, cells within 20 um of a changed cell may move as well, and their nets are
-  # routed again. In run 31 a buffer meant for the output pin of an o21ai_1 in the full strip below a
-  # transform bank was legalized 200 um away, above the bank.
-  set boxes {}
-  if {$::env(ROUND) >= 2} {
-    set reach [expr {20 * $dbu}]
-    dict for {name unused} $changed {
-      set inst [$block findInst $name]
-      if {$inst ne "NULL"} {
-        set box [$inst getBBox]
-        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-      }
-    }
-  }
   set locked {}
-  set neighbours {}
   foreach inst [$block getInsts] {
-    if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set near 0
-    foreach area $boxes {
-      lassign $area x_min y_min x_max y_max
-      if {[$box xMax] > $x_min && [$box xMin] < $x_max && [$box yMax] > $y_min && [$box yMin] < $y_max} {
-        set near 1
-        break
-      }
-    }
-    if {$near} {
-      dict set neighbours [$inst getName] [$inst getLocation]
-    } else {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -520,21 +490,6 @@ if {$::env(ROUND) == 1 || [llength $touched_nets] > 0} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  set moved 0
-  dict for {name location} $neighbours {
-    set inst [$block findInst $name]
-    if {[$inst getLocation] eq $location} {
-      continue
-    }
-    incr moved
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $touched_nets $net] < 0} {
-        lappend touched_nets $net
-      }
-    }
-  }
-  puts "neighbours free to move: [dict size $neighbours], moved: $moved"
 
   puts "wires removed: [remove_wires $touched_nets]"
   global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion.rpt
