@@ -108,8 +108,9 @@ Open, each with its figure in `signoff/pending`:
   netlist would measure the spread; the flow does not write one.
 - `make signoff` from a clean checkout has not been run on the commits of
   runs 29 to 31. Run 31's database came from the second ECO round of commit
-  ee61a42 on run 29's first round; from commit 4a86d81 the flow has a third
-  round, and the later rounds let neighbours of a changed cell move.
+  ee61a42 on run 29's first round. From commit 4a86d81 the flow has a third
+  round, and from commit 924c84f the clock trim also gives far clock sinks a
+  buffer of their own.
 
 ## Layout of the repository
 
