@@ -17,7 +17,8 @@ holds the RTL, the testbench, the constraints by mode and the whole flow
 from a clean checkout to GDS (`make signoff`), with scan chains, designed
 clock trees, detailed routing, three ECO rounds after routing, the seal
 ring and density fill on a 2,800 um die. Run 32's database gave **SIGNOFF
-PASS** (28 checks passed) and passed every one of our own checks. It was
+PASS** (28 checks passed) and passed every one of our own checks (the IR check by a vectorless
+spread of the load). It was
 built by the flow of commit 4589a90 up to the first ECO round (run 29), the
 second round of commit ee61a42 (run 31) and the third round of commit
 00bfebc (run 32), the last two run by hand on the database before. Run 26 was the
@@ -49,7 +50,7 @@ The figures come from the run named at the head of each column.
 | scan shift and launch-on-capture on the final netlist | chains intact, two pulses per tree | pass, pass | pass, pass |
 | power, sign-off workload | none | 87.97 mW | 87.99 mW |
 | static IR drop at the workload | 1.6% | 0.75% | 0.75% |
-| static IR drop at 1.25 x the highest load (`check_ir.py`) | 2% | 1.34% on VDD at 1.25 x 87.97 mW, the full load spread by a vectorless estimate (passes) | not finished when this table was written (run 31: 1.34%) |
+| static IR drop at 1.25 x the highest load (`check_ir.py`) | 2% | 1.34% on VDD at 1.25 x 87.97 mW, the full load spread by a vectorless estimate (passes) | 1.34% on VDD at 1.25 x 87.99 mW, spread the same way (passes) |
 | detailed route and ECO route | no violation | 0, no antenna left | 0, no antenna left |
 | DRC | no marker | none | none |
 | LVS | clean | clean | clean |
