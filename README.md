@@ -98,9 +98,12 @@ Open (`signoff/pending` is empty after run 32):
   database was built by hand across three commits, and the current flow
   would give the second ECO round the far-sink rule that run 32 applied in
   its third round, so it would not build the same database.
-- The bench takes 42.8 s against its 40 s (run 32; 40.5 s in run 31). The
-  runs stop car_clk and tck where no check needs them; most of the
-  remaining time goes to the carrier bursts of the long runs.
+- The bench takes 42.8 s against its 40 s in run 32 (40.5 s in run 31), and
+  32.7 to 42 s in bench checks on a quiet machine, so it sits at its limit.
+  The runs stop car_clk and tck where no check needs them; most of the
+  remaining time goes to the carrier bursts of the long runs. A further
+  trim of `patterns` and `fading` cut the simulated time by 2% only and was
+  not taken.
 - Thin margins to watch: the worst clock slope is 147.1 ps against 150 ps,
   and the `o21ai_1` in the MBIST port decode that sits in the full strip
   below transform bank `u_tb_mem[0].u_bank[0]` and drives 230 um round it
