@@ -31,10 +31,11 @@ trst_n start low.
 ================= ==========================================================
 part              behaviour
 ================= ==========================================================
-carrier driver    one entry per car_clk edge at most, inputs changed 3.0 ns
-                  after the edge (inside the 4.0 ns input delay), random data
-                  with car_valid low between carriers (new data once per
-                  gap), parks at markers
+carrier driver    one entry per car_clk edge at most, a carrier driven by
+                  nonblocking assignments at the edge before the one that
+                  samples it and idle data 3.0 ns after an edge (both inside
+                  the 4.0 ns input delay), random data with car_valid low
+                  between carriers (new data once per gap), parks at markers
 SPI master        mode 0, 56-bit frame, SCK at core_clk / 16 (the maximum),
                   csn high for 6 core cycles between frames, spi_miso checked
                   to be 0 outside the data bits of a read
@@ -44,6 +45,11 @@ result monitor    samples on every rising edge of res_clk, once rst_n has
                   been low at a core_clk edge, and checks each word against
                   the expected list of its channel and kind
 ================= ==========================================================
+
+A carrier is driven at the car_clk edge, not between edges, because every
+change of the inputs between clock edges costs a simulation time step. The
+carrier driver runs from an always block, since Verilator makes the
+nonblocking assignments of an initial block blocking.
 
 Most of the simulation time goes to clock edges, whether or not any logic
 moves. In every run except ``workload`` and ``tap`` the bench therefore stops
@@ -594,6 +600,13 @@ second pair of bench checks half an hour later, at a load of about 12, took
 44.4 s for this tree and 57.6 s for commit 0944a97. The run times on this
 machine vary by a quarter or more with its load, so only checks made side by
 side compare. The figures of a run are unchanged where its reads are.
+
+Driving each carrier at the car_clk edge, without the step 3.0 ns after it,
+later cut the bench time by about 5%. Ten serial passes of the twelve runs
+each way, on the shared machine, gave a median sum of 36.2 s before and 34.4 s
+after. Every run printed the same lines, and a probe of the ingress pin
+registers at every falling car_clk edge gave identical files for all twelve
+runs. Coverage and the mutant counts did not change.
 
 ========== ====== ========= ========= ====== ====== ==================================
 run        result simulated was       time   was    figures

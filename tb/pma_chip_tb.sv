@@ -337,7 +337,10 @@ module pma_chip_tb;
   endtask
 
   // CARRIER DRIVER
-  // Inputs change 3.0 ns after the car_clk edge, inside the 4.0 ns input delay.
+  // A carrier is put on the bus by nonblocking assignments at the car_clk edge
+  // before the one that samples it, which saves a time step per carrier. Idle
+  // data still changes 3.0 ns after an edge. Both are inside the 4.0 ns input
+  // delay.
   int      carrier_index;
   int      marker_parked;
   bit      marker_release;
@@ -392,6 +395,17 @@ module pma_chip_tb;
     car_im = 12'($urandom);
   endtask
 
+  // The driver runs from an always block, because the nonblocking assignments
+  // of an initial block become blocking ones in this simulator and would race
+  // the ingress flops.
+  bit      carriers_start;
+
+  always begin
+    wait (carriers_start);
+    carriers_start = 1'b0;
+    carrier_driver();
+  end
+
   task automatic carrier_driver();
     logic [43:0] entry;
     int wait_cycles;
@@ -432,12 +446,11 @@ module pma_chip_tb;
       end else if (entry[43]) begin
         channel = int'(entry[39:38]);
         @(posedge car_clk);
-        #3.0;
-        car_valid = 1'b1;
-        car_sym = entry[42];
-        car_chan = entry[39:38];
-        car_re = entry[23:12];
-        car_im = entry[11:0];
+        car_valid <= 1'b1;
+        car_sym <= entry[42];
+        car_chan <= entry[39:38];
+        car_re <= entry[23:12];
+        car_im <= entry[11:0];
         if (entry[42]) begin
           symbol_count[channel]++;
           if (symbol_start_time[channel] > 0.0
@@ -1123,9 +1136,7 @@ module pma_chip_tb;
       run_tap();
     end else begin
       load_run_files();
-      fork
-        carrier_driver();
-      join_none
+      carriers_start = 1'b1;
       run_script();
     end
 
