@@ -33,3 +33,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 30_second_round,2026-12-21,0944a97 on run 27's routed database,GDS + sign-off to mutants (stopped),0.240,0,0.006,0,0,,
 31_clock_trim,2026-12-21,ee61a42 on run 29's first ECO round,GDS + sign-off in full,0.129,0,0.011,0,0,1358107,53.06
 32_third_round,2026-12-21,00bfebc on run 31's database,GDS + sign-off in full (SIGNOFF PASS),0.128,0,0.011,0,0,1358151,53.06
+33_clean_signoff,2026-12-21,0f4f7f5,make signoff from a clean checkout (SIGNOFF PASS),0.128,0,0.011,0,0,1358146,53.06
+34_fence_eco,2026-12-21,a44811f with run 33's stages to routing,make signoff from the ECO rounds on (SIGNOFF PASS),0.153,0,0.011,0,0,1358102,53.06

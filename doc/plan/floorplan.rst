@@ -197,6 +197,15 @@ point, and every flop that a pad feeds directly, or that drives a pad, must
 end within 400 um of its pad. In run 12 they lay 143 um from their pads on
 average.
 
+Buffers and delay cells that repair adds between two pad registers belong in
+the strip as well. The ECO rounds after routing put every new cell that lies
+inside a strip into the fence, as scan stitching does with its cells. The
+repair stages before routing do not do this yet, so legalization moves their
+cells out of the strips. In run 29's routed database the input of TAP shift
+register ``ir_shift[3]``, in the south strip, ran from a gate beside it
+through four wire buffers and a delay cell north of transform bank
+``u_tb_mem[0].u_bank[0]`` and back, about 1,400 um from cell to cell.
+
 Floorplan check
 ---------------
 
