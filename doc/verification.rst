@@ -606,7 +606,9 @@ later cut the bench time by about 5%. Ten serial passes of the twelve runs
 each way, on the shared machine, gave a median sum of 36.2 s before and 34.4 s
 after. Every run printed the same lines, and a probe of the ingress pin
 registers at every falling car_clk edge gave identical files for all twelve
-runs. Coverage and the mutant counts did not change.
+runs. Coverage and the mutant counts did not change. The sign-off run of run
+34 then measured 33.9 s for the twelve runs (``rtl_simulation_s``), and run
+33's, at a load of about 14 with the bench from before, 50.7 s.
 
 ========== ====== ========= ========= ====== ====== ==================================
 run        result simulated was       time   was    figures
