@@ -113,7 +113,7 @@ $(OUT)/4_2_scan.odb: $(STAMPS)/scan_stitch.sha
 	STAGE_IN=$(OUT)/4_1_global_place.odb OUT=$@ CHAINS=$(OUT)/pma_chip.scan_chains \
 	  openroad -python -exit -log $(OUT)/4_2_scan.log flow/scripts/scan_stitch.py
 
-$(STAMPS)/place.sha: $(OUT)/4_2_scan.odb $(COMMON) $(SDC_FILES) flow/scripts/place.tcl FORCE
+$(STAMPS)/place.sha: $(OUT)/4_2_scan.odb $(COMMON) $(SDC_FILES) flow/scripts/place.tcl flow/scripts/pad_fence.tcl FORCE
 	$(call stamp,KIT FLOORPLAN PLACEMENT)
 
 $(OUT)/4_place.odb: $(STAMPS)/place.sha
@@ -121,7 +121,7 @@ $(OUT)/4_place.odb: $(STAMPS)/place.sha
 	  $(OPENROAD) -log $(OUT)/4_place.log flow/scripts/place.tcl
 
 # CLOCK TREES, REPAIR AND ROUTING
-POST_PLACE := flow/scripts/two_corners.tcl flow/scripts/clock_network.tcl $(COMMON) $(SDC_FILES)
+POST_PLACE := flow/scripts/two_corners.tcl flow/scripts/clock_network.tcl flow/scripts/pad_fence.tcl $(COMMON) $(SDC_FILES)
 cts: $(OUT)/5_1_cts.odb
 repair: $(OUT)/5_2_repair.odb
 groute: $(OUT)/5_3_groute.odb
@@ -160,7 +160,7 @@ $(OUT)/5_4_groute_repair.odb: $(STAMPS)/groute_repair.sha
 # Hold is repaired once more one corner a session, in func and then in shift.
 hold: $(OUT)/5_4_hold.odb
 
-$(STAMPS)/hold.sha: $(OUT)/5_4_groute_repair.odb flow/scripts/6_hold.tcl $(COMMON) $(SDC_FILES) FORCE
+$(STAMPS)/hold.sha: $(OUT)/5_4_groute_repair.odb flow/scripts/6_hold.tcl flow/scripts/pad_fence.tcl $(COMMON) $(SDC_FILES) FORCE
 	$(call stamp,KIT FLOORPLAN HOLD)
 
 $(OUT)/5_4_hold.odb: $(STAMPS)/hold.sha

@@ -1,5 +1,6 @@
 source flow/scripts/two_corners.tcl
 source flow/scripts/clock_network.tcl
+source flow/scripts/pad_fence.tcl
 read_sdc $::env(SDC)
 # clock arrivals at every corner, as the port budgets count them
 source /opt/signoff/sdc.tcl
@@ -900,6 +901,7 @@ while {$found} {
 puts "unloaded tree buffers removed: $removed"
 
 # LEGALIZATION
+join_pad_fence
 detailed_placement
 check_placement -verbose
 write_db $::env(OUT)

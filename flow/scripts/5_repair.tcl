@@ -1,4 +1,5 @@
 source flow/scripts/two_corners.tcl
+source flow/scripts/pad_fence.tcl
 
 # CONSTRAINTS AFTER THE TREE
 set ::clock_tree_built 1
@@ -25,6 +26,7 @@ repair_timing -hold -hold_margin $hold_margin
 puts "runtime repair_timing -hold [expr {[clock seconds] - $start}] s"
 
 # LEGALIZATION
+join_pad_fence
 detailed_placement
 check_placement -verbose
 write_db $::env(OUT)

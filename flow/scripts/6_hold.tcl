@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/scripts/pad_fence.tcl
 set_thread_count $THREADS
 
 # ONE CORNER
@@ -97,6 +98,7 @@ foreach port [expr {$mode eq "func" ? [get_ports {res_valid res_chan[*] res_kind
 puts "result output delay cells: $added"
 
 # LEGALIZATION
+join_pad_fence
 detailed_placement
 check_placement -verbose
 write_db $::env(OUT)

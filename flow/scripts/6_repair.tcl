@@ -1,4 +1,5 @@
 source flow/scripts/two_corners.tcl
+source flow/scripts/pad_fence.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -57,6 +58,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set start [clock seconds]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
+join_pad_fence
 detailed_placement
 global_route -end_incremental
 puts "runtime repair_design [expr {[clock seconds] - $start}] s"
@@ -84,6 +86,7 @@ set start [clock seconds]
 repair_timing -hold -hold_margin $hold_margin
 puts "runtime repair_timing -hold [expr {[clock seconds] - $start}] s"
 report_summary $reports/6_repair_timing.rpt
+join_pad_fence
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,6 @@
 source flow/scripts/two_corners.tcl
 source flow/scripts/clock_network.tcl
+source flow/scripts/pad_fence.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -476,28 +477,9 @@ puts "nets touched: [llength $touched_nets]"
 
 if {$::env(ROUND) == 1 || [llength $touched_nets] > 0} {
   # PAD-REGISTER FENCE
-  # A new cell that lies inside an edge strip joins the pad-register fence, as the scan stitch's cells
-  # do. Legalization keeps every other cell out of the strips, and in runs 27 to 32 it put the buffer
-  # and the delay cells of a TAP shift-register input, which sits in the south strip, up to 232 um away
-  # north of transform bank u_tb_mem[0].u_bank[0].
-  set fence [$block findGroup pad_registers]
-  set fenced 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $masters_before [$inst getName]] || [$inst getGroup] ne "NULL"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach strip [[$fence getRegion] getBoundaries] {
-      if {$x >= [$strip xMin] && $x <= [$strip xMax] && $y >= [$strip yMin] && $y <= [$strip yMax]} {
-        $fence addInst $inst
-        incr fenced
-        break
-      }
-    }
-  }
-  puts "new cells in the pad-register fence: $fenced"
+  # A new cell that lies inside an edge strip joins the pad-register fence (pad_fence.tcl); cells that
+  # were there before this round are left as they are.
+  join_pad_fence $masters_before
 
   # LEGALIZATION
   # Unchanged cells are locked, so that only new and resized cells move and the wires of every other net

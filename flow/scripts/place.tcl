@@ -1,4 +1,5 @@
 source flow/scripts/libraries.tcl
+source flow/scripts/pad_fence.tcl
 read_db $::env(STAGE_IN)
 source $PLATFORM_DIR/setRC.tcl
 read_sdc $::env(SDC)
@@ -22,6 +23,7 @@ foreach point $constant_points {
 repair_timing -setup -setup_margin $SETUP_MARGIN -sequence "unbuffer,sizeup,swap,clone"
 
 # LEGALIZATION
+join_pad_fence
 detailed_placement
 optimize_mirroring
 check_placement -verbose
