@@ -8,7 +8,7 @@ SDC_FILES := $(wildcard flow/sdc/*.sdc)
 COMMON := flow/scripts/libraries.tcl flow/scripts/settings.py
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: scan-swap cts repair groute groute-repair hold route eco final gds check-scan-shift check-capture check-ir check-ir-fails check-utilization check-utilization-fails signoff ci ci-bench ci-early check-pads check-four-state check-clocks check-hold-buffers check-chains synth synth-engines floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-constraints layout-image clean-flow FORCE
+.PHONY: scan-swap cts repair groute groute-repair hold route eco final gds check-scan-shift check-capture check-ir check-ir-fails check-utilization check-utilization-fails check-antennas check-antennas-fails signoff ci ci-bench ci-early check-pads check-four-state check-clocks check-hold-buffers check-chains synth synth-engines floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-constraints layout-image clean-flow FORCE
 FORCE:
 
 # A stage reruns when the hash of its inputs changes, never on timestamps alone. Its inputs are the
@@ -338,9 +338,26 @@ check-utilization-fails:
 	  echo "the utilization check passed a shrunk core"; exit 1; fi
 	grep -q "^FAIL: utilization" $(REPORTS)/bad_shrunk_core.log
 
+# The antenna ratios of the final GDS, with a diffusion counted at a layer only once the layers up to it
+# join it (scripts/check_antennas.py). The run-time copy of the kit's deck goes under build/. It takes
+# about 45 minutes on this die.
+ANTENNA_GDS ?= $(OUT)/6_final.gds
+
+check-antennas:
+	python3 scripts/check_antennas.py $(ANTENNA_GDS) --work $(CHECKS)/antennas --threads 2
+
+# The antenna check must fail on a report that holds one flagged gate.
+check-antennas-fails:
+	@mkdir -p $(REPORTS)
+	if python3 scripts/check_antennas.py --report tests/cases/checks/antenna_markers.lyrdb \
+	    > $(REPORTS)/bad_antenna_report.log 2>&1; then \
+	  echo "the antenna check passed a report with a flagged gate"; exit 1; fi
+	grep -q "^FAIL: 1 gates over the antenna limit" $(REPORTS)/bad_antenna_report.log
+
 # SIGN-OFF
 # Everything from a clean checkout: the flow to GDS, the sign-off run in full, and the project's own
-# checks on the final database. An own check that fails does not stop the others.
+# checks on the final database. An own check that fails does not stop the others. The antenna check
+# runs beside the sign-off command, since it takes the longest.
 OWN_CHECKS := check-pads check-four-state check-clocks check-hold-buffers check-chains check-utilization \
   check-ir check-scan-shift check-capture
 
@@ -348,11 +365,15 @@ OWN_CHECKS := check-pads check-four-state check-clocks check-hold-buffers check-
 SIGNOFF_ARGS ?=
 
 signoff: $(OUT)/6_final.gds
+	@mkdir -p $(REPORTS)
 	status=0; \
+	$(MAKE) --no-print-directory check-antennas > $(REPORTS)/check_antennas.log 2>&1 & antennas=$$!; \
 	signoff run signoff/pma_chip.toml $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check IR_ESTIMATES="--func-vectorless --mbist-vectorless" || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
+	wait $$antennas || { echo "OWN CHECK FAILED: check-antennas"; status=1; }; \
+	cat $(REPORTS)/check_antennas.log; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -365,7 +386,7 @@ ci-bench:
 ci-early: ci-flow
 	signoff run signoff/pma_chip.toml --early $(PLACED) --out build/signoff-early
 
-ci: ci-bench ci-flow ci-early check-pads check-four-state
+ci: ci-bench ci-flow ci-early check-pads check-four-state check-antennas-fails
 
 # A small picture of the placed design for the run records: make layout-image RUN=04_place
 layout-image: $(OUT)/4_place.odb
