@@ -366,6 +366,16 @@ dict for {name net} $electrical_nets {
 }
 puts "leftover slopes and loads: [dict size $electrical_nets] nets, $sized drivers sized up, $buffered buffered"
 
+# A resized driver or a new buffer leaves its nets without a valid value in the extraction that the
+# later rounds read, and repair_timing then stopped on the mixed state (EST-0104) in the second round of
+# run 36, after one driver had been sized up. As after the clock trim, the changed nets are estimated
+# and the extraction is read again for every other net.
+if {$::env(ROUND) >= 2 && $sized + $buffered > 0} {
+  estimate_parasitics -placement
+  read_spef -corner slow ${spef_base}_before_slow.spef
+  read_spef -corner fast ${spef_base}_before_fast.spef
+}
+
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # SETUP AND HOLD
