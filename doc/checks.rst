@@ -34,10 +34,14 @@ script                       reads                            target
                                                               reset, clear or memory enable moves
 ``sim_capture.py``           final netlist, chain view        two at-speed pulses, every result
                                                               flop captures exactly once
+``check_antennas.py``        final GDS                        no antenna ratio over the kit's
+                                                              limit, each diffusion counted
+                                                              only at the layers that join it
 ============================ ================================ =================================
 
 ``make signoff`` runs every one of them on the final database after the
-sign-off run. The clock check reads the flow's own extraction of the final
+sign-off run, except the antenna check, which runs beside the sign-off run
+because it takes about 45 minutes. The clock check reads the flow's own extraction of the final
 database, with its capacitance scaled by 1.12 at the slow corner and 0.88 at
 the fast one as sign-off scales it (the extraction of the last ECO round,
 whose wires the final database keeps), and leaves the divider flop and the flops of the
@@ -494,3 +498,37 @@ What is not checked yet
 - The pad check recognizes the scan output mux by its select. The scan
   insertion that adds it has not been written, so that path has not been
   seen.
+
+Antennas
+--------
+
+``python3 scripts/check_antennas.py GDS [--work DIR] [--threads N]`` judges
+the antenna ratios of the final GDS with the kit's own KLayout antenna deck,
+changed at run time in three places: a net counts as protected at a metal
+layer only if a diffusion of more than 0.16 um2 is joined to the gate
+through the layers up to that one, and never through a higher one. The
+kit's deck counts any diffusion that the whole stack joins, so a gate whose
+driver is reached only over a higher metal passes there, although its wire
+floats while the lower layers are made. The copy is written to the work
+folder under ``build/``, never into the repository; the script fails if any
+of the three edits does not match the kit's text exactly once. It then runs
+KLayout in batch mode on the top cell ``pma_chip``, reads the report, and
+fails on every marker of a ratio rule, printing each flagged gate with its
+worst cumulative ratio and the first layer at which it was flagged. A
+missing GDS, deck or report, a KLayout error or time-out (90 minutes), a
+report without the metal-ratio categories, and a marker or value that it
+cannot read are failures too.
+
+The flow's own antenna check (OpenROAD's ``check_antennas``) passed every
+net of run 34. On the nets flagged below it reads a Metal2 ratio of 192.0 at
+a transform-bank data pin where the deck finds 207.8, and 1.0 at the
+address pin of ``u_cp_mem[3]`` where the deck finds 208.1. This check, on run 34's
+GDS, took 45 minutes on two threads and failed on seven gates with 68
+markers: six SRAM input gates, at cumulative ratios of 201.8 to 235.4
+against 200 (an address pin of ``u_cp_mem[3]`` and of ``u_sp_mem[0]``, the
+clock pin of ``u_sp_mem[2]``, three data pins of transform bank
+``u_tb_mem[0].u_bank[0]``), and the input of one ``sg13g2_and2_1`` at 200.8.
+``make check-antennas-fails`` reads a report cut down by hand to one of
+those gates (``tests/cases/checks/antenna_markers.lyrdb``) and must see the
+check fail; CI runs it.
+

@@ -35,3 +35,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 32_third_round,2026-12-21,00bfebc on run 31's database,GDS + sign-off in full (SIGNOFF PASS),0.128,0,0.011,0,0,1358151,53.06
 33_clean_signoff,2026-12-21,0f4f7f5,make signoff from a clean checkout (SIGNOFF PASS),0.128,0,0.011,0,0,1358146,53.06
 34_fence_eco,2026-12-21,a44811f with run 33's stages to routing,make signoff from the ECO rounds on (SIGNOFF PASS),0.153,0,0.011,0,0,1358102,53.06
+35_clean_fence,2026-12-21,2df420c,make signoff from a clean checkout (SIGNOFF PASS),0.124,0,0.012,0,0,1357692,53.05

@@ -198,13 +198,23 @@ end within 400 um of its pad. In run 12 they lay 143 um from their pads on
 average.
 
 Buffers and delay cells that repair adds between two pad registers belong in
-the strip as well. The ECO rounds after routing put every new cell that lies
-inside a strip into the fence, as scan stitching does with its cells. The
-repair stages before routing do not do this yet, so legalization moves their
-cells out of the strips. In run 29's routed database the input of TAP shift
-register ``ir_shift[3]``, in the south strip, ran from a gate beside it
-through four wire buffers and a delay cell north of transform bank
-``u_tb_mem[0].u_bank[0]`` and back, about 1,400 um from cell to cell.
+the strip as well, and so do the clock buffers that the tree puts there.
+Every stage that legalizes new cells (the repair after placement, the clock
+trees, hold repair after the tree, the repair at global route, the four hold
+stages and the ECO rounds) first adds each placed core cell outside a group
+whose centre lies inside a strip to the fence (``pad_fence.tcl``), as scan
+stitching does with its cells. Without that, legalization moved such cells
+to the nearest row outside the strips: in run 34's routed database the input
+of TAP shift register ``ir_shift[3]``, in the south strip, ran from a gate
+beside it through four wire buffers and a delay cell north of transform bank
+``u_tb_mem[0].u_bank[0]`` and back, 1,427 um from cell to cell. With the
+rule (run 35) the stages before routing put 325 cells into the fence (7, 88,
+101, 85 and 44 in the order above) and the ECO
+rounds 12 more. In run 35's final database the same input runs through one
+delay cell beside the flop, 19 um from cell to cell, and the buffers and
+delay cells outside the fence on a path from one member to another fell
+from 74 to 17, all on nets that cross the core from one side to another
+(final databases of runs 34 and 35).
 
 Floorplan check
 ---------------

@@ -9,47 +9,48 @@ engine, built for a 120 MHz core clock at the slow corner (1.08 V, 125 C)
 with 5% OCV. The die is flat, so timing across a hierarchy of hardened
 blocks does not apply: sign-off times the whole die at once.
 
-![final layout, run 34](runs/34_fence_eco/layout.png)
+![final layout, run 35](runs/35_clean_fence/layout.png)
 
-The design is **signed off** by the project's rule. Run 33 was one `make
-signoff` from a clean checkout of commit 0f4f7f5: the flow from the RTL to
+The design is **signed off** by the project's rule. Run 35 was one `make
+signoff` from a clean checkout of commit 2df420c: the flow from the RTL to
 the GDS on a 2,800 um die, with scan chains, designed clock trees, detailed
 routing, three ECO rounds after routing, the seal ring and density fill,
 then **SIGNOFF PASS** (28 checks passed) and every one of our own checks
 (the IR check by a vectorless spread of the load), with status 0 after
-4 h 24 min. Commit a44811f then changed the ECO script and the bench. Run 34
-ran `make signoff` on it in a clone whose `build/flow` held run 33's stages
-up to the routed database, which have the same inputs in both commits, and
-gave SIGNOFF PASS with every own check passing. The figures come from the
-run named at the head of each column.
+3 h 45 min. Run 34 (commit a44811f, run 33's stages up to routing) is kept
+beside it for comparison. The figures come from the run named at the head
+of each column. Commits 88b710a and e9154f3 add antenna diodes at the SRAM
+inputs, a stricter antenna check of our own, and an ECO fix; they are not in
+either column.
 
 ## Targets and measured results
 
-| target | limit | run 33 (0f4f7f5) | run 34 (a44811f) |
+| target | limit | run 34 (a44811f) | run 35 (2df420c) |
 |---|---|---|---|
-| setup at the slow corner, routed and extracted, every mode | WNS 0 | passes (+0.128 ns, shift; func +0.223 ns) | passes (+0.153 ns, shift; func +0.223 ns) |
-| hold, every mode and corner | 0 | passes (+0.011 ns, shift at the fast corner) | passes (+0.011 ns, shift at the fast corner) |
+| setup at the slow corner, routed and extracted, every mode | WNS 0 | passes (+0.153 ns, shift; func +0.223 ns) | passes (+0.124 ns, func) |
+| hold, every mode and corner | 0 | passes (+0.011 ns, shift at the fast corner) | passes (+0.012 ns, func at the fast corner) |
 | slope, load and fanout limits | none over | passes | passes |
-| clock slope, typical corner | 150 ps | passes (147.1 ps) | passes (147.1 ps) |
-| tck port registers in shift | 1.2 ns from the mean | 1.068 ns | 1.068 ns |
+| clock slope, typical corner | 150 ps | passes (147.1 ps) | passes (143.0 ps) |
+| tck port registers in shift | 1.2 ns from the mean | 1.068 ns | 0.994 ns |
 | carrier inputs against the car_clk pin, [0, 4] ns | as stated | passes | passes |
 | AGC latency, pin to pin, bus idle | 18 core cycles | 16 | 16 |
 | profile latency, four channels of 1K | 13,440 core cycles | 12,232 | 12,232 |
 | MBIST from start to done, through the TAP | 49,999 cycles | 20,491 | 20,491 |
 | logic cells, ABC buffers left out | 64,000 ceiling (32,000 planned) | 54,538 | 54,538 |
-| core utilization at RTL freeze | 52% | 53.06% on a 2,800 um die (`check_utilization.py`) | 53.06% |
+| core utilization at RTL freeze | 52% | 53.06% on a 2,800 um die (`check_utilization.py`) | 53.05% |
 | bench runs passing | 12 | 12 on the RTL and on both netlists from every start | 12 on the RTL and on both netlists from every start |
-| bench run time | 40 s | 50.7 s (over, at a load of about 14 on 15 cores) | 33.9 s |
+| bench run time | 40 s | 33.9 s | 38.9 s (with a second flow running) |
 | RTL coverage | 90% of lines and branches | 99.2% and 99.2% | 99.2% and 99.2% |
 | mutants caught | 85% and 70% | 26 of 30 (86.7%), 14 of 20 in control (70%) | 26 of 30 (86.7%), 14 of 20 in control (70%) |
-| clock insertion and skew, every domain and corner (`check_clocks.py`, slow extraction at the slow corner) | 3.5 ns, 0.6 ns | passes: worst skew 0.538 ns (core_clk), insertion 3.424 ns (tck) | passes: worst skew 0.538 ns (core_clk), insertion 3.424 ns (tck) |
-| hold buffers | under 8% of cell area | 0.82% | 0.82% |
+| clock insertion and skew, every domain and corner (`check_clocks.py`, slow extraction at the slow corner) | 3.5 ns, 0.6 ns | passes: worst skew 0.538 ns (core_clk), insertion 3.424 ns (tck) | passes: worst skew 0.554 ns (core_clk), insertion 3.352 ns (tck) |
+| hold buffers | under 8% of cell area | 0.82% | 0.84% |
 | scan chains | four within 10 flops, lockups at tree changes | passes | passes |
 | scan shift and launch-on-capture on the final netlist | chains intact, two pulses per tree | pass, pass | pass, pass |
-| power, sign-off workload | none | 87.99 mW | 87.99 mW |
+| power, sign-off workload | none | 87.99 mW | 87.90 mW |
 | static IR drop at the workload | 1.6% | 0.75% | 0.75% |
 | static IR drop at 1.25 x the highest load (`check_ir.py`) | 2% | 1.34% on VDD at 1.25 x 87.99 mW, the full load spread by a vectorless estimate (passes) | 1.34% on VDD, the same way (passes) |
 | detailed route and ECO route | no violation | 0, no antenna left | 0, no antenna left |
+| antenna ratios with each diffusion counted at the layers that join it (`check_antennas.py`) | 200 | fails: 7 gates at 200.8 to 235.4, six of them SRAM inputs | not run |
 | DRC | no marker | none | none |
 | LVS | clean | clean | clean |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
@@ -72,7 +73,7 @@ Closed:
   RTL and on both netlists from random and all-ones starts, with coverage
   and mutants run by the sign-off tool in CI.
 - Sign-off: one `make signoff` from a clean checkout with SIGNOFF PASS and
-  every own check passing (run 33), in every mode at every corner: setup,
+  every own check passing (run 35), in every mode at every corner: setup,
   hold, slopes and loads, clock slope, port budgets, DRC, LVS, antennas,
   density fill, power and IR drop.
 - Clock insertion and skew in every domain at every corner: the tree is
@@ -87,28 +88,26 @@ Closed:
   launch-on-capture simulations on the final netlist; the capture
   simulation is seen to fail on a netlist whose core capture gate passes
   every pulse.
-- The ECO rounds keep a new cell that lies in an edge strip inside the
-  pad-register fence, so a buffer at a TAP input gate stays beside it
-  (run 34, commit a44811f).
+- Every stage that legalizes new cells puts those that lie in an edge strip
+  into the pad-register fence, so repair, hold and clock buffers of a pad
+  register stay beside it: a TAP input that ran 1,427 um from cell to cell
+  in run 34 runs 19 um in run 35 (doc/plan/floorplan.rst).
+- A `make signoff` from an empty `build/` of the current flow scripts up to
+  commit 2df420c (run 35).
 
 Open (`signoff/pending` is empty):
 
-- Run 34's database was built from run 33's stages up to routing. A `make
-  signoff` on an empty `build/` of commit a44811f or later has not been run;
-  it would rebuild those stages from the same inputs.
-- The repair stages before routing leave their buffers and delay cells
-  outside the pad-register fence, so legalization puts them outside the
-  edge strips. A TAP shift-register input in the south strip runs through
-  four buffers and a delay cell north of transform bank
-  `u_tb_mem[0].u_bank[0]` and back (doc/plan/floorplan.rst). Putting them in
-  the fence takes a run of the whole flow.
-- The bench took 50.7 s in run 33 and 33.9 s in run 34 against its 40 s.
-  Its time follows the machine's load. Driving the carriers at the clock
-  edge saved about 5%; most of the rest is the design's own cost per time
-  step in the simulator.
-- Thin margins to watch: the worst clock slope is 147.1 ps against 150 ps,
-  hold in shift at the fast corner is +0.011 ns, and the tck port registers
-  in shift are 1.068 ns apart against 1.2 ns.
+- The GDS of run 34 fails our stricter antenna check on seven gates (six
+  SRAM inputs, one standard-cell input, ratios of 200.8 to 235.4 against
+  200), which the router's own check and the sign-off tool pass. Commit
+  88b710a puts a diode beside every SRAM input; its run is under way.
+- The bench took 33.9 s in run 34 and 38.9 s in run 35 against its 40 s;
+  its time follows the machine's load (50.7 s in run 33, at a load of about
+  14 on 15 cores). Driving the carriers at the clock edge saved about 5%;
+  most of the rest is the design's own cost per time step in the simulator.
+- Thin margins to watch: hold at the fast corner is +0.012 ns, the worst
+  clock slope is 143.0 ps against 150 ps, and the core_clk skew is 0.554 ns
+  against 0.6 ns (run 35).
 - Our IR check spreads the full load by a vectorless estimate and scales it
   to the sign-off tool's workload power. A VCD of the workload on the final
   netlist would measure the spread; the flow does not write one.
@@ -156,6 +155,8 @@ make signoff
 builds every stage from the RTL to `build/flow/6_final.gds`, runs `signoff
 run signoff/pma_chip.toml` in full, and then the project's own checks on the
 final database (`SIGNOFF_ARGS` passes options such as `-j 12 --record` to the
-sign-off command). In run 33 from a clean checkout the flow took 2 h 57 min
-on 8 threads, most of it in detailed routing and the three ECO rounds, the
-sign-off run 56 minutes on 12 cores, and our own checks about 30 minutes.
+sign-off command). The antenna check (`make check-antennas`, about 45
+minutes) runs beside the sign-off command. In run 35 from a clean checkout
+the flow took 2 h 40 min on 8 threads, most of it in detailed routing and
+the three ECO rounds, the sign-off run about 45 minutes on 12 cores, and our
+own checks about 20 minutes, 3 h 45 min in all; run 33 took 4 h 24 min.
