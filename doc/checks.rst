@@ -532,3 +532,7 @@ clock pin of ``u_sp_mem[2]``, three data pins of transform bank
 those gates (``tests/cases/checks/antenna_markers.lyrdb``) and must see the
 check fail; CI runs it.
 
+Run 36, with a diode beside every SRAM input, left two gates over the
+limit, at 202.2 (a transform-bank data pin) and 200.3 (an
+``sg13g2_a21oi_1`` input), 18 markers.
+

@@ -608,7 +608,9 @@ after. Every run printed the same lines, and a probe of the ingress pin
 registers at every falling car_clk edge gave identical files for all twelve
 runs. Coverage and the mutant counts did not change. The sign-off run of run
 34 then measured 33.9 s for the twelve runs (``rtl_simulation_s``), and run
-33's, at a load of about 14 with the bench from before, 50.7 s.
+33's, at a load of about 14 with the bench from before, 50.7 s. Run 35's
+sign-off run, with a second flow of eight threads beside it, measured
+38.9 s.
 
 ========== ====== ========= ========= ====== ====== ==================================
 run        result simulated was       time   was    figures

@@ -36,3 +36,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 33_clean_signoff,2026-12-21,0f4f7f5,make signoff from a clean checkout (SIGNOFF PASS),0.128,0,0.011,0,0,1358146,53.06
 34_fence_eco,2026-12-21,a44811f with run 33's stages to routing,make signoff from the ECO rounds on (SIGNOFF PASS),0.153,0,0.011,0,0,1358102,53.06
 35_clean_fence,2026-12-21,2df420c,make signoff from a clean checkout (SIGNOFF PASS),0.124,0,0.012,0,0,1357692,53.05
+36_macro_antennas,2026-12-21,88b710a and e9154f3 with run 35's stages to 5_2_repair,make signoff with diodes at the SRAM inputs (SIGNOFF FAIL: one clock pin at 175.9 ps),0.202,0,0.013,0,0,1374027,53.42

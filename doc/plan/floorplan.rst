@@ -301,6 +301,28 @@ swapped in after the floorplan and before the power grid, because scan_replace
 fails on this kit once the grid exists, and the flow leaves that stage free
 for it.
 
+Antenna diodes at the macros
+----------------------------
+
+An SRAM input gate is joined to a diffusion only through its driver's wire.
+Where that wire climbs above the layer being made and comes down again at
+the pin, the pin's wire inside and beside the macro floats until the higher
+layer exists. Our antenna check (Project checks, section Antennas) counts a
+diffusion at a layer only if the layers up to it join it, and on run 34's
+GDS it read ratios of 201.8 to 235.4 against 200 at six SRAM input gates:
+two address pins, one clock pin and three data pins of a transform bank.
+The router's own check passed them all.
+
+Run 36 put an ``sg13g2_antennanp`` on the net of every macro input before
+global routing, under the pin just outside the 20 um halo (2,480 diodes;
+legalization moved them 31.9 um at most, and global routing grew by 0.55%
+in wire length with no overflow). The check then failed on two gates only,
+at 202.2 (another transform-bank data pin) and 200.3 (a standard-cell
+input), but one register clock pin read 175.9 ps of slope against 150 ps
+and the sign-off run failed. The flow holds slopes to the cells' limits
+and nothing in it holds clock pins to 150 ps, so the diodes are out of the
+flow again until an ECO step does. The macro inputs are open meanwhile.
+
 GDS
 ---
 

@@ -19,9 +19,12 @@ then **SIGNOFF PASS** (28 checks passed) and every one of our own checks
 (the IR check by a vectorless spread of the load), with status 0 after
 3 h 45 min. Run 34 (commit a44811f, run 33's stages up to routing) is kept
 beside it for comparison. The figures come from the run named at the head
-of each column. Commits 88b710a and e9154f3 add antenna diodes at the SRAM
-inputs, a stricter antenna check of our own, and an ECO fix; they are not in
-either column.
+of each column. The later commits add a stricter antenna check of our own
+(`check_antennas.py`, which `make signoff` now runs too) and an ECO fix for
+a case that run 35's rounds did not meet (no slope left over after round 1),
+so the flow builds the same database as in run 35. Run 36 tried antenna
+diodes at every SRAM input and failed sign-off on one clock pin's slope; the
+diodes are out of the flow again (runs/36_macro_antennas.rst).
 
 ## Targets and measured results
 
@@ -97,10 +100,13 @@ Closed:
 
 Open (`signoff/pending` is empty):
 
-- The GDS of run 34 fails our stricter antenna check on seven gates (six
-  SRAM inputs, one standard-cell input, ratios of 200.8 to 235.4 against
-  200), which the router's own check and the sign-off tool pass. Commit
-  88b710a puts a diode beside every SRAM input; its run is under way.
+- Antennas: our stricter check (each diffusion counted only at the layers
+  that join it) fails on run 34's GDS at seven gates, six of them SRAM
+  inputs, with ratios of 200.8 to 235.4 against 200; the router's own check
+  and the sign-off tool pass them. Diodes beside every SRAM input (run 36)
+  left two gates, at 202.2 and 200.3, but one register clock pin then read
+  175.9 ps against 150 ps and sign-off failed. The flow has no step that
+  holds clock pins to 150 ps, and needs one before the diodes can return.
 - The bench took 33.9 s in run 34 and 38.9 s in run 35 against its 40 s;
   its time follows the machine's load (50.7 s in run 33, at a load of about
   14 on 15 cores). Driving the carriers at the clock edge saved about 5%;
