@@ -79,6 +79,14 @@ antenna check, gates over 200      not run      2 (202.2, 200.3)
 bench runs together                38.9 s       44.5 s
 ================================== ============ ============
 
+The pin is the worst clock pin of run 35 as well (142.96 ps). Its leaf net
+``clknet_8_213__leaf_clk_core_trunk_4_regs`` is driven by an
+``sg13g2_buf_16`` at (1,623.8, 1,825.7) um, while its four registers lie at
+y = 2,075 to 2,155 um, 250 to 330 um away on the far side of the SP row, in
+both runs (a probe on the final databases; the wire reads 1,088 um in run
+35 and 993 um in run 36). The ECO gives a clock sink its own buffer only
+from 400 um.
+
 What we decided
 ---------------
 

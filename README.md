@@ -107,6 +107,8 @@ Open (`signoff/pending` is empty):
   left two gates, at 202.2 and 200.3, but one register clock pin then read
   175.9 ps against 150 ps and sign-off failed. The flow has no step that
   holds clock pins to 150 ps, and needs one before the diodes can return.
+  That pin is the worst in run 35 too (143.0 ps): its leaf buffer stands
+  250 to 330 um from its four registers, across the SP row.
 - The bench took 33.9 s in run 34 and 38.9 s in run 35 against its 40 s;
   its time follows the machine's load (50.7 s in run 33, at a load of about
   14 on 15 cores). Driving the carriers at the clock edge saved about 5%;
