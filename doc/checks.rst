@@ -9,7 +9,8 @@ unparsed line, a database without the structure the check needs, or a
 simulation that stops early is a failure too, never a pass.
 
 Every check has a small bad input in ``tests/cases/checks/``, made by a
-committed generator, and has been seen to fail on it. The inputs and the
+committed generator (for the antenna check, a report written by hand), and
+has been seen to fail on it. The inputs and the
 failures seen are listed in Bad inputs of the project checks (the
 ``README.rst`` beside them).
 
@@ -532,7 +533,11 @@ clock pin of ``u_sp_mem[2]``, three data pins of transform bank
 those gates (``tests/cases/checks/antenna_markers.lyrdb``) and must see the
 check fail; CI runs it.
 
-Run 36, with a diode beside every SRAM input, left two gates over the
+On run 35's GDS, read after the run, it failed on six gates with 62
+markers: five SRAM inputs (address pins of ``u_cp_mem[2]``, ``u_cp_mem[3]``
+and transform bank ``u_tb_mem[0].u_bank[0]``, two data pins of that bank)
+at 202.5 to 240.1, and an ``sg13g2_mux2_1`` input at 202.2; the pins were
+named by a probe from the marker positions. Run 36, with a diode beside every SRAM input, left two gates over the
 limit, at 202.2 (a transform-bank data pin) and 200.3 (an
 ``sg13g2_a21oi_1`` input), 18 markers.
 

@@ -79,6 +79,17 @@ The bench time of run 35 was taken while the second flow ran.
 Antennas
 --------
 
-The stricter antenna check (commit 88b710a) came after this commit, and run
-35's GDS was not read with it. Run 36 carries the diodes at the macro inputs
-and the check.
+The stricter antenna check (commit 88b710a) came after this commit. Run on
+run 35's GDS afterwards (45 minutes, two threads), it failed on six gates::
+
+  report .../antenna_strict.lyrdb: 62 markers on 6 gates
+    gate at (2022.71, 483.82) um: cumulative ratio 240.1 against 200, flagged from Metal4   u_tb_mem[0].u_bank[0] B_ADDR[2]
+    gate at (1659.09, 2234.51) um: cumulative ratio 223.8 against 200, flagged from Metal4  u_cp_mem[2] A_ADDR[1]
+    gate at (2174.88, 2242.91) um: cumulative ratio 208.1 against 200, flagged from Metal2  u_cp_mem[3] A_ADDR[6]
+    gate at (2283.84, 527.63) um: cumulative ratio 204.8 against 200, flagged from Metal2   u_tb_mem[0].u_bank[0] B_DIN[25]
+    gate at (2248.47, 525.82) um: cumulative ratio 202.5 against 200, flagged from Metal2   u_tb_mem[0].u_bank[0] B_DIN[23]
+    gate at (1285.37, 2140.44) um: cumulative ratio 202.2 against 200, flagged from Metal3  _70749_ (mux2_1)
+  FAIL: 6 gates over the antenna limit (62 markers)
+
+The pin names come from a probe that took the nearest input pin to each
+marker. Run 36 tried diodes at the SRAM inputs.

@@ -64,6 +64,11 @@ The sign-off command failed on one clock pin::
         fail slew/func/typ_1p20V_25C: 175.89 ps (at most 150), u_core.u_pilot_extract.g_chan[2].u_cp.next_value[21]_reg/CLK; 1 of 10248 pins over
   SIGNOFF FAIL pma_chip (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
 
+Every other own check passed: pad registration, four-state reset, clock
+insertion and skew, hold-buffer area, chains, utilization (53.42%), IR drop,
+scan shift and launch-on-capture. The second ``make signoff``, from ECO
+round 2 on, took 1 h 56 min and ended with status 2.
+
 ================================== ============ ============
 figure                             run 35       run 36
 ================================== ============ ============

@@ -21,10 +21,13 @@ then **SIGNOFF PASS** (28 checks passed) and every one of our own checks
 beside it for comparison. The figures come from the run named at the head
 of each column. The later commits add a stricter antenna check of our own
 (`check_antennas.py`, which `make signoff` now runs too) and an ECO fix for
-a case that run 35's rounds did not meet (no slope left over after round 1),
-so the flow builds the same database as in run 35. Run 36 tried antenna
+a case that run 35's later rounds did not meet (they left no slope over),
+so it would not change run 35's database; no run of the current commit
+from an empty `build/` has been made. Run 36 tried antenna
 diodes at every SRAM input and failed sign-off on one clock pin's slope; the
-diodes are out of the flow again (runs/36_macro_antennas.rst).
+diodes are out of the flow again (runs/36_macro_antennas.rst). The
+antenna check fails on run 35's GDS (six gates), so `make signoff` of the
+current commit would end with status 1 while the sign-off command passes.
 
 ## Targets and measured results
 
@@ -53,7 +56,7 @@ diodes are out of the flow again (runs/36_macro_antennas.rst).
 | static IR drop at the workload | 1.6% | 0.75% | 0.75% |
 | static IR drop at 1.25 x the highest load (`check_ir.py`) | 2% | 1.34% on VDD at 1.25 x 87.99 mW, the full load spread by a vectorless estimate (passes) | 1.34% on VDD, the same way (passes) |
 | detailed route and ECO route | no violation | 0, no antenna left | 0, no antenna left |
-| antenna ratios with each diffusion counted at the layers that join it (`check_antennas.py`) | 200 | fails: 7 gates at 200.8 to 235.4, six of them SRAM inputs | not run |
+| antenna ratios with each diffusion counted at the layers that join it (`check_antennas.py`) | 200 | fails: 7 gates at 200.8 to 235.4, six of them SRAM inputs | fails: 6 gates at 202.2 to 240.1, five of them SRAM inputs (read after the run) |
 | DRC | no marker | none | none |
 | LVS | clean | clean | clean |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
@@ -95,21 +98,21 @@ Closed:
   into the pad-register fence, so repair, hold and clock buffers of a pad
   register stay beside it: a TAP input that ran 1,427 um from cell to cell
   in run 34 runs 19 um in run 35 (doc/plan/floorplan.rst).
-- A `make signoff` from an empty `build/` of the current flow scripts up to
-  commit 2df420c (run 35).
+- A `make signoff` from an empty `build/` of commit 2df420c (run 35).
 
 Open (`signoff/pending` is empty):
 
 - Antennas: our stricter check (each diffusion counted only at the layers
-  that join it) fails on run 34's GDS at seven gates, six of them SRAM
-  inputs, with ratios of 200.8 to 235.4 against 200; the router's own check
-  and the sign-off tool pass them. Diodes beside every SRAM input (run 36)
-  left two gates, at 202.2 and 200.3, but one register clock pin then read
+  that join it) fails on run 35's GDS at six gates, five of them SRAM
+  inputs, with ratios of 202.2 to 240.1 against 200 (run 34: seven gates,
+  200.8 to 235.4); the router's own check and the sign-off tool pass them.
+  Diodes beside every SRAM input (run 36) left two gates, at 202.2 and 200.3, but one register clock pin then read
   175.9 ps against 150 ps and sign-off failed. The flow has no step that
   holds clock pins to 150 ps, and needs one before the diodes can return.
   That pin is the worst in run 35 too (143.0 ps): its leaf buffer stands
   250 to 330 um from its four registers, across the SP row.
-- The bench took 33.9 s in run 34 and 38.9 s in run 35 against its 40 s;
+- The bench took 33.9 s in run 34, 38.9 s in run 35 and 44.5 s in run 36
+  against its 40 s;
   its time follows the machine's load (50.7 s in run 33, at a load of about
   14 on 15 cores). Driving the carriers at the clock edge saved about 5%;
   most of the rest is the design's own cost per time step in the simulator.
