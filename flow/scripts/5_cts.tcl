@@ -397,13 +397,114 @@ foreach {name clock_mux} [list clkiso_core_pad $mux clkiso_car_pad $car_mux] {
   puts "$name back beside [[[pad_side_pin $clock_mux] getInst] getName]"
 }
 
+# LEAF DRIVERS BESIDE THEIR LOADS
+# The builder puts each buffer of its H-tree on a tree point, and one that falls on a macro is legalized
+# to the macro's edge, with its loads possibly across the macro. In runs 35 and 36 the H-tree point that
+# clocks u_pilot_extract.g_chan[2].u_cp.next_value[21]_reg, and two sink-cluster buffers beside it,
+# stood on the south edge of the SP row at (1624, 1826) um, its loads 250 to 330 um away on the north
+# side; the routed net was 992 um long, and the register's clock pin took 143.0 ps of slope at the
+# typical corner in run 35 and 175.9 ps in run 36, against 150 ps. Four other H-tree points were
+# stranded on that edge. The driver of each core, carrier or result net of the builder that clocks a
+# register or clock gate directly goes to the middle of the box round its loads or to one of its loads,
+# whichever is nearest to the farthest load, leaving out a middle that lies on a macro or its halo. It
+# moves wherever that brings its farthest load at least LEAF_GAIN um closer, and from a point on a macro
+# or its halo, which legalization would resolve to the macro's nearest edge, wherever it brings that
+# load closer at all. The long wire then
+# lies ahead of the buffer, where its slope reaches only the buffer's input.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [lmap corner [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$corner / double($dbu)}}]
+  }
+}
+proc on_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 - $::MACRO_HALO && $x <= $x1 + $::MACRO_HALO && $y >= $y0 - $::MACRO_HALO && $y <= $y1 + $::MACRO_HALO} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc farthest {x y iterms} {
+  set far 0.0
+  foreach iterm $iterms {
+    lassign [iterm_xy $iterm] pin_x pin_y
+    set far [expr {max($far, abs($pin_x - $x) + abs($pin_y - $y))}]
+  }
+  return $far
+}
+
+if {![info exists ::env(LEAF_GAIN)]} {
+  set ::env(LEAF_GAIN) 100
+}
+set moved_drivers 0
+foreach net [clock_network_nets [list $core_tap $car_tap $result_tap]] {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![regexp {^(clkbuf_\d|clkbuf_leaf_|max_length|wire)} [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lappend loads $iterm
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![$master isBlock]} {
+      incr registers
+    }
+  }
+  if {!$registers} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [iterm_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  # candidates: the middle of the box, unless on a macro, and each load
+  set candidates [lmap x_load $xs y_load $ys {list $x_load $y_load}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  if {![on_macro $x $y]} {
+    lappend candidates [list $x $y]
+  }
+  set after 1e12
+  foreach candidate $candidates {
+    set far [farthest {*}$candidate $loads]
+    if {$far < $after} {
+      set after $far
+      lassign $candidate x y
+    }
+  }
+  lassign [iterm_xy $driver] driver_x driver_y
+  set before [farthest $driver_x $driver_y $loads]
+  if {$after >= $before || (![on_macro $driver_x $driver_y] && $before - $after < $::env(LEAF_GAIN))} {
+    continue
+  }
+  place_at [$driver getInst] $x $y
+  incr moved_drivers
+  puts [format "leaf driver %s: (%.0f, %.0f) to (%.0f, %.0f) um, farthest of %d loads %.0f to %.0f um" \
+    [[$driver getInst] getName] $driver_x $driver_y $x $y [llength $loads] $before $after]
+}
+puts "leaf drivers moved beside their loads: $moved_drivers"
+
 # TCK LEAVES
 # The tck sinks are a compact TAP and a thin ring of boundary-scan cells, and the builder's H-tree leaves
 # some of them on a leaf point up to 1,200 um away, or on a net that also drives the next tree level
 # (234 ps of slope at the typical corner in run 22; in run 25 a leaf of six boundary-scan cells spanned
 # 413 x 1,338 um and gave 200 ps). The tck registers of any such net go behind a buffer at their centre,
 # and a group that spans more than LEAF_SPAN um (width plus height) is split in halves along its longer
-# side, each half behind a buffer at its own centre, until no leaf spans more. Leaf drivers are the
+# side, each half behind a buffer at its own centre, until no leaf spans more. A group with registers on
+# two opposite sides of a macro is split at the macro: in run 35 two TAP leaves of 271 and 293 um had
+# registers below and above the first transform bank, and the router took each round its east end on
+# 933 and 938 um of wire (bypass_reg, 127.8 ps of clock slope at the typical corner; 143.2 ps in run 36). Leaf drivers are the
 # builder's (clkbuf_), its long-net repair's (max_length, wire) and these.
 set ::tck_leaf_count 0
 proc tck_leaf_buffer {input x y} {
@@ -431,9 +532,33 @@ proc pin_span {iterms} {
     [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
 
+# A macro with loads of the group on two opposite sides of it, as {axis middle} (axis 1 for below and
+# above), or an empty list.
+proc macro_across {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [iterm_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    foreach axis {1 0} values [list $ys $xs] across [list $xs $ys] low [list $y0 $x0] high [list $y1 $x1] \
+        side_low [list $x0 $y0] side_high [list $x1 $y1] {
+      if {[tcl::mathfunc::min {*}$values] < $low && [tcl::mathfunc::max {*}$values] > $high
+          && [tcl::mathfunc::max {*}$across] > $side_low && [tcl::mathfunc::min {*}$across] < $side_high} {
+        return [list $axis [expr {($low + $high) / 2.0}]]
+      }
+    }
+  }
+  return {}
+}
+
 proc split_leaf {net loads} {
   lassign [pin_span $loads] width height
-  if {[llength $loads] <= 1 || $width + $height <= $::env(LEAF_SPAN)} {
+  set across [macro_across $loads]
+  if {[llength $loads] <= 1 || ($width + $height <= $::env(LEAF_SPAN) && ![llength $across])} {
     foreach iterm $loads {
       $iterm connect $net
     }
@@ -442,6 +567,14 @@ proc split_leaf {net loads} {
   set axis [expr {$width >= $height ? 0 : 1}]
   set keyed [lsort -real -index 0 [lmap iterm $loads {list [lindex [iterm_xy $iterm] $axis] $iterm}]]
   set half [expr {[llength $loads] / 2}]
+  if {[llength $across]} {
+    lassign $across axis middle
+    set keyed [lsort -real -index 0 [lmap iterm $loads {list [lindex [iterm_xy $iterm] $axis] $iterm}]]
+    set half 0
+    while {[lindex $keyed $half 0] < $middle} {
+      incr half
+    }
+  }
   foreach part [list [lrange $keyed 0 $half-1] [lrange $keyed $half end]] {
     set part_loads [lmap pair $part {lindex $pair 1}]
     split_leaf [tck_leaf_buffer $net {*}[load_centre_of $part_loads]] $part_loads
@@ -474,13 +607,19 @@ foreach net [clock_network_nets [list $tck_rise $tck_fall] 1 0] {
   lassign [load_centre_of $registers] x y
   lassign [iterm_xy $driver] driver_x driver_y
   lassign [pin_span $registers] width height
-  if {!$others && abs($x - $driver_x) + abs($y - $driver_y) < 100 && $width + $height <= $::env(LEAF_SPAN)} {
+  if {!$others && abs($x - $driver_x) + abs($y - $driver_y) < 100 && $width + $height <= $::env(LEAF_SPAN)
+      && ![llength [macro_across $registers]]} {
     continue
   }
   foreach iterm $registers {
     $iterm disconnect
   }
-  split_leaf [tck_leaf_buffer $net $x $y] $registers
+  # A centre on a macro would be legalized to its edge, so the parts hang on the net itself.
+  if {[on_macro $x $y]} {
+    split_leaf $net $registers
+  } else {
+    split_leaf [tck_leaf_buffer $net $x $y] $registers
+  }
   incr moved_leaves
 }
 puts "tck leaves given buffers at their centres: $moved_leaves groups, $::tck_leaf_count buffers"
