@@ -104,6 +104,9 @@ the builder is given only the nets below them (``-clk_nets``). The steps of
    builds to the middle of its loads, and in run 27 it had taken the core
    pad's buffer 760 um up the west edge (202 ps of slope at the capture
    gate, typical corner).
+#. Move each driver of the builder that clocks a register or a clock gate
+   directly (core, carrier and result trees) beside its loads (Leaf drivers,
+   below).
 #. Give the tck registers their leaf groups (below).
 #. Balance the clock gates, the SRAMs and the tck leaves (Balancing, below).
 #. Remove tree buffers that lost all their loads, legalize, and read the
@@ -194,12 +197,50 @@ this in up to five passes, and a sixth pass only measures.
   legalization spread over the crowded TAP area, and the latest tck
   register, 2.87 ns on the estimate, routed at 3.97 ns.
 
+The lockup latches open on the falling edge and are left out of the SRAM
+target, because the check counts rising edges. The delay buffers are named
+``clkbuf_balance_*``, so the hold-buffer check counts them as tree buffers.
+Run 18 placed 348 of them. The passes made 125, 70, 15, 5 and 0 changes,
+against about 100 moves in every pass of run 09.
+
+Leaf drivers
+------------
+
+The builder puts each buffer of its H-tree on a tree point, and a point that
+falls on a macro is legalized to the macro's nearest edge, however far its
+loads lie on the other side. In runs 35 and 36 five H-tree points stood on
+the south edge of the SP row with their loads on the north side. One of them
+clocked ``u_pilot_extract.g_chan[2].u_cp.next_value[21]_reg`` and two
+sink-cluster buffers from (1624, 1826) um, 250 to 330 um away; its routed net
+was 992 um long, and that clock pin had the worst slope of the die, 143.0 ps
+at the typical corner in run 35 and 175.9 ps in run 36, against 150 ps.
+
+Each driver of the builder (``clkbuf_``, ``max_length``, ``wire``) on the
+core, carrier and result trees whose net clocks a register or a clock gate
+directly therefore moves, before balancing, to whichever of the middle of
+its loads' box (unless that lies on a macro or its halo) and its loads'
+own places is nearest to its farthest load. It moves when that brings the
+farthest load 100 um closer or more (``LEAF_GAIN``), and from a point on a
+macro or its halo whenever it brings that load closer at all. The long wire
+then lies ahead of the buffer, where its slope reaches only the buffer's
+input. On run 35's placement 24 drivers move; the one above goes from
+373 um to 89 um from its farthest load.
+
+TAP leaves
+----------
+
 Before balancing, the tck registers of a leaf net above the test clock muxes
 get buffers of their own when the driver stands 100 um or more from their
 centre, when they span more than 350 um (``LEAF_SPAN``, width plus height of
-their box), or when the net also drives the next tree level. An ``sg13g2_buf_8`` goes at their centre, and
-a group that still spans more than 350 um is split in halves along its
-longer side, each half behind a buffer at its own centre. The builder's
+their box), when they lie on two opposite sides of a macro, or when the net
+also drives the next tree level. An ``sg13g2_buf_8`` goes at their centre
+(or, if that lies on a macro, the groups hang on the net itself), and a
+group that still spans more than 350 um is split in halves along its
+longer side, or at the macro that it straddles, each half behind a buffer at
+its own centre. In run 35 two TAP leaves of 271 and 293 um had registers
+below and above the first bank of ``u_tb_mem[0]``; the router took each of
+them round the bank's east end on 933 and 938 um of wire, and
+``u_jtag_tap.bypass_reg`` took 127.8 ps of clock slope (143.2 ps in run 36). The builder's
 H-tree serves the sparse tck sinks badly. In run 22 it left TAP clusters
 600 um from their driver, with 234 ps of slope at the typical corner against
 150 ps, and in run 25 one leaf held six boundary-scan cells over
@@ -208,12 +249,6 @@ never lifted, and in run 24 the earliest of them (``u_bsr.chain[42]``) was
 1.0 ns ahead of the latest tck register. Run 27 walked past the muxes and
 regrouped carrier and result registers too, which cost the carrier tree
 0.77 ns of skew.
-
-The lockup latches open on the falling edge and are left out of the SRAM
-target, because the check counts rising edges. The delay buffers are named
-``clkbuf_balance_*``, so the hold-buffer check counts them as tree buffers.
-Run 18 placed 348 of them. The passes made 125, 70, 15, 5 and 0 changes,
-against about 100 moves in every pass of run 09.
 
 Trim after routing
 ------------------
