@@ -398,6 +398,13 @@ if {$::env(ROUND) == 1} {
   set hold_margin 0.02
   set setup_sequence "sizeup,swap,buffer,clone"
 }
+# The third round is the last, and nothing mends what its own route moves. In run 37 it repaired the
+# fast-corner hold of u_cp_mem[0] A_DIN[2] to +0.017 ns on its estimate and routed it to -0.017 ns; in
+# run 35 the sign-off extraction read the worst hold 0.035 ns below ours (+0.012 against +0.047 ns).
+# The last round repairs hold to 0.08 ns, which covers both.
+if {$::env(ROUND) == 3} {
+  set hold_margin 0.08
+}
 set start [clock seconds]
 repair_timing -setup -setup_margin $setup_margin -sequence $setup_sequence
 puts "runtime repair_timing -setup [expr {[clock seconds] - $start}] s"
