@@ -182,6 +182,42 @@ if {$::env(ROUND) >= 2} {
       $name $latency $flop_latest $count $key]
   }
 
+  # Core flops against the latest core flop. In run 37 the gated branch of u_spi_regs' segment seeds
+  # routed to 3.314 ns and ten flops came more than 0.6 ns earlier (2.696 ns at the earliest, late
+  # arrivals at the slow corner), so that the core skew read 0.618 ns against 0.6 ns. Each core
+  # flop below the same goal as the SRAMs gets one or more sg13g2_buf_1 of its own ahead of its clock
+  # pin. The flops ahead of the core mux (the capture gate's), the result clock divider, which starts
+  # early on purpose, and the clock gates are left out. This is done in the third and last round, on
+  # the route of the trims above.
+  if {$::env(ROUND) == 3} {
+    set core_flops {}
+    foreach net [clock_network_nets [list [[[$block findInst u_core.u_clk_rst.u_core_mux.u_mux] findITerm X] getNet]] 1 0] {
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [$master isSequential]
+            && ![$master isBlock] && ![string match *lgcp* [$master getName]]
+            && [register_pin_name $iterm] ne "u_core.u_clk_rst.divider_q_reg/CLK"} {
+          dict set core_flops [register_pin_name $iterm] $iterm
+        }
+      }
+    }
+    set early_flops 0
+    dict for {pin corners} [dict get $all_latencies core_clk] {
+      set name [get_full_name $pin]
+      if {![dict exists $core_flops $name]} {
+        continue
+      }
+      set behind [expr {$flop_latest - $trim_spread - [dict get $corners slow] * 1e9}]
+      if {$behind <= 0} {
+        continue
+      }
+      trim_delay [dict get $core_flops $name] [expr {int(ceil($behind / $trim_unit))}]
+      incr early_flops
+      puts [format "clock trim: %s at %.3f ns, latest flop %.3f ns" $name [expr {[dict get $corners slow] * 1e9}] $flop_latest]
+    }
+    puts "clock trim: [dict size $core_flops] core flops, $early_flops early"
+  }
+
   # tck leaves against the latest tck register
   set tck_latency {}
   dict for {pin corners} [dict get $all_latencies tck] {
@@ -398,13 +434,6 @@ if {$::env(ROUND) == 1} {
   set hold_margin 0.02
   set setup_sequence "sizeup,swap,buffer,clone"
 }
-# The third round is the last, and nothing mends what its own route moves. In run 37 it repaired the
-# fast-corner hold of u_cp_mem[0] A_DIN[2] to +0.017 ns on its estimate and routed it to -0.017 ns; in
-# run 35 the sign-off extraction read the worst hold 0.035 ns below ours (+0.012 against +0.047 ns).
-# The last round repairs hold to 0.08 ns, which covers both.
-if {$::env(ROUND) == 3} {
-  set hold_margin 0.08
-}
 set start [clock seconds]
 repair_timing -setup -setup_margin $setup_margin -sequence $setup_sequence
 puts "runtime repair_timing -setup [expr {[clock seconds] - $start}] s"
@@ -421,12 +450,28 @@ puts "runtime repair_timing -hold [expr {[clock seconds] - $start}] s"
 # REMAINING HOLD
 # Hold repair leaves some endpoints behind (RSZ-0064). A delay cell goes in front of each such pin while
 # its setup slack exceeds 1 ns.
+# The third round is the last, and nothing mends what its own route moves. In run 37 it repaired the
+# fast-corner hold of u_cp_mem[0] A_DIN[2] to +0.017 ns on its estimate and routed it to -0.017 ns, and
+# the sign-off failed on that pin and on u_sp_mem[1] A_DIN[31]. Repairing every endpoint to 0.08 ns
+# instead (run 38) changed 110 cells, and the incremental global route stopped on congestion
+# (GRT-0116). In the last round the SRAM inputs alone, whose extra hold time the clock trims take,
+# are held to 0.05 ns, by a delay cell in front of each pin below it.
 set delay_cells 0
+set sram_hold_margin [expr {$::env(ROUND) == 3 ? 0.05 : 0.0}]
 for {set round 0} {$round < 4} {incr round} {
   set inserted 0
   set ends [lmap path [find_timing_paths -path_delay min -group_path_count 20 -slack_max 0.0] {
     get_property $path endpoint
   }]
+  if {$sram_hold_margin > 0} {
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $sram_hold_margin -to [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] \
+        -filter "direction == input"]] {
+      if {[lsearch -exact $ends [get_property $path endpoint]] < 0} {
+        lappend ends [get_property $path endpoint]
+      }
+    }
+  }
   foreach pin $ends {
     if {[get_property $pin is_port] || [get_property $pin slack_max] < 1.0} {
       continue
@@ -434,7 +479,10 @@ for {set round 0} {$round < 4} {incr round} {
     if {[[sta::sta_to_db_net [get_nets -of_objects $pin]] isDoNotTouch]} {
       continue
     }
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    # at the pin, which on a macro lies far from the instance's origin
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells
@@ -515,7 +563,11 @@ if {$::env(ROUND) == 1 || [llength $touched_nets] > 0} {
   check_placement -verbose
 
   puts "wires removed: [remove_wires $touched_nets]"
-  global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion.rpt
+  # The incremental route judges the whole grid, with the gcells that the locked wires fill. In run 38
+  # it stopped on congestion (GRT-0116) after 110 new cells at the SRAM inputs, where the diodes fill
+  # the rows outside the halo. The detailed router decides whether the changed nets fit, and this stage
+  # fails below on any violation that it leaves.
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/${eco_name}_congestion.rpt
 
   # ANTENNAS AND FILL
   # Antenna repair writes wires along the global route, at gcell centres and off the pin access points,
