@@ -537,7 +537,9 @@ On run 35's GDS, read after the run, it failed on six gates with 62
 markers: five SRAM inputs (address pins of ``u_cp_mem[2]``, ``u_cp_mem[3]``
 and transform bank ``u_tb_mem[0].u_bank[0]``, two data pins of that bank)
 at 202.5 to 240.1, and an ``sg13g2_mux2_1`` input at 202.2; the pins were
-named by a probe from the marker positions. Run 36, with a diode beside every SRAM input, left two gates over the
-limit, at 202.2 (a transform-bank data pin) and 200.3 (an
-``sg13g2_a21oi_1`` input), 18 markers.
+named by a probe from the marker positions. Run 36, with a diode beside
+every SRAM input, left two gates over the limit, at 202.2 (a transform-bank
+data pin) and 200.3 (an ``sg13g2_a21oi_1`` input), 18 markers. On the GDS
+of runs 37 and 40 (diodes back, clock drivers moved) it found no marker and
+passed, in ``make signoff``.
 

@@ -37,3 +37,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 34_fence_eco,2026-12-21,a44811f with run 33's stages to routing,make signoff from the ECO rounds on (SIGNOFF PASS),0.153,0,0.011,0,0,1358102,53.06
 35_clean_fence,2026-12-21,2df420c,make signoff from a clean checkout (SIGNOFF PASS),0.124,0,0.012,0,0,1357692,53.05
 36_macro_antennas,2026-12-21,88b710a and e9154f3 with run 35's stages to 5_2_repair,make signoff with diodes at the SRAM inputs (SIGNOFF FAIL: one clock pin at 175.9 ps),0.202,0,0.013,0,0,1374027,53.42
+37_leaf_drivers,2026-12-22,a406c68 with run 35's stages to 4_place,make signoff with leaf drivers moved and SRAM-input diodes (SIGNOFF FAIL: hold -0.019 ns at two SRAM data inputs; own core skew 0.618 ns),0.162,0,-0.019,0,0,1375186,53.44
+38_hold_margin,2026-12-22,509d2cc with run 37's stages to the second ECO round,third ECO round with hold repaired to 0.08 ns (stopped: GRT-0116 congestion in the incremental global route),,,,,,,
+39_early_flops,2026-12-22,509d2cc and a trim of early core flops from the second ECO round,stopped by hand in the second ECO round after run 38,,,,,,,
+40_last_round,2026-12-22,2ab4730 with run 37's stages to the second ECO round,make signoff from the third ECO round on (SIGNOFF PASS; every own check passes),0.162,0,0.018,0,0,1375596,53.45

@@ -208,8 +208,9 @@ Leaf drivers
 
 The builder puts each buffer of its H-tree on a tree point, and a point that
 falls on a macro is legalized to the macro's nearest edge, however far its
-loads lie on the other side. In runs 35 and 36 five H-tree points stood on
-the south edge of the SP row with their loads on the north side. One of them
+loads lie on the other side. On run 35's final database six H-tree points
+(four of the core tree, two of the result tree) stood on the south edge of
+the SP row with their loads on the north side. One of them
 clocked ``u_pilot_extract.g_chan[2].u_cp.next_value[21]_reg`` and two
 sink-cluster buffers from (1624, 1826) um, 250 to 330 um away; its routed net
 was 992 um long, and that clock pin had the worst slope of the die, 143.0 ps
@@ -265,6 +266,23 @@ the tree before it repairs timing (``7_eco.tcl``):
   latest register allows.
 * A flop or latch 400 um or more from the driver of a tree net that also
   drives clock buffers gets an ``sg13g2_buf_8`` of its own beside it.
+* In the third and last round, on the route of the second round's trims,
+  each core flop more than 0.52 ns before the latest core flop gets
+  ``sg13g2_buf_1`` of its own ahead of its clock pin. The flops ahead of the
+  core mux, the result clock divider and the clock gates are left out. In
+  run 37 the segment seeds behind one SPI clock gate routed to 3.314 ns
+  (four balance buffers at the tree stage, three in run 35) and ten flops
+  came more than 0.6 ns earlier, a core skew of 0.618 ns; in run 40 this
+  step gave 16 flops one buffer each and the skew read 0.552 ns.
+
+The SRAM trims take hold time from the SRAM inputs. The last round
+therefore holds every SRAM input to 0.05 ns of hold at the fast corner, by
+an ``sg13g2_dlygate4sd3_1`` in front of each pin below it, while the setup
+slack at that pin stays above 1 ns. In run 37 two SRAM data inputs ended at
+-0.017 and -0.013 ns after the last round's route. Repairing every endpoint
+to 0.08 ns instead (run 38) changed 110 cells beside the SRAM inputs and the
+incremental global route stopped on congestion; run 40 placed 17 delay
+cells.
 
 In run 31 the first two put in eight buffers (one SRAM, seven tck leaves)
 and took the slow-corner skew from 0.609 to 0.538 ns (core_clk) and from

@@ -319,9 +319,14 @@ legalization moved them 31.9 um at most, and global routing grew by 0.55%
 in wire length with no overflow). The check then failed on two gates only,
 at 202.2 (another transform-bank data pin) and 200.3 (a standard-cell
 input), but one register clock pin read 175.9 ps of slope against 150 ps
-and the sign-off run failed. The flow holds slopes to the cells' limits
-and nothing in it holds clock pins to 150 ps, so the diodes are out of the
-flow again until an ECO step does. The macro inputs are open meanwhile.
+and the sign-off run failed. That pin's H-tree driver stood across the SP
+row from its loads; the tree stage now moves such drivers beside their
+loads (Clock trees, section Leaf drivers), and the diodes are back.
+With them, the check found no marker on the GDS of runs 37 and 40, whose
+worst clock pin read 114.3 ps. The diodes fill the rows just outside the
+halo under the SRAM pins, and in run 38 110 new cells there stopped the
+incremental global route of the last ECO round on congestion; the ECO now
+leaves congestion to the detailed router, which must leave no violation.
 
 GDS
 ---

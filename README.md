@@ -9,54 +9,51 @@ engine, built for a 120 MHz core clock at the slow corner (1.08 V, 125 C)
 with 5% OCV. The die is flat, so timing across a hierarchy of hardened
 blocks does not apply: sign-off times the whole die at once.
 
-![final layout, run 35](runs/35_clean_fence/layout.png)
+![final layout, run 40](runs/40_last_round/layout.png)
 
-The design is **signed off** by the project's rule. Run 35 was one `make
-signoff` from a clean checkout of commit 2df420c: the flow from the RTL to
-the GDS on a 2,800 um die, with scan chains, designed clock trees, detailed
-routing, three ECO rounds after routing, the seal ring and density fill,
-then **SIGNOFF PASS** (28 checks passed) and every one of our own checks
-(the IR check by a vectorless spread of the load), with status 0 after
-3 h 45 min. Run 34 (commit a44811f, run 33's stages up to routing) is kept
-beside it for comparison. The figures come from the run named at the head
-of each column. The later commits add a stricter antenna check of our own
-(`check_antennas.py`, which `make signoff` now runs too) and an ECO fix for
-a case that run 35's later rounds did not meet (they left no slope over),
-so it would not change run 35's database; no run of the current commit
-from an empty `build/` has been made. Run 36 tried antenna
-diodes at every SRAM input and failed sign-off on one clock pin's slope; the
-diodes are out of the flow again (runs/36_macro_antennas.rst). The
-antenna check fails on run 35's GDS (six gates), so `make signoff` of the
-current commit would end with status 1 while the sign-off command passes.
+The design is **signed off** by the project's rule. Run 40 ran `make
+signoff` with the flow of commit 2ab4730: the stages from the tree on are
+those of run 37 (commit a406c68, seeded with run 35's stages up to
+placement, whose inputs are the same), and the third ECO round is 2ab4730's.
+It gave **SIGNOFF PASS** (28 checks passed) and every one of our own
+checks, among them the stricter antenna check, which failed on run 35's GDS.
+Run 35 was one `make signoff` from a clean checkout of commit 2df420c, also
+SIGNOFF PASS, and is kept beside it for comparison. Since 2df420c the tree
+stage moves the builder's clock drivers beside their loads and splits TAP
+leaves at macros, global routing puts a diode at every SRAM input, and the
+last ECO round trims early core flops and holds the SRAM inputs' hold
+(runs/37_leaf_drivers.rst, runs/40_last_round.rst). No run of the current
+commit from an empty `build/` has been made; the figures of each column
+come from the run named at its head.
 
 ## Targets and measured results
 
-| target | limit | run 34 (a44811f) | run 35 (2df420c) |
+| target | limit | run 35 (2df420c) | run 40 (2ab4730, run 37's stages to the second ECO round) |
 |---|---|---|---|
-| setup at the slow corner, routed and extracted, every mode | WNS 0 | passes (+0.153 ns, shift; func +0.223 ns) | passes (+0.124 ns, func) |
-| hold, every mode and corner | 0 | passes (+0.011 ns, shift at the fast corner) | passes (+0.012 ns, func at the fast corner) |
+| setup at the slow corner, routed and extracted, every mode | WNS 0 | passes (+0.124 ns, func) | passes (+0.162 ns, func) |
+| hold, every mode and corner | 0 | passes (+0.012 ns, func at the fast corner) | passes (+0.018 ns, func at the fast corner) |
 | slope, load and fanout limits | none over | passes | passes |
-| clock slope, typical corner | 150 ps | passes (147.1 ps) | passes (143.0 ps) |
-| tck port registers in shift | 1.2 ns from the mean | 1.068 ns | 0.994 ns |
+| clock slope, typical corner | 150 ps | passes (143.0 ps) | passes (114.3 ps) |
+| tck port registers in shift | 1.2 ns from the mean | 0.994 ns | 1.122 ns |
 | carrier inputs against the car_clk pin, [0, 4] ns | as stated | passes | passes |
 | AGC latency, pin to pin, bus idle | 18 core cycles | 16 | 16 |
 | profile latency, four channels of 1K | 13,440 core cycles | 12,232 | 12,232 |
 | MBIST from start to done, through the TAP | 49,999 cycles | 20,491 | 20,491 |
 | logic cells, ABC buffers left out | 64,000 ceiling (32,000 planned) | 54,538 | 54,538 |
-| core utilization at RTL freeze | 52% | 53.06% on a 2,800 um die (`check_utilization.py`) | 53.05% |
+| core utilization at RTL freeze | 52% | 53.05% on a 2,800 um die (`check_utilization.py`) | 53.45% |
 | bench runs passing | 12 | 12 on the RTL and on both netlists from every start | 12 on the RTL and on both netlists from every start |
-| bench run time | 40 s | 33.9 s | 38.9 s (with a second flow running) |
+| bench run time | 40 s | 38.9 s (with a second flow running) | 38.3 s |
 | RTL coverage | 90% of lines and branches | 99.2% and 99.2% | 99.2% and 99.2% |
 | mutants caught | 85% and 70% | 26 of 30 (86.7%), 14 of 20 in control (70%) | 26 of 30 (86.7%), 14 of 20 in control (70%) |
-| clock insertion and skew, every domain and corner (`check_clocks.py`, slow extraction at the slow corner) | 3.5 ns, 0.6 ns | passes: worst skew 0.538 ns (core_clk), insertion 3.424 ns (tck) | passes: worst skew 0.554 ns (core_clk), insertion 3.352 ns (tck) |
-| hold buffers | under 8% of cell area | 0.82% | 0.84% |
+| clock insertion and skew, every domain and corner (`check_clocks.py`, slow extraction at the slow corner) | 3.5 ns, 0.6 ns | passes: worst skew 0.554 ns (core_clk), insertion 3.352 ns (tck) | passes: worst skew 0.552 ns (core_clk), insertion 3.314 ns (core_clk) |
+| hold buffers | under 8% of cell area | 0.84% | 0.88% |
 | scan chains | four within 10 flops, lockups at tree changes | passes | passes |
 | scan shift and launch-on-capture on the final netlist | chains intact, two pulses per tree | pass, pass | pass, pass |
-| power, sign-off workload | none | 87.99 mW | 87.90 mW |
-| static IR drop at the workload | 1.6% | 0.75% | 0.75% |
-| static IR drop at 1.25 x the highest load (`check_ir.py`) | 2% | 1.34% on VDD at 1.25 x 87.99 mW, the full load spread by a vectorless estimate (passes) | 1.34% on VDD, the same way (passes) |
+| power, sign-off workload | none | 87.90 mW | 88.17 mW |
+| static IR drop at the workload | 1.6% | 0.75% | 0.74% |
+| static IR drop at 1.25 x the highest load (`check_ir.py`) | 2% | 1.34% on VDD, the full load spread by a vectorless estimate (passes) | 1.34% on VDD, the same way (passes) |
 | detailed route and ECO route | no violation | 0, no antenna left | 0, no antenna left |
-| antenna ratios with each diffusion counted at the layers that join it (`check_antennas.py`) | 200 | fails: 7 gates at 200.8 to 235.4, six of them SRAM inputs | fails: 6 gates at 202.2 to 240.1, five of them SRAM inputs (read after the run) |
+| antenna ratios with each diffusion counted at the layers that join it (`check_antennas.py`) | 200 | fails: 6 gates at 202.2 to 240.1, five of them SRAM inputs (read after the run) | passes: no marker |
 | DRC | no marker | none | none |
 | LVS | clean | clean | clean |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
@@ -78,15 +75,22 @@ Closed:
   compare every result word with the whole-chip model, all passing on the
   RTL and on both netlists from random and all-ones starts, with coverage
   and mutants run by the sign-off tool in CI.
-- Sign-off: one `make signoff` from a clean checkout with SIGNOFF PASS and
-  every own check passing (run 35), in every mode at every corner: setup,
-  hold, slopes and loads, clock slope, port budgets, DRC, LVS, antennas,
-  density fill, power and IR drop.
+- Sign-off: SIGNOFF PASS in every mode at every corner (setup, hold,
+  slopes and loads, clock slope, port budgets, DRC, LVS, antennas, density
+  fill, power and IR drop) with every own check passing: run 40 with the
+  flow of 2ab4730 (seeded as said above), and run 35 from a clean checkout
+  of 2df420c, whose GDS fails only the stricter antenna check that came
+  after it.
 - Clock insertion and skew in every domain at every corner: the tree is
-  balanced on Metal4's clock wire values, the tck leaves aim at the latest
-  tck register, and the later ECO rounds trim SRAM clocks and tck leaves
-  that come early against the extraction, and give a far clock sink a
-  buffer of its own.
+  balanced on Metal4's clock wire values, the builder's drivers of register
+  clocks stand beside their loads, the tck leaves aim at the latest tck
+  register and are split at macros, and the later ECO rounds trim SRAM
+  clocks, tck leaves and (in the last round) core flops that come early
+  against the extraction, and give a far clock sink a buffer of its own.
+- Antennas: a diode at every SRAM input and the router's repair leave no
+  marker in our stricter check (each diffusion counted only at the layers
+  that join it) on run 37's and run 40's GDS; run 35's GDS had six gates
+  over 200.
 - The carrier inputs timed against the car_clk pin, and the scan inputs
   driven on the falling edge of tck.
 - Scan: four chains stitched by placement, a lockup latch at each tree
@@ -102,23 +106,24 @@ Closed:
 
 Open (`signoff/pending` is empty):
 
-- Antennas: our stricter check (each diffusion counted only at the layers
-  that join it) fails on run 35's GDS at six gates, five of them SRAM
-  inputs, with ratios of 202.2 to 240.1 against 200 (run 34: seven gates,
-  200.8 to 235.4); the router's own check and the sign-off tool pass them.
-  Diodes beside every SRAM input (run 36) left two gates, at 202.2 and 200.3, but one register clock pin then read
-  175.9 ps against 150 ps and sign-off failed. The flow has no step that
-  holds clock pins to 150 ps, and needs one before the diodes can return.
-  That pin is the worst in run 35 too (143.0 ps): its leaf buffer stands
-  250 to 330 um from its four registers, across the SP row.
-- The bench took 33.9 s in run 34, 38.9 s in run 35 and 44.5 s in run 36
-  against its 40 s;
+- The bench took 33.9 s in run 34, 38.9 s in run 35, 44.5 s in run 36,
+  41.0 s in run 37 and 38.3 s in run 40 against its 40 s;
   its time follows the machine's load (50.7 s in run 33, at a load of about
   14 on 15 cores). Driving the carriers at the clock edge saved about 5%;
   most of the rest is the design's own cost per time step in the simulator.
-- Thin margins to watch: hold at the fast corner is +0.012 ns, the worst
-  clock slope is 143.0 ps against 150 ps, and the core_clk skew is 0.554 ns
-  against 0.6 ns (run 35).
+- Thin margins to watch in run 40: hold at the fast corner is +0.018 ns
+  (the worst register path +0.041 ns, at an SRAM data input), the tck port
+  registers in shift are 1.122 ns from their mean against 1.2 ns (0.994 ns
+  in run 35; the cause of the change has not been traced), and the core_clk
+  skew is 0.552 ns against 0.6 ns. The latest core registers, behind one
+  SPI clock gate, routed 0.1 ns later than in run 35 after the tree stage
+  gave that gate a fourth balance buffer; the last ECO round brings the
+  early flops up to them instead of taking the buffer away.
+- No `make signoff` from an empty `build/` of the current commit has been
+  made. Run 40 used run 37's databases up to the second ECO round, and
+  run 37 run 35's up to placement; each seeded stage's inputs are those of
+  the current commit, and run 38 showed a rerun ECO round to give a
+  byte-identical database.
 - Our IR check spreads the full load by a vectorless estimate and scales it
   to the sign-off tool's workload power. A VCD of the workload on the final
   netlist would measure the spread; the flow does not write one.
