@@ -12,17 +12,19 @@ blocks does not apply: sign-off times the whole die at once.
 ![final layout, run 40](runs/40_last_round/layout.png)
 
 The design is **signed off** by the project's rule. Run 40 ran `make
-signoff` with the flow of commit 2ab4730: the stages from the tree on are
-those of run 37 (commit a406c68, seeded with run 35's stages up to
-placement, whose inputs are the same), and the third ECO round is 2ab4730's.
+signoff` with the flow of commit 2ab4730: its stages from the clock tree to
+the second ECO round are those of run 37 (commit a406c68, seeded with run
+35's stages up to placement, whose inputs are the same; 2ab4730 changes
+nothing that those stages did), and it ran the third ECO round, the GDS, the
+sign-off command and our checks.
 It gave **SIGNOFF PASS** (28 checks passed) and every one of our own
 checks, among them the stricter antenna check, which failed on run 35's GDS.
 Run 35 was one `make signoff` from a clean checkout of commit 2df420c, also
 SIGNOFF PASS, and is kept beside it for comparison. Since 2df420c the tree
 stage moves the builder's clock drivers beside their loads and splits TAP
 leaves at macros, global routing puts a diode at every SRAM input, and the
-last ECO round trims early core flops and holds the SRAM inputs' hold
-(runs/37_leaf_drivers.rst, runs/40_last_round.rst). No run of the current
+last ECO round trims early core flops and holds the SRAM inputs to 0.05 ns
+of hold (runs/37_leaf_drivers.rst, runs/40_last_round.rst). No run of the current
 commit from an empty `build/` has been made; the figures of each column
 come from the run named at its head.
 
