@@ -8,7 +8,7 @@ SDC_FILES := $(wildcard flow/sdc/*.sdc)
 COMMON := flow/scripts/libraries.tcl flow/scripts/settings.py
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: scan-swap cts repair groute groute-repair hold route eco final gds check-scan-shift check-capture check-ir check-ir-fails check-utilization check-utilization-fails check-antennas check-antennas-fails signoff ci ci-bench ci-early check-pads check-four-state check-clocks check-hold-buffers check-chains synth synth-engines floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-constraints layout-image clean-flow FORCE
+.PHONY: views scan-swap cts repair groute groute-repair hold route eco final gds check-scan-shift check-capture check-ir check-ir-fails check-utilization check-utilization-fails check-antennas check-antennas-fails signoff ci ci-bench ci-early check-pads check-four-state views check-clocks check-hold-buffers check-chains synth synth-engines floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-constraints layout-image clean-flow FORCE
 FORCE:
 
 # A stage reruns when the hash of its inputs changes, never on timestamps alone. Its inputs are the
@@ -257,6 +257,32 @@ check-floorplan-fails: $(PLACED)
 
 ci-flow: check-constraints check-floorplan check-floorplan-fails
 
+# HAND-OFF VIEWS
+# The abstract and the parasitics at each corner from the final database, each mode's constraints in
+# one file, and a timing model of func mode at each corner. Each timing model is written in a session
+# with only its own corner loaded.
+VIEWS := $(OUT)/views
+VIEW_CORNERS := slow typ fast
+VIEW_FILES := $(VIEWS)/pma_chip.lef $(VIEW_CORNERS:%=$(VIEWS)/pma_chip_%.lib) $(MODES:%=$(VIEWS)/pma_chip_%.sdc)
+views: $(VIEW_FILES)
+
+$(STAMPS)/views.sha: $(OUT)/6_final.odb flow/scripts/9_views.tcl $(COMMON) FORCE
+	$(call stamp,KIT)
+
+$(VIEWS)/pma_chip.lef: $(STAMPS)/views.sha
+	@mkdir -p $(VIEWS)
+	STAGE_IN=$(OUT)/6_final.odb VIEW=physical VIEWS=$(VIEWS) \
+	  $(OPENROAD) -log $(VIEWS)/physical.log flow/scripts/9_views.tcl > /dev/null
+
+$(VIEWS)/pma_chip_%.lib: $(VIEWS)/pma_chip.lef $(VIEWS)/pma_chip_func.sdc
+	STAGE_IN=$(OUT)/6_final.odb VIEW=timing CORNER=$* VIEWS=$(VIEWS) \
+	  openroad -exit -no_init -threads 2 -log $(VIEWS)/timing_$*.log flow/scripts/9_views.tcl > /dev/null
+	grep -q 'cell ("\?pma_chip' $@
+
+$(VIEWS)/pma_chip_%.sdc: flow/sdc/%.sdc $(SDC_FILES) flow/scripts/sdc_view.py
+	@mkdir -p $(VIEWS)
+	python3 flow/scripts/sdc_view.py $< > $@
+
 # PROJECT CHECKS
 # Targets that the sign-off tool does not measure. They judge the final database unless told
 # otherwise. The clock check reads the last ECO round's extraction at the slow and fast corners,
@@ -364,7 +390,7 @@ OWN_CHECKS := check-pads check-four-state check-clocks check-hold-buffers check-
 # SIGNOFF_ARGS passes options to the command, such as -j 12 --record.
 SIGNOFF_ARGS ?=
 
-signoff: $(OUT)/6_final.gds
+signoff: $(OUT)/6_final.gds views
 	@mkdir -p $(REPORTS)
 	status=0; \
 	$(MAKE) --no-print-directory check-antennas > $(REPORTS)/check_antennas.log 2>&1 & antennas=$$!; \

@@ -709,23 +709,17 @@ Gate level
 
 The gate-level check (``signoff run signoff/pma_chip.toml --only gatesim``)
 runs every bench run on the synthesized netlist (``build/flow/1_synth.v``)
-from three random starts and from all ones.
+and on the final one (``build/flow/6_final.v``), each from three random
+starts and from all ones. In run 40 all 12 runs passed on both netlists from
+all four starts, in 17.7 minutes on 12 cores beside the other checks. The
+``mbist`` run on the final netlist printed ``FIGURE mbist_cycles 20491``
+from every start, the same count as on the RTL.
 
-============================ ===================== ==========================
-netlist                      run files             result
-============================ ===================== ==========================
-built at 07:11 UTC from the  before round 5 of the 11 of 12 runs pass from
-tree of commit 87cbb30 and   mutants               all four starts,
-later RTL                                          ``length`` fails as on
-                                                   the RTL
-built at 08:02 UTC, with the of this document      11 of 12 runs pass from
-registers of commit c7b4b4e                        all four starts,
-                                                   ``length`` fails on R2-2
-                                                   and R2-1 only
-============================ ===================== ==========================
-
-The part of the check on the final netlist could not run in either case,
-because the flow has no final database yet (``build/flow/6_final.odb``).
+Before the flow reached a final database, the check ran on the synthesized
+netlist alone. Two such runs, on netlists of commits 87cbb30 and c7b4b4e,
+passed 11 of the 12 runs from all four starts, and ``length`` failed there
+as it did on the RTL at the time (cases R2-1 and R2-2 of the design review,
+since fixed).
 
 Mutants
 -------

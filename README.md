@@ -141,7 +141,7 @@ Open (`signoff/pending` is empty):
 | `flow/` | Yosys and OpenROAD stages, SDC by mode in `flow/sdc/` |
 | `scripts/` | the project's own checks and simulations |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `doc/` | plan (specification), interface, design review, verification, checks |
+| `doc/` | plan (specification), interface, integration notes, design review, verification, checks |
 | `runs/` | run table and records, with layout pictures, and `signoff.csv` |
 
 ## Tools
@@ -170,8 +170,10 @@ database, and the pad and four-state checks. `.ci/run` calls it.
 make signoff
 ```
 
-builds every stage from the RTL to `build/flow/6_final.gds`, runs `signoff
-run signoff/pma_chip.toml` in full, and then the project's own checks on the
+builds every stage from the RTL to `build/flow/6_final.gds` and the hand-off
+views (abstract, parasitics, constraints by mode and a timing model at each
+corner, listed in the integration notes), runs `signoff run
+signoff/pma_chip.toml` in full, and then the project's own checks on the
 final database (`SIGNOFF_ARGS` passes options such as `-j 12 --record` to the
 sign-off command). The antenna check (`make check-antennas`, about 45
 minutes) runs beside the sign-off command. In run 35 from a clean checkout
