@@ -8,7 +8,7 @@ SDC_FILES := $(wildcard flow/sdc/*.sdc)
 COMMON := flow/scripts/libraries.tcl flow/scripts/settings.py
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: views scan-swap cts repair groute groute-repair hold route eco final gds check-scan-shift check-capture check-ir check-ir-fails check-utilization check-utilization-fails check-antennas check-antennas-fails signoff ci ci-bench ci-early check-pads check-four-state views check-clocks check-hold-buffers check-chains synth synth-engines floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-constraints layout-image clean-flow FORCE
+.PHONY: views check-four-state-final scan-swap cts repair groute groute-repair hold route eco final gds check-scan-shift check-capture check-ir check-ir-fails check-utilization check-utilization-fails check-antennas check-antennas-fails signoff ci ci-bench ci-early check-pads check-four-state views check-clocks check-hold-buffers check-chains synth synth-engines floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-constraints layout-image clean-flow FORCE
 FORCE:
 
 # A stage reruns when the hash of its inputs changes, never on timestamps alone. Its inputs are the
@@ -301,6 +301,10 @@ check-pads: $(OUT)/1_synth.v
 check-four-state:
 	python3 scripts/check_four_state.py --work $(CHECKS)/four_state
 
+# The same on the final netlist, whose clock trees, scan flops and repair buffers the RTL run cannot show.
+check-four-state-final:
+	python3 scripts/check_four_state.py $(OUT)/6_final.v --work $(CHECKS)/four_state_final
+
 check-clocks:
 	openroad -python -exit scripts/check_clocks.py $(TREE_DB) \
 	  $(if $(wildcard $(TREE_SPEF)),--spef slow=$(TREE_SPEF_SLOW) --spef typical=$(TREE_SPEF) --spef fast=$(TREE_SPEF_FAST))
@@ -384,7 +388,7 @@ check-antennas-fails:
 # Everything from a clean checkout: the flow to GDS, the sign-off run in full, and the project's own
 # checks on the final database. An own check that fails does not stop the others. The antenna check
 # runs beside the sign-off command, since it takes the longest.
-OWN_CHECKS := check-pads check-four-state check-clocks check-hold-buffers check-chains check-utilization \
+OWN_CHECKS := check-pads check-four-state check-four-state-final check-clocks check-hold-buffers check-chains check-utilization \
   check-ir check-scan-shift check-capture
 
 # SIGNOFF_ARGS passes options to the command, such as -j 12 --record.

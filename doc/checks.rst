@@ -10,9 +10,9 @@ simulation that stops early is a failure too, never a pass.
 
 Every check has a small bad input in ``tests/cases/checks/``, made by a
 committed generator (for the antenna check, a report written by hand), and
-has been seen to fail on it. The inputs and the
-failures seen are listed in Bad inputs of the project checks (the
-``README.rst`` beside them).
+has been seen to fail on it. The inputs, the commands that make them and
+the failures seen are listed in Bad inputs of the project checks, the notes
+kept with the inputs.
 
 ============================ ================================ =================================
 script                       reads                            target
@@ -40,22 +40,25 @@ script                       reads                            target
                                                               only at the layers that join it
 ============================ ================================ =================================
 
-``make signoff`` runs every one of them on the final database after the
-sign-off run, except the antenna check, which runs beside the sign-off run
-because it takes about 45 minutes. The clock check reads the flow's own extraction of the final
-database, with its capacitance scaled by 1.12 at the slow corner and 0.88 at
-the fast one as sign-off scales it (the extraction of the last ECO round,
-whose wires the final database keeps), and leaves the divider flop and the flops of the
-capture gates, which sit ahead of the test clock muxes, out of their domains.
+``make signoff`` runs every one of them after the sign-off run, except the
+antenna check, which runs beside the sign-off run because it takes about 45
+minutes. The pad check reads the synthesized netlist
+(``build/flow/1_synth.v``), and the four-state check runs on the RTL and on
+the final netlist. The others read
+the final database, its netlist and chain view, or its GDS. The clock check
+reads the flow's own extraction of the final database, with its capacitance
+scaled by 1.12 at the slow corner and 0.88 at the fast one as sign-off
+scales it (the extraction of the last ECO round, whose wires the final
+database keeps), and leaves the divider flop and the flops of the capture
+gates, which sit ahead of the test clock muxes, out of their domains.
 
 Pad registration
 ----------------
 
 ``python3 scripts/check_pads.py NETLIST`` reads a flat netlist of
-``pma_chip`` (the Yosys netlist now, the final one later) with the kit's
-slow Liberty files for pin directions, buffers and sequential cells. For
-every ``sg13g2_IOPadIn`` it follows the ``p2c`` net through buffers and
-requires that each load is a data pin of a flop or a macro. A load that
+``pma_chip`` with the kit's slow Liberty files for pin directions, buffers
+and sequential cells. For every ``sg13g2_IOPadIn`` it follows the ``p2c``
+net through buffers and requires that each load is a data pin of a flop or a macro. A load that
 passes other logic is allowed only where every path from it ends, within
 four gates, on a capture flop of the boundary-scan register, because the
 capture mux is a separate load. For every ``sg13g2_IOPadOut30mA`` it walks
@@ -82,6 +85,9 @@ pins, so the specification now lists both as exceptions. With them listed, on th
 same synthesized netlist, the check passes: 55 pads checked, 9 exceptions. With an inverter put after the car_valid pad the
 check also fails on car_valid.
 
+In run 40 ``make check-pads`` passed on the synthesized netlist with 55 pads
+checked and 9 exceptions.
+
 Four-state reset
 ----------------
 
@@ -105,8 +111,14 @@ without the reset of the holding register's channel and kind fails 70 ns
 after the release with res_chan and res_kind unknown.
 
 Because Icarus takes the false branch of an ``if`` on an unknown value, the
-RTL run can miss an unknown that the netlist run shows. The netlist run is
-therefore the one that counts at sign-off.
+RTL run can miss an unknown that a netlist run shows. ``make
+check-four-state`` runs it on the RTL list of ``design.json`` (in ``make ci``
+and ``make signoff``), and ``make check-four-state-final`` on the final
+netlist (in ``make signoff``). The bond pads of the final netlist get an
+empty model, since the kit has none and they carry no logic. Run 40's
+``make signoff`` ran the RTL case only, which passed with 298 res_clk edges.
+The final netlist of run 40, checked after that run, passed with 298 res_clk
+edges as well, in 25 s.
 
 Hold-buffer area
 ----------------
@@ -479,26 +491,36 @@ top (``tests/cases/checks/utilization_shrunk_core.py``) it fails::
   utilization 66.29% against 52% +/- 4 points
   FAIL: utilization 66.29% is more than 4 points from 52%
 
-The die-size table of the floorplan rounds 2,714 um up to 2,725 um, not to
-the next 5 um, so the die printed here can be 10 um smaller than the table's
-rule would give.
+In run 40, on the final database, it passed at 53.45% and printed a die of
+2,830 um for exactly 52%, against the 2,800 um die that the flow builds.
+Floorplan, section Die size, derives its 2,820 um in the same way from the
+cells of run 24.
 
-What is not checked yet
------------------------
+What is not checked
+-------------------
 
-- No check has run on a database with a clock tree, hold repair or scan
-  chains, because none exists yet. The small databases are the only passing
-  runs of the three database checks.
+In run 40 (the flow of commit 2ab4730) ``make signoff`` ran every project
+check and each passed. The database checks read the final database with its
+clock trees, hold repair and scan chains. These points are still not
+checked:
+
+- The four-state check on the final netlist joined ``make signoff`` after
+  run 40. It passed on run 40's final netlist when run by hand, but no
+  ``make signoff`` has run it yet.
+- The pad check reads the synthesized netlist. The scan flops, buffers and
+  delay cells that the flow adds after synthesis are not traced by it.
+- The pad check recognizes a scan output mux by its select, but scan
+  stitching (``flow/scripts/scan_stitch.py``) adds none. Each chain ends on
+  the output register of res_data[k], which reaches its pad through the
+  boundary-scan mux alone, so that part of the check has not been seen on a
+  netlist.
 - The clock check times the functional mode only. Skew in shift mode, where
-  tck drives every tree, is not measured here.
+  tck drives every tree, is not measured here. The sign-off run judges the
+  tck port registers in shift (1.122 ns from their mean against 1.2 ns in
+  run 40).
 - The hold-buffer check knows hold buffers by the name that
   ``repair_timing -hold`` gives them and by the delay cells. A buffer of
   another name added for hold by a later step would be missed.
-- The four-state check has not run on a final netlist, which does not exist
-  yet.
-- The pad check recognizes the scan output mux by its select. The scan
-  insertion that adds it has not been written, so that path has not been
-  seen.
 
 Antennas
 --------

@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who saw only the
-requirements and the plan, and a second round of cases was raised against the
-plan later. Each row gives the failing case, its severity, the fix now in the
-plan or the reason there is none, and the test or run that covers it. Where a
-check needs the layout, it comes with the first full pass through routing,
-and the row says so.
+Before design work the plan was checked against the requirements by working
+concrete cases through it, and a second round of cases was worked through
+later. Each row gives the failing case, its severity, the fix now in the plan
+or the reason there is none, and the test or run that covers it. Where the
+covering check needs the layout, the row names the check and run 40, the
+sign-off run (SIGNOFF PASS), in which it passed.
 
 First round
 -----------
@@ -59,8 +59,9 @@ First round
      - With test_mode high the result tree takes the core tree's clock, the
        divider is held clear, and capture times the result flops at
        8.333 ns.
-     - scan shift and launch-on-capture simulations of the netlist (first
-       full pass)
+     - our scan shift and launch-on-capture simulations of the final
+       netlist (``sim_scan_shift.py``, ``sim_capture.py``), run 40: the
+       result flops took exactly two at-speed edges with the core tree
    * - DR-6
      - BIST_EN switches a mux inside each macro, and no access is allowed in
        the cycle before or after. Neither the Liberty nor the model checks
@@ -70,8 +71,9 @@ First round
        low for two cycles around each change of BIST_EN, and BIST_CLK is tied
        to the CLK net.
      - assertion in both memory wrappers, bench run ``mbist`` with a
-       functional access after the test, MBIST on the final netlist (first
-       full pass)
+       functional access after the test, and the same run on the final
+       netlist in the sign-off gate-level check of run 40 (20,491 cycles
+       from every start)
    * - DR-7
      - scan_en registered on tck stays 1 when the tester stops tck, and case
        analysis does not pass a flop.
@@ -79,8 +81,9 @@ First round
      - The clock pads, trst_n, test_mode and scan_en are the listed
        exceptions to pad registration, and the modes set case analysis on
        the test_mode and scan_en ports.
-     - pad-registration script and the shift and capture simulations (first
-       full pass)
+     - pad-registration script (``check_pads.py``) on the synthesized
+       netlist and our shift and capture simulations of the final netlist,
+       run 40
    * - DR-8
      - No output cell meets its Liberty limits into 8 pF at the slow corner
        (Out16mA gives a 3.08 ns transition against 1.2 ns).
@@ -88,7 +91,8 @@ First round
      - Every output is sg13g2_IOPadOut30mA, the outside pins are listed as
        macro pins held to the tables' range, and the result outputs are
        timed against the forwarded res_clk on its pad.
-     - sign-off electrical and port checks in func mode (first full pass)
+     - sign-off electrical and slack checks, run 40 (the result ports
+       timed against res_clk at its pin in func and mbist)
    * - DR-9
      - A 100 um CP to SP channel leaves 60 um for the pipeline at 90% local
        density, and the north pads' first flops have no room.
@@ -107,18 +111,29 @@ First round
        the 512x32 read leaves about 0.8 ns.
      - lesser
      - The macros are clocked about 0.5 ns ahead of their interface flops.
-     - timing at both corners, hold-buffer area script (first full pass)
+     - sign-off slack check at the slow, typical and fast corners and the
+       hold-buffer area script (``check_hold_buffers.py``, 0.88% of the cell
+       area), run 40
    * - DR-12
      - Parallel MBIST may draw more than the full-load power.
      - lesser
-     - MBIST power is measured, and MBIST runs in two groups or its drop is
-       judged at 1.25 times its power.
-     - power run in mbist mode (first full pass)
+     - MBIST runs all 12 macros in parallel. Our IR check judges the drop
+       at 1.25 times the highest of the full, shift and MBIST loads. The
+       MBIST load is a vectorless estimate, not a measurement (the BIST
+       inputs of all 12 macros at 0.5 transitions per core_clk cycle),
+       because no VCD of the ``mbist`` run exists.
+     - ``check_ir.py`` with ``--mbist-vectorless`` in ``make signoff``,
+       run 40: the MBIST estimate stayed below the full load, and the drop
+       at 1.25 times the full load was 1.34% on VDD
    * - DR-13
      - Soft resets and reset synchronizer outputs could fire during shift.
      - lesser
-     - They are forced inactive while test_mode is high.
-     - scan shift simulation (first full pass)
+     - In test mode every reset but the TAP's follows the rst_n pad,
+       bypassing its synchronizer, so the soft resets and mbist_hold have
+       no effect, and the tester holds rst_n high during shift. The TAP
+       reset is held asserted.
+     - our scan shift simulation of the final netlist, run 40 (no reset
+       change during shift)
    * - DR-14
      - An asynchronous clear of the divider could cut a res_clk high phase.
      - lesser
@@ -150,13 +165,19 @@ First round
      - A 2.46 mm die left no room for the core ring, and the unit estimates
        were summed wrongly.
      - lesser
-     - The die is about 2.5 mm and the sums are 34,300 and 28,300.
-     - floorplan derivation from the first synthesis
+     - The sums were corrected to 34,300 and 28,300, and the die was set at
+       about 2.5 mm. The die is now 2,800 um, derived from the final cell
+       area of a routed run (Floorplan, section Die size).
+     - floorplan derivation; utilization check (``check_utilization.py``),
+       run 40: 53.45% on the 2,800 um die
    * - DR-20
      - The clock trunk across 3.6 mm takes 2.8 to 4 ns against 3.5 ns.
      - lesser
-     - The trunk is designed, and insertion is measured at the first tree.
-     - clock insertion and skew script (first full pass)
+     - The core trunk is four ``sg13g2_buf_16`` from the clock mux to the
+       core centre (Clock trees, section Build).
+     - clock insertion and skew script (``check_clocks.py``), run 40:
+       every domain within 3.5 ns and 0.6 ns at every corner, core_clk
+       insertion 3.314 ns and skew 0.552 ns
    * - DR-21
      - One engine cannot keep up with a 1K symbol of a 10 MHz channel
        (10,752 cycles).
@@ -247,4 +268,5 @@ Second round
      - serious
      - Fixed. The wrappers hold BIST_EN low while test_mode is high and the
        memory enables low while scan_en is high.
-     - wrapper assertion; scan shift simulation (first full pass)
+     - wrapper assertion; our scan shift simulation of the final netlist,
+       run 40 (48 SRAM enable pins watched, none active during shift)

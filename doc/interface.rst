@@ -92,9 +92,12 @@ Result bus
 
 res_clk is core_clk divided by two. The chip changes res_valid, res_chan,
 res_kind and res_data after a rising edge of res_clk, and the receiver samples
-them on the next rising edge of res_clk. At the pins, outputs are valid from
-0.0 ns after one rising edge of res_clk until 7.5 ns before the next, into a
-load of up to 8 pF. Every word is on the bus for exactly one res_clk cycle.
+them on the next rising edge of res_clk. At the pins, into a load of up to
+8 pF, the outputs change no earlier than 0.0 ns after the rising edge of
+res_clk that launches them and settle at least 7.5 ns before the next rising
+edge. The receiver therefore sees them valid from 7.5 ns before each rising
+edge of res_clk until 0.0 ns after it (7.5 ns of setup and 0.0 ns of hold).
+Every word is on the bus for exactly one res_clk cycle.
 
 ================ ========== ===========================================================
 res_kind         word       res_data

@@ -6,9 +6,9 @@ end, finds the scattered pilots (SP) and continual pilots (CP) of each
 symbol, and returns per channel a gain word, a fine-timing word and a
 time-interpolation depth on a 60 MHz result bus. It is one flat die,
 ``pma_chip``, in IHP SG13G2: a ring of 82 pads around ``pma_core``, which
-holds about 53,000 standard cells (against an estimate of 32,000 before the
-first synthesis) and 12 SRAM macros, built for 120 MHz at the slow corner
-(1.08 V, 125 C) with 5% OCV on a die of 2,800 um.
+holds 12 SRAM macros and 54,538 logic cells in run 40 (ABC buffers left out,
+against an estimate of 32,000 before the first synthesis), built for 120 MHz
+at the slow corner (1.08 V, 125 C) with 5% OCV on a die of 2,800 um.
 
 We keep the die flat. The logic fits one placement and route, and the hard
 problems (a clock that crosses the die from one corner, scan chains that
@@ -188,10 +188,15 @@ Resets
 
 rst_n asserts asynchronously and is released synchronously in each domain.
 trst_n resets the TAP alone. The SPI soft resets cover the ingress (both FIFO
-sides), each channel and the engines. Every reset but rst_n and trst_n is
-inactive while test_mode is high. No port accepts a transfer while the logic
-behind it is in reset: carriers are dropped, SPI reads return zeros and
+sides), each channel and the engines. No port accepts a transfer while the
+logic behind it is in reset: carriers are dropped, SPI reads return zeros and
 writes are ignored, and res_valid stays low.
+
+In test mode every reset but the TAP's follows the rst_n pad directly,
+bypassing its synchronizer, and the soft resets and mbist_hold have no
+effect. The tester holds rst_n high during shift. The TAP reset is held
+asserted while test_mode is high. The bypass keeps the reset nets
+controllable and observable in capture.
 
 Budgets
 -------
@@ -217,22 +222,28 @@ engines and 55,600 with one (ABC buffers left out), so we build one engine
 (N_BFLY = 1), the setting nearest the planned size. The port-level figure is
 the latency from a channel's last carrier to its timing word in a sustained
 four-channel 1K workload (``profile_latency_cycles``, limit 13,440), which
-the workload run measures at 12,211 cycles.
+the workload run measured at 12,232 cycles in run 40.
 
 MBIST. A 10N march on all 12 macros in parallel, with both ports of each
-two-port bank in turn and four data backgrounds, takes about 20,500 cycles
-against a limit of 50,000 (``mbist_cycles``).
+two-port bank in turn and four data backgrounds, takes 20,491 cycles against
+a limit of 49,999 (``mbist_cycles``). Run 40 measured that count on the RTL
+and on the final netlist.
 
 IR drop. The limit is 2% per rail at 1.25 times the higher of the
 four-channel full-load power and the scan-shift power. Static drop scales
 with current, so at the workload's own power the limit is 1.6%. If the
 scan-shift or MBIST power is the higher, our own script judges the drop at
-1.25 times that.
+1.25 times that. No VCD of the workload, scan-shift or MBIST simulation
+exists, so the script takes the shift and MBIST loads from vectorless
+estimates and spreads the full load over the die in the same way. In run 40
+the full load was above both estimates. The sign-off tool gave 0.74% at the
+workload, and our script 1.34% on VDD at 1.25 times the full load.
 
 Clock and hold. Clock insertion is at most 3.5 ns from the pad and skew at
 most 0.6 ns per domain, at every corner and counting the SRAM clock pins.
 Hold buffers take under 8% of the cell area. Our own scripts measure all
-three (doc/checks.rst).
+three (Project checks, sections Clock insertion and skew and Hold-buffer
+area).
 
 Output load. No output cell meets its Liberty limits into 8 pF at the slow
 corner. Every output is ``sg13g2_IOPadOut30mA``, whose tables reach 8 pF at

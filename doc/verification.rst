@@ -152,7 +152,7 @@ channel to fall behind do so by spreading its carriers, never by starting
 symbols early.
 
 With that spacing every symbol costs 112 us of simulated time, and an SPI
-frame costs 7.5 us. On the shared machine Verilator simulates the chip at
+frame costs 7.5 us. On the build machine Verilator simulates the chip at
 about 200 to 400 us per second, fastest while only core_clk runs and slowest
 while the carriers of several channels flow, so the runs are kept short:
 
@@ -587,23 +587,33 @@ Open points of the interface
 Status
 ------
 
-The figures below come from the sign-off bench and coverage check
-(``signoff run signoff/pma_chip.toml --only bench,coverage``) on this tree,
-with the run files of this document and Verilator 5.046. All twelve runs
-pass. The runs took 45.5 s together (``rtl_simulation_s``) for 12.4 ms of
-simulated time, on the shared machine with a load of about 16 on its 15
-cores, so at that load the bench is still over its 40 s. Right after it, at
-the same load, the bench check (``--only bench``) on the tree of commit
-0944a97, with free-running clocks and the run files from before the changes
-described under Symbol spacing and run length, took 59.6 s for 13.2 ms. A
-second pair of bench checks half an hour later, at a load of about 12, took
-44.4 s for this tree and 57.6 s for commit 0944a97. The run times on this
-machine vary by a quarter or more with its load, so only checks made side by
-side compare. The figures of a run are unchanged where its reads are.
+All twelve runs pass on the RTL with Verilator 5.046, in run 40's sign-off
+run and in the CI run on commit 7f7ad62 (the design and bench of 2ab4730),
+for 12.4 ms of simulated time. The bench's run time (``rtl_simulation_s``)
+is the sum of the times of its twelve runs, so it follows the load of the
+build machine. The limit is 40 s.
+
+========================================================== ========
+check                                                      run time
+========================================================== ========
+CI on commit 7f7ad62 (``make ci-bench``)                   25.3 s
+the twelve runs one after another on run 40's bench build, 26.9 s
+at a light load
+run 40's full sign-off run, with 12 jobs running beside it 38.3 s
+========================================================== ========
+
+The clock stops and joins of commit 2593124 (see Symbol spacing and run
+length) were measured in two bench checks side by side, on the build
+machine at a load of about 16 on its 15 cores. The runs took 45.5 s for
+12.4 ms of simulated time, against 59.6 s for 13.2 ms on the tree of commit
+0944a97 with free-running clocks. A second pair half an hour later, at a
+load of about 12, took 44.4 s and 57.6 s. The run times on this machine vary
+by a quarter or more with its load, so only checks made side by side
+compare. The figures of a run are unchanged where its reads are.
 
 Driving each carrier at the car_clk edge, without the step 3.0 ns after it,
 later cut the bench time by about 5%. Ten serial passes of the twelve runs
-each way, on the shared machine, gave a median sum of 36.2 s before and 34.4 s
+each way, on the build machine, gave a median sum of 36.2 s before and 34.4 s
 after. Every run printed the same lines, and a probe of the ingress pin
 registers at every falling car_clk edge gave identical files for all twelve
 runs. Coverage and the mutant counts did not change. The sign-off run of run
@@ -611,6 +621,10 @@ runs. Coverage and the mutant counts did not change. The sign-off run of run
 33's, at a load of about 14 with the bench from before, 50.7 s. Run 35's
 sign-off run, with a second flow of eight threads beside it, measured
 38.9 s.
+
+The table gives each run's simulated time and run time in the first pair of
+checks of commit 2593124, against the tree of commit 0944a97 (was). Run 40
+gives the same simulated times and the same latency and MBIST figures.
 
 ========== ====== ========= ========= ====== ====== ==================================
 run        result simulated was       time   was    figures
@@ -645,11 +659,11 @@ tap        pass   55 us     55 us     0.2 s  0.2 s
 resets     pass   1,341 us  1,399 us  4.1 s  6.9 s
 ========== ====== ========= ========= ====== ====== ==================================
 
-The runs of one check go three at a time, and under this load a single
-run's time moves by a quarter or more between checks (``isdbt``, whose clocks
-now stop and whose case is unchanged, came out slower here). Most of the gain
-comes from the clock stops, because the simulated time fell by only 6%.
-``workload`` keeps its clocks and its case, and at about 7 s it is now the
+In those checks the runs went three at a time, and under that load a single
+run's time moved by a quarter or more between checks (``isdbt``, whose clocks
+stop and whose case was unchanged, came out slower). Most of the gain came
+from the clock stops, because the simulated time fell by only 6%.
+``workload`` keeps its clocks and its case, and at about 7 s it was the
 second longest run.
 
 We also wrote eight of the runs (``workload``, ``agc``, ``mbist``, ``echo``,
@@ -725,13 +739,15 @@ Mutants
 -------
 
 The mutant check (``signoff run ... --only mutants``) needs every run to
-pass, so it ran on the bench files written with ``--without-misses``, which
-leave the failures of ``length`` out and change nothing else. Rounds 1 to 3
-ran with one row beyond ``signoff/pma_chip.toml``, ``[[mutants.keep]]`` for
-``steer``, because the tool's Yosys output of the earlier ``steer`` wrote its
-per-channel part-select stores as part-selects that start below bit 0, which
-Verilator 5.046 reads differently from the standard (``workload`` failed with
-no mutant on). Since ``steer`` keeps a store per channel, the check runs
+pass. Rounds 1 to 9 therefore ran on the bench files written with
+``--without-misses``, which left the failures of ``length`` out and changed
+nothing else. Since the frame rules those files equal the committed ones
+(see Known failures). Rounds 1 to 3 ran with one row beyond
+``signoff/pma_chip.toml``, ``[[mutants.keep]]`` for ``steer``, because the
+tool's Yosys output of the earlier ``steer`` wrote its per-channel
+part-select stores as part-selects that start below bit 0, which Verilator
+5.046 reads differently from the standard (``workload`` failed with no
+mutant on). Since ``steer`` keeps a store per channel, the check runs
 without that row. With no mutant on every run passes, and the draw now holds
 one mutant of ``steer`` (6, caught by ``spi``), which moves the numbers of
 the mutants after it up by one.
@@ -761,21 +777,24 @@ round RTL          bench                                         all (26)   cont
 7     5057d90      as round 6                                    25 of 30   15 of 20
 8     8b37784      MBIST_STAT checked while the test runs        26 of 30   15 of 20
 9     f9ab799      as round 8                                    26 of 30   14 of 20
-10    this tree    clock stops, joins in ``agc`` and             26 of 30   14 of 20
+10    2593124      clock stops, joins in ``agc`` and             26 of 30   14 of 20
                    ``patterns``, shorter ``spi``, ``resets`` and
                    ``length``
 ===== ============ ============================================= ========== ==========
 
 Since round 8 both bars are met. In rounds 9 and 10 neither has a mutant to
 spare. Round 10 (``signoff run signoff/pma_chip.toml --only mutants``) ran on
-this tree and drew the same 50 mutants as the last mutant check on the bench
-before this round. The survivors are the same (9, 15, 18 and 30, and in control
-92, 98, 99, 103, 105 and 108). Mutant 22 now hangs the ``mbist`` run where it
-failed it, and ``length`` is now the first run to catch mutant 10. Which run
-reports first and whether a run fails or hangs first can change between two
-checks of the same bench: an earlier check of this round, on the bench
+the RTL, bench and run files of commit 2593124 and drew the same 50 mutants
+as the last mutant check on the bench before that commit. The survivors are
+the same (9, 15, 18 and 30, and in control 92, 98, 99, 103, 105 and 108).
+Mutant 22 now hangs the ``mbist`` run where it failed it, and ``length`` is
+now the first run to catch mutant 10. Which run reports first and whether a
+run fails or hangs first can change between two checks of the same bench:
+an earlier check of this round, on the bench
 before its last change (the failure message of a marker that the stream never
-reaches), gave the same survivors with four such differences.
+reaches), gave the same survivors with four such differences. The RTL has
+not changed since 2593124, and run 40 and the CI run on commit 7f7ad62 (the
+design and bench of 2ab4730) give the counts and survivors of round 10.
 
 Round 8 added this check for a survivor of round 7:
 
@@ -831,7 +850,7 @@ These survive round 8, as in rounds 5 to 7:
        symbol gives no profile. 33 symbols at the minimum spacing need
        3.7 ms in one run, 1.8 ms more than the longest run (``patterns``).
        At about 250 us per second that adds about 7 s to a bench that took
-       45.5 s in the check of Status.
+       38.3 s in run 40 (see Status).
    * - 29
      - ``sram_tp256x32.sv:49``, BIST_EN of port A not held low in test mode
      - Shows only with test_mode high while MBIST runs. The interface holds
@@ -905,12 +924,13 @@ Coverage
 --------
 
 Coverage (``signoff run ... --only coverage``) also needs every run to pass,
-so it ran on the same ``--without-misses`` files. Rounds 1 and 2 ran on the
-working tree on top of commit 87cbb30. Round 3 ran on commit c7b4b4e and
-again on commit 5057d90, with the same figures. Round 4 ran on this tree and
-on the tree of commit 0944a97 with the run files from before round 10 of the
-mutants. Both give the figures of round 4 and the same ten points left
-uncovered, so the shorter runs lose no line or branch.
+so rounds 1 to 3 ran on the same ``--without-misses`` files. Rounds 1 and 2
+ran on the working tree on top of commit 87cbb30. Round 3 ran on commit
+c7b4b4e and again on commit 5057d90, with the same figures. Round 4 ran on
+commit 2593124 and on the tree of commit 0944a97 with the run files from
+before 2593124. Both give the figures of round 4 and the same ten points
+left uncovered, so the shorter runs lose no line or branch. Run 40 and the
+CI run on commit 7f7ad62 give the figures of round 4 as well.
 
 ===== ===================================================== =============== ===============
 round bench                                                 lines           branches
@@ -927,19 +947,27 @@ round bench                                                 lines           bran
 
 The new cases reach the saturation of the AGC gain word, rho of a channel
 with no CPs, a profile with no path, every pause state of the TAP and the
-test-mode resets. We propose four exclusions, each for code that no input
-reaches: the default arms of the state machines of ``doppler_est`` and
-``mbist_ctrl`` (enumerated states written only with their members), the
-default arm of ``twiddle_rom`` (addressed with 0 to 128 only), and the
-overflow branch of ``car_ingress`` (the FIFO is read in every core cycle in
-which it is not empty, faster than the carrier bus can fill it, and both
-sides share every reset).
+test-mode resets. The sign-off configuration holds three exclusions, each
+for code that no input reaches: the default arms of the state machines of
+``doppler_est`` and ``mbist_ctrl`` (enumerated states written only with
+their members) and the default arm of ``twiddle_rom`` (addressed with 0 to
+128 only). The fourth exclusion of rounds 2 and 3, the overflow branch of
+``car_ingress``, is not in the configuration, and it counts as uncovered in
+round 4 and in run 40.
 
-These stay uncovered:
+Run 40's list of uncovered code holds these ten points:
 
+* ``capture_pulse.sv:26``, the clear of the capture gate's flops by the
+  shift select. The top-level bench never raises scan_en with test_mode, so
+  it makes no shift.
+* ``car_ingress.sv:97``, the FIFO overflow. The FIFO is read in every core
+  cycle in which it is not empty, faster than the carrier bus can fill it,
+  and both sides share every reset.
 * ``cp_fetch.sv:167``, a deferred table fetch. We did not find the input.
-* ``doppler_est.sv:422``, a channel reset in the 40 or so cycles of a
+* ``doppler_est.sv:435``, a channel reset in the 40 or so cycles of a
   running rho measurement. The SPI write cannot be placed that closely.
+* ``doppler_est.sv:477``, rho of a measurement whose CP power is zero. We
+  have not traced which input reaches it.
 * ``dp_engine.sv:211`` and ``:218``, a profile with no valid slot. A window
   becomes ready only after an SP write, which needs SP_START below
   CARRIERS, so only a host that changes the configuration of a running
@@ -947,7 +975,9 @@ These stay uncovered:
 * ``dp_engine.sv:234``, an engine that waits for a free buffer. With one
   engine the readout (515 cycles) ends long before the next load needs its
   buffer.
-* ``sp_window.sv:92``, the fill count held at 16, which needs seventeen
+* ``dp_engine.sv:370``, a loaded SP value negated by the held PN chip
+  (``pn_hold``). We have not traced which input reaches it.
+* ``sp_window.sv:84``, the fill count held at 16, which needs seventeen
   signs of a channel in a row.
 
 Carriers past the count (``pilot_extract.sv:338``) and the long-symbol rule

@@ -26,7 +26,7 @@ Commit a406c68:
   clock gate directly moves to the middle of its loads' box or to one of its
   loads, whichever is nearest to its farthest load, when that gains 100 um
   (``LEAF_GAIN``), and from any point on a macro or its halo when it gains at
-  all (doc/plan/clock.rst, Leaf drivers).
+  all (Clock trees, section Leaf drivers).
 - Tree stage: a TAP leaf with registers on two opposite sides of a macro is
   split at the macro.
 - Global route: the diode at every SRAM input returns (2,480 diodes), as in
@@ -41,7 +41,7 @@ the same; every stage from the tree on ran. Eight threads per stage.
 
 - Tree: 24 drivers moved (the one above from 373 um to 89 um from its
   farthest load), 37 TAP leaf groups with 81 buffers (run 35: 36 and 96);
-  balancing ended with the core registers at 1.084 to 2.936 ns on the
+  balancing ended with the core registers at 1.084 to 2.952 ns on the
   estimate (run 35: 2.901 ns).
 - Global route: no overflow. On the global-route extraction at the slow
   corner (a probe), 8 clock pins read more than 150 ps against 25 in run 35,

@@ -4,7 +4,7 @@ Run 40: early core flops and SRAM-input hold in the last ECO round (SIGNOFF PASS
 Why
 ---
 
-Run 37 (runs/37_leaf_drivers.rst) closed the stricter antenna check and
+Run 37 closed the stricter antenna check and
 the clock slope, but failed sign-off on hold at two SRAM data inputs
 (-0.019 ns at worst) and our clock check on the core skew at the slow
 corner (0.618 ns against 0.6 ns). Repairing every endpoint to 0.08 ns of
@@ -104,6 +104,12 @@ What we noticed and left
   gated branch earlier. A tree stage that balanced that gate on a better
   estimate would keep the SRAM trims and these buffers smaller.
 - The tck port registers in shift read 1.122 ns from their mean against
-  1.2 ns (run 35: 0.994 ns); the change has not been traced.
+  1.2 ns (run 35: 0.994 ns). Traced after the run: the earliest is the
+  boundary-scan capture flop of scan input car_re[0]
+  (``u_core.u_bsr.chain[34]``), on tck's own tree, at 2.534 ns against a
+  mean of 3.656 ns. In run 35 the second ECO round had put two trim buffers
+  ahead of its leaf, and in runs 37 and 40 it trimmed no tck leaf, so that
+  flop came 0.18 ns earlier. The trim judges a tck leaf against the latest
+  tck register, not against the port registers in shift.
 - Run 40 ran from run 37's databases; no empty-build run of 2ab4730 has
   been made.

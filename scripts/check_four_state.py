@@ -8,6 +8,7 @@ import sys
 
 BENCH = "tb/four_state_tb.v"
 MACROS = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
+PHYSICAL = "module bondpad_70x70 (pad);\n  inout pad;\nendmodule\n"
 
 
 def kit_models():
@@ -37,6 +38,12 @@ def main():
         sys.exit(f"FAIL: missing files: {' '.join(missing)}")
     os.makedirs(arguments.work, exist_ok=True)
     image = os.path.join(arguments.work, "four_state.vvp")
+
+    # The bond pads of a final netlist have no model in the kit and carry no logic.
+    physical = os.path.join(arguments.work, "physical_cells.v")
+    with open(physical, "w") as stub:
+        stub.write(PHYSICAL)
+    sources.append(physical)
 
     # COMPILE
     # The kit memories simulate only with FUNCTIONAL set, and the wrappers' assertions need the supported subset.

@@ -10,7 +10,7 @@ the boundary-scan register, whose cells sit next to their pads all round the
 ring. The result clock is the divider flop in ``clk_rst``, behind the result
 mux, and serves the 23 result registers next to the result pads.
 
-.. list-table::
+.. list-table:: Clock domains, clock pins of run 40
    :header-rows: 1
 
    * - domain
@@ -19,11 +19,11 @@ mux, and serves the 23 result registers next to the result pads.
      - tree root
    * - core_clk
      - pad core_clk, capture gate ``u_core_pulse``, core mux ``u_core_mux``
-     - 9,484, of them 32 SRAM clock pins, with clock gates between
+     - 9,555, of them 32 SRAM clock pins, with clock gates between
      - mux output ``u_core.clk_core``
    * - car_clk
      - pad car_clk, capture gate ``u_car_pulse``, carrier mux ``u_car_mux``
-     - 482
+     - 486
      - mux output ``u_core.clk_car``
    * - tck
      - pad tck
@@ -34,11 +34,12 @@ mux, and serves the 23 result registers next to the result pads.
      - 23
      - mux output ``u_core.clk_res``
 
-Clock pins are counted by ``scripts/check_clocks.py``: every register clock
-pin and the A_CLK, B_CLK, A_BIST_CLK and B_BIST_CLK pins of the macros. Two
-kinds of register are no sinks of a tree and are reported apart: the divider
-flop, whose delay is part of res_clk_div, and any register ahead of a test
-clock mux, such as the flops of a capture gate, which run on the pad clock.
+Clock pins are counted by ``scripts/check_clocks.py`` on the final database:
+every register clock pin and the A_CLK, B_CLK, A_BIST_CLK and B_BIST_CLK pins
+of the macros. Two kinds of register are no sinks of a tree and are reported
+apart: the divider flop, whose delay is part of res_clk_div, and any register
+ahead of a test clock mux, such as the flops of a capture gate, which run on
+the pad clock.
 
 Targets
 -------
@@ -327,7 +328,36 @@ latest result register comes at 3.43 ns.
 Measured
 --------
 
-The tables give ``scripts/check_clocks.py`` on the databases of run 18 (tree
+On the final database of run 40, ``scripts/check_clocks.py`` reads the slow
+and fast corners from the extraction of the last ECO round and the typical
+corner from the final extraction. Every domain is within its limits at every
+corner.
+
+.. list-table:: Insertion and skew, ns, run 40
+   :header-rows: 1
+
+   * - domain
+     - slow
+     - typical
+     - fast
+   * - core_clk
+     - 3.314 / 0.552
+     - 2.120 / 0.343
+     - 1.482 / 0.265
+   * - car_clk
+     - 2.554 / 0.379
+     - 1.651 / 0.249
+     - 1.126 / 0.166
+   * - tck
+     - 3.131 / 0.445
+     - 2.051 / 0.296
+     - 1.452 / 0.233
+   * - res_clk_div
+     - 3.104 / 0.104
+     - 1.997 / 0.081
+     - 1.363 / 0.065
+
+The tables below give the same check on the databases of run 18 (tree
 built by ``5_cts.tcl`` on the placed database that the flow wrote at 10:27 on
 commit f44c7a5, before the capture gates). The placement estimate uses the
 platform's clock wire values. The global-route columns read the parasitics
@@ -470,35 +500,39 @@ The gate enable is timed as the clock-gating check of the cell within its
 own pad clock. In a timing run on the synthesized netlist with the gates,
 with ideal clocks and no wires, that check has 7.4 ns of setup slack and
 0.35 ns of hold slack at the slow corner, and the gate adds 0.15 ns (CLK to
-GCLK) to the path from the pad to the mux. The figures of run 09 above were
+GCLK) to the path from the pad to the mux. The run 18 figures above were
 taken without the gates.
 
 Open
 ----
 
-* tck misses its skew limit: 0.630 ns (slow) and 0.613 ns (fast) at the
-  placement estimate, 0.602 ns (slow) at global route (run 18). The earliest registers are the
-  TAP's status synchronizers (slow), on a net that also drives a buffer of
-  the builder's wire repair and so gets no string, and the update flops of
-  the falling tree (fast).
-* The margins elsewhere are small at the slow corner: res_clk_div insertion
-  is 0.07 ns inside its limit at the placement estimate, and core_clk skew
-  0.002 ns inside at global route.
-* The capture gates were not in the netlist of run 18. ``5_cts.tcl`` places
-  a gate that it finds between a pad and its test clock mux beside the mux,
-  and the check leaves the flops ahead of the mux out, but neither has run on
-  a netlist with the gates. Their 0.15 ns would bring core_clk to about
-  3.47 ns and car_clk to about 2.92 ns at the slow corner, and res_clk_div,
-  which starts at the core mux, to about 3.58 ns, over its limit. The
-  result trunk then needs to be shorter or faster. The gates delay every pin
-  of their domain alike, so the skew should not change.
-* The SRAMs are 0.15 to 0.28 ns ahead of their interface flops (slow), not
-  0.5 ns. The input hold of the macros is left to hold repair, and at global
-  route two address pins of ``u_tb_mem[1].u_bank[0]`` still miss it by
-  0.06 ns (slow).
+Run 40 passes every domain at every corner in ``scripts/check_clocks.py``
+and in sign-off. The open items of run 18 (the tck skew, the res_clk_div
+insertion, the SRAM input hold, and capture gates that had not yet been
+through the tree stage) are closed. These margins remain thin:
+
+* core_clk skew is 0.552 ns against 0.6 ns, and its insertion 3.314 ns
+  against 3.5 ns (slow corner, run 40). The latest registers are the segment
+  seeds (``cfg_seg_seed``) behind one SPI clock gate, which the tree stage
+  gave a fourth balance buffer. The last ECO round answers by delaying the
+  early core flops (Trim after routing) rather than by making that branch
+  earlier. A tree stage that balanced the gate on a better estimate would
+  need fewer of these buffers.
+* The tck port registers in shift are 1.122 ns from their mean against
+  1.2 ns (slow corner, sign-off, run 40). The earliest is
+  ``u_core.u_bsr.chain[34]``, the boundary-scan capture flop of scan input
+  car_re[0], on tck's own tree at 2.534 ns, against a mean of 3.656 ns over
+  the 17 port registers, most of which take tck through the test clock muxes
+  on the core, carrier and result trees. In run 35 the second ECO round put
+  two trim buffers ahead of that leaf (``clkbuf_trim_2_7`` and
+  ``clkbuf_trim_2_8``), and sign-off read chain[34] at 2.713 ns and the
+  earliest register, chain[37], at 2.647 ns. In runs 37 and 40 the trim
+  delayed no tck leaf. It measures a leaf against the latest register of
+  tck's own tree, not against the port registers in shift, so it does not
+  see this spread. In run 40 chain[34] came 0.18 ns earlier than in run 35.
+* Hold closes at +0.018 ns at the fast corner (sign-off, func mode, run 40).
+  The nearest register paths are the SRAM data inputs, which the last ECO
+  round repairs to 0.05 ns on its own extraction. The worst of them is
+  ``cp_wdata[81]`` to A_DIN[17] of ``u_cp_mem[2]`` at +0.041 ns.
 * The result trunk takes its path from the two banks of ``u_tb_mem[1]`` and
   must follow them if the macros move.
-* The divider, its synchronizer and the res_phase flop now sit in the
-  southwest corner, away from their scan neighbours, and the divider is
-  clocked about 2.2 ns ahead of the core registers. Their hold paths in
-  shift are left to hold repair.

@@ -225,7 +225,8 @@ placement, and ``make check-floorplan-fails`` shows it failing on a copy with
 one macro turned.
 
 * Placed utilization is at most 52%, and with the placed cell area grown by
-  20% it lies within 4 points of 52%.
+  20% (10% once the database holds scan flops) it lies within 4 points of
+  52%.
 * No macro reaches into a 60 um edge strip, the strips hold only the cells of
   the pad-register fence, and every pad-register flop lies in a strip within
   400 um of its pad.
@@ -237,8 +238,9 @@ one macro turned.
 * Every supply pin is on a supply net of its kind, and check_power_grid passes
   on VDD and VSS.
 
-Scan chains are not checked yet, because they do not exist before scan
-insertion.
+The floorplan check does not trace the scan chains. ``scripts/check_chains.py``
+does that (Project checks, section Scan chains), and ``make signoff`` runs it
+on the final database. It passed in run 40.
 
 Power grid
 ----------
@@ -273,7 +275,10 @@ cover only the periphery (38.8 um of the 512x32 macro, 47.0 um of the 256x32
 macro), and the 20 um pitch puts two VDD straps over that stretch in either
 orientation. Signals use Metal1 to Metal5. The ring takes its supply from the
 five VDD and five VSS pads through the pad cells' own supply rails, to which
-it connects on every side. The static drop has not been analyzed yet.
+it connects on every side. In run 40 sign-off read a static drop of 0.74%
+on VDD at the workload. Our own check (Project checks, section IR drop) read
+1.34% on VDD at 1.25 times the highest load, with the full load spread by a
+vectorless estimate.
 
 Clock structure
 ---------------
@@ -296,10 +301,10 @@ boundary-scan register around the ring and, in shift, every tree. The result
 clock is divided in ``clk_rst`` and drives the output registers in the east
 and north strips and the res_clk pad at the northeast corner.
 
-The trunk, the trees and scan insertion are not built yet. Scan flops must be
-swapped in after the floorplan and before the power grid, because scan_replace
-fails on this kit once the grid exists, and the flow leaves that stage free
-for it.
+The trunks and trees are built on the placed database (Clock trees). Scan
+flops are swapped in between the floorplan and the power grid, so that the
+grid, the pad-register fence and global placement see them at their final
+size, and the chains are stitched after global placement (Scan insertion).
 
 Antenna diodes at the macros
 ----------------------------
@@ -358,16 +363,22 @@ the die's corner.
      - Activ 4.4 um square inside a GatPoly 4.85 um square
      - 5.7 um
      - every cell outline grown by 1.5 um
-   * - Metal1 to Metal5
+   * - Metal1
      - 3.0 um square
      - 4.2 um
-     - same-layer metal grown by 1.0 um, and the outline of any memory, pad
-       or bond pad that draws on the layer
-   * - Metal1, second pass, inside filler cells only
-     - 1.0 um square
-     - 1.45 um
-     - rails, vias, wires and first-pass fill grown by 0.44 um, and 0.44 um
-       from both ends of each run of filler cells
+     - same-layer metal, every cell but the filler cells, and the outline of
+       any memory, pad or bond pad that draws on the layer, all grown by
+       1.0 um
+   * - Metal2 to Metal5
+     - 2.0 um square
+     - 2.6 um
+     - same-layer metal and the block outlines as above, grown by 0.6 um
+   * - Metal1 to Metal5, second pass
+     - pieces of the remaining free space, cut across the routing direction,
+       at least 1.0 um wide and at most 5 um long
+     - 0.45 um apart
+     - same-layer metal, first-pass squares and block outlines grown by
+       0.44 um, and on Metal1 every cell but the filler cells
    * - TopMetal1, TopMetal2
      - 5 x 10 um
      - 8.1 x 13.1 um
@@ -377,41 +388,42 @@ Activ and GatPoly never lie over a cell, so they fill only the seal-ring
 band, the gaps between the bond pads, the core ring space and the macro
 halos. Every cell row is covered by cells or filler cells. The GatPoly square
 encloses its Activ square by 0.225 um, above the 0.18 um end cap that the
-kit asks of GatPoly fill over Activ fill. The second Metal1 pass fills the
+kit asks of GatPoly fill over Activ fill. On Metal1 the second pass fills the
 free band between the rails of the filler cells, where the 3 um squares do
-not fit.
+not fit, and on the other layers the channels between wires. The stage
+leaves the second pass out on a layer where it would take the global density
+over 59%, below the kit's 60%. In run 40 that was Metal5 (61.8% with the
+pieces).
 
-The densities below were measured by the kit's density deck
-(``run_drc.py --density_only``) on a copy of the placed database of the
-2,800 um die with filler cells added and no routing, so the routed design
-will read higher on Metal2 to Metal5. The limits are the kit's, global over
-the die and local over every 800 um window.
+Sign-off runs the kit's density deck on the final GDS. In run 40 it read the
+global densities below and reported no marker. The limits are the kit's,
+global over the die and local over every 800 um window.
 
 .. list-table::
    :header-rows: 1
 
    * - layer
-     - global density
+     - global density, run 40
      - global limits
      - local limits
    * - Activ
-     - 38.9%
+     - 39.3%
      - 35 to 55%
      - 25 to 65%
    * - GatPoly
-     - 21.9%
+     - 21.6%
      - at least 15%
      -
    * - Metal1
-     - 36.7% (first pass)
+     - 50.7%
      - 35 to 60%
      - 25 to 75%
    * - Metal2
-     - 39.7%
+     - 43.0%
      - 35 to 60%
      - 25 to 75%
    * - Metal3, Metal4, Metal5
-     - 52.4%, 52.9%, 52.1%
+     - 56.2%, 57.9%, 53.0%
      - 35 to 60%
      - 25 to 75%
    * - TopMetal1, TopMetal2
@@ -419,17 +431,19 @@ the die and local over every 800 um window.
      - 25 to 70%
      -
 
-With the first Metal1 pass alone, two windows in the logic region, (400,
-400) and (800, 400) um at their lower left, read 23.7% and 24.4% of Metal1
-(M1Fil.h), and every other density rule passed. A second-pass trial that did
-not yet keep clear of the run ends added 329,620 squares and lifted those
-windows to 34.0%, by a window count of Metal1 and its fill that agrees with
-the deck on the first-pass figures. The deck has not run on the second pass,
-nor on a routed design.
+The second pass comes from a trial on a copy of the placed database of the
+2,800 um die with filler cells added and no routing. With the Metal1 squares
+alone, two windows in the logic region, (400, 400) and (800, 400) um at their
+lower left, read 23.7% and 24.4% of Metal1 (M1Fil.h), and every other
+density rule passed.
 
-The full deck ran on a 700 um corner of the trial die (seal ring, bond pads,
-I/O corner and the corner of the core), with the extra rules. No marker lies
-on the fill or the seal ring away from the cut edges. The markers of the
-bond pads against the I/O cells (Pad.fR and, among the extra rules, Pad.aR,
-Pad.d1R, Pad.gR and Pad.kR) come from the kit's pad cells as placed, not
-from this stage.
+Sign-off also runs the kit's DRC deck on the final GDS, without the extra
+rules, which it leaves out in a design of over 10,000 cells. In run 40 it
+found no violation. The 1,025 markers where a bond pad meets its I/O cell
+(Pad.fR) lie inside the kit's pad cells and are not counted. The full deck
+with the extra rules ran only on a 700 um corner of the trial die (seal ring,
+bond pads, I/O corner and the corner of the core). No marker lay on the fill
+or the seal ring away from the cut edges. The markers of the bond pads
+against the I/O cells (Pad.fR and, among the extra rules, Pad.aR, Pad.d1R,
+Pad.gR and Pad.kR) come from the kit's pad cells as placed, not from this
+stage.

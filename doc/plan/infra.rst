@@ -36,13 +36,17 @@ tree mux is selected by test_mode alone and its test input is the output of
 the core tree mux, so in shift it also carries tck.
 
 The divider is one flop, ``divider_q`` in ``clk_rst``, clocked by ``clk_core``,
-whose output feeds the result tree mux. The SDC defines the generated
-``res_clk`` on its Q pin, divided by two from ``core_clk``. The flop has no
-asynchronous reset. Its clear is synchronous and taken from
-``rst_core_n`` through its own ``sync_2ff``, so neither the assertion nor the
-release of a reset can shorten a high or low phase of ``res_clk``. The clear is
-also held while test_mode is high, so the divider holds 0 through shift and
-capture.
+whose output feeds the result tree mux. The SDC defines the generated clock
+``res_clk_div``, divided by two from ``core_clk``, on the output of that mux
+(``u_core.u_clk_rst.u_res_mux.u_mux/X``) and not on the divider's Q pin,
+because a generated clock on a register output stops the tree builder. The
+forwarded ``res_clk`` port is a generated clock of ``res_clk_div``.
+
+The divider flop has no asynchronous reset. Its clear is synchronous and
+taken from ``rst_core_n`` through its own ``sync_2ff``, so neither the
+assertion nor the release of a reset can shorten a high or low phase of
+``res_clk``. The clear is also held while test_mode is high, so the divider
+holds 0 through shift and capture.
 
 ``res_phase`` is high in the core cycle that ends with a rising edge of
 ``clk_res``. It comes from a second flop with the same next-state logic, so no
@@ -199,11 +203,11 @@ The SPI timing sets how long a grant may wait at SCK = core_clk / 16:
   grant must come within 240 core cycles.
 
 The interface document promises a free cycle within half an SCK period,
-which meets both. On the SP memory the engine load also has priority over
-SPI and reads 512 words, so a read of the SP window during a load would miss
-its deadline and return a stale word. The arbiter in ``pma_core`` must give
-the SPI request a slot within 128 cycles, for example by pausing the engine
-load for one cycle once the SPI request has waited.
+which meets both. ``pma_core`` grants the CP memory to the pipeline first and
+to SPI in its free cycles. On the SP memory the order is the pipeline write,
+then the PN chip read, then SPI, then the engine load. An engine load of 512
+words therefore never holds off an SPI access, and the load waits one cycle
+for each access ahead of it.
 
 Clock domain crossings
 ----------------------

@@ -113,18 +113,23 @@ ISDB-T SP and CP           4/3           1536     STD-B31, 3.13
 A carrier listed in the CP table is scaled with the CP amplitude on both
 streams, including a CP that falls on an SP position of the symbol.
 
-Two readings of EN 302 755 are open, and we keep the behaviour above for
-both until the text is checked:
+The chip departs from EN 302 755 in two points, in which the model
+(``model/pilots.py``) and the RTL agree:
 
-* The reference bit of carrier ``k`` is ``w_k``. If the standard takes
-  ``w_(k+K_ext)`` in normal carrier mode, the 8K, 16K and 32K pilots are
-  inverted wherever the two sequences differ (``K_ext`` is 0 below 8K).
-* A CP on an SP position of the symbol is scaled by ``1/A_CP``. If the
-  standard sends such a carrier at the SP amplitude, its estimate is off by
-  ``A_SP/A_CP`` for every pattern but PP1 and PP2 at 1K and 2K.
+* The chip takes the reference bit of carrier ``k`` as ``w_k``, with the
+  generator all ones at carrier 0. The standard takes ``w_(k+K_ext)`` in
+  normal carrier mode (clause 9.2.2), and ``K_ext`` is 48, 144 and 288 for
+  8K, 16K and 32K and 0 below 8K. The 8K, 16K and 32K pilots are therefore
+  inverted wherever the two sequences differ.
+* A CP on an SP position of the symbol is scaled by ``1/A_CP``. The
+  standard sends such a carrier at the SP amplitude, so its estimate is off
+  by ``A_SP/A_CP`` for every pattern but PP1 and PP2 at 1K and 2K.
 
-We searched for the text of both clauses and did not find a copy, so no
-clause number is given for either point.
+The bench's carrier generator (``model/channel.py``) follows the standard in
+both points, and the bench compares the chip with the model. The runs
+therefore check the chip's own reading, not the standard's. An 8K still
+channel in the bench run ``p2`` gives a timing word of -263 bins for this
+reason, and the model gives the same word.
 
 Grid phase
 ----------
@@ -503,22 +508,6 @@ and are no sign-off numbers.
 Open points
 -----------
 
-**Bench coverage of the frame rules.** The unit testbench checks the
-pipeline's side of the frame lock, the PN chip and the timing moves. The
-committed bench cases do not program FRAME, FT_APPLY or the PN table, so
-their DVB-T2 runs now get no timing or depth words and fail. We generated
-three chip-level cases outside the repository with the bench's own generator
-classes and ran them on the bench: four 1K PP1 channels paced over 91 % of
-the symbol period on one engine, so that the loads of channels 1 to 3 read
-slots already rewritten by the next symbol (144 words); one 1K PP2 channel
-with FT_APPLY 1 and a front end model that moves its window by each nonzero
-word at the next ``car_sym`` (46 words, rho read at or above threshold 2);
-and 8K PP2 frames of 2 P2 and 3 data symbols with profiles loaded during the
-first P2 symbol (27 words). All three matched the chain model word for word.
-Each 1K case starts with a P2 run of 16 symbols at the normal spacing, which
-takes about 1.8 ms of stream. These cases are not committed and stand in for
-the bench update.
-
 **Frame closing symbol.** A T2 frame may end with a frame closing symbol,
 whose pilots sit on every Dx carrier. A locked channel treats it as a data
 symbol of its position. Its carriers on the predicted grid are pilots, but we
@@ -629,3 +618,12 @@ taken from the held entry in stage 3 (``basic``, ``modes``, ``dense``),
 carrier (every set) and the ring clock gate enabled without the scan (every
 set). One altered copy survives, the compare without the ``held`` term (see
 Open points).
+
+At chip level the bench programs FRAME and loads the PN table for its
+DVB-T2 channels (a channel that only gives gain words goes without them),
+and ``length`` sets FT_APPLY to 1 on channel 1, whose front end applies each
+timing word at the next ``car_sym``. The frame cases of the design review
+run there: R2-1 and R2-2 in ``length`` and R2-3 in ``p2``. All twelve bench
+runs pass in run 40, on the RTL and on both netlists. Until the bench cases
+were regenerated with these registers, three cases made outside the
+repository with the bench's generator stood in for them.

@@ -45,12 +45,13 @@ passing a test clock mux. These are the 200 flops of ``u_jtag_tap`` and
 are left plain as well. Their clocks trace to the core_clk and car_clk pads
 ahead of the muxes, so they never see tck and cannot shift with a chain, and
 the shift select holds them cleared through shift. Every other flop must
-trace to one of the three test clock muxes, or the swap stops.
+trace to one of the three test clock muxes, or the swap stops. The table
+counts the scan flops of each tree in the chain view of run 40.
 
 =========== ================================== ====== ===============================================
 tree        root                               flops  content
 =========== ================================== ====== ===============================================
-core        ``u_core.u_clk_rst.u_core_mux``    9,463  everything else, the result clock divider too
+core        ``u_core.u_clk_rst.u_core_mux``    9,520  everything else, the result clock divider too
 carrier     ``u_core.u_clk_rst.u_car_mux``     482    ingress FIFO and write side, carrier pad registers
 result      ``u_core.u_clk_rst.u_res_mux``     23     21 result bus output registers, result reset sync
 =========== ================================== ====== ===============================================
@@ -82,6 +83,10 @@ chain length                            2,492 flops each
 lockup latches                          8 (4 carrier to core, 4 core to result)
 scan wire, centre to centre estimate    237 mm
 ======================================= =======================================
+
+In run 40 the four chains on the final database hold 10,025 scan flops
+(2,507, 2,506, 2,506 and 2,506) and the same eight lockup latches, and
+``scripts/check_chains.py`` passes.
 
 Chain ends have two further rules. No chain ends on the first stage of a
 synchronizer (``u_stage1`` in ``sync_2ff`` and ``rst_sync``), because the
@@ -178,12 +183,19 @@ pads whose shift timing ``scan_ports.sdc`` already gives against tck. They
 define core_clk and car_clk as well, because car_clk runs during shift and
 the capture gates' flops run on both pad clocks. The gated pad clocks are
 disabled on the shift muxes, and the boundary-scan cells of the two clock
-pads, which sample them as data, get the tck period as their bound. One
-addition is proposed: in shift and capture the TAP is in reset, so the EXTEST
-select can be held at 0 as in the functional constraints
-(``set_case_analysis 0 [get_pins u_core.bsr_extest_reg/Q]``). Without it the
-update flops' paths to res_data[3:0] are timed as well, which is pessimistic
-but not wrong.
+pads, which sample them as data, get the tck period as their bound.
+
+The shift and capture constraints do not hold the EXTEST select at 0, as
+the functional and self-test constraints do
+(``set_case_analysis 0 [get_pins u_core.bsr_extest_reg/Q]``), although the
+TAP is in reset in both modes. The paths from ``bsr_extest_reg`` and the
+update flops through the boundary-scan muxes to res_data[3:0] are therefore
+timed in shift and capture. This is pessimistic, because the select is 0
+in both modes. In shift these paths start on the falling edge of tck, so
+they have half a period less the 10 ns output delay of the scan outputs. In
+run 40 the one from ``bsr_extest_reg`` to res_data[3] was the worst setup
+path of the shift mode, at +0.467 ns (slow corner). In capture res_data[3:0]
+are held outputs, bounded by one tck period.
 
 Hand-off view
 -------------

@@ -201,7 +201,9 @@ disable          2        BIST_EN low, no access; mbist_hold falls at the end
 20,491 cycles, against the specification's limit of 49,999. The first access
 comes three cycles after BIST_EN rises. Functional requests stop one edge
 after mbist_hold rises, three edges before BIST_EN, and restart no earlier
-than two edges after mbist_hold falls.
+than two edges after mbist_hold falls. ``pma_core`` also gates the SPI
+requests to the CP and SP memories with mbist_hold, so a memory-window access
+waits until the self-test ends and cannot meet a change of BIST_EN.
 
 A start request arrives in the core domain two or three core cycles after
 the falling tck edge that raises it. In the idle state a start drops done,
@@ -323,15 +325,22 @@ stuck-at-1 cell in ``u_tb_mem[1][1]`` and a stuck port-B read bit in
 requests during a run are ignored, that clear and start drop the old result,
 and that rst_n in mid-run stops the run and a full run follows.
 
+In the top-level bench the wrappers' assertions check the guard rule in
+every run on the RTL. The bench run ``mbist`` starts the test through the
+TAP and reads the status word. In run 40 the sign-off gate-level check ran it
+on the final netlist (``build/flow/6_final.v``) from three random starts and
+from all ones, and every start gave 20,491 cycles and no failing macro.
+
 Open items
 ----------
 
-* The guard rule is checked here on the controller's outputs and by the
-  wrappers' assertions. The run on the final netlist and a functional access
-  in the first cycle after a run belong to the top-level testbench.
-* The SPI memory window is not held by mbist_hold. ``pma_core`` must block
-  SPI requests to the CP and SP memories while mbist_hold is high, or an SPI
-  access can meet a change of BIST_EN.
+* The netlist carries no assertions, so on the final netlist the guard
+  rule rests on the cycle count and the fault-free result alone.
+* The top-level bench reaches the memories only after it has read done
+  through the TAP, and no run makes a memory-window access while the test
+  runs. A functional access in the first cycles after a run and the SPI
+  gating by mbist_hold are therefore exercised by no test. They rest on
+  ``mbist_ctrl_tb`` (mbist_hold around BIST_EN) and a reading of the RTL.
 * No BSDL file is written yet. The table above gives its boundary register.
 * The status path bypassing its synchronizer would pass both testbenches,
   because they run without delays. Only the crossing check can catch it.

@@ -77,8 +77,10 @@ A requester drives ``*_req``, ``*_we``, ``*_addr``, ``*_wdata`` and
 ``*_wmask`` from its own flops. The memory samples them at the next edge,
 and ``*_rdata`` (the wrapper's read register) is valid two cycles after the
 edge that launched the request. ``pma_core`` muxes requesters in a fixed
-priority and returns ``*_gnt`` in the request cycle. CP memory: pipeline, then
-SPI. SP memory: pipeline write, then SPI, then engine load (the SPI access has a deadline within its frame, the load only slows by a cycle). A requester whose
+priority and returns ``*_gnt`` in the request cycle. CP memory: pipeline,
+then SPI. SP memory: pipeline write, then PN read, then SPI, then engine
+load. SPI goes ahead of the load because the SPI access has a deadline
+within its frame, while the load only slows by a cycle. A requester whose
 grant is low keeps its request unchanged.
 
 CP memory word: ``[31:24]`` gap to the previous CP position (first entry: the
@@ -86,9 +88,11 @@ position itself; 0 is an escape that advances the position by 255 and holds
 no CP), ``[23:12]`` previous symbol's real part, ``[11:0]`` imaginary part.
 The pipeline writes only bits ``[23:0]`` (mask).
 
-SP memory word: ``[23:12]`` real and ``[11:0]`` imaginary part of the
-estimate in slot ``s`` (carrier ``cfg_sp_start + s*Dx``); ``[31:24]`` are
-written as zero.
+SP memory word: ``[31:24]`` the frame PN chips that the host writes
+(interface document, section Registers), ``[23:12]`` real and
+``[11:0]`` imaginary part of the estimate in slot ``s`` (carrier
+``cfg_sp_start + s*Dx``). The pipeline writes only bits ``[23:0]`` (mask
+``0x00FFFFFF``), so the chips stay in place.
 
 Modules
 -------
@@ -102,8 +106,10 @@ clk_rst
    rst_tck_n``, and ``res_phase`` (core domain, high in the core cycle that
    ends with a rising edge of ``clk_res``). In shift (test_mode and scan_en
    high) every tree carries tck. With test_mode high ``clk_res`` is
-   ``clk_core`` and the divider is held clear. Every reset but rst_n and
-   trst_n is inactive while test_mode is high; trst_n is held asserted then.
+   ``clk_core`` and the divider is held clear. While test_mode is high every
+   reset except ``rst_tck_n`` follows the rst_n pad directly, bypassing its
+   synchronizer, and the soft resets and mbist_hold have no effect.
+   ``rst_tck_n`` is held asserted then.
 
 car_ingress
    ``clk_car, rst_car_n, clk, rst_n`` (rst_ingress_n), the pad inputs
