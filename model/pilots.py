@@ -20,7 +20,8 @@ GRID_MARGIN = 24        # carriers left after the last summed round
 POWER_SHIFT = 10        # grid sums use power >> 10
 ISDBT_SEGMENTS = 13
 ESCAPE_ADVANCE = 255
-PRBS_INIT_DVBT2 = 0x7FF
+PRBS_ALL_ONES = 0x7FF
+K_EXT = {3: 48, 4: 144, 5: 288}     # DVB-T2 by FFT size code, 0 below 8K
 
 
 def pattern_dx(std, pp):
@@ -55,6 +56,14 @@ def prbs_step(state):
     """One step of x^11 + x^2 + 1 with D1 in bit 10 and D11 (the output) in bit 0."""
     feedback = ((state >> 2) ^ state) & 1
     return (feedback << 10) | (state >> 1)
+
+
+def prbs_init_dvbt2(fft):
+    """DVB-T2 state at carrier 0 in normal carrier mode: all ones advanced by K_ext steps."""
+    state = PRBS_ALL_ONES
+    for _ in range(K_EXT.get(fft, 0)):
+        state = prbs_step(state)
+    return state
 
 
 def estimate(x, w, gain):
@@ -221,7 +230,7 @@ class PilotExtract:
         ch.done = False
         ch.error_sent = False
         ch.index = 0
-        ch.prbs = cfg.seeds[0] if cfg.std == STD_ISDBT else PRBS_INIT_DVBT2
+        ch.prbs = cfg.seeds[0] if cfg.std == STD_ISDBT else prbs_init_dvbt2(cfg.fft)
         ch.segment = 0
         ch.segment_left = segment_width(cfg.fft) - 1
         ch.grid_count = 0

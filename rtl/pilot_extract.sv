@@ -67,7 +67,13 @@ module pilot_extract
   output logic [3:0]    phase_lost
 );
 
+  // The DVB-T2 PRBS state at carrier 0 is the state after K_ext steps of the
+  // generator from all ones (K_ext is 48, 144 and 288 for 8K, 16K and 32K and
+  // 0 below 8K), as prbs_step of the pilot model gives it.
   localparam logic [10:0] PRBS_INIT_DVBT2 = 11'h7FF;
+  localparam logic [10:0] PRBS_INIT_DVBT2_8K = 11'h37F;
+  localparam logic [10:0] PRBS_INIT_DVBT2_16K = 11'h1D1;
+  localparam logic [10:0] PRBS_INIT_DVBT2_32K = 11'h7BD;
   localparam logic [6:0]  GRID_ROUNDS = 7'd64;
   localparam int          GRID_MARGIN = 24;
 
@@ -89,6 +95,7 @@ module pilot_extract
   logic [8:0]  segment_last [NUM_CHAN];
   logic [10:0] sp_gain [NUM_CHAN];
   logic [10:0] cp_gain [NUM_CHAN];
+  logic [10:0] prbs_init [NUM_CHAN];
   logic [10:0] seed [NUM_CHAN][13];
   logic signed [15:0] stop_after [NUM_CHAN];   // last carrier that may start a summed round
   logic [4:0]  p2_count [NUM_CHAN];
@@ -132,6 +139,12 @@ module pilot_extract
       end else begin
         cp_gain[c] = GAIN_8_3;
       end
+      case (cfg_fft[3*c +: 3])
+        FFT_8K: prbs_init[c] = PRBS_INIT_DVBT2_8K;
+        FFT_16K: prbs_init[c] = PRBS_INIT_DVBT2_16K;
+        FFT_32K: prbs_init[c] = PRBS_INIT_DVBT2_32K;
+        default: prbs_init[c] = PRBS_INIT_DVBT2;
+      endcase
     end
   end
 
@@ -251,7 +264,7 @@ module pilot_extract
     end else if (cfg_std[c] == STD_ISDBT) begin
       prbs_cur = seed[c][0];
     end else begin
-      prbs_cur = PRBS_INIT_DVBT2;
+      prbs_cur = prbs_init[c];
     end
     segment_cur = start ? 4'd0 : segment_q[c];
     segment_left_cur = start ? segment_last[c] : segment_left_q[c];
