@@ -38,7 +38,7 @@ def cp_table(positions, rng):
 def reference_bits(cfg, count):
     bits = []
     if cfg.std == STD_DVBT2:
-        state = pilots.PRBS_INIT_DVBT2
+        state = pilots.prbs_init_dvbt2(cfg.fft)
         for _ in range(count):
             bits.append(state & 1)
             state = pilots.prbs_step(state)
