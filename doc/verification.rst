@@ -528,17 +528,15 @@ through a test channel. We typed in only the figures the runs need:
   samples (``Source.window_shift``).
 
 Against ``model/pilots.py`` the generator agrees on the DVB-T2 and ISDB-T
-generator, the SP grid, the SP and CP amplitudes, and the P2 pilot grid. We
-found these differences, none of which the current runs reach:
+generator, including the DVB-T2 reference bit at k + Kext in normal carrier
+mode (since commit d7ef395), the SP grid, the SP and CP amplitudes, and the
+P2 pilot grid. We found these differences:
 
-* ``pilots.py`` takes the reference bit of carrier k as ``w_k``. The
-  standard takes ``w_(k+Kext)`` in normal carrier mode, and Kext is 48, 144
-  and 288 for 8K, 16K and 32K. Either the host sends those modes in the
-  extended carrier numbering, or the pilots of these modes are inverted
-  wherever the two sequences differ.
 * A carrier that is both a CP and the SP of the current symbol is scaled by
   1/A_CP in ``pilots.py``. The standard sends it at the SP amplitude. The
-  two agree for 1K and 2K with PP1 and PP2 only.
+  two agree for 1K and 2K with PP1 and PP2 only. ``patterns`` (1K PP4 and
+  4K PP5) and ``p2`` (8K PP2) reach such carriers, and there the bench
+  checks the chip against the model only.
 * ``SEG_SEED`` s is the seed of the segment at frequency position s in
   ``pilots.py``, not of segment number s. The bench loads the seeds in that
   order.
@@ -555,9 +553,13 @@ Not covered here
   test mode.
 * DVB-T2 16K and 32K, PP6 and PP8, ISDB-T modes 2 and 3, and FIFO overflow
   are not run, to keep all runs within 40 s. 8K runs in ``patterns`` and
-  ``p2``. Its profiles there are compared with the model only: the model
-  takes the reference bit of carrier k as w_k (see above), so an 8K still
-  channel gives a timing word of -263 bins in ``p2``.
+  ``p2``. In ``patterns`` channel 3 changes to 1K after its first signed 8K
+  symbol, so no 8K profile is made there. In ``p2`` the 8K still channel
+  gives a first path of -1 bin, a timing word of -9 bins, a maximum echo
+  delay of 2 bins, an RMS delay of 0.57 bins and rho 15,382 after the
+  second data symbol behind the P2 run (bench of commit 06bb3e4). Before
+  commit d7ef395 took the reference bit at k + Kext, the same channel gave
+  -255, -263, 510 and 159.3 bins and rho 15,379.
 * The SPI window reads of a running channel's CP and SP values are checked
   on their fixed bits only, because the cycle of the access is not known to
   the model.

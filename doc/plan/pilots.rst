@@ -70,15 +70,22 @@ product in stage 0 is wider than 6 by 6 bits.
 Reference sequence and amplitudes
 ---------------------------------
 
-The reference bit ``w_k`` comes from the PRBS ``x^11 + x^2 + 1``, one step per
-carrier index. With ``D1`` in bit 10 and ``D11`` in bit 0 of the state, the
-output is bit 0 and the feedback ``bit 2 xor bit 0`` enters at bit 10.
+The reference bit ``r_k`` of carrier ``k`` comes from the PRBS
+``x^11 + x^2 + 1``, one step per carrier index. With ``D1`` in bit 10 and
+``D11`` in bit 0 of the state, the output is bit 0 and the feedback
+``bit 2 xor bit 0`` enters at bit 10.
 
 * DVB-T2 (ETSI EN 302 755, clause 9.2.2, Definition of the reference
-  sequence): the state is all ones at carrier 0. In a signed symbol (see
-  Frame position and PN chip) the symbol's chip of the frame-level PN
-  sequence of the same clause is XORed into ``w_k`` for every carrier, so
-  SPs and CPs leave without it.
+  sequence): ``r_k`` is ``w_(k+K_ext)``, as the standard has it for
+  normal carrier mode, where ``w`` starts from all ones and ``K_ext`` is 48,
+  144 and 288 for 8K, 16K and 32K and 0 below 8K. At a symbol start the
+  state is loaded with the state after ``K_ext`` steps, chosen by
+  ``cfg_fft``: 0x37F for 8K, 0x1D1 for 16K, 0x7BD for 32K and 0x7FF (all
+  ones) for every other code. The rule and the values of ``K_ext`` are typed
+  from the standard and have not been checked against a copy of the text.
+  In a signed symbol (see Frame position and PN chip) the symbol's chip of
+  the frame-level PN sequence of the same clause is XORed into ``r_k`` for
+  every carrier, so SPs and CPs leave without it.
 * ISDB-T (ARIB STD-B31, clause 3.13, Pilot signals): the state is loaded from
   ``cfg_seg_seed`` segment ``s`` at the first carrier of segment ``s``, where
   ``s`` counts segments in frequency order from the lowest carrier. SEG_SEED
@@ -89,9 +96,9 @@ output is bit 0 and the feedback ``bit 2 xor bit 0`` enters at bit 10.
   The carriers after segment 12 (the upper band-edge CP) continue the
   sequence of segment 12.
 
-A pilot carries ``A * (1 - 2 w_k)``. The estimate removes sign and amplitude:
+A pilot carries ``A * (1 - 2 r_k)``. The estimate removes sign and amplitude:
 
-``est = floor((s * x * G + 1024) / 2048)``, ``s = 1 - 2 w_k``,
+``est = floor((s * x * G + 1024) / 2048)``, ``s = 1 - 2 r_k``,
 
 for each of ``re`` and ``im``, where ``G = round(2048 / A)``. The sign is
 applied first, as a 13-bit value, so rounding is half up on the signed
@@ -113,23 +120,14 @@ ISDB-T SP and CP           4/3           1536     STD-B31, 3.13
 A carrier listed in the CP table is scaled with the CP amplitude on both
 streams, including a CP that falls on an SP position of the symbol.
 
-The chip departs from EN 302 755 in two points, in which the model
-(``model/pilots.py``) and the RTL agree:
-
-* The chip takes the reference bit of carrier ``k`` as ``w_k``, with the
-  generator all ones at carrier 0. The standard takes ``w_(k+K_ext)`` in
-  normal carrier mode (clause 9.2.2), and ``K_ext`` is 48, 144 and 288 for
-  8K, 16K and 32K and 0 below 8K. The 8K, 16K and 32K pilots are therefore
-  inverted wherever the two sequences differ.
-* A CP on an SP position of the symbol is scaled by ``1/A_CP``. The
-  standard sends such a carrier at the SP amplitude, so its estimate is off
-  by ``A_SP/A_CP`` for every pattern but PP1 and PP2 at 1K and 2K.
-
-The bench's carrier generator (``model/channel.py``) follows the standard in
-both points, and the bench compares the chip with the model. The runs
-therefore check the chip's own reading, not the standard's. An 8K still
-channel in the bench run ``p2`` gives a timing word of -263 bins for this
-reason, and the model gives the same word.
+The chip departs from EN 302 755 in one point, in which the model
+(``model/pilots.py``) and the RTL agree. A CP on an SP position of the
+symbol is scaled by ``1/A_CP``. The standard sends such a carrier at the SP
+amplitude, so its estimate is off by ``A_SP/A_CP`` for every pattern but PP1
+and PP2 at 1K and 2K. The bench's carrier generator (``model/channel.py``)
+follows the standard here, and the bench compares the chip with the model,
+so for these carriers the runs check the chip's own reading, not the
+standard's.
 
 Grid phase
 ----------
@@ -570,8 +568,8 @@ modes  one P2 symbol and then data, frame length 60, on every channel: DVB-T2
        1K PP3 and PP5 with the 4K CP amplitude (margin stop, one-cycle resets
        two and three cycles after an SP, which drop the lock; PP5 also takes
        a timing word with ``D = 1`` in the cycle of a symbol start), PP8 with
-       the 8K CP amplitude and 874 carriers (Dy 16, margin stop with the
-       channel alone at the end)
+       the 8K CP amplitude and PRBS start and 874 carriers (Dy 16, margin
+       stop with the channel alone at the end)
 short  100-carrier symbols after one P2 symbol, one CP on the last carrier,
        and a disabled channel receiving carriers
 dense  one channel at a time at one carrier per cycle: the 1K PP1 table of the
@@ -590,6 +588,11 @@ times, and a read waits for an SP write in 1, 0, 4 and 1 cycles. The
 busy-run check failed once on the first version of the prefetch, whose
 escape reads extended a run of writes to 10 cycles, which is why reads after
 an escape now wait for an idle port.
+
+No set runs 16K or 32K. Their start states were checked with two copies of
+``modes``, written outside the repository, whose 8K channel was set to 16K
+and to 32K. Both pass, and both fail on the RTL with an all-ones start at
+every FFT size (228 and 262 mismatches, against 218 for ``modes``).
 
 For the frame logic we ran these altered copies of the RTL, each caught by
 the sets named: no PN chip in the reference bit (every set), SPs without the
