@@ -581,7 +581,11 @@ if {$::env(ROUND) == 1 || [llength $touched_nets] > 0} {
       lappend unrouted_nets $net
     }
   }
-  repair_antennas -ratio_margin 30 -iterations 5
+  # GRT-0183 can stop the repair here too (see the route stage). The round then goes on with the global
+  # route as it stands, and the repair after detailed routing mends what is left.
+  if {[catch {repair_antennas -ratio_margin 30 -iterations 5} message]} {
+    puts "antenna repair stopped: $message"
+  }
   puts "global-route wires removed: [remove_wires $unrouted_nets]"
   check_placement -verbose
   filler_placement $FILL_CELLS
