@@ -15,18 +15,22 @@ set_global_routing_layer_adjustment Metal5 0.15
 # GLOBAL ROUTE AND ANTENNAS
 # FastRoute's maze router can stop inside the reroute of the antenna repair with GRT-0183 (heap
 # underflow), a fault of the router that any change of the routing moves. In run 42 it stopped the stage
-# in the second repair iteration. The diodes placed up to then stay, the global route runs again from the
-# start on them, and the repair is tried once more. What it leaves goes to the detailed router and to the
-# antenna repair of the first ECO round.
+# in the second repair iteration, and a second global route in the same session then stopped on the
+# router's leftover state (GRT-0171). The stage therefore writes the database with the diodes placed so
+# far and runs again on it in a new session, once. What the repair leaves there goes to the detailed
+# router and to the antenna repair of the first ECO round.
 set start [clock seconds]
 global_route -congestion_report_file $reports/7_congestion.rpt -verbose
 if {[catch {repair_antennas -ratio_margin 30 -iterations 5} message]} {
   puts "antenna repair stopped: $message"
-  global_route -congestion_report_file $reports/7_congestion_again.rpt -verbose
-  if {[catch {repair_antennas -ratio_margin 30 -iterations 5} message]} {
-    puts "antenna repair stopped again: $message"
-    global_route -congestion_report_file $reports/7_congestion_last.rpt -verbose
+  if {[info exists ::env(ROUTE_RETRY)]} {
+    error "antenna repair stopped again: $message"
   }
+  set retry [file rootname $::env(OUT)]_antenna_stopped.odb
+  write_db $retry
+  exec env STAGE_IN=$retry ROUTE_RETRY=1 openroad -exit -no_init -threads $THREADS \
+    -log [file rootname $::env(OUT)]_retry.log flow/scripts/7_route.tcl >@ stdout 2>@ stderr
+  exit 0
 }
 check_placement -verbose
 puts "runtime global_route and antennas [expr {[clock seconds] - $start}] s"
