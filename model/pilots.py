@@ -291,8 +291,12 @@ class PilotExtract:
         power = re * re + im * im
         self.power.append((c, power, int(last), int(k == 0)))
 
+        # An SP of the symbol's grid, in or out of the window; a CP there is
+        # sent at the SP amplitude.
+        writes = ch.signed and not ch.frame_p2 if cfg.std == STD_DVBT2 else True
+        sp_grid = k % dx == 0 and not ch.acquire and ch.grid_count % dy == ch.predicted and writes
         is_cp = ch.cp_held and k == ch.cp_position
-        gain = cp_gain(cfg.std, cfg.fft) if is_cp else sp_gain(cfg.std, cfg.pp)
+        gain = cp_gain(cfg.std, cfg.fft) if is_cp and not sp_grid else sp_gain(cfg.std, cfg.pp)
         est_re = estimate(re, w, gain)
         est_im = estimate(im, w, gain)
         assert -2048 <= est_re < 2048 and -2048 <= est_im < 2048
@@ -310,8 +314,7 @@ class PilotExtract:
                 ch.grid_sum[j] += power >> POWER_SHIFT
             slot = (k - cfg.sp_start) // dx
             in_window = k >= cfg.sp_start and slot < 512
-            writes = ch.signed and not ch.frame_p2 if cfg.std == STD_DVBT2 else True
-            if in_window and not ch.acquire and j == ch.predicted and writes:
+            if in_window and sp_grid:
                 self.sp.append((c, slot, est_re, est_im))
                 self.events.append(("sp", c, slot, est_re, est_im))
             ch.grid_count += 1

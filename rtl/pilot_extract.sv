@@ -332,13 +332,15 @@ module pilot_extract
   logic [3:0]  predicted_cur;
   logic [3:0]  predicted_step;
   logic [3:0]  found_step;
+  logic        sp_grid;                // an SP of the symbol, in or out of the window
   logic        sp_hit;
   logic        lost;
 
   assign predicted_step = 5'(predicted_q[c]) == dy[c] - 5'd1 ? 4'd0 : predicted_q[c] + 4'd1;
   assign found_step = 5'(found[c]) == dy[c] - 5'd1 ? 4'd0 : found[c] + 4'd1;
   assign predicted_cur = early_end && !acquire_q[c] ? predicted_step : predicted_q[c];
-  assign sp_hit = take && in_window && !acquire_q[c] && grid == predicted_cur && sp_allowed;
+  assign sp_grid = grid_carrier && !acquire_q[c] && grid == predicted_cur && sp_allowed;
+  assign sp_hit = take && in_window && sp_grid;
   assign lost_locked = frame_p2_cur ? !p2[c] : p2[c] || found[c] != predicted_q[c];
   assign lost = end_count && (locked_q[c] ? lost_locked
                                           : !acquire_q[c] && !p2[c] && found[c] != predicted_q[c]);
@@ -559,7 +561,8 @@ module pilot_extract
     s1_re <= in_re;
     s1_im <= in_im;
     s1_reference <= reference;
-    s1_gain <= cp_hit ? cp_gain[c] : sp_gain[c];
+    // A CP on the symbol's SP grid is sent at the SP amplitude.
+    s1_gain <= cp_hit && !sp_grid ? cp_gain[c] : sp_gain[c];
   end
 
   // STAGE 2: POWER OUT, GRID SUMS

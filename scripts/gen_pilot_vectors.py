@@ -85,10 +85,11 @@ def make_symbol(cfg, cp_positions, symbol, kind, pn, response, rng, length=None)
             if k % 3 == 0:
                 cells[k] = TEST_P2_AMPLITUDE * sign
             continue
-        if k in cp_positions:
-            cells[k] = amplitude_cp(cfg) * sign
-        elif k % (dx * dy) == dx * (symbol % dy) or k in (0, n - 1):
+        # an SP or edge pilot that is also a CP is sent at the SP amplitude
+        if k % (dx * dy) == dx * (symbol % dy) or k in (0, n - 1):
             cells[k] = amplitude_sp(cfg) * sign
+        elif k in cp_positions:
+            cells[k] = amplitude_cp(cfg) * sign
     values = cells * response[:length] * SIGNAL_SCALE
     values += rng.normal(0.0, 3.0, length) + 1j * rng.normal(0.0, 3.0, length)
     re = np.clip(np.round(values.real), -2048, 2047).astype(int)
@@ -213,11 +214,13 @@ def build_plan(rng, name):
             [],
         ]
     else:
+        # PP3, PP5 and PP8 have CPs on the SP grids of signed symbols, in and
+        # out of the window, where the SP amplitude differs from the CP's
         positions = [
             [30, 36, 200, 455, 600, 1100, 1700],
-            [40, 46, 300, 700, 852],
-            [25, 31, 400, 851],
-            [11, 17, 23, 500, 851],
+            [18, 24, 40, 46, 90, 120, 150, 300, 700, 852],
+            [25, 31, 36, 400, 456, 851],
+            [11, 17, 23, 500, 768, 804, 851],
         ]
         configs = [
             ChannelConfig(STD_DVBT2, 1, 0, 1705, 0, p2_count=1, frame_length=60),
