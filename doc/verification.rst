@@ -529,17 +529,31 @@ through a test channel. We typed in only the figures the runs need:
 
 Against ``model/pilots.py`` the generator agrees on the DVB-T2 and ISDB-T
 generator, including the DVB-T2 reference bit at k + Kext in normal carrier
-mode (since commit d7ef395), the SP grid, the SP and CP amplitudes, and the
-P2 pilot grid. We found these differences:
+mode (since commit d7ef395), the SP grid, the SP and CP amplitudes, the SP
+amplitude of a CP on an SP of the symbol (since commit a49b9b1), and the P2
+pilot grid. One difference remains. ``SEG_SEED`` s is the seed of the
+segment at frequency position s in ``pilots.py``, not of segment number s,
+and the bench loads the seeds in that order.
 
-* A carrier that is both a CP and the SP of the current symbol is scaled by
-  1/A_CP in ``pilots.py``. The standard sends it at the SP amplitude. The
-  two agree for 1K and 2K with PP1 and PP2 only. ``patterns`` (1K PP4 and
-  4K PP5) and ``p2`` (8K PP2) reach such carriers, and there the bench
-  checks the chip against the model only.
-* ``SEG_SEED`` s is the seed of the segment at frequency position s in
-  ``pilots.py``, not of segment number s. The bench loads the seeds in that
-  order.
+Before commit a49b9b1 the chip scaled a CP on an SP by 1/A_CP, which held
+rho of a still channel down where the two amplitudes differ. ``patterns``
+(1K PP4 and 4K PP5) and ``p2`` (8K PP2) reach such carriers, and their
+depth words and DOPPLER reads carry rho. The bench of commit a49b9b1 gives
+these figures, against the bench of commit 06bb3e4 (before):
+
+======== ======= ====== ====================== ======================
+run      channel mode   rho before             rho after
+======== ======= ====== ====================== ======================
+patterns 1       1K PP4 15,809 to 15,854       16,380 to 16,382
+patterns 2       4K PP5 16,262 and 16,181      16,383
+p2       2       8K PP2 15,394 and 15,382      16,382
+======== ======= ====== ====================== ======================
+
+The profiles barely move. DELAY of ``patterns`` channel 1 gives a maximum
+echo delay of 82 bins instead of 83, RMS_DELAY of channel 1 reads 0x1291
+instead of 0x13E3 and that of channel 2 0x0446 instead of 0x0445. The
+other runs use 1K and 2K with PP1 and PP2 or ISDB-T, where the two
+amplitudes are equal, and their files did not change.
 
 Not covered here
 ----------------
@@ -556,10 +570,11 @@ Not covered here
   ``p2``. In ``patterns`` channel 3 changes to 1K after its first signed 8K
   symbol, so no 8K profile is made there. In ``p2`` the 8K still channel
   gives a first path of -1 bin, a timing word of -9 bins, a maximum echo
-  delay of 2 bins, an RMS delay of 0.57 bins and rho 15,382 after the
-  second data symbol behind the P2 run (bench of commit 06bb3e4). Before
-  commit d7ef395 took the reference bit at k + Kext, the same channel gave
-  -255, -263, 510 and 159.3 bins and rho 15,379.
+  delay of 2 bins, an RMS delay of 0.57 bins and rho 16,382 after the
+  second data symbol behind the P2 run (bench of commit a49b9b1). The bench
+  of commit 06bb3e4 gave rho 15,382, with the same first path, timing word
+  and delays. Before commit d7ef395 took the reference bit at k + Kext, the
+  same channel gave -255, -263, 510 and 159.3 bins and rho 15,379.
 * The SPI window reads of a running channel's CP and SP values are checked
   on their fixed bits only, because the cycle of the access is not known to
   the model.
@@ -593,7 +608,9 @@ All twelve runs pass on the RTL with Verilator 5.046, in run 40's sign-off
 run and in the CI run on commit 7f7ad62 (the design and bench of 2ab4730),
 for 12.4 ms of simulated time. The bench's run time (``rtl_simulation_s``)
 is the sum of the times of its twelve runs, so it follows the load of the
-build machine. The limit is 40 s.
+build machine. The limit is 40 s. On commit a49b9b1 the twelve runs pass
+in the CI check (the command of ``make ci-bench`` with ``-j 3``), in 32.3 s,
+and in a check of design and bench alone, in 37.6 s.
 
 ========================================================== ========
 check                                                      run time
@@ -701,6 +718,13 @@ generated runs on each:
 * The Doppler estimator measuring across the move (``doppler_est`` without
   the fresh term): ``length`` fails on rho of channel 1 after the moved
   symbol, 9,577 against the model's 16,381. Every other run passes.
+* Every CP at the CP amplitude, as before commit a49b9b1 (``s1_gain`` in
+  ``pilot_extract`` without the ``sp_grid`` term): ``patterns`` fails on the
+  seven depth words of channels 1 and 2 (rho 15,809 where the model gives
+  16,381 in the first), on DELAY and RMS_DELAY of channel 1 and on
+  RMS_DELAY of channel 2, and ``p2`` fails on the three depth words and both
+  DOPPLER reads of channel 2 (0x00053C16 against 0x00293FFE). Every other
+  run passes.
 
 Each check of the bench was seen to fail once on a bad input: a changed
 expected word, an extra and a missing expected word, a timing word moved to

@@ -35,6 +35,19 @@ and report ``rho = |C| / P`` and the angle of ``C^2``.
   because the pipeline removes the PN chip of every signed symbol and the
   window no longer needs a relative sign.
 
+``cur`` and ``prev`` are channel estimates. ``pilot_extract`` removes the
+reference sign and the amplitude that the CP had in its own symbol, which is
+the SP amplitude where the CP was an SP of that symbol (Pilot extraction and
+SP window, section Reference sequence and amplitudes). A CP that is an SP in
+one of two symbols therefore gives ``conj(prev) cur = |H|^2`` on a still
+channel with response ``H`` at that carrier, as every other CP does. If the
+SP symbol's value were divided by the CP amplitude instead, it would be
+``r = A_SP/A_CP`` times too large, and that CP would add ``r |H|^2`` to
+``|C|`` but ``(1 + r^2) |H|^2 / 2`` to ``P``, which holds ``rho`` below 1 on
+a still channel. This still happens in a DVB-T2 symbol that sends no SPs,
+where every CP keeps the CP amplitude (see Pilot extraction and SP window,
+section Open points).
+
 Ports
 ~~~~~
 

@@ -117,17 +117,24 @@ DVB-T2 CP, 8K and above    8/3           768      EN 302 755, 9.2.4
 ISDB-T SP and CP           4/3           1536     STD-B31, 3.13
 ========================== ============= ======== =============================
 
-A carrier listed in the CP table is scaled with the CP amplitude on both
-streams, including a CP that falls on an SP position of the symbol.
+A carrier listed in the CP table is scaled with the CP amplitude unless it
+is an SP of the symbol. EN 302 755 sends a CP that falls on an SP position
+at the SP amplitude, so the chip scales such a carrier with the SP
+amplitude. A carrier counts as an SP of the symbol when it would go out as
+an SP by the rules of SP output below, with the window limits left out. Its
+SP estimate and its CP value are one estimate, so the same scaling reaches
+the SP window, ``doppler_est`` and the CP memory. In a symbol that sends no
+SPs every CP keeps the CP amplitude. These are the symbols of an acquiring
+channel and, for DVB-T2, unsigned symbols, P2 symbols by position and every
+symbol of an unlocked channel.
 
-The chip departs from EN 302 755 in one point, in which the model
-(``model/pilots.py``) and the RTL agree. A CP on an SP position of the
-symbol is scaled by ``1/A_CP``. The standard sends such a carrier at the SP
-amplitude, so its estimate is off by ``A_SP/A_CP`` for every pattern but PP1
-and PP2 at 1K and 2K. The bench's carrier generator (``model/channel.py``)
-follows the standard here, and the bench compares the chip with the model,
-so for these carriers the runs check the chip's own reading, not the
-standard's.
+Every CP value is therefore the channel at its carrier, with the reference
+sign and the amplitude of its own symbol removed. The value written back for
+the next symbol was divided by ``A_SP`` where the carrier was an SP, and the
+next symbol, whose grid differs, divides the same carrier by ``A_CP``. Both
+values estimate the same channel, so their product is the correlation that
+``doppler_est`` forms (see Doppler estimator and AGC loop, section What it
+measures).
 
 Grid phase
 ----------
@@ -517,6 +524,20 @@ host must not enable frame counting for a mode with a closing symbol.
 lock, and the channel then writes no SPs until the next frame start. A deep
 notch that hides one P2 symbol therefore costs up to a frame of profiles.
 
+**CPs on the grid of a symbol without SPs.** The transmitter sends every
+SP at the SP amplitude, but the chip takes a CP on the SP grid at that
+amplitude only in symbols that send SPs. In the lock symbol, in the unsigned
+symbol after it and in the unsigned symbol after an early end, such a CP
+keeps the CP amplitude, although the chip predicts the grid of each of
+them. The first two rho measurements after a lock therefore stay low. In
+the model's run of the bench cases of commit a49b9b1 they are 15,795 and
+15,931 for ``patterns`` channel 1 and 15,378 and 15,615 for ``p2`` channel
+2, against 16,380 to 16,382 afterwards. A copy of the model made outside the repository, which
+also took the SP amplitude on the predicted grid of every symbol that is not
+a P2 symbol by position, gave 16,382 or 16,383 for all four. A DVB-T2
+channel without frame counting never sends SPs, so its CPs on SP positions
+keep the CP amplitude in every symbol.
+
 **Timing word and symbol start in one cycle window.** The chip marks one
 symbol more than the front end needs, which covers a word that reaches the
 front end after a ``car_sym`` that the chip counted. It does not cover a
@@ -569,7 +590,9 @@ modes  one P2 symbol and then data, frame length 60, on every channel: DVB-T2
        two and three cycles after an SP, which drop the lock; PP5 also takes
        a timing word with ``D = 1`` in the cycle of a symbol start), PP8 with
        the 8K CP amplitude and PRBS start and 874 carriers (Dy 16, margin
-       stop with the channel alone at the end)
+       stop with the channel alone at the end); CPs on the SP grid of signed
+       PP3, PP5 and PP8 symbols, two of them below ``cfg_sp_start``, and on
+       the predicted grid of PP3 and PP5 symbols that send no SPs
 short  100-carrier symbols after one P2 symbol, one CP on the last carrier,
        and a disabled channel receiving carriers
 dense  one channel at a time at one carrier per cycle: the 1K PP1 table of the
@@ -592,7 +615,15 @@ an escape now wait for an idle port.
 No set runs 16K or 32K. Their start states were checked with two copies of
 ``modes``, written outside the repository, whose 8K channel was set to 16K
 and to 32K. Both pass, and both fail on the RTL with an all-ones start at
-every FFT size (228 and 262 mismatches, against 218 for ``modes``).
+every FFT size (228 and 262 mismatches, against 218 for ``modes`` as it
+was before the CP on an SP took the SP amplitude).
+
+For the amplitude of a CP on an SP we ran three altered copies of the RTL,
+and ``modes`` caught each of them: every CP at the CP amplitude, as before
+(46 mismatches), the SP amplitude only for a CP inside the window (6), and
+the SP amplitude also on the predicted grid of a symbol that sends no SPs
+(34). The other three sets pass on all three copies, because their SP and
+CP amplitudes are equal.
 
 For the frame logic we ran these altered copies of the RTL, each caught by
 the sets named: no PN chip in the reference bit (every set), SPs without the
