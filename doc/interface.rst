@@ -216,7 +216,9 @@ length in use before enabling a DVB-T2 channel with FRAME set. The chip
 writes only bits 23:0 of a slot.
 
 The memory self-test overwrites every entry of both memories, so the host
-loads the CP table and the PN chips again after it.
+loads the CP table and the PN chips again after it. A window write made
+while the test runs lands after the march and is kept (section Memory
+self-test).
 
 Where requests meet
 -------------------
@@ -236,10 +238,11 @@ Where requests meet
   car_sym after the bit clears. The first access after the bit clears is
   served.
 * MBIST against function: MBIST holds the pipeline and engines in reset for
-  its whole run, so carriers are dropped, and no result word leaves. An SPI
-  access to a memory window waits until the self-test ends, so the host must
-  not read a window while the test runs (the read data would be late).
-  Register accesses are served as usual.
+  its whole run, so carriers are dropped, and no result word leaves.
+  Register accesses are served as usual. An SPI access to a memory window
+  waits until the self-test ends, so the host must not read a window while
+  the test runs (the read data would be late). A window write may be made,
+  and it lands in the first cycle after the run (section Memory self-test).
 
 Resets
 ------
@@ -284,3 +287,35 @@ a rising edge and are stable from 30 ns after it until the next falling edge.
 The test clock reaches the first flop of each chain through the core or
 carrier tree, about 2 ns after the pin edge at the fast corner, and an input
 launched on the rising edge would race it.
+
+Memory self-test
+----------------
+
+A write of MBIST_CTRL with bit 0 set starts a run. The events of the run
+below are counted in core_clk edges from the falling tck edge in Update-DR
+of that write. The request passes a two-flop synchronizer on core_clk, and
+when it resolves late every event comes one edge later.
+
+========= ======================================================================
+edge      event
+========= ======================================================================
+4         memory-window accesses wait from this edge on, and the ingress, the
+          channels and the engines are held in reset from edge 5
+20,495    the run ends, after the 20,491 cycles that MBIST_STAT counts
+20,496    done rises, and the ingress, the channels and the engines leave
+          reset. A window access that waited is made in the cycle that ends
+          at this edge.
+========= ======================================================================
+
+That cycle is the first after the run in which a window access may reach a
+memory. A window write that arrives while the test runs is made there, after
+the march, so the word keeps the written value. Only one window access can
+wait. The next SPI frame replaces it, and if the run ends while that frame
+is under way, the waiting write can land at the word that the new frame
+addresses. After a window write the host therefore sends no further frame
+until MBIST_STAT reads done.
+
+The ingress takes carriers again from the third rising car_clk edge after
+edge 20,496 (the fourth when its reset synchronizer resolves late). Carriers
+sampled earlier are dropped, and each channel starts again at the first
+car_sym taken from then on.

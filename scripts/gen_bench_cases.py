@@ -35,6 +35,15 @@ SPI_FRAME_MIN_CYCLES = 740      # the same, rounded down, for the symbol spacing
 # 13,440 core cycles of 8.333 ns are 111,996 ns, so 11,200 car_clk cycles
 SYMBOL_SPACING = 11200
 
+# MEMORY SELF-TEST
+# The units leave reset 20,496 core cycles after the falling tck edge that
+# starts a run (170.8 us), at least 17,000 car_clk cycles after the start
+# step. The ingress then takes carriers from the third car_clk edge on, and
+# the bench samples a carrier with a wait of w cycles after its release
+# marker on edge w + 2.
+MBIST_MIN_CAR_CYCLES = 17000
+MBIST_FIRST_CAR_EDGE = 3
+
 # Leaves out the cases that fail as listed in signoff/pending, for a mutant
 # run, which needs every run to pass. The bench files are never written this
 # way.
@@ -78,6 +87,7 @@ class Run:
         self.index = [0] * 4
         self.modes = [None] * 4
         self.starts = [None] * 4
+        self.mbist_start = None
         self.pause()
 
     # SCRIPT
@@ -116,6 +126,21 @@ class Run:
     def resume(self):
         self.op(OP_RELEASE)
         self.parked = False
+
+    def mbist_start_step(self):
+        self.op(OP_MBIST, 0, 1)
+        self.mbist_start = (self.time, self.stream)
+
+    def mbist_end_release(self):
+        """Let the parked stream go on at the end of the self-test, with its next carrier on the first
+        car_clk edge that the interface allows."""
+        assert self.parked and self.wait == 0
+        self.op(OP_MBIST, 0, 4)
+        self.parked = False
+        self.time = max(self.time, self.mbist_start[0] + MBIST_MIN_CAR_CYCLES)
+        self.stream = max(self.stream, self.mbist_start[1] + MBIST_MIN_CAR_CYCLES)
+        self.idle_exact(MBIST_FIRST_CAR_EDGE - 2)
+        self.model.mbist(self.time, running=False)
 
     def drain(self, timeout=200000):
         self.model.finish(self.time)
@@ -448,6 +473,7 @@ def run_mbist():
     # the divider's quotient bits fall short of all ones, so only its overflow
     # check gives 0x3FFF.
     source = Source(mode, channel.Channel([channel.Path(0.0)], seed=31), 300, scale=254)
+    table = mode.cp_table_words()[:8]
     configure(run, 0, mode, cp_entries=8, profiles=False)
     enable(run, 0x1)
     run.resume()
@@ -456,23 +482,36 @@ def run_mbist():
     run.pause()
     run.drain()
 
-    # one symbol sent while the test runs is dropped
+    # While the test runs, a symbol of channel 0 is dropped and no word may
+    # leave. Channel 1 is set up and enabled through its registers, which are
+    # served as usual, for one symbol that gives a gain word and nothing else.
+    # The last frame before the end writes CP entry 0 of channel 0, which
+    # waits for the end of the run.
     run.op(OP_QUIET, 0, 1)
-    run.op(OP_MBIST, 0, 1)
+    run.mbist_start_step()
     run.resume()
     run.model.mbist(run.time)
     run.symbols([(0, source.next())])
+    configure(run, 1, mode, cp_entries=0, profiles=False, frames=False)
+    enable(run, 0x3)
+    run.read(0x0001)
+    run.write(0x4000, table[0])
     run.pause()
-    run.op(OP_MBIST, 0, 2)
-    run.model.mbist(run.time, running=False)
-    run.op(OP_QUIET, 0, 0)
 
-    # the host reloads the CP table and the PN chips; the front end goes on
-    # with its frame, and rho needs two data symbols in a row
-    load_cp_table(run, 0, mode, 8)
+    # Channel 1 starts its symbol at the first car_sym that the ingress takes
+    # after the run, while MBIST_STAT is polled until done.
+    run.mbist_end_release()
+    run.symbols([(1, Source(mode, still(35.0, 32), 301).next())])
+    run.op(OP_MBIST, 0, 2)
+    run.pause()
+
+    # The host reloads the rest of the CP table and the PN chips. The front
+    # end goes on with its frame, and rho needs two data symbols in a row.
+    for entry in range(1, 8):
+        run.write(0x4000 + entry, table[entry])
     load_pn_table(run, 0, default_frame_length(mode))
-    run.read(0x4000, value=mode.cp_table_words()[0])
-    run.read(0x4000 + 7, value=mode.cp_table_words()[7])
+    run.read(0x4000, value=table[0])
+    run.read(0x4000 + 7, value=table[7])
     run.read(0x6000, value=pn_table_words(default_frame_length(mode))[0])
     run.read(0x0000)
     run.resume()

@@ -102,6 +102,7 @@ module pma_chip_tb;
   bit    verbose;
   bit    free_clocks;                   // car_clk and tck never stop
   bit    car_clk_hold;
+  bit    car_clk_early;                 // car_clk runs again before a timed release
   bit    tck_hold;
 
   // CLOCKS
@@ -226,8 +227,11 @@ module pma_chip_tb;
 
   // TAP MASTER
   // TMS and TDI change on the falling edge of TCK, TDO is sampled on the rising edge.
+  longint tck_fall_cycle;               // core_clk edges before the last falling tck edge
+
   task automatic tap_step(input bit mode_select, input bit data_in, output bit data_out);
     @(negedge tck);
+    tck_fall_cycle = core_cycle;
     tms = mode_select;
     tdi = data_in;
     @(posedge tck);
@@ -367,7 +371,9 @@ module pma_chip_tb;
 
   // A parked stream lets car_clk stop 16 edges after it parks. A soft reset
   // of the ingress may be released meanwhile, so the next carrier then
-  // comes at least four edges after the restart.
+  // comes at least four edges after the restart. Before a release timed to a
+  // core edge the script starts car_clk itself, and the next carrier keeps
+  // its own wait.
   int restart_edges;
 
   task automatic park_stop();
@@ -379,9 +385,13 @@ module pma_chip_tb;
     end
     if (!marker_release && !free_clocks) begin
       car_clk_hold = 1'b1;
-      wait (marker_release);
+      wait (marker_release || car_clk_early);
       car_clk_hold = 1'b0;
-      restart_edges = 4;
+      if (marker_release) begin
+        restart_edges = 4;
+      end else begin
+        wait (marker_release);
+      end
     end else begin
       wait (marker_release);
     end
@@ -653,6 +663,36 @@ module pma_chip_tb;
 
   // MEMORY SELF-TEST THROUGH THE TAP
   realtime mbist_start_time;            // falling tck edge in Update-DR of the start
+  longint  mbist_start_cycle;           // core_clk edges before that tck edge
+
+  // The interface counts the events of a run from the falling tck edge in
+  // Update-DR of the start. done rises on core_clk edge 20,496 after it, with
+  // the request through its synchronizer in two edges. A window access that
+  // waited is made in the cycle that ends there, and the ingress, the
+  // channels and the engines leave reset on that edge.
+  localparam int MBIST_END_EDGE = 20496;
+
+  // Releases the stream, parked at a marker while the test runs, on the core
+  // edge at which the run ends, and closes the window in which no word may
+  // leave. The next carrier, with a wait of w cycles, is then sampled on
+  // car_clk edge w + 2 after that core edge. car_clk starts 48 core cycles
+  // earlier.
+  task automatic mbist_end_release();
+    longint end_cycle;
+    end_cycle = mbist_start_cycle + MBIST_END_EDGE;
+    @(negedge core_clk);
+    if (mbist_start_time == 0.0 || core_cycle > end_cycle - 48) begin
+      fail($sformatf("the stream is armed for the end of the self-test %0d core cycles before it, under 48",
+                     end_cycle - core_cycle));
+      return;
+    end
+    wait_core(int'(end_cycle - 48 - core_cycle));
+    car_clk_early = 1'b1;
+    wait_core(48);
+    quiet_window = 1'b0;
+    marker_release = 1'b1;
+    car_clk_early = 1'b0;
+  endtask
 
   // While the test runs MBIST_STAT reads 0 apart from the cycle count. The word
   // is the one at the first rising tck edge of the scan, two edges before the
@@ -677,6 +717,7 @@ module pma_chip_tb;
   endtask
 
   // Phase 1 starts the test, phase 2 polls MBIST_STAT until done; 3 does both.
+  // The script's MBIST step with bit 2 set runs mbist_end_release instead.
   task automatic run_mbist(input logic [1:0] phase);
     logic [63:0] status;
     logic [63:0] unused;
@@ -687,6 +728,7 @@ module pma_chip_tb;
       tap_scan(1'b0, 2, 64'h2, unused);
       tap_scan(1'b0, 2, 64'h1, unused);
       mbist_start_time = $realtime - tck_period_ns / 2.0;
+      mbist_start_cycle = tck_fall_cycle;
     end
     if (!phase[1]) begin
       return;
@@ -816,9 +858,15 @@ module pma_chip_tb;
           spi_frame(op[31], op[110:96], op[95:64], int'(op[63:32]), data);
         end
         OP_MBIST: begin
-          tck_hold = 1'b0;
-          run_mbist(op[65:64]);
-          tck_hold = !free_clocks;
+          if (op[66]) begin
+            fork
+              mbist_end_release();
+            join_none
+          end else begin
+            tck_hold = 1'b0;
+            run_mbist(op[65:64]);
+            tck_hold = !free_clocks;
+          end
         end
         OP_QUIET: quiet_window = op[64];
         OP_IDCODE: begin
@@ -1076,6 +1124,9 @@ module pma_chip_tb;
     res_edge_count = 0;
     last_busy_edge = -100;
     mbist_start_time = 0.0;
+    mbist_start_cycle = 0;
+    tck_fall_cycle = 0;
+    car_clk_early = 1'b0;
     quiet_window = 1'b0;
     res_rise_time = 0.0;
     res_fall_time = 0.0;
