@@ -65,7 +65,9 @@ grid, so every edge falls where a free-running clock's would:
 * car_clk stops 16 edges after the stream parks at a marker and starts when
   the script releases it. The next carrier then comes at least four edges
   after the restart, because an ingress reset released while the stream was
-  parked needs car_clk edges to pass its synchronizer.
+  parked needs car_clk edges to pass its synchronizer. A release at the end
+  of the self-test starts car_clk 48 core cycles early instead, and the next
+  carrier keeps its own wait.
 
 The interface gives car_clk as free-running. The stops come only when the
 last carrier has reached the core, so the write side of the ingress, the
@@ -92,7 +94,11 @@ CHIP_RESET rst_n low for a number of core cycles
 TAP_RESET  trst_n low for half a tck period
 IDCODE     IDCODE read through the TAP
 MBIST      start the memory self-test through the TAP, or poll MBIST_STAT
-           until done, or both
+           until done, or both. With arg1 bit 2 set it releases the parked
+           stream on the core edge at which the run ends, as the interface
+           counts it from the start, and closes the QUIET window. The next
+           carrier, with a wait of w cycles, is then sampled on car_clk edge
+           w + 2 after that core edge.
 QUIET      open or close a window in which no result word may leave
 ========== ==========================================================
 
@@ -188,9 +194,10 @@ asks. After the channel registers, ``configure()`` writes FRAME (P2 count and
 frame length), then the frame PN chips of ``model/channel.py`` into bits
 31:24 of the channel's SP memory, chip l in bit 24 + l mod 8 of word l/8
 with zeros past the frame length, and last the CP table. ``mbist`` loads the
-PN chips again with the CP table after the self-test and reads the first
-word back. The mode change in ``patterns`` writes FRAME and the PN chips of
-the new mode while the channel is held in reset.
+PN chips and CP entries 1 to 7 again after the self-test (entry 0 was
+written while the test ran) and reads the first words back. The mode change
+in ``patterns`` writes FRAME and the PN chips of the new mode while the
+channel is held in reset.
 
 Each DVB-T2 source starts at position 0 of a frame, sends the frame's P2
 symbols (pilots on k mod 3 = 0) and then data symbols, and starts the next
@@ -259,17 +266,26 @@ quantized with a unit-power data cell at 256.
        channel without CPs, GAIN and the other read-back registers
      - budget
    * - mbist
-     - One P2 symbol, then the self-test started through the TAP while a
-       second symbol is sent (it must be dropped, and no word may leave),
-       MBIST_STAT polled until done, the CP table and the PN chips reloaded
-       and read back, then 2 data symbols. The channel has no noise, so rho
-       saturates at 0x3FFF. The carriers come at scale 254, which puts the
-       normalized CP power within 2^14 of 2^18, where the divider's
-       quotient bits give 0x3FF9 and only
-       its overflow check gives 0x3FFF.
+     - One P2 symbol on channel 0, then the self-test started through the
+       TAP. While it runs, a second symbol is sent (it must be dropped, and
+       no word may leave), channel 1 is set up and enabled through its
+       registers and CONTROL is read, and the last SPI frame writes CP
+       entry 0 of channel 0, which waits for the end of the run. The stream
+       is released on core edge 20,496 after the start, so channel 1's
+       car_sym comes on the third car_clk edge after it, the first that
+       the ingress takes. MBIST_STAT is polled until done, CP entries 1 to
+       7 and the PN chips are reloaded, and entries 0 and 7 and the first
+       PN word are read back. Then 2 data symbols on channel 0. Channel 0
+       has no noise, so rho saturates at 0x3FFF. The carriers come at scale
+       254, which puts the normalized CP power within 2^14 of 2^18, where
+       the divider's quotient bits give 0x3FF9 and only its overflow check
+       gives 0x3FFF.
      - done, no fail bit, failing-macro map 0, exactly 20,491 cycles
        (``FIGURE mbist_cycles``); every poll while the test runs (see
-       below); words after the test, GAIN, DOPPLER
+       below); CONTROL read while the test runs; CP entry 0 keeps the word
+       written while the test ran; the gain word of channel 1's symbol
+       from the first allowed car_sym against the model; words after the
+       test, GAIN, DOPPLER (rho uses entry 0)
      - DR-6, DR-18
    * - patterns
      - 2K PP2, 1K PP4, 4K PP5 and 8K PP2 on four channels, two-path
@@ -488,7 +504,9 @@ which the cycle order does not change a result:
   early. The generator parks the stream for 40 car_clk cycles before the
   ingress reset, so the FIFO is empty when it lands.
 * MBIST resets every channel and the engines, and the CP memory words are
-  unknown until the host writes them again.
+  unknown until the host writes them again. A window write made while the
+  test runs lands after the march, so the model takes it at its place in the
+  script.
 
 Register fields that the model keeps are those of the interface document.
 RW registers are written with values inside their fields only.
@@ -546,7 +564,9 @@ Not covered here
 
 * The guard cycles around BIST_EN (DR-6) are inside the memory wrappers,
   which the bench cannot see. They are checked by the assertions in the
-  wrappers.
+  wrappers, which in ``mbist`` judge a functional access two cycles after
+  BIST_EN falls. The cycle of that access is not visible at the pins
+  (Test access, boundary scan and memory self-test, section Open items).
 * Scan shift, launch-on-capture, pad registration and the electrical checks
   (DR-5, DR-7 to DR-13) are checked by their own simulations and by the
   sign-off tool. The bench checks only that res_clk follows core_clk in
@@ -582,8 +602,8 @@ Open points of the interface
 * The interface does not say whether a channel reset clears DOPPLER. The
   RTL clears it, and the model now does too.
 * The reset values of the RW registers, the release latency of the resets
-  and the order of the boundary-scan cells are not in the interface
-  document. The bench assumes 0, uses the figures above, and decodes the
+  other than the self-test's, and the order of the boundary-scan cells are
+  not in the interface document. The bench assumes 0, uses the figures above, and decodes the
   order.
 
 Status
@@ -603,6 +623,17 @@ the twelve runs one after another on run 40's bench build, 26.9 s
 at a light load
 run 40's full sign-off run, with 12 jobs running beside it 38.3 s
 ========================================================== ========
+
+The accesses at the end of the self-test (commit e1c7f77) shortened
+``mbist`` from 548 us to 539 us of simulated time, and its run time stayed
+at about 1.4 to 1.6 s. On the tree before that commit a bench check with
+``-j 3`` measured 36.1 s. On the commit itself the bench check
+(``signoff run signoff/pma_chip.toml --only design,bench -j 3``) passed all
+twelve runs with 37.1 s, and the CI command with ``-j 3`` passed them with
+39.2 s beside its coverage and mutant checks, on the build machine at a
+load of 12 to 16. An earlier bench check of the same run files measured
+33.2 s.
+The sum is close to the limit under such a load.
 
 The clock stops and joins of commit 2593124 (see Symbol spacing and run
 length) were measured in two bench checks side by side, on the build
@@ -720,6 +751,24 @@ The check of the running MBIST count failed on mutant 11 (four polls), and
 with a window of 2 to 5 cycles it failed on 7 of the 17 polls of the mutant
 build with no mutant on.
 
+The accesses at the end of the self-test in ``mbist`` were tried on altered
+copies of ``pma_core`` and of the run files, outside the repository, built
+with the bench check's Verilator command:
+
+* Without the mbist_hold gate on the SPI requests, the waiting write reaches
+  the macros during the march and is lost. ``mbist`` fails with ``register
+  4000 reads 0f0f0f0f, expected 1e000000 under mask ffffffff`` and on
+  DOPPLER of channel 0. The run files from before these accesses pass on
+  this copy.
+* With the gate taken from BIST_EN, the waiting access comes in the cycle
+  after BIST_EN falls, and the assertion ``bist_en_guard`` of
+  ``u_cp_mem[0]`` fails.
+* With the gate held one cycle longer than mbist_hold, ``mbist`` passes.
+  The cycle of the access is not visible at the pins.
+* With channel 1's car_sym one car_clk edge earlier, on the edge that
+  releases the ingress reset, the symbol is dropped, and ``mbist`` fails
+  because channel 1's gain word never arrives.
+
 Gate level
 ----------
 
@@ -782,9 +831,11 @@ round RTL          bench                                         all (26)   cont
 10    2593124      clock stops, joins in ``agc`` and             26 of 30   14 of 20
                    ``patterns``, shorter ``spi``, ``resets`` and
                    ``length``
+11    e1c7f77      accesses at the end of the self-test in       26 of 30   14 of 20
+                   ``mbist``
 ===== ============ ============================================= ========== ==========
 
-Since round 8 both bars are met. In rounds 9 and 10 neither has a mutant to
+Since round 8 both bars are met. In rounds 9 to 11 neither has a mutant to
 spare. Round 10 (``signoff run signoff/pma_chip.toml --only mutants``) ran on
 the RTL, bench and run files of commit 2593124 and drew the same 50 mutants
 as the last mutant check on the bench before that commit. The survivors are
@@ -794,9 +845,16 @@ now the first run to catch mutant 10. Which run reports first and whether a
 run fails or hangs first can change between two checks of the same bench:
 an earlier check of this round, on the bench
 before its last change (the failure message of a marker that the stream never
-reaches), gave the same survivors with four such differences. The RTL has
-not changed since 2593124, and run 40 and the CI run on commit 7f7ad62 (the
-design and bench of 2ab4730) give the counts and survivors of round 10.
+reaches), gave the same survivors with four such differences. The RTL did
+not change from 2593124 to 2ab4730, and run 40 and the CI run on commit
+7f7ad62 (the design and bench of 2ab4730) give the counts and survivors of
+round 10.
+
+Round 11 is the CI command (``signoff run signoff/pma_chip.toml --only
+lock,design,bench,coverage,mutants -j 3``) on commit e1c7f77, whose RTL is
+that of commit d7ef395. It drew the 50 mutants of round 10 and run 40 (in
+``pilot_extract`` at line numbers moved by that commit) and left the same
+survivors.
 
 Round 8 added this check for a survivor of round 7:
 
@@ -945,7 +1003,13 @@ round bench                                                 lines           bran
                                                             2,299)          1,195)
 4     round 10 of the mutants, three exclusions             99.2% (2,373 of 99.2% (1,229 of
                                                             2,391)          1,239)
+5     round 11 of the mutants, three exclusions             99.2% (2,376 of 99.0% (1,231 of
+                                                            2,396)          1,243)
 ===== ===================================================== =============== ===============
+
+Round 5 leaves twelve points: the ten of run 40's list below, and the 16K
+and 32K arms of the PRBS start that commit d7ef395 added to
+``pilot_extract``, which no run reaches because none uses those sizes.
 
 The new cases reach the saturation of the AGC gain word, rho of a channel
 with no CPs, a profile with no path, every pause state of the TAP and the

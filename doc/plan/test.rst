@@ -203,7 +203,11 @@ comes three cycles after BIST_EN rises. Functional requests stop one edge
 after mbist_hold rises, three edges before BIST_EN, and restart no earlier
 than two edges after mbist_hold falls. ``pma_core`` also gates the SPI
 requests to the CP and SP memories with mbist_hold, so a memory-window access
-waits until the self-test ends and cannot meet a change of BIST_EN.
+waits until the self-test ends and cannot meet a change of BIST_EN. A waiting
+access is made in the cycle after mbist_hold falls, two cycles after BIST_EN
+falls, and done rises at the end of that cycle. The interface document
+counts these edges from the start request (Interface of pma_chip, section
+Memory self-test).
 
 A start request arrives in the core domain two or three core cycles after
 the falling tck edge that raises it. In the idle state a start drops done,
@@ -327,20 +331,34 @@ and that rst_n in mid-run stops the run and a full run follows.
 
 In the top-level bench the wrappers' assertions check the guard rule in
 every run on the RTL. The bench run ``mbist`` starts the test through the
-TAP and reads the status word. In run 40 the sign-off gate-level check ran it
-on the final netlist (``build/flow/6_final.v``) from three random starts and
-from all ones, and every start gave 20,491 cycles and no failing macro.
+TAP and reads the status word. While the test runs it sets up a channel
+through the registers and writes a CP memory word over SPI. That write waits
+for the end of the run, so it lands in the cycle after mbist_hold falls, two
+cycles after the BIST_EN change, and the run reads the word back. A carrier
+symbol starts on the first car_clk edge at which the ingress takes carriers
+after the run, and its gain word is compared with the model (Top-level
+verification, section Runs). In run 40 the sign-off gate-level check ran
+the run as it was before these accesses on the final netlist
+(``build/flow/6_final.v``) from three random starts and from all ones, and
+every start gave 20,491 cycles and no failing macro. The run with the
+accesses has not been simulated on a netlist.
 
 Open items
 ----------
 
 * The netlist carries no assertions, so on the final netlist the guard
   rule rests on the cycle count and the fault-free result alone.
-* The top-level bench reaches the memories only after it has read done
-  through the TAP, and no run makes a memory-window access while the test
-  runs. A functional access in the first cycles after a run and the SPI
-  gating by mbist_hold are therefore exercised by no test. They rest on
-  ``mbist_ctrl_tb`` (mbist_hold around BIST_EN) and a reading of the RTL.
+* The cycle of the waiting window access is not visible at the pins. The
+  ``mbist`` run fails on a copy of ``pma_core`` without the mbist_hold gate
+  on the SPI requests (the write is lost to the march), and the wrappers'
+  assertions fail on a copy whose gate follows BIST_EN (the access comes in
+  the cycle after the change). A copy whose gate is held one cycle longer
+  passes. That the access takes the first cycle after the run was seen only
+  in a probe of the core's signals outside the bench, which may not reach
+  inside the chip.
+* No run reads a memory window while the test runs, which the interface
+  forbids, or sends a frame behind a waiting window write, which the
+  interface asks the host not to do.
 * No BSDL file is written yet. The table above gives its boundary register.
 * The status path bypassing its synchronizer would pass both testbenches,
   because they run without delays. Only the crossing check can catch it.
