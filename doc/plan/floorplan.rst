@@ -333,6 +333,14 @@ halo under the SRAM pins, and in run 38 110 new cells there stopped the
 incremental global route of the last ECO round on congestion; the ECO now
 leaves congestion to the detailed router, which must leave no violation.
 
+The router's antenna repair reroutes the nets that it gives diodes. In run
+42, the first flow of the K_ext reference start, FastRoute stopped inside
+that reroute with GRT-0183 (heap underflow in its maze router, net30301,
+second repair round), and a second global route in the same session then
+stopped with GRT-0171. The route stage therefore writes the database with
+the diodes placed so far and runs again on it in a new session, once. Run
+42's second session routed with no violation and no antenna left.
+
 GDS
 ---
 

@@ -11,22 +11,24 @@ blocks does not apply: sign-off times the whole die at once.
 
 ![final layout, run 40](runs/40_last_round/layout.png)
 
-The design is **signed off** by the project's rule. Run 40 ran `make
-signoff` with the flow of commit 2ab4730: its stages from the clock tree to
-the second ECO round are those of run 37 (commit a406c68, seeded with run
-35's stages up to placement, whose inputs are the same; 2ab4730 changes
-nothing that those stages did), and it ran the third ECO round, the GDS, the
-sign-off command and our checks.
-It gave **SIGNOFF PASS** (28 checks passed) and every one of our own
-checks, among them the stricter antenna check, which failed on run 35's GDS.
-Run 35 was one `make signoff` from a clean checkout of commit 2df420c, also
-SIGNOFF PASS, and is kept beside it for comparison. Since 2df420c the tree
-stage moves the builder's clock drivers beside their loads and splits TAP
-leaves at macros, global routing puts a diode at every SRAM input, and the
-last ECO round trims early core flops and holds the SRAM inputs to 0.05 ns
-of hold (runs/37_leaf_drivers.rst, runs/40_last_round.rst). No run of the current
-commit from an empty `build/` has been made; the figures of each column
-come from the run named at its head.
+The flow of commit 2ab4730 is **signed off** by the project's rule. Run 41
+ran `make signoff` from an empty `build/` of commit 0e74048, whose flow
+inputs are those of 2ab4730, and gave **SIGNOFF PASS** (28 checks passed)
+with every one of our own checks. Its tree, ECO and final databases and its
+final netlist are byte for byte those of run 40, so the run 40 column below
+holds for that commit built from its committed files alone. Run 35, an
+earlier clean `make signoff` (commit 2df420c), is kept beside it.
+
+Since 0e74048 the RTL has changed in one unit. `pilot_extract` starts the
+DVB-T2 reference sequence at carrier K_ext of normal carrier mode in 8K,
+16K and 32K, as the standard requires (an 8K still channel gave a timing
+word of -263 bins before, -9 after), and a continual pilot on the symbol's
+scattered-pilot grid takes the scattered-pilot amplitude. The bench run
+mbist now also makes functional accesses across the end of the self-test.
+Bench, coverage and mutants pass on the current RTL (CI on commit 3400da2).
+Run 42 is a `make signoff` from an empty `build/` of commit f9cab4e, which
+has the K_ext change but not the pilot amplitude change; its result is given
+below once it ends. No flow has run on the pilot amplitude change.
 
 ## Targets and measured results
 
@@ -104,28 +106,48 @@ Closed:
   into the pad-register fence, so repair, hold and clock buffers of a pad
   register stay beside it: a TAP input that ran 1,427 um from cell to cell
   in run 34 runs 19 um in run 35 (doc/plan/floorplan.rst).
-- A `make signoff` from an empty `build/` of commit 2df420c (run 35).
+- `make signoff` from an empty `build/`: run 35 (commit 2df420c) and run 41
+  (commit 0e74048), both SIGNOFF PASS; run 41 rebuilt run 40's databases
+  byte for byte.
+- The DVB-T2 reference sequence starts at K_ext in 8K, 16K and 32K, and a
+  continual pilot on the scattered-pilot grid takes that grid's amplitude,
+  in the RTL and the model, with the pilot unit vectors and bench cases
+  regenerated (doc/pilots.rst).
+- Hand-off views from `make views`: abstract LEF, parasitics at three
+  corners, constraints by mode and a timing model per corner, each written
+  in a session with only its corner loaded (doc/integration.rst). The
+  four-state check also runs on the final netlist.
 
 Open (`signoff/pending` is empty):
 
 - The bench took 33.9 s in run 34, 38.9 s in run 35, 44.5 s in run 36,
-  41.0 s in run 37 and 38.3 s in run 40 against its 40 s;
+  41.0 s in run 37, 38.3 s in run 40 and 40.0 s in run 41 against its
+  40 s (45 s in CI on 3400da2 with a flow running beside it, 25.3 s in CI
+  on 7f7ad62);
   its time follows the machine's load (50.7 s in run 33, at a load of about
   14 on 15 cores). Driving the carriers at the clock edge saved about 5%;
   most of the rest is the design's own cost per time step in the simulator.
 - Thin margins to watch in run 40: hold at the fast corner is +0.018 ns
   (the worst register path +0.041 ns, at an SRAM data input), the tck port
-  registers in shift are 1.122 ns from their mean against 1.2 ns (0.994 ns
-  in run 35; the cause of the change has not been traced), and the core_clk
-  skew is 0.552 ns against 0.6 ns. The latest core registers, behind one
-  SPI clock gate, routed 0.1 ns later than in run 35 after the tree stage
-  gave that gate a fourth balance buffer; the last ECO round brings the
-  early flops up to them instead of taking the buffer away.
-- No `make signoff` from an empty `build/` of the current commit has been
-  made. Run 40 used run 37's databases up to the second ECO round, and
-  run 37 run 35's up to placement; each seeded stage's inputs are those of
-  the current commit, and run 38 showed a rerun ECO round to give a
-  byte-identical database.
+  registers in shift are 1.122 ns from their mean against 1.2 ns, and the
+  core_clk skew is 0.552 ns against 0.6 ns. The tck spread comes from the
+  earliest port register, the boundary-scan capture flop of car_re[0]
+  (2.534 ns against a mean of 3.656 ns): run 35 had two trim buffers ahead
+  of its leaf and runs 37 and 40 none, because the trim compares tck leaves
+  with the latest tck register, not with the port registers in shift.
+- The current RTL has not been through the flow. Run 42 covers the K_ext
+  change; the pilot amplitude change and the RTL after it need their own
+  `make signoff`.
+- FastRoute stopped the antenna repair of the route stage with GRT-0183
+  (heap underflow in its maze router, on the same net) each time run 42
+  reached it. The route stage now writes the database with the diodes
+  placed so far and reruns itself once in a new session, since a second
+  global route in the same session failed with GRT-0171; run 42's rerun
+  routed with no violation. The fault is the router's, and the retry is a
+  workaround.
+- DVB-T2 16K and 32K, PP6 and PP8, ISDB-T modes 2 and 3 and FIFO overflow
+  are not run in the bench, to keep all runs within 40 s. The 16K and 32K
+  starts of the reference sequence are reached by no run.
 - Our IR check spreads the full load by a vectorless estimate and scales it
   to the sign-off tool's workload power. A VCD of the workload on the final
   netlist would measure the spread; the flow does not write one.
