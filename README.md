@@ -26,9 +26,10 @@ word of -263 bins before, -9 after), and a continual pilot on the symbol's
 scattered-pilot grid takes the scattered-pilot amplitude. The bench run
 mbist now also makes functional accesses across the end of the self-test.
 Bench, coverage and mutants pass on the current RTL (CI on commit 3400da2).
-Run 42 is a `make signoff` from an empty `build/` of commit f9cab4e, which
-has the K_ext change but not the pilot amplitude change; its result is given
-below once it ends. No flow has run on the pilot amplitude change.
+Run 42, a `make signoff` from an empty `build/` of commit f9cab4e (the K_ext
+change without the pilot amplitude change), gave **SIGNOFF FAIL** on one
+setup endpoint at -0.196 ns, with every other check passing
+(runs/42_kext_flow.rst). No flow has run on the pilot amplitude change.
 
 ## Targets and measured results
 
@@ -135,9 +136,15 @@ Open (`signoff/pending` is empty):
   (2.534 ns against a mean of 3.656 ns): run 35 had two trim buffers ahead
   of its leaf and runs 37 and 40 none, because the trim compares tck leaves
   with the latest tck register, not with the port registers in shift.
-- The current RTL has not been through the flow. Run 42 covers the K_ext
-  change; the pilot amplitude change and the RTL after it need their own
-  `make signoff`.
+- The current RTL is not signed off. Run 42 (K_ext change) misses setup by
+  0.196 ns at one endpoint, `peak[20]` of the delay-profile engine, because
+  its second ECO round strung 32 rebuffer cells on that path (3.7 ns). The
+  later ECO rounds still allow buffering, which placement and the repair
+  after the tree leave out for the same reason. The fix is an ECO stage
+  that removes the chain on the routed database; it has not been written.
+  Hold (+0.047 ns), clock slope (132.8 ps), tck port registers in shift
+  (1.170 ns against 1.2) and core_clk skew (0.562 ns) passed in run 42.
+  The pilot amplitude change has had no flow run.
 - FastRoute stopped the antenna repair of the route stage with GRT-0183
   (heap underflow in its maze router, on the same net) each time run 42
   reached it. The route stage now writes the database with the diodes
