@@ -90,3 +90,21 @@ utilization                        53.45%       53.60%
 
 The tck spread in shift again comes from ``u_core.u_bsr.chain[34]`` (2.433
 ns against a mean of 3.603 ns), as in run 40.
+
+Own checks
+----------
+
+After the sign-off command, ``make signoff`` ran the project's checks and
+ended with exit status 2 after 3 h 50 min of wall time. Every check passed
+except the stricter antenna check::
+
+  PASS: worst static drop 1.42% of the supply at 1.25 x the func load
+  PASS: every flop took exactly 2 at-speed edges of its own clock ...
+  report antenna_strict.lyrdb: 8 markers on 1 gates
+    gate at (1131.57, 2232.37) um: cumulative ratio 202.2 against 200, flagged from Metal4
+  FAIL: 1 gates over the antenna limit (8 markers)
+
+The gate lies under the northern SRAM row. Which pin it is was not read in
+this run. Clock insertion and skew, hold-buffer area, chains, utilization,
+pad registration, scan shift, launch-on-capture and the four-state checks
+on both netlists passed.

@@ -144,6 +144,8 @@ Open (`signoff/pending` is empty):
   that removes the chain on the routed database; it has not been written.
   Hold (+0.047 ns), clock slope (132.8 ps), tck port registers in shift
   (1.170 ns against 1.2) and core_clk skew (0.562 ns) passed in run 42.
+  Our stricter antenna check failed on run 42's GDS at one gate (ratio
+  202.2 against 200, under the northern SRAM row), which run 40 passed.
   The pilot amplitude change has had no flow run.
 - FastRoute stopped the antenna repair of the route stage with GRT-0183
   (heap underflow in its maze router, on the same net) each time run 42
