@@ -438,6 +438,49 @@ set start [clock seconds]
 repair_timing -setup -setup_margin $setup_margin -sequence $setup_sequence
 puts "runtime repair_timing -setup [expr {[clock seconds] - $start}] s"
 
+# REBUFFER CHAINS
+# Buffering can string new rebuffer cells in series. In run 42 the second round put 32 of them behind
+# one sg13g2_mux2_2 on the way to an engine peak register, and the third round read -0.847 ns there
+# once extracted, 3.7 ns of it in the chain. A new rebuffer cell whose only load is another new
+# rebuffer cell adds delay and nothing else, so it is removed, and a chain keeps its last cell. Setup
+# repair then runs once more without buffering.
+if {$::env(ROUND) >= 2} {
+  set chain_buffers {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match rebuffer* $name] || [dict exists $masters_before $name]} {
+      continue
+    }
+    set output NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    set loads [lmap iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      [$iterm getInst] getName
+    }]
+    set load [lindex $loads 0]
+    if {[llength $loads] == 1 && [string match rebuffer* $load] && ![dict exists $masters_before $load]} {
+      lappend chain_buffers $name
+    }
+  }
+  puts "rebuffer cells in chains: [llength $chain_buffers]"
+  if {[llength $chain_buffers] > 0} {
+    remove_buffers {*}$chain_buffers
+    estimate_parasitics -placement
+    read_spef -corner slow ${spef_base}_before_slow.spef
+    read_spef -corner fast ${spef_base}_before_fast.spef
+    set start [clock seconds]
+    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,clone"
+    puts "runtime repair_timing -setup after chain removal [expr {[clock seconds] - $start}] s"
+  }
+}
+
 # With both corners in one session the forwarded result clock mixes their latencies, and the result
 # outputs read up to 4.4 ns short of hold at the fast corner, where a session of that corner alone
 # passes them. Their hold is repaired one corner a session before routing, and it is left out of this
