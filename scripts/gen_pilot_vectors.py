@@ -35,6 +35,18 @@ def cp_table(positions, rng):
     return words
 
 
+def segment_edges(width):
+    """ISDB-T CPs 5 and 1 below, on and 4 above every segment boundary, and on the last carrier.
+
+    The first CP is on carrier 8, because the last carrier of the symbol before is a CP.
+    """
+    positions = [8, 13]
+    for segment in range(1, pilots.ISDBT_SEGMENTS):
+        boundary = segment * width
+        positions += [boundary - 5, boundary - 1, boundary, boundary + 4]
+    return positions + [pilots.ISDBT_SEGMENTS * width]
+
+
 def reference_bits(cfg, count):
     bits = []
     if cfg.std == STD_DVBT2:
@@ -213,6 +225,43 @@ def build_plan(rng, name):
             [],
             [],
         ]
+    elif name == "wide":
+        # The DVB-T2 symbols are cut to about 3,000 carriers, which keeps the
+        # vectors small; the reference start depends on the FFT size alone.
+        t2_16k = channel.Mode(STD_DVBT2, 4, 6)
+        mode_2 = channel.Mode(STD_ISDBT, 2)
+        mode_3 = channel.Mode(STD_ISDBT, 3)
+        positions = [
+            # a CP on two of every five carriers up to the SP on carrier 48,
+            # then the 16K PP7 table of the chip-level carrier generator
+            [4, 6, 9, 11, 14, 16, 19, 21, 24, 27, 29, 32, 35, 37, 40, 43, 45, 48]
+            + [k for k in t2_16k.cp_positions if k < 3000],
+            # the last carrier is a CP on the SP grid, so the first CP is on carrier 7
+            [7, 10, 12, 15, 17, 20, 22, 24, 27, 30, 32, 35, 37, 40, 43, 45, 48,
+             1200, 2424, 3000, 3024],
+            segment_edges(pilots.segment_width(2)),
+            segment_edges(pilots.segment_width(3)),
+        ]
+        configs = [
+            ChannelConfig(STD_DVBT2, 4, 6, 3000, 0, p2_count=1, frame_length=9),
+            ChannelConfig(STD_DVBT2, 5, 5, 3025, 0, p2_count=1, frame_length=40),
+            ChannelConfig(STD_ISDBT, 2, 0, mode_2.carriers, 1275,
+                          seeds=[channel.seed_register(cells) for cells in mode_2.seeds]),
+            ChannelConfig(STD_ISDBT, 3, 0, mode_3.carriers, 0,
+                          seeds=[channel.seed_register(cells) for cells in mode_3.seeds]),
+        ]
+        plans = [
+            # 16K PP7, frames of one P2 and eight data symbols: the lock, six
+            # signed symbols whose SPs cover every grid from carrier 0, and a
+            # locked P2 symbol followed by two signed ones
+            FRAME_START + DATA * 8 + FRAME_START + DATA * 2,
+            # 32K PP6, one P2 symbol and six data symbols
+            FRAME_START + DATA * 6,
+            # ISDB-T mode 2 with the window ending on the upper edge CP
+            [("data", l) for l in range(8)],
+            # ISDB-T mode 3, every segment at full width
+            [("data", l) for l in range(6)],
+        ]
     else:
         # PP3, PP5 and PP8 have CPs on the SP grids of signed symbols, in and
         # out of the window, where the SP amplitude differs from the CP's
@@ -251,11 +300,12 @@ def build_plan(rng, name):
         configs[c].cp_count = len(table)
         tables.append(table + [int(v) for v in rng.integers(0, 1 << 32, 512 - len(table))])
 
+    span = max([2000] + [cfg.carriers for cfg in configs])
     responses = [
-        channel_response(2000, 2048, 0.9 * np.exp(0.4j), 0.3, 17.0),
-        channel_response(1000, 1024, 1.1 * np.exp(-1.2j), 0.25, 40.0),
-        channel_response(1500, 2048, 1.0 * np.exp(2.0j), 0.3, 60.0),
-        channel_response(1500, 2048, 0.8 * np.exp(-0.3j), 0.2, 25.0),
+        channel_response(span, 2048, 0.9 * np.exp(0.4j), 0.3, 17.0),
+        channel_response(span, 1024, 1.1 * np.exp(-1.2j), 0.25, 40.0),
+        channel_response(span, 2048, 1.0 * np.exp(2.0j), 0.3, 60.0),
+        channel_response(span, 2048, 0.8 * np.exp(-0.3j), 0.2, 25.0),
     ]
 
     def symbols(c, plan):
@@ -410,7 +460,7 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases", "pilots"))
     parser.add_argument("--seed", type=int, default=2755)
     args = parser.parse_args()
-    for name in ("basic", "modes", "short", "dense"):
+    for name in ("basic", "modes", "short", "dense", "wide"):
         rng = np.random.default_rng(args.seed)
         configs, tables, pn_tables, items = build_plan(rng, name)
         result = run(configs, tables, pn_tables, items, rng, dense=name == "dense")

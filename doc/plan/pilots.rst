@@ -564,12 +564,13 @@ the channel and returns the byte two cycles later, as ``pma_core`` does. It
 compares, in order, every ``pw_*``, CP, SP, symbol end (with ``sym_fresh``),
 length error, CP memory write, SP memory write and ``win_ready`` against the
 models, checks the output counts at the end, and asserts that no CP port is
-busy for more than 8 cycles in a row. CP writes are compared in order per
-channel, because a deferred write may leave after a later write of another
-channel. ``cp_fetch`` asserts that no stage-3 write meets a deferred one.
+busy for more than 8 cycles in a row. A vector file longer than its array
+fails the run. CP writes are compared in order per channel, because a
+deferred write may leave after a later write of another channel.
+``cp_fetch`` asserts that no stage-3 write meets a deferred one.
 ``scripts/gen_pilot_vectors.py`` writes the vectors to ``tests/cases/pilots/``
 (seed 2755), with a random PN table per channel and ``ft_step`` pulses in the
-stimulus, and ``tb/unit/run_pilots.sh`` builds and runs the four sets in
+stimulus, and ``tb/unit/run_pilots.sh`` builds and runs the five sets in
 Verilator, with the kit's cell models for the clock gates.
 
 ====== =========================================================================
@@ -602,21 +603,45 @@ dense  one channel at a time at one carrier per cycle: the 1K PP1 table of the
        CP on carrier 4, gaps of 1 between gaps of 4, runs of gaps of 3;
        200-carrier symbols whose second and last entry is on the last carrier,
        with the first CP on carrier 7; 18,607 cycles, 31 symbols, 389 CPs
+wide   DVB-T2 16K PP7 in frames of 1 P2 and 8 data symbols (the lock, six
+       signed symbols, a locked P2 symbol, two more), with CPs on two of
+       every five carriers up to carrier 48 ahead of the 16K PP7 table of the
+       chip-level carrier generator; DVB-T2 32K PP6 with 1 P2 and 6 data
+       symbols, CPs from carrier 7 and on the last carrier; both cut to about
+       3,000 carriers, with SPs from carrier 0 on every grid. ISDB-T mode 2
+       with SP_START 1275, so that slot 511 is the upper edge CP, and mode 3
+       from slot 0, both at full width with the standard's segment seeds and
+       CPs 5 and 1 carriers below, on and 4 above every segment boundary;
+       133,314 cycles, 113,349 carriers, 2,040 SPs, 1,341 CPs
 ====== =========================================================================
 
 Every set passes in Verilator 5.046 and in Icarus 13 on the working tree.
 The longest busy run of a CP port is 3 cycles in ``basic``, 4 in ``modes``,
-2 in ``short`` and 8 in ``dense``. The PN table is read 26, 35, 39 and 7
-times, and a read waits for an SP write in 1, 0, 4 and 1 cycles. The
+2 in ``short``, 8 in ``dense`` and 4 in ``wide``. The PN table is read 26,
+35, 39, 7 and 15 times, and a read waits for an SP write in 1, 0, 4, 1 and 0
+cycles. ``wide`` takes 0.35 s in Verilator and 19 s in Icarus. The
 busy-run check failed once on the first version of the prefetch, whose
 escape reads extended a run of writes to 10 cycles, which is why reads after
 an escape now wait for an idle port.
 
-No set runs 16K or 32K. Their start states were checked with two copies of
-``modes``, written outside the repository, whose 8K channel was set to 16K
-and to 32K. Both pass, and both fail on the RTL with an all-ones start at
-every FFT size (228 and 262 mismatches, against 218 for ``modes`` as it
-was before the CP on an SP took the SP amplitude).
+Before ``wide``, the 16K and 32K start states were checked only with two
+copies of ``modes``, written outside the repository, whose 8K channel was
+set to 16K and to 32K. Both passed, and both failed on the RTL with an
+all-ones start at every FFT size (228 and 262 mismatches, against 218 for
+``modes`` as it was before the CP on an SP took the SP amplitude).
+
+For ``wide`` we ran nine altered copies of the RTL of commit 0ffdbf7. Each
+failed ``wide`` and passed the other four sets: the 16K start at all ones
+(836 mismatches), the 32K start at all ones (474) and at the 16K value
+(418), 108-carrier segments in mode 2 (1,248) and 216-carrier segments in
+mode 3 (892), Dx 12 for PP6 (2,916) and for PP7 (3,474), Dy 4 for PP6
+(2,914) and Dy 2 for PP7 (3,902). The first mismatch of a wrong start is the
+third CP table entry of the first symbol (carrier 9 in 16K, 12 in 32K).
+
+PP4 runs in no set, because the four channels of ``wide`` are taken by the
+two sizes and the two ISDB-T modes and no set changes a channel's
+configuration. PP2 runs only without frame counting, so no PP2 SP is
+checked.
 
 For the amplitude of a CP on an SP we ran three altered copies of the RTL,
 and ``modes`` caught each of them: every CP at the CP amplitude, as before

@@ -1,8 +1,8 @@
 // Unit testbench of pilot_extract and sp_window against the vectors of the Python models.
 module pilot_extract_tb;
 
-  localparam int MAX_CYCLES = 131072;
-  localparam int MAX_CARRIERS = 131072;
+  localparam int MAX_CYCLES = 262144;
+  localparam int MAX_CARRIERS = 262144;
   localparam int MAX_EVENTS = 8192;
   localparam int MAX_BUSY = 8;      // three gaps of 2 in a row at most in the vectors
 
@@ -396,6 +396,14 @@ module pilot_extract_tb;
     end
   end
 
+  // A file longer than its array would lose its tail in $readmemh.
+  task automatic check_room(input string stream, input int count, input int size);
+    if (count > size - 1) begin
+      errors++;
+      $display("ERROR %s: %0d words do not fit an array of %0d", stream, count, size - 1);
+    end
+  endtask
+
   task automatic check_count(input string stream, input int seen, input int wanted);
     if (seen != wanted) begin
       errors++;
@@ -416,6 +424,14 @@ module pilot_extract_tb;
     end
     #2;
     stimulus_count = int'(stimulus[0]);
+    check_room("stimulus", stimulus_count, MAX_CYCLES);
+    check_room("power", int'(expect_power[0]), MAX_CARRIERS);
+    check_room("cp", int'(expect_cp[0]), MAX_EVENTS);
+    check_room("sp", int'(expect_sp[0]), MAX_EVENTS);
+    check_room("symbol", int'(expect_symbol[0]), MAX_EVENTS);
+    check_room("length_error", int'(expect_length[0]), MAX_EVENTS);
+    check_room("cp_write", int'(expect_cp_write[0]), MAX_EVENTS);
+    check_room("window", int'(expect_window[0]), MAX_EVENTS);
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     wait (cycle >= stimulus_count + 200);

@@ -24,7 +24,7 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTH -Wno-VARHIDDEN -
 
 # RUN EACH VECTOR SET
 status=0
-for set in basic modes short dense; do
+for set in basic modes short dense wide; do
   [ -f "$CASES/$set/stimulus.hex" ] || { echo "FAIL missing vectors $CASES/$set"; status=1; continue; }
   log=$OUT/$set.log
   if (cd "$ROOT" && "$OUT/obj/Vpilot_extract_tb" +cases="$CASES/$set") > "$log" 2>&1 \

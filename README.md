@@ -155,8 +155,10 @@ Open (`signoff/pending` is empty):
   routed with no violation. The fault is the router's, and the retry is a
   workaround.
 - DVB-T2 16K and 32K, PP6 and PP8, ISDB-T modes 2 and 3 and FIFO overflow
-  are not run in the bench, to keep all runs within 40 s. The 16K and 32K
-  starts of the reference sequence are reached by no run.
+  are not run in the bench, to keep all runs within 40 s. The pilot unit
+  testbench runs 16K, 32K, PP6, PP7 and ISDB-T modes 2 and 3 in its set
+  `wide`, which checks the 16K and 32K starts of the reference sequence
+  against the model. PP4 runs in no set.
 - Our IR check spreads the full load by a vectorless estimate and scales it
   to the sign-off tool's workload power. A VCD of the workload on the final
   netlist would measure the spread; the flow does not write one.
