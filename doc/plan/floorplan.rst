@@ -256,10 +256,14 @@ Power grid
      - core ring, VDD and VSS
      - 6 um, 2 um apart, 2 um outside the core
      - pad supply pins on each side
-   * - TopMetal1 (vertical), TopMetal2 (horizontal)
+   * - TopMetal1 (vertical)
      - core straps
      - 6 um, 100 um pitch, first at 20 um
-     - ring, each other, Metal1 below
+     - ring, TopMetal2, Metal1 below
+   * - TopMetal2 (horizontal)
+     - core straps
+     - 6 um, 50 um pitch, first at 20 um
+     - ring, TopMetal1
    * - Metal1
      - follow-pins on every row
      - 0.44 um, 3.78 um
@@ -273,7 +277,13 @@ The stock grid never reaches the SRAM supply pins, which run upright on
 Metal4, so every macro gets its own Metal5 straps across them. The VDD! pins
 cover only the periphery (38.8 um of the 512x32 macro, 47.0 um of the 256x32
 macro), and the 20 um pitch puts two VDD straps over that stretch in either
-orientation. Signals use Metal1 to Metal5. The ring takes its supply from the
+orientation. Signals use Metal1 to Metal5.
+
+Most of the static drop lies in the feed of the Metal1 follow-pins, so it
+is nearly even over the die. TopMetal2 runs at half the pitch of TopMetal1
+because it joins only TopMetal1 and takes no track from the signal layers.
+On run 43's final cells our IR check read 2.15% with both at 100 um and
+1.57% with TopMetal2 at 50 um, at 1.25 times the vectorless shift load. The ring takes its supply from the
 five VDD and five VSS pads through the pad cells' own supply rails, to which
 it connects on every side. In run 40 sign-off read a static drop of 0.74%
 on VDD at the workload. Our own check (Project checks, section IR drop) read

@@ -694,21 +694,6 @@ proc add_delay {iterm} {
   $iterm connect $output
 }
 
-proc remove_delay {iterm} {
-  set driver [net_driver [$iterm getNet]]
-  if {$driver eq "NULL" || ![string match clkbuf_balance_* [[$driver getInst] getName]]} {
-    return 0
-  }
-  set buffer [$driver getInst]
-  set input [[$buffer findITerm A] getNet]
-  set output [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $input
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-  return 1
-}
-
 # The pin at the head of a delay string, the one that sits on the tap.
 proc string_head {iterm} {
   while 1 {

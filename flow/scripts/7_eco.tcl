@@ -229,6 +229,60 @@ if {$::env(ROUND) >= 2} {
     set net [[sta::sta_to_db_pin $pin] getNet]
     dict lappend leaves [$net getName] [dict get $tck_latency [get_full_name $pin]]
   }
+
+  # Late tck leaves. The TAP registers that take the falling tck edge sit behind the pad's falling
+  # delay, about 0.5 ns longer than its rising one at the slow corner, which the times above leave out.
+  # In run 43 the instruction register reached 3.565 ns at the slow corner against the 3.5 ns insertion
+  # limit, behind nine delay buffers from the tree stage. Leaves are measured here as the clock check
+  # measures them, by the late arrival of either edge at each register. A leaf net that drives registers
+  # alone and reaches beyond 3.40 ns loses one delay buffer ahead of its driver for every 0.1 ns over,
+  # and no leaf is trimmed beyond that time below.
+  proc tck_check_late {net} {
+    set late 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      sta::redirect_string_begin
+      report_arrival -scene slow -digits 4 [get_pins [string map {\[ \\[ \] \\]} [register_pin_name $iterm]]]
+      set text [sta::redirect_string_end]
+      foreach {match edge arrival} [regexp -all -inline {\(tck ([\^v])\) r \S+:(\S+)} $text] {
+        if {![string is double -strict $arrival]} {
+          continue
+        }
+        set offset [expr {$edge eq "v" ? [get_property [get_clocks tck] period] / 2.0 : 0.0}]
+        set late [expr {max($late, $arrival - $offset)}]
+      }
+    }
+    return $late
+  }
+  set tck_goal 3.40
+  set tck_removed 0
+  set late_leaves {}
+  dict for {net_name latencies} $leaves {
+    set net [$block findNet $net_name]
+    set driver [net_driver $net]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      incr registers [expr {[$iterm isInputSignal] && [dict exists $tck_latency [register_pin_name $iterm]]}]
+    }
+    if {$registers != [net_loads $net] || $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      continue
+    }
+    set late [tck_check_late $net]
+    if {$late <= $tck_goal} {
+      continue
+    }
+    set count [expr {int(ceil(($late - $tck_goal) / $trim_unit))}]
+    set removed 0
+    while {$removed < $count && [remove_delay [[$driver getInst] findITerm A]]} {
+      incr removed
+    }
+    puts [format "late tck leaf %s at %.3f ns: %d of %d delay buffers removed" $net_name $late $removed $count]
+    incr tck_removed $removed
+    dict set late_leaves $net_name 1
+  }
+
   dict for {net_name latencies} $leaves {
     set net [$block findNet $net_name]
     set registers 0
@@ -242,7 +296,10 @@ if {$::env(ROUND) >= 2} {
     }
     set count [expr {min(int(ceil(($tck_latest - $trim_spread - $early) / $trim_unit)), \
       int(($tck_latest - $late) / $trim_unit))}]
-    if {$count < 1} {
+    if {$count >= 1 && ![dict exists $late_leaves $net_name]} {
+      set count [expr {min($count, int(($tck_goal - [tck_check_late $net]) / $trim_unit))}]
+    }
+    if {$count < 1 || [dict exists $late_leaves $net_name]} {
       continue
     }
     set driver [net_driver $net]
@@ -295,7 +352,7 @@ if {$::env(ROUND) >= 2} {
 
   # The new nets need estimates, and the extraction is read again for the others, or repair stops on
   # the mixed state (EST-0104).
-  if {$::trim_count > 0} {
+  if {$::trim_count + $tck_removed > 0} {
     estimate_parasitics -placement
     read_spef -corner slow ${spef_base}_before_slow.spef
     read_spef -corner fast ${spef_base}_before_fast.spef

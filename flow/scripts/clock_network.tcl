@@ -60,3 +60,19 @@ proc net_loads {net} {
 proc register_pin_name {iterm} {
   return [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
 }
+
+# Takes out the delay buffer (clkbuf_balance_*) right ahead of a clock pin. Returns 0 where there is none.
+proc remove_delay {iterm} {
+  set driver [net_driver [$iterm getNet]]
+  if {$driver eq "NULL" || ![string match clkbuf_balance_* [[$driver getInst] getName]]} {
+    return 0
+  }
+  set buffer [$driver getInst]
+  set input [[$buffer findITerm A] getNet]
+  set output [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $input
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  return 1
+}

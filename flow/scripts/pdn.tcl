@@ -11,7 +11,10 @@ add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} -widths $RING_WIDTH -
 add_pdn_stripe -grid core_grid -layer Metal1 -width $FOLLOWPIN_WIDTH -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $CORE_STRAP_WIDTH -pitch $CORE_STRAP_PITCH \
   -offset $CORE_STRAP_OFFSET -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width $CORE_STRAP_WIDTH -pitch $CORE_STRAP_PITCH \
+# The TopMetal2 straps run at half the pitch of TopMetal1. In run 43 our IR check read 2.15% on VDD at
+# 1.25 times the vectorless shift load with both at 100 um, and 1.57% with TopMetal2 at 50 um on the same
+# cells. TopMetal2 joins only TopMetal1, so the signal layers lose no track to it.
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $CORE_STRAP_WIDTH -pitch $CORE_ROW_STRAP_PITCH \
   -offset $CORE_STRAP_OFFSET -extend_to_core_ring
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
