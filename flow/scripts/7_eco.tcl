@@ -596,6 +596,56 @@ for {set round 0} {$round < 4} {incr round} {
 puts "hold delay cells: $delay_cells"
 report_corners $reports/${eco_name}_repaired.rpt
 
+# GATES NEAR THE ANTENNA LIMIT
+# check_antennas passes a ratio up to the limit itself. Our stricter check reads the same geometry from
+# the GDS, and in run 43 it put one gate at 200.5 against 200 where check_antennas read 199.87 on
+# Metal3. The antenna repair after routing leaves such a pin alone, even with a margin. In the last
+# round every gate input whose cumulative ratio on a metal layer reaches 90% of its limit on the routed
+# database gets a diode beside its cell, and the router connects it with the other changed nets. On
+# run 43's second-round database this round put in 29 diodes and left no gate at 90% or more.
+if {$::env(ROUND) == 3} {
+  set ratio_report $reports/${eco_name}_antenna_ratios.rpt
+  check_antennas -verbose -report_file $ratio_report
+  set near_pins [dict create]
+  set stream [open $ratio_report]
+  set net_name ""
+  set pin_name ""
+  set ratio ""
+  while {[gets $stream line] >= 0} {
+    set line [string trim $line]
+    if {[string match "Net: *" $line]} {
+      set net_name [string trim [string range $line 4 end]]
+    } elseif {[regexp {^Pin: +(\S+)} $line -> pin]} {
+      set pin_name $pin
+    } elseif {[string match "Cumulative area ratio: *" $line]} {
+      set ratio [lindex $line end]
+    } elseif {[regexp {^Required ratio: +(\S+) \(Cumulative area\)$} $line -> limit]} {
+      if {$ratio ne "" && $limit > 0 && $ratio >= 0.9 * $limit} {
+        dict set near_pins $pin_name $net_name
+      }
+      set ratio ""
+    }
+  }
+  close $stream
+  file delete $ratio_report
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set near_diodes 0
+  dict for {pin_name net_name} $near_pins {
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+      error "antenna report names $pin_name on $net_name, which the database does not hold"
+    }
+    set diode [odb::dbInst_create $block $diode_master eco_antenna_$near_diodes]
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    puts "antenna diode: $pin_name on $net_name"
+    incr near_diodes
+  }
+  puts "gates near the antenna limit: $near_diodes"
+}
+
 # CHANGED CELLS
 # The first round always routes, because the routed database still has the antenna violations that
 # the route stage left. A later round that touches no net keeps the database of the round before.
