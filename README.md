@@ -9,59 +9,56 @@ engine, built for a 120 MHz core clock at the slow corner (1.08 V, 125 C)
 with 5% OCV. The die is flat, so timing across a hierarchy of hardened
 blocks does not apply: sign-off times the whole die at once.
 
-![final layout, run 40](runs/40_last_round/layout.png)
+![final layout, run 44](runs/44_tck_grid/layout.png)
 
-The flow of commit 2ab4730 is **signed off** by the project's rule. Run 41
-ran `make signoff` from an empty `build/` of commit 0e74048, whose flow
-inputs are those of 2ab4730, and gave **SIGNOFF PASS** (28 checks passed)
-with every one of our own checks. Its tree, ECO and final databases and its
-final netlist are byte for byte those of run 40, so the run 40 column below
-holds for that commit built from its committed files alone. Run 35, an
-earlier clean `make signoff` (commit 2df420c), is kept beside it.
+Run 44 ran `make signoff` from an empty `build/` of commit 9028d71, which
+holds the current RTL, and gave **SIGNOFF PASS** (28 checks passed). Every
+one of our own checks passed on it but the stricter antenna check, which
+finds one gate at a ratio of 200.5 against 200 (runs/44_tck_grid.rst), so
+the current design is **not yet signed off** by the project's rule. Commit
+565d470 adds a step to the last ECO round for such gates. It was tried on a
+rerun of run 43's last ECO round, not in a full run. The flow of commit
+2ab4730 (an earlier RTL) is signed off by run 41, a clean rebuild of run 40.
 
-Since 0e74048 the RTL has changed in one unit. `pilot_extract` starts the
+Since run 41 the RTL has changed in one unit. `pilot_extract` starts the
 DVB-T2 reference sequence at carrier K_ext of normal carrier mode in 8K,
 16K and 32K, as the standard requires (an 8K still channel gave a timing
 word of -263 bins before, -9 after), and a continual pilot on the symbol's
-scattered-pilot grid takes the scattered-pilot amplitude. The bench run
-mbist now also makes functional accesses across the end of the self-test.
-Bench, coverage and mutants pass on the current RTL (CI on commit 3400da2).
-Run 42, a `make signoff` from an empty `build/` of commit f9cab4e (the K_ext
-change without the pilot amplitude change), gave **SIGNOFF FAIL** on one
-setup endpoint at -0.196 ns, with every other check passing
-(runs/42_kext_flow.rst). No flow has run on the pilot amplitude change.
+scattered-pilot grid takes the scattered-pilot amplitude. Since run 42 the
+flow removes rebuffer chains in the later ECO rounds, trims late tck leaves
+and runs the TopMetal2 straps at 50 um (runs/43_chain_removal.rst).
 
 ## Targets and measured results
 
-| target | limit | run 35 (2df420c) | run 40 (2ab4730, run 37's stages to the second ECO round) |
-|---|---|---|---|
-| setup at the slow corner, routed and extracted, every mode | WNS 0 | passes (+0.124 ns, func) | passes (+0.162 ns, func) |
-| hold, every mode and corner | 0 | passes (+0.012 ns, func at the fast corner) | passes (+0.018 ns, func at the fast corner) |
-| slope, load and fanout limits | none over | passes | passes |
-| clock slope, typical corner | 150 ps | passes (143.0 ps) | passes (114.3 ps) |
-| tck port registers in shift | 1.2 ns from the mean | 0.994 ns | 1.122 ns |
-| carrier inputs against the car_clk pin, [0, 4] ns | as stated | passes | passes |
-| AGC latency, pin to pin, bus idle | 18 core cycles | 16 | 16 |
-| profile latency, four channels of 1K | 13,440 core cycles | 12,232 | 12,232 |
-| MBIST from start to done, through the TAP | 49,999 cycles | 20,491 | 20,491 |
-| logic cells, ABC buffers left out | 64,000 ceiling (32,000 planned) | 54,538 | 54,538 |
-| core utilization at RTL freeze | 52% | 53.05% on a 2,800 um die (`check_utilization.py`) | 53.45% |
-| bench runs passing | 12 | 12 on the RTL and on both netlists from every start | 12 on the RTL and on both netlists from every start |
-| bench run time | 40 s | 38.9 s (with a second flow running) | 38.3 s |
-| RTL coverage | 90% of lines and branches | 99.2% and 99.2% | 99.2% and 99.2% |
-| mutants caught | 85% and 70% | 26 of 30 (86.7%), 14 of 20 in control (70%) | 26 of 30 (86.7%), 14 of 20 in control (70%) |
-| clock insertion and skew, every domain and corner (`check_clocks.py`, slow extraction at the slow corner) | 3.5 ns, 0.6 ns | passes: worst skew 0.554 ns (core_clk), insertion 3.352 ns (tck) | passes: worst skew 0.552 ns (core_clk), insertion 3.314 ns (core_clk) |
-| hold buffers | under 8% of cell area | 0.84% | 0.88% |
-| scan chains | four within 10 flops, lockups at tree changes | passes | passes |
-| scan shift and launch-on-capture on the final netlist | chains intact, two pulses per tree | pass, pass | pass, pass |
-| power, sign-off workload | none | 87.90 mW | 88.17 mW |
-| static IR drop at the workload | 1.6% | 0.75% | 0.74% |
-| static IR drop at 1.25 x the highest load (`check_ir.py`) | 2% | 1.34% on VDD, the full load spread by a vectorless estimate (passes) | 1.34% on VDD, the same way (passes) |
-| detailed route and ECO route | no violation | 0, no antenna left | 0, no antenna left |
-| antenna ratios with each diffusion counted at the layers that join it (`check_antennas.py`) | 200 | fails: 6 gates at 202.2 to 240.1, five of them SRAM inputs (read after the run) | passes: no marker |
-| DRC | no marker | none | none |
-| LVS | clean | clean | clean |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| target | limit | run 35 (2df420c) | run 40 (2ab4730, run 37's stages to the second ECO round) | run 44 (9028d71, clean build) |
+|---|---|---|---|---|
+| setup at the slow corner, routed and extracted, every mode | WNS 0 | passes (+0.124 ns, func) | passes (+0.162 ns, func) | passes (+0.205 ns, func) |
+| hold, every mode and corner | 0 | passes (+0.012 ns, func at the fast corner) | passes (+0.018 ns, func at the fast corner) | passes (+0.005 ns, shift at the fast corner) |
+| slope, load and fanout limits | none over | passes | passes | passes |
+| clock slope, typical corner | 150 ps | passes (143.0 ps) | passes (114.3 ps) | passes (106.5 ps) |
+| tck port registers in shift | 1.2 ns from the mean | 0.994 ns | 1.122 ns | 0.791 ns |
+| carrier inputs against the car_clk pin, [0, 4] ns | as stated | passes | passes | passes |
+| AGC latency, pin to pin, bus idle | 18 core cycles | 16 | 16 | 16 |
+| profile latency, four channels of 1K | 13,440 core cycles | 12,232 | 12,232 | 12,232 |
+| MBIST from start to done, through the TAP | 49,999 cycles | 20,491 | 20,491 | 20,491 |
+| logic cells, ABC buffers left out | 64,000 ceiling (32,000 planned) | 54,538 | 54,538 | 54,521 |
+| core utilization at RTL freeze | 52% | 53.05% on a 2,800 um die (`check_utilization.py`) | 53.45% | 53.47% |
+| bench runs passing | 12 | 12 on the RTL and on both netlists from every start | 12 on the RTL and on both netlists from every start | 12 on the RTL and on both netlists from every start |
+| bench run time | 40 s | 38.9 s (with a second flow running) | 38.3 s | 29 s for the bench check of the sign-off run at -j 12 |
+| RTL coverage | 90% of lines and branches | 99.2% and 99.2% | 99.2% and 99.2% | 99.2% and 99.0% |
+| mutants caught | 85% and 70% | 26 of 30 (86.7%), 14 of 20 in control (70%) | 26 of 30 (86.7%), 14 of 20 in control (70%) | 26 of 30 (86.7%), 14 of 20 in control (70%) |
+| clock insertion and skew, every domain and corner (`check_clocks.py`, slow extraction at the slow corner) | 3.5 ns, 0.6 ns | passes: worst skew 0.554 ns (core_clk), insertion 3.352 ns (tck) | passes: worst skew 0.552 ns (core_clk), insertion 3.314 ns (core_clk) | passes: worst skew 0.549 ns (core_clk), insertion 3.429 ns (tck) |
+| hold buffers | under 8% of cell area | 0.84% | 0.88% | 0.82% |
+| scan chains | four within 10 flops, lockups at tree changes | passes | passes | passes |
+| scan shift and launch-on-capture on the final netlist | chains intact, two pulses per tree | pass, pass | pass, pass | pass, pass |
+| power, sign-off workload | none | 87.90 mW | 88.17 mW | 88.33 mW |
+| static IR drop at the workload | 1.6% | 0.75% | 0.74% | 0.49% |
+| static IR drop at 1.25 x the highest load (`check_ir.py`) | 2% | 1.34% on VDD, the full load spread by a vectorless estimate (passes) | 1.34% on VDD, the same way (passes) | 1.57% on VDD at the vectorless shift load of 150.36 mW (passes) |
+| detailed route and ECO route | no violation | 0, no antenna left | 0, no antenna left | 0, no antenna left |
+| antenna ratios with each diffusion counted at the layers that join it (`check_antennas.py`) | 200 | fails: 6 gates at 202.2 to 240.1, five of them SRAM inputs (read after the run) | passes: no marker | fails: 1 gate at 200.5 |
+| DRC | no marker | none | none | none |
+| LVS | clean | clean | clean | clean |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 ## What is closed and what is open
 
@@ -82,16 +79,20 @@ Closed:
   and mutants run by the sign-off tool in CI.
 - Sign-off: SIGNOFF PASS in every mode at every corner (setup, hold,
   slopes and loads, clock slope, port budgets, DRC, LVS, antennas, density
-  fill, power and IR drop) with every own check passing: run 40 with the
-  flow of 2ab4730 (seeded as said above), and run 35 from a clean checkout
-  of 2df420c, whose GDS fails only the stricter antenna check that came
-  after it.
+  fill, power and IR drop) with every own check passing: run 41, a clean
+  rebuild of run 40 with the flow and RTL of 2ab4730. On the current RTL,
+  runs 43 and 44 give SIGNOFF PASS from clean checkouts, with the own
+  checks as listed under Open.
 - Clock insertion and skew in every domain at every corner: the tree is
   balanced on Metal4's clock wire values, the builder's drivers of register
   clocks stand beside their loads, the tck leaves aim at the latest tck
   register and are split at macros, and the later ECO rounds trim SRAM
   clocks, tck leaves and (in the last round) core flops that come early
   against the extraction, and give a far clock sink a buffer of its own.
+  They also take delay buffers out of tck leaves whose late arrival of
+  either edge lies beyond 3.40 ns, since the tck pad passes a falling edge
+  about 0.58 ns slower than a rising one (run 44: tck insertion 3.429 ns,
+  was 3.565 ns in run 43).
 - Antennas: a diode at every SRAM input and the router's repair leave no
   marker in our stricter check (each diffusion counted only at the layers
   that join it) on run 37's and run 40's GDS; run 35's GDS had six gates
@@ -128,28 +129,27 @@ Open (`signoff/pending` is empty):
   its time follows the machine's load (50.7 s in run 33, at a load of about
   14 on 15 cores). Driving the carriers at the clock edge saved about 5%;
   most of the rest is the design's own cost per time step in the simulator.
-- Thin margins to watch in run 40: hold at the fast corner is +0.018 ns
-  (the worst register path +0.041 ns, at an SRAM data input), the tck port
-  registers in shift are 1.122 ns from their mean against 1.2 ns, and the
-  core_clk skew is 0.552 ns against 0.6 ns. The tck spread comes from the
-  earliest port register, the boundary-scan capture flop of car_re[0]
-  (2.534 ns against a mean of 3.656 ns): run 35 had two trim buffers ahead
-  of its leaf and runs 37 and 40 none, because the trim compares tck leaves
-  with the latest tck register, not with the port registers in shift.
-- The current RTL is not signed off. Run 42 (K_ext change) misses setup by
-  0.196 ns at one endpoint, `peak[20]` of the delay-profile engine, because
-  its second ECO round strung 32 rebuffer cells on that path (3.7 ns). The
-  later ECO rounds still allow buffering, which placement and the repair
-  after the tree leave out for the same reason. The fix is an ECO stage
-  that removes the chain on the routed database; it has not been written.
-  Hold (+0.047 ns), clock slope (132.8 ps), tck port registers in shift
-  (1.170 ns against 1.2) and core_clk skew (0.562 ns) passed in run 42.
-  Our stricter antenna check failed on run 42's GDS at one gate (ratio
-  202.2 against 200, under the northern SRAM row), which run 40 passed.
-  The pilot amplitude change has had no flow run.
+- The current RTL is not signed off. Run 44 (commit 9028d71) gives SIGNOFF
+  PASS and passes every own check but the stricter antenna check, which
+  flags the A input of `_74112_` at 200.5 on Metal3 (check_antennas reads
+  199.87, so the router's repair never sees it). The same gate failed in
+  run 43, and run 42 had one at 202.2. Commit 565d470 gives every gate
+  input at 90% of its limit a diode in the last ECO round; tried on a rerun
+  of run 43's last round (29 diodes, no violation, worst ratio then 179.93),
+  not yet in a full run.
+- Thin margins in run 44: hold is +0.005 ns in shift at the fast corner (a
+  write-pointer synchronizer of the carrier FIFO, clocked by tck in shift,
+  which no repair step looks at) and the core_clk skew is 0.549 ns against
+  0.6 ns.
+- Our IR check judged the vectorless shift load in runs 43 and 44 (150.4 mW,
+  above the 88.3 mW workload), where run 40 judged the full load. We have
+  not found why the shift estimate rose; the TopMetal2 straps at 50 um
+  bring the drop to 1.57%.
+- The rebuffer chain removal of the later ECO rounds found no chain in runs
+  43 and 44, so it has only been seen at work on a chain put in by hand.
 - FastRoute stopped the antenna repair of the route stage with GRT-0183
   (heap underflow in its maze router, on the same net) each time run 42
-  reached it. The route stage now writes the database with the diodes
+  reached it; runs 43 and 44 did not meet it. The route stage now writes the database with the diodes
   placed so far and reruns itself once in a new session, since a second
   global route in the same session failed with GRT-0171; run 42's rerun
   routed with no violation. The fault is the router's, and the retry is a
@@ -213,3 +213,5 @@ minutes) runs beside the sign-off command. In run 35 from a clean checkout
 the flow took 2 h 40 min on 8 threads, most of it in detailed routing and
 the three ECO rounds, the sign-off run about 45 minutes on 12 cores, and our
 own checks about 20 minutes, 3 h 45 min in all; run 33 took 4 h 24 min.
+On the machine of runs 43 and 44 the whole target took 1 h 46 min and
+2 h 01 min. `runs/signoff.csv` holds the figures that run 44 recorded.
