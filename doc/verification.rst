@@ -857,6 +857,7 @@ round RTL          bench                                         all (26)   cont
                    ``length``
 11    e1c7f77      accesses at the end of the self-test in       26 of 30   14 of 20
                    ``mbist``
+12    565d470      as round 11                                   26 of 30   14 of 20
 ===== ============ ============================================= ========== ==========
 
 Since round 8 both bars are met. In rounds 9 to 11 neither has a mutant to
@@ -879,6 +880,10 @@ lock,design,bench,coverage,mutants -j 3``) on commit e1c7f77, whose RTL is
 that of commit d7ef395. It drew the 50 mutants of round 10 and run 40 (in
 ``pilot_extract`` at line numbers moved by that commit) and left the same
 survivors.
+
+Round 12 is the CI command on commit 565d470 (the RTL of d7ef395 with the SP
+amplitude of a CP on the SP grid). It left the survivors of round 11 under
+the same numbers, and runs 43 and 44 gave the same counts.
 
 Round 8 added this check for a survivor of round 7:
 
