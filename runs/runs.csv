@@ -45,3 +45,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 42_kext_flow,2026-12-22,f9cab4e from an empty build,make signoff (SIGNOFF FAIL: setup -0.196 ns at one engine peak register behind a 32-cell rebuffer chain from the second ECO round; route stage rerun after GRT-0183; own antenna check: one gate at 202.2),-0.196,-0.196,0.047,0,0,1382388,53.60
 43_chain_removal,2026-12-22,0ffdbf7 from an empty build,make signoff (SIGNOFF PASS; own checks fail: tck insertion 3.565 ns at the slow corner; IR 2.15% at 1.25 x the vectorless shift load; antenna: one gate at 200.5),0.055,0,0.005,0,0,1376743,53.48
 44_tck_grid,2026-12-22,9028d71 from an empty build,make signoff (SIGNOFF PASS; own checks pass but the stricter antenna check: one gate at 200.5),0.205,0,0.005,0,0,1376560,53.47
+45_antenna_diodes,2026-12-23,4b070a3 from an empty build,make signoff (SIGNOFF PASS; every own check passes),0.206,0,0.007,0,0,1376700,53.48

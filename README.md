@@ -11,14 +11,13 @@ blocks does not apply: sign-off times the whole die at once.
 
 ![final layout, run 44](runs/44_tck_grid/layout.png)
 
-Run 44 ran `make signoff` from an empty `build/` of commit 9028d71, which
-holds the current RTL, and gave **SIGNOFF PASS** (28 checks passed). Every
-one of our own checks passed on it but the stricter antenna check, which
-finds one gate at a ratio of 200.5 against 200 (runs/44_tck_grid.rst), so
-the current design is **not yet signed off** by the project's rule. Commit
-565d470 adds a step to the last ECO round for such gates. It was tried on a
-rerun of run 43's last ECO round, not in a full run. The flow of commit
-2ab4730 (an earlier RTL) is signed off by run 41, a clean rebuild of run 40.
+Run 45 ran `make signoff` from an empty `build/` of commit 4b070a3, which
+holds the current RTL and flow, and gave **SIGNOFF PASS** (28 checks passed)
+with **every one of our own checks passing**, the stricter antenna check
+among them, so the current design is **signed off** by the project's rule
+(runs/45_antenna_diodes.rst, written briefly at the end of the session). The
+table below gives run 44 (commit 9028d71), whose only miss was one gate at
+an antenna ratio of 200.5, which the diodes of commit 565d470 now prevent.
 
 Since run 41 the RTL has changed in one unit. `pilot_extract` starts the
 DVB-T2 reference sequence at carrier K_ext of normal carrier mode in 8K,
@@ -129,7 +128,8 @@ Open (`signoff/pending` is empty):
   its time follows the machine's load (50.7 s in run 33, at a load of about
   14 on 15 cores). Driving the carriers at the clock edge saved about 5%;
   most of the rest is the design's own cost per time step in the simulator.
-- The current RTL is not signed off. Run 44 (commit 9028d71) gives SIGNOFF
+- Run 45 (commit 4b070a3) signs off the current RTL; its record is short
+  and its figures are not yet in the table. Run 44 (commit 9028d71) gave SIGNOFF
   PASS and passes every own check but the stricter antenna check, which
   flags the A input of `_74112_` at 200.5 on Metal3 (check_antennas reads
   199.87, so the router's repair never sees it). The same gate failed in
