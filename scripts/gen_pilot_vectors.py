@@ -210,20 +210,31 @@ def build_plan(rng, name):
             [("data", l) for l in range(12)],
         ]
     elif name == "short":
-        positions = [[99], [20], [], []]
+        # channels 2 and 3 take the 1K PP4 and 2K PP2 tables of the chip-level
+        # carrier generator
+        t2_1k_pp4 = channel.Mode(STD_DVBT2, 0, 3)
+        t2_2k_pp2 = channel.Mode(STD_DVBT2, 1, 1)
+        positions = [[99], [20], t2_1k_pp4.cp_positions, t2_2k_pp2.cp_positions]
         configs = [
             ChannelConfig(STD_DVBT2, 0, 0, 100, 0, p2_count=1, frame_length=41),
             ChannelConfig(STD_DVBT2, 0, 0, 100, 0, enable=0),
-            ChannelConfig(STD_DVBT2, 0, 0, 100, 0, enable=0),
-            ChannelConfig(STD_DVBT2, 0, 0, 100, 0, enable=0),
+            ChannelConfig(STD_DVBT2, 0, 3, t2_1k_pp4.carriers, 96, p2_count=1, frame_length=4),
+            ChannelConfig(STD_DVBT2, 1, 1, t2_2k_pp2.carriers, 0, p2_count=2, frame_length=9),
         ]
         plans = [
             # one CP on the last carrier: the next symbol's first read must follow its write
             FRAME_START + DATA * 40,
             # a disabled channel drops everything
             [("data", l) for l in range(10)],
-            [],
-            [],
+            # 1K PP4 in frames of one P2 and three data symbols: the first
+            # frame has one signed symbol, so its row starts again after the
+            # P2 symbol, and the later frames keep their windows
+            (FRAME_START + DATA * 3) * 3 + FRAME_START + DATA * 2,
+            # 2K PP2 in frames of two P2 and seven data symbols: the end of a
+            # frame before the lock, then the lock, and a row that repeats a
+            # phase across each P2 run
+            [("data", None, None, 6)] + DATA * 2
+            + FRAME_START + P2 + DATA * 7 + FRAME_START + P2 + DATA * 3,
         ]
     elif name == "wide":
         # The DVB-T2 symbols are cut to about 3,000 carriers, which keeps the
