@@ -594,8 +594,14 @@ modes  one P2 symbol and then data, frame length 60, on every channel: DVB-T2
        stop with the channel alone at the end); CPs on the SP grid of signed
        PP3, PP5 and PP8 symbols, two of them below ``cfg_sp_start``, and on
        the predicted grid of PP3 and PP5 symbols that send no SPs
-short  100-carrier symbols after one P2 symbol, one CP on the last carrier,
-       and a disabled channel receiving carriers
+short  DVB-T2 1K PP1 in 100-carrier symbols after one P2 symbol, one CP on
+       the last carrier, and a disabled channel receiving carriers; DVB-T2 1K
+       PP4 with SP_START 96 in frames of 1 P2 and 3 data symbols (the first
+       frame has one signed symbol, so the row starts again after its P2
+       symbol) and 2K PP2 in frames of 2 P2 and 7 data symbols (the end of a
+       frame before the lock, a row that repeats a phase across each P2
+       run), both with the CP tables of the chip-level carrier generator;
+       55,201 cycles, 45,880 carriers, 1,752 SPs, 1,055 CPs, 49 windows
 dense  one channel at a time at one carrier per cycle: the 1K PP1 table of the
        chip-level carrier generator (546 and 549) in frames of 1 P2 and 6 data
        symbols; runs of three gaps of 2 with gaps of 3 between them, a CP on
@@ -615,11 +621,12 @@ wide   DVB-T2 16K PP7 in frames of 1 P2 and 8 data symbols (the lock, six
        133,314 cycles, 113,349 carriers, 2,040 SPs, 1,341 CPs
 ====== =========================================================================
 
-Every set passes in Verilator 5.046 and in Icarus 13 on the working tree.
+Every set of commit 00d680a passes in Verilator 5.046 and in Icarus 13.
 The longest busy run of a CP port is 3 cycles in ``basic``, 4 in ``modes``,
-2 in ``short``, 8 in ``dense`` and 4 in ``wide``. The PN table is read 26,
-35, 39, 7 and 15 times, and a read waits for an SP write in 1, 0, 4, 1 and 0
-cycles. ``wide`` takes 0.35 s in Verilator and 19 s in Icarus. The
+4 in ``short``, 8 in ``dense`` and 4 in ``wide``. The PN table is read 26,
+35, 63, 7 and 15 times, and a read waits for an SP write in 1, 0, 4, 1 and 0
+cycles. On a machine shared with other jobs the five sets took 0.30, 0.22,
+0.19, 0.10 and 0.63 s in Verilator and 17, 13, 10, 3 and 27 s in Icarus. The
 busy-run check failed once on the first version of the prefetch, whose
 escape reads extended a run of writes to 10 cycles, which is why reads after
 an escape now wait for an idle port.
@@ -638,10 +645,29 @@ mode 3 (892), Dx 12 for PP6 (2,916) and for PP7 (3,474), Dy 4 for PP6
 (2,914) and Dy 2 for PP7 (3,902). The first mismatch of a wrong start is the
 third CP table entry of the first symbol (carrier 9 in 16K, 12 in 32K).
 
-PP4 runs in no set, because the four channels of ``wide`` are taken by the
-two sizes and the two ISDB-T modes and no set changes a channel's
-configuration. PP2 runs only without frame counting, so no PP2 SP is
-checked.
+PP4 and the SPs of PP2 run in ``short``, on its two channels that had no
+carriers before. We took 1K PP4 and 2K PP2 because the carrier generator
+holds every CP group that the two sizes use (group 1, and group 2 for 2K).
+The PP4 channel has 16 of its 20 CPs on an SP grid, where the SP amplitude
+of 7/4 differs from the 1K CP amplitude of 4/3. A copy of the RTL that
+scales every CP with the CP amplitude fails ``short`` with 340 mismatches,
+the first of them on that channel. PP2 has equal amplitudes, so its CPs on
+the grid check only the walk.
+
+We ran six altered copies of the RTL of commit 00d680a. Each of them passed
+all five sets as they were before and now fails ``short`` alone: Dx 6 for
+PP4 (2,947 mismatches), Dy 4 for PP4 (2,944), the 7/3 SP gain for PP4
+(784), a window Dy of 4 for PP4 (8) and for PP2 (1), and a P2 symbol that
+keeps a fill below Dy (3). Window pulses are compared in channel order only,
+so the PP2 window copy shows up in the window count alone (47 against 49).
+Two copies of ``short`` with one expected SP changed by one LSB, one on the
+PP4 channel and one on the PP2 channel, each fail with one ``sp`` and one
+``sp_write`` mismatch.
+
+Channel 0 of ``short`` now shares the pipeline with two busy channels, so
+its next symbol follows a CP on the last carrier closely less often. The
+copy without the wait for the last symbol's writes still fails ``short``,
+with 20 mismatches against 37 before.
 
 For the amplitude of a CP on an SP we ran three altered copies of the RTL,
 and ``modes`` caught each of them: every CP at the CP amplitude, as before
