@@ -319,8 +319,12 @@ check-chains:
 FINAL_NETLIST ?= $(OUT)/6_final.v
 CHAINS ?= $(OUT)/pma_chip.scan_chains
 
+# The shift simulation also records the nets' activity over its last cycles, which the IR check
+# takes as the shift load.
+SHIFT_VCD_OUT := $(CHECKS)/scan_shift/shift.vcd
+
 check-scan-shift:
-	python3 scripts/sim_scan_shift.py $(FINAL_NETLIST) $(CHAINS) --work $(CHECKS)/scan_shift
+	python3 scripts/sim_scan_shift.py $(FINAL_NETLIST) $(CHAINS) --work $(CHECKS)/scan_shift --vcd $(SHIFT_VCD_OUT)
 
 check-capture:
 	python3 scripts/sim_capture.py $(FINAL_NETLIST) $(CHAINS) --work $(CHECKS)/scan_capture
@@ -328,7 +332,8 @@ check-capture:
 # The static drop is judged at 1.25 times the highest of the full, shift and MBIST loads. Each load
 # needs its activity: a VCD on the netlist of the database, the sign-off report for the full load, or
 # an explicit vectorless estimate while no simulation exists (IR_ESTIMATES="--func-vectorless
-# --mbist-vectorless"). The shift load is estimated when no SHIFT_VCD is given.
+# --mbist-vectorless"). The shift load is estimated when no SHIFT_VCD is given; make signoff gives the
+# one that check-scan-shift records.
 IR_DB ?= $(OUT)/6_final.odb
 IR_SPEF ?=
 FUNC_VCD ?=
@@ -389,7 +394,7 @@ check-antennas-fails:
 # checks on the final database. An own check that fails does not stop the others. The antenna check
 # runs beside the sign-off command, since it takes the longest.
 OWN_CHECKS := check-pads check-four-state check-four-state-final check-clocks check-hold-buffers check-chains check-utilization \
-  check-ir check-scan-shift check-capture
+  check-scan-shift check-ir check-capture
 
 # SIGNOFF_ARGS passes options to the command, such as -j 12 --record.
 SIGNOFF_ARGS ?=
@@ -400,7 +405,8 @@ signoff: $(OUT)/6_final.gds views
 	$(MAKE) --no-print-directory check-antennas > $(REPORTS)/check_antennas.log 2>&1 & antennas=$$!; \
 	signoff run signoff/pma_chip.toml $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check IR_ESTIMATES="--func-vectorless --mbist-vectorless" || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check IR_ESTIMATES="--func-vectorless --mbist-vectorless" SHIFT_VCD=$(SHIFT_VCD_OUT) \
+	    || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
 	wait $$antennas || { echo "OWN CHECK FAILED: check-antennas"; status=1; }; \
 	cat $(REPORTS)/check_antennas.log; \

@@ -226,6 +226,16 @@ degree-12 m-sequence that differs between the chains. The check requires:
   the two-port macros (48 pins), at 0 through the whole shift (Design
   review, R2-6).
 
+With ``--vcd FILE`` the script builds the bench with tracing and records
+every net of the netlist over the last 76 cycles, from the cycle at which
+each chain holds only the 0011 lead and the m-sequence, so that every scan
+flop toggles on about half the tck cycles. Yosys names most nets with a
+leading underscore, which Verilator leaves out of a trace unless it is
+given ``--trace-underscore``. The traced build takes about 6.5 minutes
+instead of about one. ``make check-scan-shift`` writes
+``build/flow/checks/scan_shift/shift.vcd``, and ``make signoff`` gives that
+file to the IR check as the shift load.
+
 The netlist for the runs below was written by ``write_verilog`` from the
 placed database that the flow wrote at 10:27 on commit 8b37784, without the
 I/O filler and bond-pad cells, and read with the chain view of the same
@@ -375,16 +385,20 @@ full load    ``--func-vcd``: VCD of the      ``--func-vectorless``: every pin bu
              bench run ``workload`` on the   0.1 transitions per core_clk cycle
              netlist, or ``--func-report``:
              ``power_mw`` of a sign-off run
-scan shift   ``--shift-vcd``: VCD of a scan  the default: every scan flop and lockup latch, and
-             shift simulation                the four scan-in pads, at 0.5 transitions per tck
-                                             cycle (25 MHz), every other input held
+scan shift   ``--shift-vcd``: VCD of the     the default: every scan flop and lockup latch, and
+             scan shift simulation           the four scan-in pads, at 0.5 transitions per tck
+             (``--shift-scope``, default     cycle (25 MHz), every other input held
+             ``scan_shift_tb/dut``)
 MBIST        ``--mbist-vcd``: VCD of the     ``--mbist-vectorless``: the BIST inputs of all 12
              bench run ``mbist``             macros at 0.5 transitions per core_clk cycle, the
                                              memory enables held on, every pad input held
 ============ =============================== =====================================================
 
 A VCD must annotate at least 90% of the pins in the given scope (``--scope``,
-default ``pma_chip_tb/dut``). The full load and the MBIST load must be given
+default ``pma_chip_tb/dut``, for the bench's VCDs). OpenSTA prints the count
+of pins left unannotated as an unsigned difference, which wraps below zero
+when it counts more annotations than pins, and the check reads such a count
+as none left. The full load and the MBIST load must be given
 one way or the other, and the check fails without them. The judged load is the
 higher of the full and shift loads, or the MBIST load when it is above the
 full load. The solver is linear in the load current, so the drop at 1.25 times
@@ -448,14 +462,34 @@ passes. The MBIST load is estimated, and the shift load too::
   note: the func, shift, mbist activity is a vectorless estimate, not a measurement
   PASS: worst static drop 1.34% of the supply at 1.25 x the func load
 
+On run 45's final database (commit 4b070a3), with the shift load taken
+from the VCD of the scan shift simulation of its final netlist and the full
+load from that run's sign-off report, the shift load is 65.43 mW against
+150.36 mW for the vectorless estimate on the same database, and the full load
+is judged::
+
+  shift     65.43 mW (sequential 22.24, combinational 8.64, clock 11.52, macro 1.41, pad 21.63 mW); activity VCD .../shift.vcd (scope scan_shift_tb/dut), 100.0% of the pins annotated (18 more annotations than pins)
+  judged load: func, 88.32 mW x 1.25 = 110.40 mW
+  VDD: 7.83 mV = 0.65% of 1.2 V (limit 2%, 24 mV), sources u_pad_vdd_east, ...
+  note: the func, mbist activity is a vectorless estimate, not a measurement
+  PASS: worst static drop 0.65% of the supply at 1.25 x the func load
+
+The estimate put 25.46 mW in the macros and 32.78 mW in the clock network,
+the simulation 1.41 mW and 11.52 mW. In shift the memory wrappers hold every
+enable low, which the estimate's propagated activity does not see. We have
+not traced the clock network's difference. The 90% annotation floor failed
+the first VCD, which was written without ``--trace-underscore``::
+
+  FAIL: shift: only 39.2% of the pins took their activity from .../shift.vcd (scope scan_shift_tb/dut), below 90%
+
 Not checked yet:
 
-- No load has been measured by simulation. With ``--trace``, Verilator 5.046
-  stops on ``tb/pma_chip_tb.sv`` with an internal error
-  (``V3Localize.cpp:210``, at the ``carrier_driver`` call), on the RTL and
-  on the netlist alike, so no VCD of the workload or MBIST run exists, and
-  the full load's spread over the die is the vectorless one. No scan-shift
-  VCD exists either, and the 90% annotation floor has not been run.
+- The full and MBIST loads have not been measured by simulation. With
+  ``--trace``, Verilator 5.046 stops on ``tb/pma_chip_tb.sv`` with an
+  internal error (``V3Localize.cpp:210``, at the ``carrier_driver`` call),
+  on the RTL and on the netlist alike, so no VCD of the workload or MBIST
+  run exists, and the full load's spread over the die is the vectorless
+  one.
 - The MBIST estimate puts 9.72 mW in the macros against the plan's figure of
   about 50 mW, and we have not found which is nearer.
 

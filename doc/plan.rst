@@ -233,11 +233,14 @@ IR drop. The limit is 2% per rail at 1.25 times the higher of the
 four-channel full-load power and the scan-shift power. Static drop scales
 with current, so at the workload's own power the limit is 1.6%. If the
 scan-shift or MBIST power is the higher, our own script judges the drop at
-1.25 times that. No VCD of the workload, scan-shift or MBIST simulation
-exists, so the script takes the shift and MBIST loads from vectorless
-estimates and spreads the full load over the die in the same way. In run 40
-the full load was above both estimates. The sign-off tool gave 0.74% at the
-workload, and our script 1.34% on VDD at 1.25 times the full load.
+1.25 times that. The script takes the shift load from a VCD of the scan
+shift simulation of the final netlist, the MBIST load from a vectorless
+estimate, and the full load from the sign-off run's workload power, spread
+over the die by a vectorless estimate, since no VCD of the workload exists.
+On run 45's final database the shift simulation gives 65.43 mW and the MBIST
+estimate 82.81 mW, both below the full load of 88.32 mW, and our script reads
+0.65% on VDD at 1.25 times the full load. The sign-off tool gave 0.49% at the
+workload.
 
 Clock and hold. Clock insertion is at most 3.5 ns from the pad and skew at
 most 0.6 ns per domain, at every corner and counting the SRAM clock pins.

@@ -22,6 +22,7 @@ MBIST_TOGGLE = 0.5        # transitions per core_clk cycle of the macros' BIST i
 FUNC_TOGGLE = 0.1         # transitions per core_clk cycle of every pin in the vectorless full load
 ANNOTATED_SHARE = 0.9     # of the pins, from a VCD
 DEFAULT_SCOPE = "pma_chip_tb/dut"
+SHIFT_SCOPE = "scan_shift_tb/dut"
 
 
 def fail(text):
@@ -68,9 +69,16 @@ def worker(arguments):
         counts = {kind.strip(): int(count) for kind, count in re.findall(r"^\s*([a-z][a-z ]*?)\s+(\d+)\s*$", text, re.M)}
         if annotated is None or not counts:
             fail(f"{arguments.load}: read_vcd printed no annotation count:\n{text}")
+        # OpenSTA prints the unannotated count as an unsigned difference, which wraps below zero when it
+        # counts more annotations than pins, as it does with the shift VCD. No pin is then left out.
+        if counts.get("unannotated", 0) >= 2 ** 63:
+            result["twice"] = 2 ** 64 - counts["unannotated"]
+            counts["unannotated"] = 0
         share = int(annotated.group(1)) / max(1, sum(counts.values()))
         result["activity"] = f"VCD {arguments.vcd} (scope {arguments.scope}), {100 * share:.1f}% of the pins annotated"
         result["annotation"] = counts
+        if "twice" in result:
+            result["activity"] += f" ({result['twice']} more annotations than pins)"
         if share < ANNOTATED_SHARE:
             fail(f"{arguments.load}: only {100 * share:.1f}% of the pins took their activity from {arguments.vcd} "
                  f"(scope {arguments.scope}), below {100 * ANNOTATED_SHARE:.0f}%")
@@ -248,7 +256,8 @@ def main():
     parser.add_argument("--func-vectorless", action="store_true", help="estimate the full load without a VCD")
     parser.add_argument("--mbist-vcd", help="VCD of the bench run mbist on the netlist of the database")
     parser.add_argument("--mbist-vectorless", action="store_true", help="estimate the MBIST load without a VCD")
-    parser.add_argument("--scope", default=DEFAULT_SCOPE, help="scope of the design in every VCD")
+    parser.add_argument("--scope", default=DEFAULT_SCOPE, help="scope of the design in the bench's VCDs")
+    parser.add_argument("--shift-scope", default=SHIFT_SCOPE, help="scope of the design in the shift VCD")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "flow", "checks", "ir"))
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--worker", choices=LOADS, help=argparse.SUPPRESS)
@@ -282,7 +291,7 @@ def main():
     results = {}
     if arguments.func_vcd or arguments.func_vectorless:
         results["func"] = run_load(arguments, "func", arguments.func_vcd, arguments.scope)
-    results["shift"] = run_load(arguments, "shift", arguments.shift_vcd, arguments.scope)
+    results["shift"] = run_load(arguments, "shift", arguments.shift_vcd, arguments.shift_scope)
     results["mbist"] = run_load(arguments, "mbist", arguments.mbist_vcd, arguments.scope)
     power = {load: result["power_w"]["total"] for load, result in results.items()}
     if arguments.func_report:

@@ -162,12 +162,15 @@ def monitor(label, refs, expected):
 
 
 # COMPILE AND RUN
-def build_and_run(netlist, bench, top, work, timeout, cells, seed=1):
+def build_and_run(netlist, bench, top, work, timeout, cells, seed=1, traced=False):
     sources = models(work, cells) + [netlist, bench]
     start = time.time()
+    # A traced build records the nets of the netlist only, not those inside the cell models. Yosys names
+    # most nets with a leading underscore, which Verilator leaves out of a trace unless told.
+    tracing = ["--trace", "--trace-depth", "2", "--trace-underscore"] if traced else []
     command = ["verilator", "--binary", "--timing", "-j", "2", "--threads", "1", "-O1", "--x-assign", "unique",
                "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ASSIGNIN", "-DFUNCTIONAL",
-               "--top-module", top, "-Mdir", os.path.join(work, "obj")] + sources
+               "--top-module", top, "-Mdir", os.path.join(work, "obj")] + tracing + sources
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
@@ -215,12 +218,14 @@ def streams(flush, cycles):
     return result
 
 
-def bench_text(chains, macro_pins, cycles, peek_from):
+def bench_text(chains, macro_pins, cycles, peek_from, vcd=None, vcd_from=None):
     flops = [name for chain in chains for kind, name, _ in chain["elements"] if kind == "flop"]
     latches = [name for chain in chains for kind, name, _ in chain["elements"] if kind == "latch"]
     peeks = "\n".join(f'        $fwrite(f, "peek %0d {k} ", cycle);\n' +
                       dump("        ", "", [ref(name, "Q") for _, name, _ in chain["elements"]])
                       for k, chain in enumerate(chains))
+    recording = (f'      if (cycle == {vcd_from}) begin\n        $dumpfile("{vcd}");\n        $dumpvars(1, dut);\n'
+                 f'      end\n') if vcd else ""
     return f"""`timescale 1ns/1ps
 module scan_shift_tb;
   reg core_clk = 0, car_clk = 0, tck = 0, rst_n = 0, trst_n = 0, test_mode = 1, scan_en = 1;
@@ -253,7 +258,7 @@ module scan_shift_tb;
 
     // SHIFT
     for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
-      #{TCK_PERIOD / 4};
+{recording}      #{TCK_PERIOD / 4};
       $fwrite(f, "out %0d %b\\n", cycle, res_data[3:0]);
       if (cycle >= {peek_from}) begin
 {peeks}
@@ -341,6 +346,7 @@ def main():
     parser.add_argument("chains", help="chain view written by the stitch")
     parser.add_argument("--work", default="build/checks/scan_shift")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--vcd", help="write the nets' activity over the last shift cycles, for the IR check")
     arguments = parser.parse_args()
     for path in (arguments.netlist, arguments.chains):
         if not os.path.isfile(path):
@@ -361,12 +367,23 @@ def main():
     with open(os.path.join(arguments.work, "stream.mem"), "w") as memory:
         memory.write("".join("".join(str(stream[k][cycle]) for k in (3, 2, 1, 0)) + "\n" for cycle in range(cycles)))
     bench = os.path.join(arguments.work, "scan_shift_tb.v")
+    # The recorded window starts once every chain holds only the lead pattern and the m-sequence, so
+    # every scan flop toggles on about half the tck cycles.
+    vcd = os.path.abspath(arguments.vcd) if arguments.vcd else None
+    vcd_from = flush + longest
+    if vcd and os.path.exists(vcd):
+        os.remove(vcd)
     with open(bench, "w") as text:
-        text.write(bench_text(chains, macro_pins, cycles, peek_from))
+        text.write(bench_text(chains, macro_pins, cycles, peek_from, vcd, vcd_from))
     print(f"{sum(c['flops'] for c in chains)} flops and {sum(c['lockups'] for c in chains)} lockup latches in "
           f"{len(chains)} chains, {len(macro_pins)} SRAM enable pins watched, {cycles} shift cycles")
 
-    trace = build_and_run(arguments.netlist, bench, "scan_shift_tb", arguments.work, arguments.timeout, cells)
+    trace = build_and_run(arguments.netlist, bench, "scan_shift_tb", arguments.work, arguments.timeout, cells,
+                          traced=vcd is not None)
+    if vcd:
+        if not os.path.isfile(vcd) or os.path.getsize(vcd) == 0:
+            fail(f"the simulation wrote no VCD {vcd}")
+        print(f"VCD {vcd}: shift cycles {vcd_from} to {cycles}")
     problems = check(chains, trace, stream, macro_pins, flush, peek_from)
     if problems:
         print("\n".join(problems[:40]))

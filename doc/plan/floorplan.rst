@@ -283,7 +283,10 @@ Most of the static drop lies in the feed of the Metal1 follow-pins, so it
 is nearly even over the die. TopMetal2 runs at half the pitch of TopMetal1
 because it joins only TopMetal1 and takes no track from the signal layers.
 On run 43's final cells our IR check read 2.15% with both at 100 um and
-1.57% with TopMetal2 at 50 um, at 1.25 times the vectorless shift load. The ring takes its supply from the
+1.57% with TopMetal2 at 50 um, at 1.25 times the vectorless shift load of
+150 mW. A VCD of the scan shift simulation later put the shift load at
+65.43 mW, below the full load, and on run 45's final database the check
+reads 0.65% at 1.25 times the full load. The ring takes its supply from the
 five VDD and five VSS pads through the pad cells' own supply rails, to which
 it connects on every side. In run 40 sign-off read a static drop of 0.74%
 on VDD at the workload. Our own check (Project checks, section IR drop) read
