@@ -804,6 +804,12 @@ def run_length():
             run.read(0x0221, 0xFFFF3FFF)
             run.read_range(0x0221, 0x3FFF, RHO_THRESHOLDS[2], 0x3FFF)
             run.resume()
+        elif number == due + 2:
+            # Channel 0 measures neither its short symbol nor the one after
+            # it, so DOPPLER still holds rho and angle of the long symbol.
+            run.pause()
+            run.read(0x0121, 0xFFFF3FFF)
+            run.resume()
     run.drain()
     assert sources[1].window_shift, "channel 1 gives no timing word to apply"
     profiles = [word[3] for word in run.model.words if word[0] == 1 and word[1] == chain.KIND_TIMING]
