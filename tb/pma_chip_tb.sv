@@ -104,13 +104,14 @@ module pma_chip_tb;
   bit    car_clk_hold;
   bit    car_clk_early;                 // car_clk runs again before a timed release
   bit    tck_hold;
+  bit    core_clk_hold;                 // core_clk stays low from its next fall
 
   // CLOCKS
   initial begin
     core_clk = 1'b0;
     forever begin
       #(period_ns / 2.0);
-      if (clocks_running) begin
+      if (clocks_running && !(core_clk_hold && !core_clk)) begin
         core_clk = ~core_clk;
       end
     end
@@ -879,6 +880,137 @@ module pma_chip_tb;
     end
   endtask
 
+  // CAPTURE PULSES
+  // Each capture gate passes exactly two pulses of its pad clock after scan_en
+  // falls (Clock trees, section Capture gates). In test mode res_clk carries
+  // the core tree, so its pulses are timed at the pin. The carrier tree
+  // clocks the ingress alone: with the pads held, its pad register takes the
+  // word at both pulses and the FIFO takes the pad register's carrier at
+  // each pulse, so N captures put in 2N - 1 carriers and the first edge
+  // after test mode one more. The FIFO holds 16, and a carrier that finds it
+  // full sets the overflow bit of STATUS.
+  int      capture_rises;
+  realtime capture_rise_at [2];
+  realtime capture_fall_at [2];
+
+  always @(posedge res_clk) begin
+    if (capture_rises < 2) begin
+      capture_rise_at[capture_rises] = $realtime;
+    end
+    capture_rises++;
+  end
+
+  always @(negedge res_clk) begin
+    if (capture_rises >= 1 && capture_rises <= 2) begin
+      capture_fall_at[capture_rises - 1] = $realtime;
+    end
+  end
+
+  // scan_en switches at least 1 ns from every car_clk edge, and from every
+  // core_clk edge while core_clk runs
+  task automatic clear_of_clock_edges();
+    real offset;
+    if (!core_clk_hold) begin
+      @(negedge core_clk);
+      #1.0;
+    end
+    offset = $realtime - 3.1 - car_period_ns / 2.0 * $floor(($realtime - 3.1) / (car_period_ns / 2.0));
+    if (offset < 1.0 || offset > car_period_ns / 2.0 - 1.0) begin
+      #2.0;
+    end
+  endtask
+
+  // scan_en high with tck stopped low, so no chain shifts, and low for low_ns
+  task automatic capture(input realtime low_ns);
+    clear_of_clock_edges();
+    scan_en = 1'b1;
+    #20.0;
+    car_valid = 1'b1;
+    car_sym = 1'b1;
+    car_chan = 2'd0;
+    car_re = 12'h1A5;
+    car_im = 12'hE5A;
+    #20.0;
+    clear_of_clock_edges();
+    capture_rises = 0;
+    scan_en = 1'b0;
+    #(low_ns);
+  endtask
+
+  task automatic check_status_overflow(input bit expected, input string context_name);
+    logic [31:0] status;
+    spi_read(15'h0003, status);
+    if (status[4] !== expected) begin
+      fail($sformatf("STATUS reads %h %s, FIFO overflow expected %b", status, context_name, expected));
+    end
+  endtask
+
+  task automatic run_captures();
+    realtime fall;
+
+    // core tree: two full pulses one period apart, in the windows of the plan
+    tck_hold = 1'b1;
+    @(negedge tck);
+    @(negedge core_clk);
+    #1.0;
+    test_mode = 1'b1;
+    wait_core(4);
+    capture(200.0);
+    fall = $realtime - 200.0;
+    if (capture_rises != 2) begin
+      fail($sformatf("%0d core tree pulses at res_clk after a shift, expected 2", capture_rises));
+    end else begin
+      if (capture_rise_at[0] - fall < 2.0 * period_ns - 0.05 || capture_rise_at[0] - fall > 3.0 * period_ns + 0.05
+          || capture_fall_at[1] - fall > 4.5 * period_ns + 0.05) begin
+        fail($sformatf("core tree pulses from %0.2f to %0.2f ns after the fall of scan_en",
+                       capture_rise_at[0] - fall, capture_fall_at[1] - fall));
+      end
+      if (capture_rise_at[1] - capture_rise_at[0] < period_ns - 0.05
+          || capture_rise_at[1] - capture_rise_at[0] > period_ns + 0.05) begin
+        fail($sformatf("core tree pulses %0.3f ns apart", capture_rise_at[1] - capture_rise_at[0]));
+      end
+      for (int pulse = 0; pulse < 2; pulse++) begin
+        if (capture_fall_at[pulse] - capture_rise_at[pulse] < period_ns / 2.0 - 0.05) begin
+          fail($sformatf("core tree pulse %0d high for %0.3f ns", pulse,
+                         capture_fall_at[pulse] - capture_rise_at[pulse]));
+        end
+      end
+    end
+
+    // carrier tree, one capture: two carriers, where a free tree would have
+    // sent one on each of the 20 edges with the pads held
+    drive_idle();
+    @(negedge core_clk);
+    #1.0;
+    test_mode = 1'b0;
+    wait_core(40);
+    check_status_overflow(1'b0, "after one capture");
+
+    // carrier tree, ten captures with core_clk stopped, so the FIFO is not
+    // read: 19 carriers
+    @(negedge core_clk);
+    #1.0;
+    test_mode = 1'b1;
+    wait_core(4);
+    @(posedge core_clk);
+    core_clk_hold = 1'b1;
+    @(negedge core_clk);
+    repeat (10) begin
+      capture(100.0);
+    end
+    if (capture_rises != 0) begin
+      fail($sformatf("%0d res_clk pulses in a capture with core_clk stopped", capture_rises));
+    end
+    drive_idle();
+    core_clk_hold = 1'b0;
+    @(negedge core_clk);
+    #1.0;
+    test_mode = 1'b0;
+    wait_core(40);
+    check_status_overflow(1'b1, "after ten captures with the FIFO unread");
+    tck_hold = 1'b0;
+  endtask
+
   // TAP RUN
   // The boundary-scan order is not part of the interface, so the run decodes it.
   // Input pads get a distinct 6-bit code each, spread over six SAMPLE captures;
@@ -1038,6 +1170,10 @@ module pma_chip_tb;
     test_mode = 1'b0;
     wait_core(4);
     chip_reset(20);
+
+    // captures, then a reset for the registers that test mode has overwritten
+    run_captures();
+    chip_reset(20);
     test_window = 1'b0;
     begin
       logic [31:0] chip_id;
@@ -1127,6 +1263,7 @@ module pma_chip_tb;
     mbist_start_cycle = 0;
     tck_fall_cycle = 0;
     car_clk_early = 1'b0;
+    core_clk_hold = 1'b0;
     quiet_window = 1'b0;
     res_rise_time = 0.0;
     res_fall_time = 0.0;
