@@ -44,6 +44,15 @@ SYMBOL_SPACING = 11200
 MBIST_MIN_CAR_CYCLES = 17000
 MBIST_FIRST_CAR_EDGE = 3
 
+# SELF-TEST IN TEST MODE
+# A self-test started this many core cycles after the stream parks behind a
+# profile's last carrier raises BIST_EN about 1,200 cycles after the window is
+# ready, inside the 2,304 cycles of butterfly stages that follow the 512-word
+# load.
+MBIST_TRANSFORM_WAIT = 1100
+MBIST_STEPS_TEST_MODE = 0xB     # start, poll until done, test mode through the run
+TEST_MODE_WORD = 3              # data of the last SPI frame before test mode
+
 # Leaves out the cases that fail as listed in signoff/pending, for a mutant
 # run, which needs every run to pass. The bench files are never written this
 # way.
@@ -654,6 +663,31 @@ def run_fading():
     run.read_range(0x0224, 0x30000, 0, 1)
     codes = [(run.model.read(0x0124) >> 16) & 3, (run.model.read(0x0224) >> 16) & 3]
     assert codes[0] == 3 and codes[1] <= 1, f"model depth codes {codes}"
+
+    # SELF-TEST IN TEST MODE
+    # A further symbol of channel 0 gives the engine's third profile, which
+    # uses transform buffer 0. The self-test starts while that profile is in
+    # its butterfly stages, and test_mode rises before the hold reaches the
+    # units, so every wrapper keeps BIST_EN low and the engine goes on with
+    # its own reads. In test mode every channel register takes the data word
+    # of the last SPI frame at each core edge, so the steering registers of
+    # channel 0 are first set to the fields of that word (3), which leaves the
+    # profile's statistics and words as the model gives them.
+    base = chain.channel_base(0)
+    run.pause()
+    for offset in (0x06, 0x08, 0x09, 0x07):
+        run.write(base + offset, TEST_MODE_WORD)
+    run.resume()
+    before = sum(len(timing_words(run, chan)) for chan in range(3))
+    assert before == 2, f"{before} profiles before the one under the self-test"
+    run.symbols([(0, sources[0].next())])
+    assert len(timing_words(run, 0)) == 2, "channel 0 gives no profile for the symbol under the self-test"
+    run.pause()
+    run.op(OP_WAIT, 0, MBIST_TRANSFORM_WAIT)
+    run.op(OP_MBIST, 0, MBIST_STEPS_TEST_MODE)
+    run.resume()
+    run.drain()
+    readback(run, 0)
     return run
 
 

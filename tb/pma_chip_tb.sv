@@ -717,9 +717,36 @@ module pma_chip_tb;
     end
   endtask
 
+  // test_mode rises between core edges 3 and 4 after the start, once the
+  // request is through its synchronizer and before the hold reaches the units
+  // on edge 5, and falls 30 edges after the run has ended. The TAP is held in
+  // reset meanwhile, and the result bus has no load slot.
+  task automatic mbist_in_test_mode();
+    while (core_cycle < mbist_start_cycle + 3) begin
+      @(negedge core_clk);
+    end
+    if (core_cycle != mbist_start_cycle + 3) begin
+      fail($sformatf("test_mode rises %0d core edges after the self-test start, not between 3 and 4",
+                     core_cycle - mbist_start_cycle));
+    end
+    test_window = 1'b1;
+    quiet_window = 1'b1;
+    test_mode = 1'b1;
+    while (core_cycle < mbist_start_cycle + MBIST_END_EDGE + 30) begin
+      @(negedge core_clk);
+    end
+    test_mode = 1'b0;
+    quiet_window = 1'b0;
+    wait_core(4);
+    test_window = 1'b0;
+    tap_idle(1);
+  endtask
+
   // Phase 1 starts the test, phase 2 polls MBIST_STAT until done; 3 does both.
+  // Adding 8 runs the test in test mode, where every wrapper holds BIST_EN
+  // low, so no macro takes the march and every one of them fails it.
   // The script's MBIST step with bit 2 set runs mbist_end_release instead.
-  task automatic run_mbist(input logic [1:0] phase);
+  task automatic run_mbist(input logic [3:0] phase);
     logic [63:0] status;
     logic [63:0] unused;
     realtime sampled;
@@ -730,6 +757,9 @@ module pma_chip_tb;
       tap_scan(1'b0, 2, 64'h1, unused);
       mbist_start_time = $realtime - tck_period_ns / 2.0;
       mbist_start_cycle = tck_fall_cycle;
+      if (phase[3]) begin
+        mbist_in_test_mode();
+      end
     end
     if (!phase[1]) begin
       return;
@@ -750,7 +780,10 @@ module pma_chip_tb;
       fail($sformatf("MBIST_STAT never shows done, last %h", status[31:0]));
     end else begin
       $display("FIGURE mbist_cycles %0d", status[31:14]);
-      if (status[1] !== 1'b0 || status[13:2] !== 12'h0) begin
+      if (phase[3] && (status[1] !== 1'b1 || status[13:2] !== 12'hFFF)) begin
+        fail($sformatf("MBIST in test mode reports fail %b, macros %b, expected every macro", status[1],
+                       status[13:2]));
+      end else if (!phase[3] && (status[1] !== 1'b0 || status[13:2] !== 12'h0)) begin
         fail($sformatf("MBIST reports a failure: fail %b, macros %b", status[1], status[13:2]));
       end
       // The self-test plan gives exactly 20,491 cycles, within the limit of 49,999.
@@ -865,7 +898,7 @@ module pma_chip_tb;
             join_none
           end else begin
             tck_hold = 1'b0;
-            run_mbist(op[65:64]);
+            run_mbist(op[67:64]);
             tck_hold = !free_clocks;
           end
         end
