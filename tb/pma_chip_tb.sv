@@ -73,6 +73,7 @@ module pma_chip_tb;
   localparam int OP_QUIET = 12;
   localparam int OP_IDCODE = 13;
   localparam int OP_READ_SRANGE = 14;
+  localparam int OP_WATCHDOG = 15;
 
   // Carrier entry: {flags[3:0] (valid, sym, last, mark), chan[1:0], 2'b0, wait[11:0], re[11:0], im[11:0]}.
   // Expected word: {flags[3:0] (bit 0: data not modelled), sym[11:0], chan[1:0], kind[1:0], data[15:0]}.
@@ -903,6 +904,11 @@ module pma_chip_tb;
           end
         end
         OP_QUIET: quiet_window = op[64];
+        OP_WATCHDOG: begin
+          if (real'(op[95:64]) > watchdog_us) begin
+            watchdog_us = real'(op[95:64]);
+          end
+        end
         OP_IDCODE: begin
           tck_hold = 1'b0;
           tap_check_idcode("script");
@@ -1338,9 +1344,12 @@ module pma_chip_tb;
     tdi = 1'b0;
     drive_idle();
 
+    // A run's script can lengthen the watchdog, so it wakes again at the new time.
     fork
       begin
-        #(watchdog_us * 1000.0);
+        while ($realtime < watchdog_us * 1000.0) begin
+          #(watchdog_us * 1000.0 - $realtime);
+        end
         $display("ERROR watchdog: run %s still busy after %0.0f us", test_name, watchdog_us);
         $display("BENCH FAIL");
         $finish;
