@@ -98,8 +98,11 @@ MBIST      start the memory self-test through the TAP, or poll MBIST_STAT
            stream on the core edge at which the run ends, as the interface
            counts it from the start, and closes the QUIET window. The next
            carrier, with a wait of w cycles, is then sampled on car_clk edge
-           w + 2 after that core edge.
+           w + 2 after that core edge. With arg1 bit 3 set the test runs in
+           test mode (see Self-test in test mode).
 QUIET      open or close a window in which no result word may leave
+WATCHDOG   lengthen the watchdog to arg1 us. The generator puts it first in
+           a run whose stream passes 2 ms, at 1.5 times the stream.
 ========== ==========================================================
 
 File formats, all ``$readmemh`` with a first comment line that names the
@@ -141,7 +144,8 @@ Checks in every run
   core cycles after the car_clk edge that sampled the symbol's last carrier
   (the ``last`` flag). The worst such value is printed as
   ``FIGURE agc_latency_cycles``.
-* A watchdog of 3,000 us of simulated time (``+watchdog_us`` changes it).
+* A watchdog of 3,000 us of simulated time (``+watchdog_us`` changes it), or
+  the time of the run's WATCHDOG step where that is longer.
 
 ``+verbose`` prints every word with its latency. ``+cases=DIR`` reads the run
 files from another folder.
@@ -184,7 +188,8 @@ frame rules add two 1K symbols before the first profile of every run, the
 FRAME and PN writes of every DVB-T2 channel and the longer ``p2`` and
 ``length`` cases, which brought the runs to 13.2 ms. The clock stops, the
 joins, the shorter ``spi`` and ``resets`` cases and the compact symbols of
-channel 3 in ``length`` bring them to 12.4 ms (see Status).
+channel 3 in ``length`` bring them to 12.4 ms. The cases of mutant round 13
+add 3.2 ms, 2.9 ms of it in ``p2`` (see Status).
 
 Frames, PN chips and timing moves
 ---------------------------------
@@ -322,11 +327,16 @@ quantized with a unit-power data cell at 256.
        power is normalized by a right shift of 5 and the odd CP count
        leaves an error in bit 22 of a CP term visible in rho. Channel 2 is a
        weak PP1 channel at scale 40 with 4 CP words, whose grid sums stay
-       below 2^8. 5 symbols, one profile per PP2 channel.
+       below 2^8. 5 symbols, one profile per PP2 channel. Then a sixth
+       symbol on channel 0, whose profile is the engine's third, and a
+       self-test in test mode while that profile is in its butterfly stages
+       (see Self-test in test mode).
      - still channel: rho at least threshold 2, depth code 3; fading
        channel: rho below threshold 1, code 0 or 1, independent of the
-       model; DOPPLER of the weak channel
-     - DR-2
+       model; DOPPLER of the weak channel; the profile made during the
+       self-test and channel 0's read-back registers; MBIST_STAT with fail
+       set, all 12 macros in the map and 20,491 cycles
+     - DR-2, R2-6
    * - p2
      - 8K PP2 on channel 2 in frames of 2 P2 symbols (pilots on
        k mod 3 = 0, amplitude √31/5) and 4 data symbols: the first frame,
@@ -336,6 +346,12 @@ quantized with a unit-power data cell at 256.
        parked before the P2 run, and the stream is parked again after the
        P2 run and after the second data symbol. Channel 1 runs alongside
        with 1K PP2 in frames of 1 P2 symbol and 3 data symbols, 10 symbols.
+       Channel 3 runs 1K PP2 without CPs in one frame of 40 symbols: its P2
+       symbol, the lock and unsigned symbols and 32 good symbols in a row,
+       35 symbols alongside the others and then alone. After the case above
+       the host disables channel 2 after 2,000 carriers of its next data
+       symbol and enables it again before the next frame, whose first P2
+       symbol is then the first that the channel takes.
      - SP slots 0 to 3 after the P2 run (slots 1 to 3 keep the known words,
        so no P2 pilot was written); the profile of the first data symbol
        after the P2 run, from a window filled across it; DOPPLER after the
@@ -343,7 +359,9 @@ quantized with a unit-power data cell at 256.
        phase lost), rho at the end, independent of the model. Channel 1:
        no profile for the first data symbol after its first P2 run,
        profiles for the next two and for the first data symbol after its
-       second P2 run
+       second P2 run. Channel 3: a profile for every good symbol from the
+       second to the 32nd. Channel 2: no profile for the P2 symbol after the
+       enable
      - DR-3, R2-3
    * - length
      - PP2, frames of 16 symbols, 9 symbols. Channel 0: symbols of 853
@@ -360,7 +378,8 @@ quantized with a unit-power data cell at 256.
        and after the first symbol measured behind the move, exactly and at
        least threshold 2, and the first profile after the move; channel 3:
        DELAY and RMS_DELAY of the profile whose load overlaps its next
-       symbol
+       symbol; DOPPLER of channel 0 after the symbol that follows the short
+       one, which is still that of the long symbol
      - DR-4, R2-1, R2-2
    * - spi
      - While one PP2 channel runs (5 symbols): CHIP_ID and CONTROL, all
@@ -376,12 +395,16 @@ quantized with a unit-power data cell at 256.
        TMS, BYPASS for 1111 and for an unused code, an instruction load and
        an IDCODE read through both pause states, then with the clocks
        stopped: six SAMPLE captures with each input pad driven by a distinct
-       6-bit code, and six EXTEST patterns on the remaining cells. Last,
-       test_mode high with scan_en low for 16 core cycles.
+       6-bit code, and six EXTEST patterns on the remaining cells. Then
+       test_mode high with scan_en low for 16 core cycles, and with rst_n
+       high one capture and then ten with core_clk stopped, the carrier
+       pads holding a carrier (see Capture pulses).
      - every input pad sampled by exactly one cell, every output pad driven
        by exactly one other cell, all 57 cells used; in test mode res_clk
-       follows core_clk at the pin; IDCODE and CHIP_ID afterwards
-     - DR-5
+       follows core_clk at the pin; two core tree pulses at res_clk after
+       a shift; FIFO overflow clear after one capture and set after ten;
+       IDCODE and CHIP_ID afterwards
+     - DR-5, R2-5
    * - resets
      - Two PP2 channels sharing the engine. Channel 1 reset in mid-symbol
        (GAIN read while it is held), which drops its frame lock; the engines
@@ -416,6 +439,61 @@ word is coherent only once done is set (Test access, boundary scan and
 memory self-test, section Clock-domain crossings). The check therefore
 holds for the RTL and for netlists simulated without delays, and a
 simulation with delays would have to drop it.
+
+Capture pulses
+--------------
+
+``tap`` checks the capture gates (R2-5) at the pins. The RTL has no chains,
+and the chains of the final netlist must keep their content for the rest of
+the run, so every capture is a shift without a tck edge. tck stops low,
+test_mode stays high, and scan_en rises and falls at least 1 ns from every
+edge of the pad clocks. In test mode res_clk carries the core tree, so the
+two core pulses are timed at the pin against the windows of the plan (Clock
+trees, section Capture gates). The first must rise 16.7 to 25.0 ns after
+the fall of scan_en, the second must end within 37.5 ns, and each must be
+high for half a period, one period after the other.
+
+The carrier tree clocks only the ingress. While the pads hold a carrier, the
+pad register takes it at both pulses and the FIFO takes the pad register's
+carrier at each pulse, so N captures put 2N - 1 carriers into the FIFO and
+the first car_clk edge after test mode one more. The checks are:
+
+* one capture with the pads held for 200 ns: STATUS shows no FIFO overflow,
+  where a tree that passed every edge would have sent 20 carriers;
+* ten captures with core_clk stopped low, so that nothing reads the FIFO:
+  19 carriers for 16 entries, and STATUS shows the overflow.
+
+Every channel is disabled, so the carriers go no further than the FIFO. In
+test mode the register clock gates are open and every channel register loads
+the SPI data word at each core edge, so a chip reset follows.
+
+Self-test in test mode
+----------------------
+
+The wrappers hold BIST_EN low while test_mode is high (R2-6), and in test
+mode mbist_hold holds no unit. ``fading`` starts a second self-test through
+the TAP 1,100 core cycles after channel 0's sixth symbol has parked the
+stream. The profile of that symbol is the engine's third, so it uses
+transform buffer 0, and the self-test would raise BIST_EN while the
+butterfly stages read that buffer. The bench raises test_mode between core
+edges 3 and 4 after the start, after the request has passed its
+synchronizer and before the hold reaches the units on edge 5. It lowers
+test_mode 30 edges after the run has ended. Meanwhile the TAP is in reset,
+and the result bus has no load slot, so no word may leave.
+
+No macro takes the march through its BIST port, so MBIST_STAT must read
+done, fail, all 12 macros in the map and 20,491 cycles. The engine's reads
+and writes go on through the functional ports, so the profile's words and
+channel 0's read-back registers must equal the model's. Because every
+channel register loads the data word of the last SPI frame in test mode,
+the last frames before the symbol write 3 into FT_MARGIN, DEPTH_THR0,
+DEPTH_THR1 and PATH_SHIFT of channel 0, which are the fields that the
+statistics and the steering take from that word. The rest of the
+configuration is lost, and the run ends after the read-back.
+
+With displays added to a copy of the RTL outside the repository, BIST_EN
+rose 1,215 core cycles after the window became ready, and the butterfly
+stages ran from cycle 584 to cycle 2,888.
 
 Cases of the second review round
 --------------------------------
@@ -583,10 +661,12 @@ Not covered here
   (Test access, boundary scan and memory self-test, section Open items).
 * Scan shift, launch-on-capture, pad registration and the electrical checks
   (DR-5, DR-7 to DR-13) are checked by their own simulations and by the
-  sign-off tool. The bench checks only that res_clk follows core_clk in
-  test mode.
-* DVB-T2 16K and 32K, PP6 and PP8, ISDB-T modes 2 and 3, and FIFO overflow
-  are not run, to keep all runs within 40 s. 8K runs in ``patterns`` and
+  sign-off tool. The bench checks that res_clk follows core_clk in test
+  mode and counts the capture pulses, but shifts no chain.
+* DVB-T2 16K and 32K, PP6 and PP8 and ISDB-T modes 2 and 3 are not run, to
+  keep all runs within 40 s. The FIFO overflow is set only by the captures
+  of ``tap`` with core_clk stopped, because at the carrier rate the FIFO
+  never fills. 8K runs in ``patterns`` and
   ``p2``. In ``patterns`` channel 3 changes to 1K after its first signed 8K
   symbol, so no 8K profile is made there. In ``p2`` the 8K still channel
   gives a first path of -1 bin, a timing word of -9 bins, a maximum echo
@@ -598,8 +678,6 @@ Not covered here
 * The SPI window reads of a running channel's CP and SP values are checked
   on their fixed bits only, because the cycle of the access is not known to
   the model.
-* A fill count that reaches 16 (sixteen good symbols of one channel in a
-  row) is not reached. It needs 1.8 ms of simulated time.
 
 Open points of the interface
 ----------------------------
@@ -616,6 +694,15 @@ Open points of the interface
   to the next symbol's gain word. The interface document does not say so.
 * The interface does not say whether a channel reset clears DOPPLER. The
   RTL clears it, and the model now does too.
+* A channel that the host disables through CONTROL keeps its window fill,
+  and the window keeps an SP that the cut symbol has written. If the first
+  symbol that the channel takes after the enable is a data symbol, it
+  completes the row and gives a profile from the window of before the
+  disable, although the channel has lost its frame lock, which the
+  interface counts as not good. A case generated outside the repository
+  gave a timing word for that symbol, and the model agrees with the RTL.
+  ``p2`` meets only the case where that first symbol is a P2 symbol, which
+  gives no profile.
 * The reset values of the RW registers, the release latency of the resets
   other than the self-test's, and the order of the boundary-scan cells are
   not in the interface document. The bench assumes 0, uses the figures above, and decodes the
@@ -626,7 +713,8 @@ Status
 
 All twelve runs pass on the RTL with Verilator 5.046, in run 40's sign-off
 run and in the CI run on commit 7f7ad62 (the design and bench of 2ab4730),
-for 12.4 ms of simulated time. The bench's run time (``rtl_simulation_s``)
+for 12.4 ms of simulated time, and in the bench checks of commit b4341b9,
+for 15.6 ms. The bench's run time (``rtl_simulation_s``)
 is the sum of the times of its twelve runs, so it follows the load of the
 build machine. The limit is 40 s. On commit a49b9b1 the twelve runs pass
 in the CI check (the command of ``make ci-bench`` with ``-j 3``), in 32.3 s,
@@ -793,6 +881,52 @@ with the bench check's Verilator command:
   releases the ingress reset, the symbol is dropped, and ``mbist`` fails
   because channel 1's gain word never arrives.
 
+The cases of mutant round 13 (commits bfd8e59 to b4341b9) bring the runs to
+15.6 ms of simulated time. Two bench checks each way, made one after the
+other (``signoff run signoff/pma_chip.toml --only design,bench -j 6``) on the
+build machine at a load of 7 to 9, gave 21.8 s and 22.2 s for commit 17a1d7e
+and 25.9 s and 26.3 s for commit b4341b9. Run 45's sign-off run measured
+29 s at ``-j 12`` for the bench of 17a1d7e, so we expect about 34 s there for
+the new one. That is within the 40 s, with less room than before.
+
+Most of the increase is in ``p2``, whose channel 3 needs 35 symbols at the
+minimum spacing, 25 more than the other channels of the run. The interface
+lets a channel's symbols come faster, but then a profile may be skipped, and
+the profile of the 32nd good symbol would depend on the engine's load rather
+than on the interface. We kept the spacing and the bench's check of it.
+Runs not listed kept their files, simulated times and figures.
+
+========== ========= ========= ======= ======= ================================
+run        simulated was       time    was     figures
+========== ========= ========= ======= ======= ================================
+tap        73 us     55 us     0.13 s  0.09 s
+fading     1,408 us  1,085 us  2.10 s  1.79 s  MBIST in test mode 20,491
+                                               cycles, all 12 macros failed
+p2         4,316 us  1,461 us  6.81 s  2.75 s  31 profiles of channel 3
+length     1,584 us  1,584 us  2.57 s  2.66 s
+all twelve 15,629 us 12,433 us 25.89 s 21.86 s
+========== ========= ========= ======= ======= ================================
+
+The times are those of the first check of each commit. The new checks were
+seen to fail:
+
+* On the mutated RTL of round 13 (the sign-off tool's ``mutated.v``, with
+  the bench of commit b4341b9, built outside the repository with the mutant
+  check's Verilator command), each on its mutant: ``tap`` on mutant 18
+  (STATUS reads 00000000 after ten captures, overflow expected) and on
+  mutant 98 (STATUS reads 00000010 after one capture), ``fading`` on mutant
+  30 (timing word 0xFF22 where the model gives 0xFFF9) and on mutant 103
+  (failing macros 000011111111), ``length`` on mutant 99 (DOPPLER of channel
+  0 reads 0x00293FFE against 0xFFB73FFC), and ``p2`` on mutant 108 (a timing
+  word 0xFFF7 of channel 2 that the model does not give) and on mutant 15
+  (128 of 130 words, channel 3's 32nd profile missing). The same build
+  with no mutant passes all four runs.
+* A capture gate whose enable leaves out ``passed_q`` (copy outside the
+  repository): ``tap`` fails with 22 core tree pulses.
+* A bench that raised test_mode one core edge late failed the timing check
+  of the self-test in test mode (4 edges after the start). ``p2`` without
+  its WATCHDOG step stops at the bench's 3,000 us.
+
 Gate level
 ----------
 
@@ -803,6 +937,11 @@ starts and from all ones. In run 40 all 12 runs passed on both netlists from
 all four starts, in 17.7 minutes on 12 cores beside the other checks. The
 ``mbist`` run on the final netlist printed ``FIGURE mbist_cycles 20491``
 from every start, the same count as on the RTL.
+
+The bench and run files of commit b4341b9 also ran in the gate-level check
+on run 45's netlists and final database (commit 4b070a3, whose RTL is the
+current one), copied into our build folder. All 12 runs passed on both
+netlists from all four starts, in 732 s on 6 cores.
 
 Before the flow reached a final database, the check ran on the synthesized
 netlist alone. Two such runs, on netlists of commits 87cbb30 and c7b4b4e,
@@ -858,6 +997,10 @@ round RTL          bench                                         all (26)   cont
 11    e1c7f77      accesses at the end of the self-test in       26 of 30   14 of 20
                    ``mbist``
 12    565d470      as round 11                                   26 of 30   14 of 20
+13    b4341b9      captures in ``tap``, self-test in test mode   29 of 30   18 of 20
+                   in ``fading``, DOPPLER after the short
+                   symbol in ``length``, channel 3's row and
+                   channel 2's disable in ``p2``
 ===== ============ ============================================= ========== ==========
 
 Since round 8 both bars are met. In rounds 9 to 11 neither has a mutant to
@@ -884,6 +1027,101 @@ survivors.
 Round 12 is the CI command on commit 565d470 (the RTL of d7ef395 with the SP
 amplitude of a CP on the SP grid). It left the survivors of round 11 under
 the same numbers, and runs 43 and 44 gave the same counts.
+
+Round 13 (``signoff run signoff/pma_chip.toml --only mutants --out
+build/so_mut13 -j 6``) ran on commit b4341b9, whose RTL is that of 565d470,
+and drew the 50 mutants of round 12 under the same numbers. It catches 29 of
+30 and 18 of 20 in control. The seven survivors of round 12 that it catches
+are answered by these checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 22 30
+
+   * - mutant
+     - change
+     - run
+     - check that fails
+   * - 15
+     - ``sp_window.sv:84``, fill count of channel 3 not held at 16
+     - ``p2``
+     - the profile of the 32nd good symbol in a row, which the wrapped
+       count does not give
+   * - 18
+     - ``capture_pulse.sv:35``, ``armed`` stuck at 0 in the carrier gate's
+       enable, so no pulse after a shift
+     - ``tap``
+     - FIFO overflow after ten captures with core_clk stopped
+   * - 30
+     - ``sram_tp256x32.sv:49``, BIST_EN of port A of ``u_tb_mem[0]`` bank
+       1 not held low in test mode
+     - ``fading``
+     - the words of the profile made during the self-test in test mode,
+       whose reads of buffer 0 return march data
+   * - 98
+     - ``capture_pulse.sv:44``, the carrier gate's test enable stuck at 1,
+       so the gate never closes
+     - ``tap``
+     - no FIFO overflow after one capture with the pads held for 200 ns
+   * - 99
+     - ``doppler_est.sv:113``, ``s2_ok`` stuck at 1, so a symbol that ends
+       early is measured
+     - ``length``
+     - DOPPLER of channel 0 after the symbol that follows its short one
+   * - 103
+     - ``mbist_march.sv:56``, ``!active`` inverted in the two-port march's
+       start, so that march never runs
+     - ``fading``
+     - the four two-port banks in the failure map of the self-test in test
+       mode
+   * - 108
+     - ``sp_window.sv:82``, channel 2 takes a P2 symbol as good
+     - ``p2``
+     - no profile for the P2 symbol that channel 2 takes first after the
+       host enables it again
+
+Mutant 108 needs an SP that the window has seen and no symbol end has taken
+when a P2 symbol ends with the right length. A DVB-T2 channel writes SPs only
+in signed symbols outside the frame's P2 positions, and an ISDB-T channel
+never reports P2, so only a channel that the host disables in mid-symbol
+leaves such an SP behind (see Open points of the interface).
+
+These survive round 13:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - mutant
+     - change
+     - why no run catches it
+   * - 9
+     - ``cp_fetch.sv:91``, ``held`` of channel 1 not cleared while the
+       channel is idle
+     - As in round 8. The channel then reads one CP entry ahead of its
+       first car_sym instead of two, and the restart at that car_sym
+       discards both. The memory is not written meanwhile, so an SPI read
+       of the window returns the same word, at most a cycle earlier within
+       its frame. No pin shows it. Reasoned, not proved.
+   * - 92
+     - ``mbist_march.sv:38``, ``!write_phase`` inverted in the two-port
+       march's ``last``
+     - ``last`` never rises, because element 5 has no write phase, so the
+       march of port B never runs and that of port A runs once per
+       background. The count stays 20,491, and a fault-free bank passes.
+       In test mode the reads of port A fail every bank as before. Only a
+       fault that port B alone reads shows it. The bench may not reach
+       inside the design to place one (a rule of the sign-off tool), the
+       RTL's assertion ``groups_in_step`` is not part of a mutant run, and
+       no pin corrupts port B alone: scan_en gates the enables of every
+       wrapper at once, and on the final netlist it would also shift the
+       chains.
+   * - 105
+     - ``dp_engine.sv:812``, peak taken at every bin instead of bin 256
+     - Bin 256 is the first bin of the readout. The peak is cleared only in
+       the last butterfly stage of the next profile, which comes at least
+       512 + 8 x 256 cycles after the hand-over, while the readout takes 515
+       cycles, so every bin loads the same peak. Reasoned, not proved.
 
 Round 8 added this check for a survivor of round 7:
 
@@ -1034,11 +1272,21 @@ round bench                                                 lines           bran
                                                             2,391)          1,239)
 5     round 11 of the mutants, three exclusions             99.2% (2,376 of 99.0% (1,231 of
                                                             2,396)          1,243)
+6     round 13 of the mutants, three exclusions             99.4% (2,381 of 99.4% (1,235 of
+                                                            2,396)          1,243)
 ===== ===================================================== =============== ===============
 
 Round 5 leaves twelve points: the ten of run 40's list below, and the 16K
 and 32K arms of the PRBS start that commit d7ef395 added to
 ``pilot_extract``, which no run reaches because none uses those sizes.
+
+Round 6 (``signoff run signoff/pma_chip.toml --only coverage --out
+build/so_cov13 -j 6`` on commit b4341b9) leaves eight. The captures of
+``tap`` reach the clear of the capture gate's flops
+(``capture_pulse.sv:26``) and the FIFO overflow (``car_ingress.sv:97``), and
+channel 3 of ``p2`` reaches the fill count held at 16 (``sp_window.sv:84``)
+and rho of a measurement whose CP power is zero (``doppler_est.sv:477``),
+since it has no CPs. The other eight points of round 5 remain.
 
 The new cases reach the saturation of the AGC gain word, rho of a channel
 with no CPs, a profile with no path, every pause state of the TAP and the

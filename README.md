@@ -76,6 +76,14 @@ Closed:
   compare every result word with the whole-chip model, all passing on the
   RTL and on both netlists from random and all-ones starts, with coverage
   and mutants run by the sign-off tool in CI.
+- Mutant round 13 on commit b4341b9: 29 of 30 caught and 18 of 20 in
+  control (26 and 14 before). New checks answer seven survivors: the
+  capture pulses of both trees in `tap`, a self-test in test mode during a
+  profile in `fading`, DOPPLER after a short symbol in `length`, and in
+  `p2` a row of 32 good symbols and a P2 symbol after a channel is enabled
+  again. Coverage on the same commit is 99.4% of lines and 99.4% of
+  branches, and the gate-level check passes the new runs on run 45's
+  netlists (verification notes, sections Mutants, Coverage and Gate level).
 - Sign-off: SIGNOFF PASS in every mode at every corner (setup, hold,
   slopes and loads, clock slope, port budgets, DRC, LVS, antennas, density
   fill, power and IR drop) with every own check passing: run 41, a clean
@@ -128,6 +136,21 @@ Open (`signoff/pending` is empty):
   its time follows the machine's load (50.7 s in run 33, at a load of about
   14 on 15 cores). Driving the carriers at the clock edge saved about 5%;
   most of the rest is the design's own cost per time step in the simulator.
+  The cases of mutant round 13 add 3.2 ms of simulated time: bench checks
+  at `-j 6` took 25.9 s and 26.3 s on commit b4341b9 against 21.8 s and
+  22.2 s on 17a1d7e, one after the other. No sign-off run has timed the
+  new bench yet, and we expect about 34 s at `-j 12`.
+- Three mutants of round 13 survive, each with its reason in the
+  verification notes: one CP entry fewer read ahead of an idle channel's
+  first car_sym (9), a two-port march that skips port B (92), which only a
+  fault placed inside the design would show, and the profile peak loaded at
+  every readout bin (105).
+- A channel that the host disables in mid-symbol keeps its window, and if
+  the first symbol that it takes after the enable is a data symbol, that
+  symbol gives a profile from the old window although the channel has lost
+  its frame lock. The RTL and the model agree, and the interface says
+  nothing of a disable (verification notes, section Open points of the
+  interface).
 - Run 45 (commit 4b070a3) signs off the current RTL; its record is short
   and its figures are not yet in the table. Run 44 (commit 9028d71) gave SIGNOFF
   PASS and passes every own check but the stricter antenna check, which
@@ -154,8 +177,9 @@ Open (`signoff/pending` is empty):
   global route in the same session failed with GRT-0171; run 42's rerun
   routed with no violation. The fault is the router's, and the retry is a
   workaround.
-- DVB-T2 16K and 32K, PP6 and PP8, ISDB-T modes 2 and 3 and FIFO overflow
-  are not run in the bench, to keep all runs within 40 s. The pilot unit
+- DVB-T2 16K and 32K, PP6 and PP8 and ISDB-T modes 2 and 3 are not run in
+  the bench, to keep all runs within 40 s. The FIFO overflow is reached only
+  by captures in test mode with core_clk stopped. The pilot unit
   testbench runs 16K, 32K, PP6, PP7 and ISDB-T modes 2 and 3 in its set
   `wide`, which checks the 16K and 32K starts of the reference sequence
   against the model. PP4 runs in no set.
