@@ -126,6 +126,8 @@ class ChipModel:
             config = self.configs[chan]
             mode = self._field(chan, 0x00)
             config.enable = (control >> chan) & 1
+            if not config.enable:
+                self.window.reset(chan)
             config.std = mode & 1
             config.fft = (mode >> 1) & 7
             config.pp = (mode >> 4) & 7

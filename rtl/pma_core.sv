@@ -277,11 +277,16 @@ module pma_core
   logic [35:0]  spw_addr;
   logic [127:0] spw_wdata;
   logic [3:0]   win_ready;
+  logic [3:0]   window_rst_n;
+
+  // A disabled channel drops its frame lock in pilot_extract, so its window
+  // row must start again too, or an SP of the cut symbol completes it.
+  assign window_rst_n = rst_chan_n & cfg_enable;
 
   sp_window u_sp_window (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
-    .chan_rst_n    (rst_chan_n),
+    .chan_rst_n    (window_rst_n),
     .cfg_std       (cfg_std),
     .cfg_pp        (cfg_pp),
     .sp_valid      (sp_valid),
