@@ -74,6 +74,14 @@ Carriers past the count are dropped until the next car_sym.
 After a reset of the chip, of the ingress or of the channel, the channel
 drops all carriers until its first car_sym.
 
+A channel whose enable bit in CONTROL is 0 takes no carriers. Clearing the
+bit drops the channel's frame lock and starts its window row again, and a
+symbol cut by it gives no words. Once the bit is set again the channel
+drops carriers until its first car_sym, and it gives a profile only after it
+has found the frame start again and seen Dy good data symbols in a row. The
+enable bit clears neither the channel's registers and memories nor its AGC
+loop and DOPPLER.
+
 The front end applies the chip's timing words as follows. It moves a
 channel's FFT window only between two symbols, by exactly the value of a
 nonzero timing word (in profile bins), and it makes the move at the
