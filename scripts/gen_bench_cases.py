@@ -54,10 +54,10 @@ MBIST_TRANSFORM_WAIT = 1100
 MBIST_STEPS_TEST_MODE = 0xB     # start, poll until done, test mode through the run
 TEST_MODE_WORD = 3              # data of the last SPI frame before test mode
 
-# p2: good symbols in a row on channel 3, and the carriers of channel 2's
-# data symbol before the host disables the channel
+# p2: good symbols in a row on channel 3, and the carriers of a data symbol
+# before the host disables the channel, by channel (8K on 2, 1K on 1)
 ROW_GOOD = 32
-DISABLE_AFTER = 2000
+DISABLE_AFTER = {2: 2000, 1: 300}
 
 # Leaves out the cases that fail as listed in signoff/pending, for a mutant
 # run, which needs every run to pass. The bench files are never written this
@@ -731,6 +731,12 @@ def run_p2():
     # it takes is a P2 symbol of the right length, while its window holds a
     # complete row and an SP that no symbol end has taken. A P2 symbol is no
     # data symbol and must give no profile.
+    #
+    # Channel 1 once more, in the same state: the host disables it after the
+    # first SPs of its third frame's second data symbol and enables it again
+    # before the third, which is then the first symbol it takes. That symbol
+    # is a data symbol of the right length and has its grid phase, but the
+    # channel has no frame lock, so it must give no profile either.
     run = Run("p2")
     mode = channel.Mode(0, 3, 1)
     short_mode = channel.Mode(0, 0, 1)
@@ -790,11 +796,11 @@ def run_p2():
 
     # channel 2 off in mid-symbol; the front end goes on with its frame
     carriers = source.next()
-    step([(2, carriers[:DISABLE_AFTER])])
+    step([(2, carriers[:DISABLE_AFTER[2]])])
     run.pause()
     enable(run, 0xA)
     run.resume()
-    run.symbols([(2, carriers[DISABLE_AFTER:])], first=False)
+    run.symbols([(2, carriers[DISABLE_AFTER[2]:])], first=False)
     source.next()
     step([])
     run.pause()
@@ -802,6 +808,21 @@ def run_p2():
     run.resume()
     assert source.p2(), "channel 2 does not start again with a P2 symbol"
     step([(2, source.next())])
+
+    # channel 1 off in mid-symbol, on again before a data symbol
+    carriers = other.next()
+    step([(1, carriers[:DISABLE_AFTER[1]])])
+    assert run.model.window.sp_seen[1] and run.model.window.fill[1] >= short_mode.dy, \
+        "channel 1 is disabled without a complete row and an SP of the cut symbol"
+    run.pause()
+    enable(run, 0xC)
+    run.resume()
+    run.symbols([(1, carriers[DISABLE_AFTER[1]:])], first=False)
+    run.pause()
+    enable(run, 0xE)
+    run.resume()
+    assert not other.p2(), "channel 1 does not start again with a data symbol"
+    step([(1, other.next())])
     while sent < row_symbols:
         step([])
     # the drain waits for the rest of channel 3's row, about 2.6 ms
@@ -809,6 +830,8 @@ def run_p2():
     run.read(0x0003, 0x00000F1F)
     profiles = [word[3] for word in run.model.words if word[0] == 2 and word[1] == chain.KIND_TIMING]
     assert profiles == [length - 1, length + 2, length + 3], f"channel 2 gives profiles for symbols {profiles}"
+    profiles = [word[3] for word in run.model.words if word[0] == 1 and word[1] == chain.KIND_TIMING]
+    assert profiles == [short + 2, short + 3, 2 * short + 1], f"channel 1 gives profiles for symbols {profiles}"
     profiles = [word[3] for word in run.model.words if word[0] == 3 and word[1] == chain.KIND_TIMING]
     assert profiles == list(range(row_symbols - ROW_GOOD + 1, row_symbols)), \
         f"channel 3 gives profiles for symbols {profiles}"
