@@ -347,11 +347,15 @@ quantized with a unit-power data cell at 256.
        P2 run and after the second data symbol. Channel 1 runs alongside
        with 1K PP2 in frames of 1 P2 symbol and 3 data symbols, 10 symbols.
        Channel 3 runs 1K PP2 without CPs in one frame of 40 symbols: its P2
-       symbol, the lock and unsigned symbols and 32 good symbols in a row,
-       35 symbols alongside the others and then alone. After the case above
-       the host disables channel 2 after 2,000 carriers of its next data
-       symbol and enables it again before the next frame, whose first P2
-       symbol is then the first that the channel takes.
+       symbol, the lock symbol, the unsigned symbol and 32 good symbols in
+       a row, 35 symbols alongside the others and then alone. After the
+       case above the host disables channel 2 after 2,000 carriers of its
+       next data symbol and enables it again before the next frame, whose
+       first P2 symbol is then the first that the channel takes. Next the
+       host disables channel 1, whose window holds a complete row, after
+       300 carriers of its symbol 10 (the second data symbol of its third
+       frame) and enables it again before symbol 11, a data symbol, which
+       is then the first that the channel takes.
      - SP slots 0 to 3 after the P2 run (slots 1 to 3 keep the known words,
        so no P2 pilot was written); the profile of the first data symbol
        after the P2 run, from a window filled across it; DOPPLER after the
@@ -361,7 +365,8 @@ quantized with a unit-power data cell at 256.
        profiles for the next two and for the first data symbol after its
        second P2 run. Channel 3: a profile for every good symbol from the
        second to the 32nd. Channel 2: no profile for the P2 symbol after the
-       enable
+       enable. Channel 1: a gain word and no profile for the data symbol
+       after the enable
      - DR-3, R2-3
    * - length
      - PP2, frames of 16 symbols, 9 symbols. Channel 0: symbols of 853
@@ -694,15 +699,18 @@ Open points of the interface
   to the next symbol's gain word. The interface document does not say so.
 * The interface does not say whether a channel reset clears DOPPLER. The
   RTL clears it, and the model now does too.
-* A channel that the host disables through CONTROL keeps its window fill,
-  and the window keeps an SP that the cut symbol has written. If the first
-  symbol that the channel takes after the enable is a data symbol, it
-  completes the row and gives a profile from the window of before the
-  disable, although the channel has lost its frame lock, which the
-  interface counts as not good. A case generated outside the repository
-  gave a timing word for that symbol, and the model agrees with the RTL.
-  ``p2`` meets only the case where that first symbol is a P2 symbol, which
-  gives no profile.
+* A channel that the host disables through CONTROL loses its frame lock,
+  and since commit 11e9b96 its window row starts again too, in the RTL and
+  the model. ``p2`` checks this on channel 1: the channel is disabled with
+  a complete row and an SP of the cut symbol in its window, and the first
+  symbol after the enable is a data symbol, which must give a gain word
+  and no timing or depth word. With ``pma_core.sv`` from before that
+  commit, in a copy outside the repository, the run fails with
+  ``unexpected result word chan 1 kind 1 data fff4`` and on the depth word
+  after it (fffc). The drain counts those two words among the words it
+  waits for, so it ends before channel 3's last profile, which that run
+  also reports as missing. ``p2`` also checks the case where the first
+  symbol after the enable is a P2 symbol (channel 2).
 * The reset values of the RW registers, the release latency of the resets
   other than the self-test's, and the order of the boundary-scan cells are
   not in the interface document. The bench assumes 0, uses the figures above, and decodes the
@@ -927,6 +935,31 @@ seen to fail:
   of the self-test in test mode (4 edges after the start). ``p2`` without
   its WATCHDOG step stops at the bench's 3,000 us.
 
+The case on channel 1 in ``p2`` (commit 5b04c80) adds two 1K symbols (1,706
+carriers) and two SPI frames made while the stream is parked. Its symbols
+fall inside the spacing of channel 3's row, so the run's simulated time stays
+at 4,316 us, and the run now fills 121,947 of the bench's 131,072 carrier
+entries. Bench checks (``signoff run signoff/pma_chip.toml --only bench -j
+4``) on the build machine at a load of about 4 gave these times:
+
+======= ====== =================================
+commit  ``p2`` all twelve (``rtl_simulation_s``)
+======= ====== =================================
+11e9b96 7.58 s 27.9 s
+5b04c80 7.45 s 28.3 s
+======= ====== =================================
+
+Two passes of ``p2`` alone on the bench build of 5b04c80, one after the
+other, took 7.33 s and 6.65 s with the run files of 11e9b96 and 7.45 s and
+6.97 s with the new ones.
+
+The generator's checks of the new case were seen to fail on altered copies
+of the generator outside the repository: a disable and enable of channel 1
+just before the case (no complete row when the channel is disabled), and a
+source symbol skipped so that the first symbol after the enable is a P2
+symbol. With ``model/chain.py`` from before commit 11e9b96 the generator
+stops because channel 1 gives profiles for symbols 6, 7, 9 and 11.
+
 Gate level
 ----------
 
@@ -939,9 +972,11 @@ all four starts, in 17.7 minutes on 12 cores beside the other checks. The
 from every start, the same count as on the RTL.
 
 The bench and run files of commit b4341b9 also ran in the gate-level check
-on run 45's netlists and final database (commit 4b070a3, whose RTL is the
-current one), copied into our build folder. All 12 runs passed on both
-netlists from all four starts, in 732 s on 6 cores.
+on run 45's netlists and final database (commit 4b070a3, whose RTL is the one
+before 11e9b96), copied into our build folder. All 12 runs passed on both
+netlists from all four starts, in 732 s on 6 cores. No netlist of the RTL of
+commit 11e9b96 has been made, so the gate-level check has not run the bench
+of commit 5b04c80.
 
 Before the flow reached a final database, the check ran on the synthesized
 netlist alone. Two such runs, on netlists of commits 87cbb30 and c7b4b4e,
@@ -1001,6 +1036,7 @@ round RTL          bench                                         all (26)   cont
                    in ``fading``, DOPPLER after the short
                    symbol in ``length``, channel 3's row and
                    channel 2's disable in ``p2``
+14    5b04c80      channel 1's disable in ``p2``                 29 of 30   17 of 20
 ===== ============ ============================================= ========== ==========
 
 Since round 8 both bars are met. In rounds 9 to 11 neither has a mutant to
@@ -1084,7 +1120,9 @@ Mutant 108 needs an SP that the window has seen and no symbol end has taken
 when a P2 symbol ends with the right length. A DVB-T2 channel writes SPs only
 in signed symbols outside the frame's P2 positions, and an ISDB-T channel
 never reports P2, so only a channel that the host disables in mid-symbol
-leaves such an SP behind (see Open points of the interface).
+leaves such an SP behind (see Open points of the interface). Commit 11e9b96
+clears the window of a disabled channel as well, and mutant 108 survives
+round 14 (see below).
 
 These survive round 13:
 
@@ -1122,6 +1160,29 @@ These survive round 13:
        the last butterfly stage of the next profile, which comes at least
        512 + 8 x 256 cycles after the hand-over, while the readout takes 515
        cycles, so every bin loads the same peak. Reasoned, not proved.
+
+Round 14 (``signoff run signoff/pma_chip.toml --only mutants --out
+build/so_mut -j 4``) ran on commit 5b04c80, whose RTL is that of 11e9b96,
+and drew the 50 mutants of round 13 under the same numbers. It catches 29 of
+30 and 17 of 20 in control. Against round 13 only one verdict changes:
+mutant 108 (``sp_window.sv:82``, channel 2 takes a P2 symbol as good)
+survives again, beside 9, 92 and 105. Commit 11e9b96 holds the window of a disabled channel in
+reset, so the P2 symbol that channel 2 of ``p2`` takes after the enable
+finds no SP left from the cut symbol. We found no other way to that state:
+
+* A locked DVB-T2 channel writes SPs only in signed symbols outside the
+  frame's P2 positions, and the P2 flag of its symbol end is the one fixed
+  at the symbol's start.
+* An unlocked DVB-T2 channel writes no SPs, and an ISDB-T channel never
+  reports P2.
+* Every symbol end clears the SP flag, and so do a channel reset, a disable
+  and the self-test.
+
+Only a change of MODE from ISDB-T to DVB-T2 in mid-symbol, without a channel
+reset, could leave the flag set at a P2 end. The interface does not define
+that, and we wrote no case for it. Reasoned, not proved. The new case on
+channel 1 answers the fault that 11e9b96 fixed, which no mutant of the draw
+makes.
 
 Round 8 added this check for a survivor of round 7:
 
@@ -1274,6 +1335,8 @@ round bench                                                 lines           bran
                                                             2,396)          1,243)
 6     round 13 of the mutants, three exclusions             99.4% (2,381 of 99.4% (1,235 of
                                                             2,396)          1,243)
+7     round 14 of the mutants, three exclusions             99.4% (2,381 of 99.4% (1,235 of
+                                                            2,396)          1,243)
 ===== ===================================================== =============== ===============
 
 Round 5 leaves twelve points: the ten of run 40's list below, and the 16K
@@ -1287,6 +1350,9 @@ build/so_cov13 -j 6`` on commit b4341b9) leaves eight. The captures of
 channel 3 of ``p2`` reaches the fill count held at 16 (``sp_window.sv:84``)
 and rho of a measurement whose CP power is zero (``doppler_est.sv:477``),
 since it has no CPs. The other eight points of round 5 remain.
+
+Round 7 (``signoff run signoff/pma_chip.toml --only coverage --out
+build/so_cov -j 4`` on commit 5b04c80) leaves the same eight points.
 
 The new cases reach the saturation of the AGC gain word, rho of a channel
 with no CPs, a profile with no path, every pause state of the TAP and the
