@@ -12,10 +12,12 @@ blocks does not apply: sign-off times the whole die at once.
 ![final layout, run 44](runs/44_tck_grid/layout.png)
 
 Run 45 ran `make signoff` from an empty `build/` of commit 4b070a3, which
-holds the current RTL and flow, and gave **SIGNOFF PASS** (28 checks passed)
-with **every one of our own checks passing**, the stricter antenna check
-among them, so the current design is **signed off** by the project's rule
-(runs/45_antenna_diodes.rst, written briefly at the end of the session). The
+holds the current flow and the RTL before commit 11e9b96, and gave **SIGNOFF
+PASS** (28 checks passed) with **every one of our own checks passing**, the
+stricter antenna check among them, so that design is **signed off** by the
+project's rule (runs/45_antenna_diodes.rst, written briefly at the end of
+the session). Commit 11e9b96 has since changed `pma_core` (a disabled
+channel starts its window row again), and no flow run has taken it. The
 table below gives run 44 (commit 9028d71), whose only miss was one gate at
 an antenna ratio of 200.5, which the diodes of commit 565d470 now prevent.
 
@@ -84,11 +86,16 @@ Closed:
   again. Coverage on the same commit is 99.4% of lines and 99.4% of
   branches, and the gate-level check passes the new runs on run 45's
   netlists (verification notes, sections Mutants, Coverage and Gate level).
+- A channel that the host disables through CONTROL starts its window row
+  again (commit 11e9b96), so the first data symbol after the enable, taken
+  without frame lock, gives no profile. Bench run `p2` checks it on channel
+  1 and fails on the RTL from before that commit (verification notes,
+  section Open points of the interface).
 - Sign-off: SIGNOFF PASS in every mode at every corner (setup, hold,
   slopes and loads, clock slope, port budgets, DRC, LVS, antennas, density
   fill, power and IR drop) with every own check passing: run 41, a clean
-  rebuild of run 40 with the flow and RTL of 2ab4730. On the current RTL,
-  runs 43 and 44 give SIGNOFF PASS from clean checkouts, with the own
+  rebuild of run 40 with the flow and RTL of 2ab4730. On the RTL before
+  11e9b96, runs 43 and 44 give SIGNOFF PASS from clean checkouts, with the own
   checks as listed under Open.
 - Clock insertion and skew in every domain at every corner: the tree is
   balanced on Metal4's clock wire values, the builder's drivers of register
@@ -140,19 +147,18 @@ Open (`signoff/pending` is empty):
   at `-j 6` took 25.9 s and 26.3 s on commit b4341b9 against 21.8 s and
   22.2 s on 17a1d7e, one after the other. No sign-off run has timed the
   new bench yet, and we expect about 34 s at `-j 12`.
-- Three mutants of round 13 survive, each with its reason in the
-  verification notes: one CP entry fewer read ahead of an idle channel's
-  first car_sym (9), a two-port march that skips port B (92), which only a
-  fault placed inside the design would show, and the profile peak loaded at
-  every readout bin (105).
-- A channel that the host disables in mid-symbol keeps its window, and if
-  the first symbol that it takes after the enable is a data symbol, that
-  symbol gives a profile from the old window although the channel has lost
-  its frame lock. The RTL and the model agree, and the interface says
-  nothing of a disable (verification notes, section Open points of the
-  interface).
-- Run 45 (commit 4b070a3) signs off the current RTL; its record is short
-  and its figures are not yet in the table. Run 44 (commit 9028d71) gave SIGNOFF
+- Four mutants of round 14 (commit 5b04c80) survive, each with its reason
+  in the verification notes: one CP entry fewer read ahead of an idle
+  channel's first car_sym (9), a two-port march that skips port B (92),
+  which only a fault placed inside the design would show, the profile peak
+  loaded at every readout bin (105), and a window of channel 2 that takes a
+  P2 symbol as good (108). Since commit 11e9b96 clears the window of a
+  disabled channel, we know of no defined input that reaches mutant 108.
+  Round 14 catches 29 of 30 and 17 of 20 in control, and coverage on the
+  same commit is 99.4% of lines and 99.4% of branches.
+- Run 45 (commit 4b070a3) signs off the RTL before 11e9b96. Its record is
+  short and its figures are not yet in the table, and no flow, gate-level
+  or sign-off run has taken the RTL of 11e9b96. Run 44 (commit 9028d71) gave SIGNOFF
   PASS and passes every own check but the stricter antenna check, which
   flags the A input of `_74112_` at 200.5 on Metal3 (check_antennas reads
   199.87, so the router's repair never sees it). The same gate failed in
