@@ -974,9 +974,10 @@ from every start, the same count as on the RTL.
 The bench and run files of commit b4341b9 also ran in the gate-level check
 on run 45's netlists and final database (commit 4b070a3, whose RTL is the one
 before 11e9b96), copied into our build folder. All 12 runs passed on both
-netlists from all four starts, in 732 s on 6 cores. No netlist of the RTL of
-commit 11e9b96 has been made, so the gate-level check has not run the bench
-of commit 5b04c80.
+netlists from all four starts, in 732 s on 6 cores. In run 47 (RTL of
+commit bcb51e6, which holds 11e9b96, and the bench of commit 9c6e3ac) all 12
+runs passed on both netlists from all four starts, in 994 s on 12 cores
+beside the other checks.
 
 Before the flow reached a final database, the check ran on the synthesized
 netlist alone. Two such runs, on netlists of commits 87cbb30 and c7b4b4e,
@@ -1183,6 +1184,9 @@ reset, could leave the flag set at a P2 end. The interface does not define
 that, and we wrote no case for it. Reasoned, not proved. The new case on
 channel 1 answers the fault that 11e9b96 fixed, which no mutant of the draw
 makes.
+
+Run 47 (the bench of commit 9c6e3ac) drew the same 50 mutants and gave the
+counts and survivors of round 14.
 
 Round 8 added this check for a survivor of round 7:
 
