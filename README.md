@@ -23,7 +23,8 @@ Since run 45 the RTL has changed in one place: a channel disabled through
 CONTROL starts its window row again (commit 11e9b96), which the bench run
 `p2` now checks. Our IR check takes the scan-shift load from a VCD of the
 scan shift simulation of the final netlist instead of a vectorless
-estimate, and the bench gained checks that catch seven more mutants.
+estimate, and the bench gained checks that raise the caught mutants from
+26 of 30 and 14 of 20 in control to 29 of 30 and 17 of 20.
 
 ## Targets and measured results
 
