@@ -10,7 +10,7 @@ the boundary-scan register, whose cells sit next to their pads all round the
 ring. The result clock is the divider flop in ``clk_rst``, behind the result
 mux, and serves the 23 result registers next to the result pads.
 
-.. list-table:: Clock domains, clock pins of run 40
+.. list-table:: Clock domains, clock pins of run 47
    :header-rows: 1
 
    * - domain
@@ -328,12 +328,12 @@ latest result register comes at 3.43 ns.
 Measured
 --------
 
-On the final database of run 40, ``scripts/check_clocks.py`` reads the slow
+On the final database of run 47, ``scripts/check_clocks.py`` reads the slow
 and fast corners from the extraction of the last ECO round and the typical
 corner from the final extraction. Every domain is within its limits at every
 corner.
 
-.. list-table:: Insertion and skew, ns, run 40
+.. list-table:: Insertion and skew, ns, run 47
    :header-rows: 1
 
    * - domain
@@ -341,21 +341,21 @@ corner.
      - typical
      - fast
    * - core_clk
-     - 3.314 / 0.552
-     - 2.120 / 0.343
-     - 1.482 / 0.265
+     - 3.062 / 0.503
+     - 1.981 / 0.337
+     - 1.379 / 0.259
    * - car_clk
-     - 2.554 / 0.379
-     - 1.651 / 0.249
-     - 1.126 / 0.166
+     - 2.511 / 0.358
+     - 1.627 / 0.241
+     - 1.111 / 0.163
    * - tck
-     - 3.131 / 0.445
-     - 2.051 / 0.296
-     - 1.452 / 0.233
+     - 3.411 / 0.426
+     - 2.219 / 0.270
+     - 1.546 / 0.205
    * - res_clk_div
-     - 3.104 / 0.104
-     - 1.997 / 0.081
-     - 1.363 / 0.065
+     - 3.124 / 0.137
+     - 2.019 / 0.107
+     - 1.385 / 0.088
 
 The tables below give the same check on the databases of run 18 (tree
 built by ``5_cts.tcl`` on the placed database that the flow wrote at 10:27 on
@@ -506,33 +506,43 @@ taken without the gates.
 Open
 ----
 
-Run 40 passes every domain at every corner in ``scripts/check_clocks.py``
+Run 47 passes every domain at every corner in ``scripts/check_clocks.py``
 and in sign-off. The open items of run 18 (the tck skew, the res_clk_div
 insertion, the SRAM input hold, and capture gates that had not yet been
 through the tree stage) are closed. These margins remain thin:
 
-* core_clk skew is 0.552 ns against 0.6 ns, and its insertion 3.314 ns
-  against 3.5 ns (slow corner, run 40). The latest registers are the segment
-  seeds (``cfg_seg_seed``) behind one SPI clock gate, which the tree stage
-  gave a fourth balance buffer. The last ECO round answers by delaying the
-  early core flops (Trim after routing) rather than by making that branch
-  earlier. A tree stage that balanced the gate on a better estimate would
+* core_clk skew is 0.503 ns against 0.6 ns, and its insertion 3.062 ns
+  against 3.5 ns (slow corner, run 47), where the latest register is
+  ``cfg_ft_margin[34]``. In run 40 they were 0.552 and 3.314 ns, and the
+  latest registers were the segment seeds (``cfg_seg_seed``) behind one SPI
+  clock gate, which the tree stage gave a fourth balance buffer. The last
+  ECO round answers by delaying the early core flops (Trim after routing)
+  rather than by making that branch earlier. In run 47 it found no early
+  core flop. A tree stage that balanced the gate on a better estimate would
   need fewer of these buffers.
-* The tck port registers in shift are 1.122 ns from their mean against
-  1.2 ns (slow corner, sign-off, run 40). The earliest is
-  ``u_core.u_bsr.chain[34]``, the boundary-scan capture flop of scan input
-  car_re[0], on tck's own tree at 2.534 ns, against a mean of 3.656 ns over
-  the 17 port registers, most of which take tck through the test clock muxes
-  on the core, carrier and result trees. In run 35 the second ECO round put
+* The tck port registers in shift are 0.735 ns from their mean against
+  1.2 ns (slow corner, sign-off, run 47). The earliest is the input register
+  of car_re[3] (``u_core.u_car_ingress.pin_word_q[15]``) on the carrier tree
+  at 2.778 ns, against a mean of 3.513 ns over the 17 port registers, most
+  of which take tck through the test clock muxes on the core, carrier and
+  result trees. In run 40 the spread was 1.122 ns. Its earliest register
+  was ``u_core.u_bsr.chain[34]``, the boundary-scan capture flop of scan
+  input car_re[0], on tck's own tree at 2.534 ns, against a mean of
+  3.656 ns. In run 35 the second ECO round put
   two trim buffers ahead of that leaf (``clkbuf_trim_2_7`` and
   ``clkbuf_trim_2_8``), and sign-off read chain[34] at 2.713 ns and the
   earliest register, chain[37], at 2.647 ns. In runs 37 and 40 the trim
   delayed no tck leaf. It measures a leaf against the latest register of
   tck's own tree, not against the port registers in shift, so it does not
   see this spread. In run 40 chain[34] came 0.18 ns earlier than in run 35.
-* Hold closes at +0.018 ns at the fast corner (sign-off, func mode, run 40).
-  The nearest register paths are the SRAM data inputs, which the last ECO
-  round repairs to 0.05 ns on its own extraction. The worst of them is
-  ``cp_wdata[81]`` to A_DIN[17] of ``u_cp_mem[2]`` at +0.041 ns.
+* Hold closes at +0.046 ns at the fast corner in func mode (sign-off,
+  run 47), between the two stages of bit 19 of the TAP status synchronizer
+  (``u_jtag_tap.u_sync_status``). In shift it closes at +0.041 ns (fast
+  corner, run 47), from the carrier FIFO's write pointer into its
+  synchronizer (``u_car_ingress.u_write_sync``, bit 2). In run 40 func mode
+  closed at +0.018 ns, and the nearest register paths were the SRAM data
+  inputs, which the last ECO round repairs to 0.05 ns on its own
+  extraction. The worst of them was ``cp_wdata[81]`` to A_DIN[17] of
+  ``u_cp_mem[2]`` at +0.041 ns.
 * The result trunk takes its path from the two banks of ``u_tb_mem[1]`` and
   must follow them if the macros move.
