@@ -45,10 +45,10 @@ ECO cells and antenna diodes included, fill cells left out). Run 22 gave
      -
 
 The flow builds a die of 2,800 um, whose core of 2,119.68 x 2,116.80 um
-(4.487 mm2) the final cells fill to 53.0% (run 24), within the 4 points that
+(4.487 mm2) the final cells fill to 53.49% (run 47), within the 4 points that
 the floorplan allows. Growth from synthesis to the final database was 42% of
-the synthesized area: 15% for scan, the rest for the trees, repair, hold and
-the ECO.
+the synthesized area (runs 20 and 24): 15% for scan, the rest for the trees,
+repair, hold and the ECO.
 
 The north rows set a lower bound as well: four memories of 416.64 um with
 three 40 um gaps and the two 60 um edge strips need 1,907 um of core width.
@@ -240,7 +240,7 @@ one macro turned.
 
 The floorplan check does not trace the scan chains. ``scripts/check_chains.py``
 does that (Project checks, section Scan chains), and ``make signoff`` runs it
-on the final database. It passed in run 40.
+on the final database. It passed in run 47.
 
 Power grid
 ----------
@@ -284,14 +284,13 @@ is nearly even over the die. TopMetal2 runs at half the pitch of TopMetal1
 because it joins only TopMetal1 and takes no track from the signal layers.
 On run 43's final cells our IR check read 2.15% with both at 100 um and
 1.57% with TopMetal2 at 50 um, at 1.25 times the vectorless shift load of
-150 mW. A VCD of the scan shift simulation later put the shift load at
-65.43 mW, below the full load, and on run 45's final database the check
-reads 0.65% at 1.25 times the full load. The ring takes its supply from the
-five VDD and five VSS pads through the pad cells' own supply rails, to which
-it connects on every side. In run 40 sign-off read a static drop of 0.74%
-on VDD at the workload. Our own check (Project checks, section IR drop) read
-1.34% on VDD at 1.25 times the highest load, with the full load spread by a
-vectorless estimate.
+150 mW. A VCD of the scan shift simulation later put the shift load below
+the full load (65.54 mW against 88.22 mW in run 47). The ring takes its
+supply from the five VDD and five VSS pads through the pad cells' own supply
+rails, to which it connects on every side. In run 47 sign-off read a static
+drop of 0.52% on VDD at the workload. Our own check (Project checks, section
+IR drop) read 0.83% on VDD at 1.25 times the highest load, with the full
+load spread by a vectorless estimate.
 
 Clock structure
 ---------------
@@ -413,7 +412,7 @@ kit asks of GatPoly fill over Activ fill. On Metal1 the second pass fills the
 free band between the rails of the filler cells, where the 3 um squares do
 not fit, and on the other layers the channels between wires. The stage
 leaves the second pass out on a layer where it would take the global density
-over 59%, below the kit's 60%. In run 40 that was Metal5 (61.8% with the
+over 59%, below the kit's 60%. In run 47 that was Metal5 (61.7% with the
 pieces).
 
 Sign-off runs the kit's density deck on the final GDS. In run 40 it read the
@@ -459,7 +458,7 @@ lower left, read 23.7% and 24.4% of Metal1 (M1Fil.h), and every other
 density rule passed.
 
 Sign-off also runs the kit's DRC deck on the final GDS, without the extra
-rules, which it leaves out in a design of over 10,000 cells. In run 40 it
+rules, which it leaves out in a design of over 10,000 cells. In run 47 it
 found no violation. The 1,025 markers where a bond pad meets its I/O cell
 (Pad.fR) lie inside the kit's pad cells and are not counted. The full deck
 with the extra rules ran only on a 700 um corner of the trial die (seal ring,
