@@ -46,7 +46,7 @@ are left plain as well. Their clocks trace to the core_clk and car_clk pads
 ahead of the muxes, so they never see tck and cannot shift with a chain, and
 the shift select holds them cleared through shift. Every other flop must
 trace to one of the three test clock muxes, or the swap stops. The table
-counts the scan flops of each tree in the chain view of run 40.
+counts the scan flops of each tree in the chain view of run 47.
 
 =========== ================================== ====== ===============================================
 tree        root                               flops  content
@@ -84,7 +84,7 @@ lockup latches                          8 (4 carrier to core, 4 core to result)
 scan wire, centre to centre estimate    237 mm
 ======================================= =======================================
 
-In run 40 the four chains on the final database hold 10,025 scan flops
+In run 47 the four chains on the final database hold 10,025 scan flops
 (2,507, 2,506, 2,506 and 2,506) and the same eight lockup latches, and
 ``scripts/check_chains.py`` passes.
 
@@ -193,8 +193,8 @@ update flops through the boundary-scan muxes to res_data[3:0] are therefore
 timed in shift and capture. This is pessimistic, because the select is 0
 in both modes. In shift these paths start on the falling edge of tck, so
 they have half a period less the 10 ns output delay of the scan outputs. In
-run 40 the one from ``bsr_extest_reg`` to res_data[3] was the worst setup
-path of the shift mode, at +0.467 ns (slow corner). In capture res_data[3:0]
+run 47 the one from ``bsr_extest_reg`` to res_data[3] was the worst setup
+path of the shift mode, at +0.377 ns (slow corner). In capture res_data[3:0]
 are held outputs, bounded by one tck period.
 
 Hand-off view
