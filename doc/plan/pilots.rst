@@ -709,6 +709,6 @@ DVB-T2 channels (a channel that only gives gain words goes without them),
 and ``length`` sets FT_APPLY to 1 on channel 1, whose front end applies each
 timing word at the next ``car_sym``. The frame cases of the design review
 run there: R2-1 and R2-2 in ``length`` and R2-3 in ``p2``. All twelve bench
-runs pass in run 40, on the RTL and on both netlists. Until the bench cases
+runs pass in run 47, on the RTL and on both netlists. Until the bench cases
 were regenerated with these registers, three cases made outside the
 repository with the bench's generator stood in for them.
