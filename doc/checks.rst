@@ -85,7 +85,7 @@ pins, so the specification now lists both as exceptions. With them listed, on th
 same synthesized netlist, the check passes: 55 pads checked, 9 exceptions. With an inverter put after the car_valid pad the
 check also fails on car_valid.
 
-In run 40 ``make check-pads`` passed on the synthesized netlist with 55 pads
+In run 47 ``make check-pads`` passed on the synthesized netlist with 55 pads
 checked and 9 exceptions.
 
 Four-state reset
@@ -115,10 +115,10 @@ RTL run can miss an unknown that a netlist run shows. ``make
 check-four-state`` runs it on the RTL list of ``design.json`` (in ``make ci``
 and ``make signoff``), and ``make check-four-state-final`` on the final
 netlist (in ``make signoff``). The bond pads of the final netlist get an
-empty model, since the kit has none and they carry no logic. Run 40's
-``make signoff`` ran the RTL case only, which passed with 298 res_clk edges.
-The final netlist of run 40, checked after that run, passed with 298 res_clk
-edges as well, in 25 s.
+empty model, since the kit has none and they carry no logic. Run 47's
+``make signoff`` ran both cases, and each passed with 298 res_clk edges.
+Run 40's had run the RTL case only. Its final netlist, checked after that
+run, passed with 298 res_clk edges as well, in 25 s.
 
 Hold-buffer area
 ----------------
@@ -490,8 +490,8 @@ Not checked yet:
   on the RTL and on the netlist alike, so no VCD of the workload or MBIST
   run exists, and the full load's spread over the die is the vectorless
   one.
-- The MBIST estimate puts 9.72 mW in the macros against the plan's figure of
-  about 50 mW, and we have not found which is nearer.
+- In run 47 the MBIST estimate put 19.02 mW in the macros against the plan's
+  figure of about 50 mW, and we have not found which is nearer.
 
 Core utilization
 ----------------
@@ -525,7 +525,7 @@ top (``tests/cases/checks/utilization_shrunk_core.py``) it fails::
   utilization 66.29% against 52% +/- 4 points
   FAIL: utilization 66.29% is more than 4 points from 52%
 
-In run 40, on the final database, it passed at 53.45% and printed a die of
+In run 47, on the final database, it passed at 53.49% and printed a die of
 2,830 um for exactly 52%, against the 2,800 um die that the flow builds.
 Floorplan, section Die size, derives its 2,820 um in the same way from the
 cells of run 24.
@@ -533,14 +533,11 @@ cells of run 24.
 What is not checked
 -------------------
 
-In run 40 (the flow of commit 2ab4730) ``make signoff`` ran every project
+In run 47 (the flow of commit bcb51e6) ``make signoff`` ran every project
 check and each passed. The database checks read the final database with its
 clock trees, hold repair and scan chains. These points are still not
 checked:
 
-- The four-state check on the final netlist joined ``make signoff`` after
-  run 40. It passed on run 40's final netlist when run by hand, but no
-  ``make signoff`` has run it yet.
 - The pad check reads the synthesized netlist. The scan flops, buffers and
   delay cells that the flow adds after synthesis are not traced by it.
 - The pad check recognizes a scan output mux by its select, but scan
@@ -550,8 +547,8 @@ checked:
   netlist.
 - The clock check times the functional mode only. Skew in shift mode, where
   tck drives every tree, is not measured here. The sign-off run judges the
-  tck port registers in shift (1.122 ns from their mean against 1.2 ns in
-  run 40).
+  tck port registers in shift (0.735 ns from their mean against 1.2 ns in
+  run 47).
 - The hold-buffer check knows hold buffers by the name that
   ``repair_timing -hold`` gives them and by the delay cells. A buffer of
   another name added for hold by a later step would be missed.
