@@ -58,9 +58,10 @@ Timing models
 Each model is written in an OpenROAD session that has loaded only its own
 corner's Liberty and parasitics. With several corners loaded, every model
 takes the slow corner's clock latency, and the fast model would then hide
-hold at the board. In the models written from run 40's final database, the
-tdo clock-to-output after the falling edge of tck reads 6.09 ns into the
-smallest load of the table at the slow corner and 2.65 ns at the fast one.
+hold at the board. In the models written from run 47's final database, the
+tdo clock-to-output after the falling edge of tck reads 6.37 ns rising and
+6.24 ns falling into the smallest load of the table at the slow corner, and
+2.76 and 2.48 ns at the fast one.
 
 The models leave out the board's driver and load that the constraints set
 (``sg13g2_buf_4`` on every input, 8 pF on every output). The timer would
