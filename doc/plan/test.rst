@@ -340,8 +340,9 @@ after the run, and its gain word is compared with the model (Top-level
 verification, section Runs). In run 40 the sign-off gate-level check ran
 the run as it was before these accesses on the final netlist
 (``build/flow/6_final.v``) from three random starts and from all ones, and
-every start gave 20,491 cycles and no failing macro. The run with the
-accesses has not been simulated on a netlist.
+every start gave 20,491 cycles and no failing macro. In run 47 the check
+ran the run with these accesses on the synthesized and the final netlist,
+and every start on both printed ``FIGURE mbist_cycles 20491`` and passed.
 
 Open items
 ----------
