@@ -145,9 +145,11 @@ Open (`signoff/pending` is empty):
   (channel 2 takes a P2 symbol as good) was caught only through the
   disabled-channel window that commit 11e9b96 removed, and we know of no
   defined input that reaches it now.
-- The worst hold is thin: +0.041 ns (run 47; +0.007 ns in run 45) in shift at the fast corner, on the
-  carrier FIFO's write-pointer synchronizer, which both trees clock with tck
-  in shift. No repair step looks at shift-mode hold.
+- Thin margins in run 47: the worst hold is +0.041 ns (+0.007 ns in run
+  45) in shift at the fast corner, on the carrier FIFO's write-pointer
+  synchronizer, which both trees clock with tck in shift, and no repair
+  step looks at shift-mode hold; tck insertion is 3.411 ns against 3.5 ns
+  at the slow corner, and setup +0.161 ns.
 - The full and MBIST loads of our IR check are not measured: Verilator
   5.046 stops with an internal error when the top-level bench is traced, so
   no VCD of the workload or MBIST run exists. The full load takes the
