@@ -6,8 +6,7 @@ concrete cases through it, and a second round of cases was worked through
 later. Each row gives the failing case, its severity, the fix now in the plan
 or the reason there is none, and the test or run that covers it. Where the
 covering check needs the layout, the row names the check and the sign-off
-run in which it passed. That is run 47 (SIGNOFF PASS) in every row but
-DR-6, whose gate-level cycle count comes from run 40 (SIGNOFF PASS).
+run in which it passed, run 47 (SIGNOFF PASS).
 
 First round
 -----------
@@ -73,7 +72,7 @@ First round
        to the CLK net.
      - assertion in both memory wrappers, bench run ``mbist`` with a
        functional access after the test, and the same run on the final
-       netlist in the sign-off gate-level check of run 40 (20,491 cycles
+       netlist in the sign-off gate-level check of run 47 (20,491 cycles
        from every start)
    * - DR-7
      - scan_en registered on tck stays 1 when the tester stops tck, and case
