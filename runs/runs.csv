@@ -48,3 +48,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 45_antenna_diodes,2026-12-23,4b070a3 from an empty build,make signoff (SIGNOFF PASS; every own check passes),0.206,0,0.007,0,0,1376700,53.48
 46_shift_vcd,2026-12-23,d6c6704 from an empty build,stopped by hand in detailed routing once commit 11e9b96 changed the RTL (a disabled channel starts its window row again); superseded by run 47,,,,,,,
 47_window_disable,2026-12-23,bcb51e6 from an empty build (bench of 9c6e3ac taken in before the sign-off run),make signoff (SIGNOFF PASS; every own check passes),0.161,0,0.041,0,0,1377454,53.49
+48_clean_rerun,2026-12-23,0480d3a from an empty build,make signoff (SIGNOFF PASS; every own check passes; databases from synthesis to 6_final byte-identical to run 47),0.161,0,0.041,0,0,1377454,53.49

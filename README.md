@@ -16,8 +16,12 @@ RTL and flow are the current ones, with the bench of commit 9c6e3ac taken in
 before the sign-off run (no flow stage reads the bench), and gave **SIGNOFF
 PASS** (29 checks passed) with **every one of our own checks passing**, so
 the current design is **signed off** by the project's rule
-(runs/47_window_disable.rst). The figures in this README come from that run
-unless a column says otherwise.
+(runs/47_window_disable.rst). Run 48 then ran `make signoff` from an empty
+`build/` of commit 0480d3a, which holds the same RTL, flow and bench, and
+gave SIGNOFF PASS with every own check passing; its databases from
+synthesis to the final one, its final netlist, GDS and parasitics are byte
+for byte those of run 47 (runs/48_clean_rerun.rst). The figures in this
+README come from run 47 unless a column says otherwise.
 
 Since run 45 the RTL has changed in one place: a channel disabled through
 CONTROL starts its window row again (commit 11e9b96), which the bench run
@@ -93,8 +97,8 @@ Closed:
   writes of 2K PP2 with frame counting run in its set `short` (commit
   00d680a), which fails on an altered expected SP and on six altered RTL
   copies that passed every set before (Pilot extraction and SP window).
-- Sign-off of the current design: run 47 (commit bcb51e6, bench of
-  9c6e3ac) from an empty `build/`, SIGNOFF PASS in every mode at every
+- Sign-off of the current design: run 48 (commit 0480d3a) and run 47
+  (commit bcb51e6, bench of 9c6e3ac), each from an empty `build/`, SIGNOFF PASS in every mode at every
   corner (setup, hold, slopes and loads, clock slope, port budgets, DRC,
   LVS, antennas, density fill, power and IR drop, the bench on the RTL and
   both netlists, coverage and mutants) with every own check passing. Runs
