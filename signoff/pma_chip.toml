@@ -217,3 +217,42 @@ scheme = "static"
 from = ["u_core.func_res_data[*]_reg", "u_core.func_res_kind[*]_reg", "u_core.func_res_chan[*]_reg", "u_core.func_res_valid_reg", "u_core.u_clk_rst.divider_q_reg", "u_core.func_spi_miso_reg", "car_valid", "car_sym", "car_chan", "car_re", "car_im", "car_clk", "core_clk", "rst_n", "spi_sck", "spi_csn", "spi_mosi"]
 to = ["u_core.u_bsr.chain[*]_reg", "u_core.bsr_serial_reg"]
 reason = "In SAMPLE/PRELOAD and EXTEST the boundary-scan cells capture an input pad or a core output (the result bus, spi_miso and the result clock) on tck. The value is defined only while the signal is held still, as IEEE 1149.1 allows, and the capture flops feed only the shift path to tdo."
+
+# FAULTS
+# Each patch plants one fault that the memory self-test or its guard must catch.
+[[fault]]
+name = "sp_cell_stuck"
+patch = "tests/cases/faults/sp_cell_stuck.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+name = "tp_port_b_bit"
+patch = "tests/cases/faults/tp_port_b_bit.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+name = "bist_en_guard"
+patch = "tests/cases/faults/bist_en_guard.patch"
+fails = "bench:run/test=mbist"
+
+# These damage a copy of a built netlist, and the project's own checks must fail on it.
+[[fault]]
+name = "pad_inverter"
+build = "python3 tests/cases/checks/pads_inverter.py build/flow/1_synth.v build/flow/1_synth.v"
+command = "python3 scripts/check_pads.py build/flow/1_synth.v"
+says = "passes sg13g2_inv_1 u_bad_inverter"
+needs = ["build/flow/1_synth.v"]
+
+[[fault]]
+name = "shift_disturb"
+build = "python3 tests/cases/scan/scan_sim_cases.py disturb build/flow/6_final.v build/flow/pma_chip.scan_chains build/flow/6_final.v"
+command = "python3 scripts/sim_scan_shift.py build/flow/6_final.v build/flow/pma_chip.scan_chains --work build/checks/fault_shift"
+says = "A_MEN = 1"
+needs = ["build/flow/6_final.v", "build/flow/pma_chip.scan_chains"]
+
+[[fault]]
+name = "capture_gate_open"
+build = "python3 tests/cases/scan/scan_sim_cases.py core-gate build/flow/6_final.v build/flow/6_final.v"
+command = "python3 scripts/sim_capture.py build/flow/6_final.v build/flow/pma_chip.scan_chains --work build/checks/fault_capture"
+says = "core tree: flops see 16 edges"
+needs = ["build/flow/6_final.v", "build/flow/pma_chip.scan_chains"]
