@@ -63,7 +63,8 @@ way, at most one carrier per car_clk edge. A channel's symbol ends when its
 programmed carrier count has arrived, or at its next car_sym, whichever comes
 first. A symbol that ends at car_sym before the count, or that runs past the
 count, sets the channel's length-error bit and gives no timing or depth
-word. A symbol that ends early gives no gain word either. The gain word of a
+word. A symbol that ends early gives no gain word either, and its power is
+left out of the next symbol's gain word. The gain word of a
 symbol that runs past its count has already left at the count, because the
 AGC takes its symbol end from the count. The timing and depth words of a
 symbol that runs past its count are withheld when its first extra carrier
@@ -119,13 +120,23 @@ Each symbol that ends without error gives one gain word. Each symbol whose
 delay profile is computed gives one timing word followed by one depth word. A
 profile is computed for a data symbol that ends the Dy-th good data symbol in
 a row of the channel, where a good symbol has the right length and the
-predicted grid phase and is not left out after a timing word. A DVB-T2
-symbol is good only when the channel has found the frame start (FRAME) and
-knows the symbol's PN chip. The lock symbol and the symbol after it, and the
-symbol after one that ends early, are not good. P2 symbols of a found frame
-neither count nor break a row that has reached Dy, and a shorter row starts
-again after them. A DVB-T2 channel with FRAME[4:0] = 0 gives
-no timing or depth words.
+predicted grid phase and is not left out after a timing word. The first
+symbol that a channel takes after a reset or an enable only finds the grid
+phase and is not good. A DVB-T2 symbol is good only when the channel has
+found the frame start (FRAME) and knows the symbol's PN chip. The lock
+symbol and the symbol after it are not good, and neither is the symbol
+after one that ends early, because its chip is not known in time. An
+ISDB-T symbol after one that ends early is good if it has the predicted
+grid phase. P2 symbols of a found frame neither count nor break a row that
+has reached Dy, and a shorter row starts again after them. A DVB-T2 channel
+with FRAME[4:0] = 0 gives no timing or depth words.
+
+An ISDB-T channel therefore gives its first profile with the symbol that has
+index Dy, counting the first symbol taken after the reset as 0. A DVB-T2
+channel locks on the first data symbol after a P2 symbol that it has taken,
+which is frame position N_P2 (FRAME[4:0]), and gives its first profile with
+position N_P2 + Dy + 1. After a DVB-T2 symbol that ends early, the next
+profile comes with the (Dy + 1)-th symbol after it.
 
 Gain words are sent before timing and depth words. When the bus is idle a
 gain word goes out on the first res_clk edge after it is ready, at most 18
