@@ -165,52 +165,56 @@ Registers
 ---------
 
 Addresses are word addresses. Unlisted addresses read as 0 and ignore
-writes. RW registers read back what was written.
+writes. RW registers read back what was written. rst_n sets every register
+to the value in its reset column. A channel reset, which the self-test also
+applies, changes only GAIN and DOPPLER of the channel (section Resets).
 
 Global registers:
 
-======= =========== ==== ================================================================
-address name        type fields
-======= =========== ==== ================================================================
-0x0000  CHIP_ID     RO   0x504D4101
-0x0001  CONTROL     RW   [3:0] channel enable
-0x0002  SOFT_RESET  RW   [0] ingress, [4:1] channel 0 to 3, [5] delay-profile engines; a
-                         unit is held in reset while its bit is 1
-0x0003  STATUS      W1C  [3:0] length error per channel, [4] FIFO overflow,
-                         [11:8] grid phase lost per channel
-======= =========== ==== ================================================================
+======= =========== ==== ========== ====================================================
+address name        type reset      fields
+======= =========== ==== ========== ====================================================
+0x0000  CHIP_ID     RO   0x504D4101 chip identifier
+0x0001  CONTROL     RW   0          [3:0] channel enable
+0x0002  SOFT_RESET  RW   0          [0] ingress, [4:1] channel 0 to 3, [5] delay-profile
+                                    engines; a unit is held in reset while its bit is 1
+0x0003  STATUS      W1C  0          [3:0] length error per channel, [4] FIFO overflow,
+                                    [11:8] grid phase lost per channel
+======= =========== ==== ========== ====================================================
 
 Channel registers, at base 0x0100 for channel 0, 0x0200 for channel 1,
 0x0300 for channel 2 and 0x0400 for channel 3:
 
-====== ============= ==== ==============================================================
-offset name          type fields
-====== ============= ==== ==============================================================
-0x00   MODE          RW   [0] standard (0 DVB-T2, 1 ISDB-T), [3:1] FFT size code,
-                          [6:4] pilot pattern (0 PP1 to 7 PP8)
-0x01   CARRIERS      RW   [14:0] active carriers per symbol
-0x02   SP_START      RW   [14:0] carrier of window slot 0, a multiple of Dx
-0x03   CP_COUNT      RW   [9:0] CP memory entries in use, 0 to 512
-0x04   AGC_TARGET    RW   [15:0] target of log2 of the symbol power, Q8.8
-0x05   AGC_LOOP      RW   [3:0] loop gain shift, [31:16] gain word after reset
-0x06   FT_MARGIN     RW   [9:0] fine-timing margin in bins
-0x07   PATH_SHIFT    RW   [4:0] a bin is a path above peak / 2^PATH_SHIFT
-0x08   DEPTH_THR0    RW   [13:0] rho threshold 0, [29:16] rho threshold 1
-0x09   DEPTH_THR1    RW   [13:0] rho threshold 2
-0x0A   FRAME         RW   [4:0] DVB-T2 P2 symbols per frame (0 turns frame counting
-                          off), [27:16] symbols per frame, P2 symbols included
-0x0B   FT_APPLY      RW   [1:0] symbol starts from a timing word to the front end's
-                          window move, 0 when the front end never moves it
-0x10   SEG_SEED0     RW   [10:0] ISDB-T PRBS seed of the lowest segment in
-                          frequency
-...    ...                the segments above it, in frequency order
-0x1C   SEG_SEED12    RW   [10:0] ISDB-T PRBS seed of the highest segment
-0x20   GAIN          RO   [15:0] last gain word
-0x21   DOPPLER       RO   [13:0] rho, [31:16] angle of the squared correlation (pi = 2^15)
-0x22   DELAY         RO   [9:0] first path (signed bins), [25:16] maximum echo delay (bins)
-0x23   RMS_DELAY     RO   [15:0] RMS delay in bins, Q8.8
-0x24   STEERING      RO   [15:0] last timing word, [17:16] last depth code
-====== ============= ==== ==============================================================
+====== ============= ==== ===== ==========================================================
+offset name          type reset fields
+====== ============= ==== ===== ==========================================================
+0x00   MODE          RW   0     [0] standard (0 DVB-T2, 1 ISDB-T), [3:1] FFT size code,
+                                [6:4] pilot pattern (0 PP1 to 7 PP8)
+0x01   CARRIERS      RW   0     [14:0] active carriers per symbol
+0x02   SP_START      RW   0     [14:0] carrier of window slot 0, a multiple of Dx
+0x03   CP_COUNT      RW   0     [9:0] CP memory entries in use, 0 to 512
+0x04   AGC_TARGET    RW   0     [15:0] target of log2 of the symbol power, Q8.8
+0x05   AGC_LOOP      RW   0     [3:0] loop gain shift, [31:16] gain word after reset
+0x06   FT_MARGIN     RW   0     [9:0] fine-timing margin in bins
+0x07   PATH_SHIFT    RW   0     [4:0] a bin is a path above peak / 2^PATH_SHIFT
+0x08   DEPTH_THR0    RW   0     [13:0] rho threshold 0, [29:16] rho threshold 1
+0x09   DEPTH_THR1    RW   0     [13:0] rho threshold 2
+0x0A   FRAME         RW   0     [4:0] DVB-T2 P2 symbols per frame (0 turns frame counting
+                                off), [27:16] symbols per frame, P2 symbols included
+0x0B   FT_APPLY      RW   0     [1:0] symbol starts from a timing word to the front end's
+                                window move, 0 when the front end never moves it
+0x10   SEG_SEED0     RW   0     [10:0] ISDB-T PRBS seed of the lowest segment in
+                                frequency
+...    ...                      the segments above it, in frequency order
+0x1C   SEG_SEED12    RW   0     [10:0] ISDB-T PRBS seed of the highest segment
+0x20   GAIN          RO   0     [15:0] last gain word
+0x21   DOPPLER       RO   0     [13:0] rho, [31:16] angle of the squared correlation
+                                (pi = 2^15)
+0x22   DELAY         RO   0     [9:0] first path (signed bins), [25:16] maximum echo
+                                delay (bins)
+0x23   RMS_DELAY     RO   0     [15:0] RMS delay in bins, Q8.8
+0x24   STEERING      RO   0     [15:0] last timing word, [17:16] last depth code
+====== ============= ==== ===== ==========================================================
 
 Memory windows, one 32-bit word per address:
 
