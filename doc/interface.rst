@@ -256,10 +256,12 @@ Where requests meet
   one per symbol and channel), then the SPI access, and the load waits a
   cycle for each.
 * Two SPI writes to one register: the later frame wins.
-* A soft reset against traffic: the unit drops what it holds, its outputs are
-  idle while the bit is 1, and it takes carriers again at the channel's first
-  car_sym after the bit clears. The first access after the bit clears is
-  served.
+* A soft reset against traffic: the unit drops what it holds, and its
+  outputs are idle while it is in reset. A channel takes carriers again from
+  the first car_sym that reaches it after it leaves reset (section Resets).
+  A car_sym sampled on a car_clk edge after that core_clk edge always
+  reaches it in time, and one sampled 50 ns or more before that edge never
+  does. The first SPI access after the bit clears is served.
 * MBIST against function: MBIST holds the pipeline and engines in reset for
   its whole run, so carriers are dropped, and no result word leaves.
   Register accesses are served as usual. An SPI access to a memory window
@@ -274,14 +276,45 @@ Resets
 reset        effect
 ============ ======================================================================
 rst_n        the whole chip but the TAP; registers go to their reset values
-trst_n       the TAP alone; IDCODE is selected
+trst_n       the TAP alone; IDCODE is selected and the BSR update flops are cleared
 ingress      both sides of the carrier FIFO, which is emptied
 channel c    channel c's pipeline context with its frame lock, Doppler and AGC
-             state, its window fill, and its pending profile; the gain word
-             returns to its reset value
+             state, its window fill, and its pending profile; GAIN returns to
+             AGC_LOOP[31:16] and DOPPLER to 0, while DELAY, RMS_DELAY and
+             STEERING keep their values
 engines      every delay-profile engine and the statistics; profiles under way
              are dropped
 ============ ======================================================================
+
+No reset clears the CP or SP memory.
+
+rst_n and trst_n take effect at once. The TAP follows tms from the first
+rising edge of tck after trst_n rises. rst_n is released through a two-flop
+synchronizer on core_clk. The events below are counted in rising core_clk
+edges after rst_n rises, and when the synchronizer resolves late every
+event comes one edge later.
+
+===== ======================================================================
+edge  event
+===== ======================================================================
+2     the core leaves reset, and the SPI port samples its pins from edge 3
+      on, so a frame may start there
+3     the ingress, the channels and the engines leave reset
+5     first rising edge of res_clk. The result logic leaves reset at its
+      second rising edge (edge 7).
+===== ======================================================================
+
+While rst_n is low, res_clk is held low from the third rising core_clk edge
+after rst_n falls, and none of its phases is cut short.
+
+A write of SOFT_RESET puts a unit into reset, or releases it, on the fifth
+rising core_clk edge after the rising spi_sck edge that samples the frame's
+last bit (the sixth when the SCK synchronizer resolves late).
+
+Whichever reset it leaves, the ingress takes carriers from the third rising
+car_clk edge after the core_clk edge on which it leaves reset (the fourth
+when its own synchronizer resolves late). Carriers sampled earlier are
+dropped.
 
 TAP
 ---
@@ -338,7 +371,6 @@ is under way, the waiting write can land at the word that the new frame
 addresses. After a window write the host therefore sends no further frame
 until MBIST_STAT reads done.
 
-The ingress takes carriers again from the third rising car_clk edge after
-edge 20,496 (the fourth when its reset synchronizer resolves late). Carriers
-sampled earlier are dropped, and each channel starts again at the first
-car_sym taken from then on.
+The ingress leaves reset on edge 20,496 and takes carriers again as after
+any release of its reset (section Resets). Each channel starts again at the
+first car_sym taken from then on.
