@@ -334,10 +334,40 @@ code       name       register     use
 ========== ========== ============ ==================================================
 
 The boundary-scan register covers every signal pad except tck, tms, tdi, tdo,
-trst_n, test_mode and scan_en. tms and tdi are sampled on the rising edge of
-tck and must be stable from 10 ns after the preceding rising edge; tdo
-changes on the falling edge and is valid 10 ns after it. In test mode the scan
-outputs on res_data[3:0] follow the timing of tdo. The tester drives the scan
+trst_n, test_mode and scan_en. Its cells are numbered from tdo, so cell 0 is
+the first bit shifted out and cell 56 is next to tdi. An input cell samples
+its pad. An output cell captures the core's output and, in EXTEST, drives
+the pad from its update flop.
+
+======== ====================== ======
+cell     pad                    kind
+======== ====================== ======
+0 to 15  res_data[0] to [15]    output
+16, 17   res_kind[0], [1]       output
+18, 19   res_chan[0], [1]       output
+20       res_valid              output
+21       res_clk                output
+22 to 33 car_im[0] to [11]      input
+34 to 45 car_re[0] to [11]      input
+46, 47   car_chan[0], [1]       input
+48       car_sym                input
+49       car_valid              input
+50       car_clk                input
+51       core_clk               input
+52       rst_n                  input
+53       spi_sck                input
+54       spi_csn                input
+55       spi_mosi               input
+56       spi_miso               output
+======== ====================== ======
+
+Within a row the cell numbers and the pad bits rise together, so
+res_data[k] is cell k.
+
+tms and tdi are sampled on the rising edge of tck and must be stable from
+10 ns after the preceding rising edge; tdo changes on the falling edge and
+is valid 10 ns after it. In test mode the scan outputs on res_data[3:0]
+follow the timing of tdo. The tester drives the scan
 inputs on car_re[3:0] on the falling edge of tck, so they change 20 ns after
 a rising edge and are stable from 30 ns after it until the next falling edge.
 The test clock reaches the first flop of each chain through the core or
