@@ -576,16 +576,16 @@ which the cycle order does not change a result:
   became ready (``PROFILE_SPAN``). An engine or channel reset drops the
   profiles under way. Runs with resets put every reset well inside or well
   outside that span, with at most two channels.
-* A channel reset clears the channel's DOPPLER register, as the RTL does.
-  The interface lists the Doppler state among what the reset clears and
-  does not name the register.
+* A channel reset clears the channel's DOPPLER register, as the RTL does
+  and the interface says.
 * A symbol that runs past its count withdraws the timing and depth words of
   its profile, as the interface says.
 * After an ingress reset each channel drops carriers until its next
   car_sym. The symbol that the reset cut then ends at that car_sym, short of
   its count, as the interface document describes for any symbol that ends
-  early. The generator parks the stream for 40 car_clk cycles before the
-  ingress reset, so the FIFO is empty when it lands.
+  early. The RTL differs here (see Open points of the interface). The
+  generator parks the stream for 40 car_clk cycles before the ingress reset,
+  so the FIFO is empty when it lands.
 * MBIST resets every channel and the engines, and the CP memory words are
   unknown until the host writes them again. A window write made while the
   test runs lands after the march, so the model takes it at its place in the
@@ -684,24 +684,73 @@ Not covered here
   on their fixed bits only, because the cycle of the access is not known to
   the model.
 
-Open points of the interface
-----------------------------
+Points settled in the interface
+-------------------------------
 
-* A profile is first computed for the data symbol with index Dy after a
-  reset (the fifth symbol with PP1), because the first symbol only finds
-  the grid phase and the second one has no sign. The interface document
-  says a profile comes once the channel has seen Dy data symbols, which
-  reads as the symbol with index Dy - 1. The RTL and the models agree with
-  each other. After a symbol that ends early, or after a P2 run that
-  meets an incomplete row, a profile again needs two measured symbols more
-  than Dy. A complete row is kept across a P2 run.
-* The power of a symbol that ends early stays in the AGC sum and is added
-  to the next symbol's gain word. The interface document does not say so.
-* The interface does not say whether a channel reset clears DOPPLER. The
-  RTL clears it, and the model now does too.
-* A channel that the host disables through CONTROL loses its frame lock,
-  and since commit 11e9b96 its window row starts again too, in the RTL and
-  the model. ``p2`` checks this on channel 1: the channel is disabled with
+These points were left open by the interface document, and the bench
+settled them by assumption. The document now gives each of them as the RTL
+and the model agree on it, and we note for each what checks it.
+
+* First profile after a reset. The first symbol that a channel takes after
+  a reset or an enable only finds the grid phase, so an ISDB-T channel gives
+  its first profile with symbol Dy, not Dy - 1. ``isdbt`` checks this
+  (Dy = 4, one profile from five symbols, with symbol 4), and every DVB-T2
+  run that makes a profile checks position N_P2 + Dy + 1 after the lock.
+  After a DVB-T2 symbol that ends early the next symbol has no PN chip, and
+  ``length`` checks that channel 0 gives no profile before the third symbol
+  after its short one and one with it (Dy = 2). The open point also said
+  that a P2 run that meets an incomplete row costs two more symbols. The
+  RTL and the model start the row again with the first data symbol after
+  the run, as the interface already said, and ``p2`` checks this on
+  channel 1. That an ISDB-T symbol after one that ends early counts as good
+  holds in the RTL and the model, but no run has such a symbol.
+* The power of a symbol that ends early. Since commit ad8b8dc the RTL and
+  the model start the AGC sum afresh at each symbol's first carrier, so the
+  open point was out of date. ``length`` compares the gain word of the
+  symbol after channel 0's short symbol with the model, which would differ
+  by the power of 600 carriers otherwise.
+* DOPPLER under a channel reset. The RTL and the model clear it and keep
+  DELAY, RMS_DELAY and STEERING. No run reads DOPPLER between a channel
+  reset or a self-test and the channel's next measurement, so the bench
+  only assumes it.
+* Reset values. Every RW register resets to 0 (``spi_regs.sv``, and
+  ``chip_reset`` in the model). The set-up writes only nonzero values, so
+  every run relies on the value 0 of the registers it leaves alone, and
+  ``resets`` reads CONTROL as 0 after rst_n. A different reset value of
+  CONTROL, SOFT_RESET, SP_START or FT_APPLY would change words that the runs
+  compare. Those of the seeds of a DVB-T2 channel and of the profile
+  settings of a channel without profiles are never seen. This is reasoned;
+  no run was made with other reset values. The unit testbench of
+  ``spi_regs`` checks the reset of its configuration outputs and reads
+  CARRIERS as 0 after a reset.
+* Release latencies. The unit testbench of ``clk_rst`` checks the
+  synchronizers: the core leaves reset on the second core_clk edge after
+  rst_n, the units one edge later, the carrier side on the second car_clk
+  edge after the units and the result logic on the second res_clk edge.
+  At the top level the bench starts its first SPI frame on core edge 3
+  after rst_n (``resets`` reads CHIP_ID there), and ``mbist`` checks the
+  gain word of a symbol whose car_sym comes on the third car_clk edge after
+  the release at the end of the self-test. The TAP steps after trst_n use
+  the first rising tck edge (``tap`` and ``resets``). Every run keeps the
+  carriers of a unit that it resets well away from the SOFT_RESET write, so
+  the fifth edge after the write is only assumed there. A probe outside
+  the repository (``pma_chip`` of commit 11e9b96's RTL in Verilator, with
+  the bench's cell and macro models) showed the units entering and leaving
+  reset on that edge, the rst_n events on edges 2, 3, 5 and 7, the carrier
+  side of the ingress leaving reset on the second car_clk edge after the
+  units, and res_clk held low from the third core_clk edge after rst_n
+  falls. The 50 ns window for a car_sym at a channel's release is
+  reasoned from the ingress path and was not run.
+* Boundary-scan order. The table of the interface is that of ``bsr.sv`` and
+  of the plan (Test access, boundary scan and memory self-test, section
+  Boundary-scan register). ``jtag_tap_tb`` checks SAMPLE/PRELOAD and EXTEST
+  against every cell in that order, and passed on the RTL of commit 11e9b96
+  (Icarus, with the commands of that section). ``tap`` still decodes the
+  order and checks only that every pad has exactly one cell, so at the top
+  level the order itself is not checked.
+* Disabled channel. A channel that the host disables through CONTROL loses
+  its frame lock, and since commit 11e9b96 its window row starts again too,
+  in the RTL and the model. ``p2`` checks this on channel 1: the channel is disabled with
   a complete row and an SP of the cut symbol in its window, and the first
   symbol after the enable is a data symbol, which must give a gain word
   and no timing or depth word. With ``pma_core.sv`` from before that
@@ -711,10 +760,26 @@ Open points of the interface
   waits for, so it ends before channel 3's last profile, which that run
   also reports as missing. ``p2`` also checks the case where the first
   symbol after the enable is a P2 symbol (channel 2).
-* The reset values of the RW registers, the release latency of the resets
-  other than the self-test's, and the order of the boundary-scan cells are
-  not in the interface document. The bench assumes 0, uses the figures above, and decodes the
-  order.
+
+Open points of the interface
+----------------------------
+
+* An ingress reset leaves the channels' symbols open in the RTL. The
+  interface and the model say that after a reset of the ingress a channel
+  drops carriers until its next car_sym, but the RTL resets only the FIFO,
+  so a channel in mid-symbol takes the carriers that follow the release as
+  the rest of its symbol. A second probe of the same kind cut a symbol of
+  100 carriers after 40, reset and released the ingress with no carrier in
+  flight and sent the other 60 without car_sym. The RTL gave a gain word for
+  that symbol and no length error, where the model drops the 60 carriers and
+  ends the symbol early at the next car_sym, with a length error and no
+  word. ``resets`` sends the rest of its cut symbol while the ingress is
+  still held in reset, where both drop it, so the bench does not see this.
+* GAIN before a channel's first gain word after a reset. The RTL reads
+  AGC_LOOP[31:16] as it stands, so a write of AGC_LOOP after the reset
+  shows in GAIN, while the model keeps the value from the time of the reset.
+  Both read 0 after rst_n and agree right after a channel reset, and no run
+  writes AGC_LOOP between a reset and a read of GAIN.
 
 Status
 ------
@@ -1121,7 +1186,7 @@ Mutant 108 needs an SP that the window has seen and no symbol end has taken
 when a P2 symbol ends with the right length. A DVB-T2 channel writes SPs only
 in signed symbols outside the frame's P2 positions, and an ISDB-T channel
 never reports P2, so only a channel that the host disables in mid-symbol
-leaves such an SP behind (see Open points of the interface). Commit 11e9b96
+leaves such an SP behind (see Points settled in the interface). Commit 11e9b96
 clears the window of a disabled channel as well, and mutant 108 survives
 round 14 (see below).
 
