@@ -93,6 +93,13 @@ Closed:
   enable, taken without frame lock, gives no profile, as the interface
   document requires. Bench run `p2` checks it and fails on the RTL from
   before that commit.
+- The interface document gives the reset values of the registers, the
+  release of every reset in clock edges, the boundary-scan cell order and
+  the rules for the first profile, the AGC after a cut symbol and DOPPLER
+  after a channel reset, as the RTL and the model agree on them. The
+  verification notes say which of them the bench checks and which it only
+  assumes (Top-level verification, section Points settled in the
+  interface).
 - The pilot unit testbench runs every DVB-T2 pattern: 1K PP4 and the window
   writes of 2K PP2 with frame counting run in its set `short` (commit
   00d680a), which fails on an altered expected SP and on six altered RTL
@@ -172,9 +179,12 @@ Open (`signoff/pending` is empty):
   the top-level bench, to keep all runs within 40 s; the pilot unit
   testbench runs them. The FIFO overflow is reached only by captures in
   test mode with core_clk stopped.
-- The interface document leaves open a few points that the bench settles
-  by assumption (reset values of the RW registers, release latencies, the
-  order of the boundary-scan cells); the verification notes list them.
+- Two points where the RTL and the model differ, which no bench run
+  reaches: after an ingress reset the RTL lets a channel finish its cut
+  symbol with the carriers that follow, where the interface document and
+  the model drop them until the next car_sym, and before a channel's first
+  gain word GAIN follows later writes of AGC_LOOP in the RTL only (Top-level
+  verification, section Open points of the interface).
 
 ## Layout of the repository
 
