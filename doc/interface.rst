@@ -63,7 +63,8 @@ way, at most one carrier per car_clk edge. A channel's symbol ends when its
 programmed carrier count has arrived, or at its next car_sym, whichever comes
 first. A symbol that ends at car_sym before the count, or that runs past the
 count, sets the channel's length-error bit and gives no timing or depth
-word. A symbol that ends early gives no gain word either. The gain word of a
+word. A symbol that ends early gives no gain word either, and its power is
+left out of the next symbol's gain word. The gain word of a
 symbol that runs past its count has already left at the count, because the
 AGC takes its symbol end from the count. The timing and depth words of a
 symbol that runs past its count are withheld when its first extra carrier
@@ -119,13 +120,23 @@ Each symbol that ends without error gives one gain word. Each symbol whose
 delay profile is computed gives one timing word followed by one depth word. A
 profile is computed for a data symbol that ends the Dy-th good data symbol in
 a row of the channel, where a good symbol has the right length and the
-predicted grid phase and is not left out after a timing word. A DVB-T2
-symbol is good only when the channel has found the frame start (FRAME) and
-knows the symbol's PN chip. The lock symbol and the symbol after it, and the
-symbol after one that ends early, are not good. P2 symbols of a found frame
-neither count nor break a row that has reached Dy, and a shorter row starts
-again after them. A DVB-T2 channel with FRAME[4:0] = 0 gives
-no timing or depth words.
+predicted grid phase and is not left out after a timing word. The first
+symbol that a channel takes after a reset or an enable only finds the grid
+phase and is not good. A DVB-T2 symbol is good only when the channel has
+found the frame start (FRAME) and knows the symbol's PN chip. The lock
+symbol and the symbol after it are not good, and neither is the symbol
+after one that ends early, because its chip is not known in time. An
+ISDB-T symbol after one that ends early is good if it has the predicted
+grid phase. P2 symbols of a found frame neither count nor break a row that
+has reached Dy, and a shorter row starts again after them. A DVB-T2 channel
+with FRAME[4:0] = 0 gives no timing or depth words.
+
+An ISDB-T channel therefore gives its first profile with the symbol that has
+index Dy, counting the first symbol taken after the reset as 0. A DVB-T2
+channel locks on the first data symbol after a P2 symbol that it has taken,
+which is frame position N_P2 (FRAME[4:0]), and gives its first profile with
+position N_P2 + Dy + 1. After a DVB-T2 symbol that ends early, the next
+profile comes with the (Dy + 1)-th symbol after it.
 
 Gain words are sent before timing and depth words. When the bus is idle a
 gain word goes out on the first res_clk edge after it is ready, at most 18
@@ -154,52 +165,56 @@ Registers
 ---------
 
 Addresses are word addresses. Unlisted addresses read as 0 and ignore
-writes. RW registers read back what was written.
+writes. RW registers read back what was written. rst_n sets every register
+to the value in its reset column. A channel reset, which the self-test also
+applies, changes only GAIN and DOPPLER of the channel (section Resets).
 
 Global registers:
 
-======= =========== ==== ================================================================
-address name        type fields
-======= =========== ==== ================================================================
-0x0000  CHIP_ID     RO   0x504D4101
-0x0001  CONTROL     RW   [3:0] channel enable
-0x0002  SOFT_RESET  RW   [0] ingress, [4:1] channel 0 to 3, [5] delay-profile engines; a
-                         unit is held in reset while its bit is 1
-0x0003  STATUS      W1C  [3:0] length error per channel, [4] FIFO overflow,
-                         [11:8] grid phase lost per channel
-======= =========== ==== ================================================================
+======= =========== ==== ========== ====================================================
+address name        type reset      fields
+======= =========== ==== ========== ====================================================
+0x0000  CHIP_ID     RO   0x504D4101 chip identifier
+0x0001  CONTROL     RW   0          [3:0] channel enable
+0x0002  SOFT_RESET  RW   0          [0] ingress, [4:1] channel 0 to 3, [5] delay-profile
+                                    engines; a unit is held in reset while its bit is 1
+0x0003  STATUS      W1C  0          [3:0] length error per channel, [4] FIFO overflow,
+                                    [11:8] grid phase lost per channel
+======= =========== ==== ========== ====================================================
 
 Channel registers, at base 0x0100 for channel 0, 0x0200 for channel 1,
 0x0300 for channel 2 and 0x0400 for channel 3:
 
-====== ============= ==== ==============================================================
-offset name          type fields
-====== ============= ==== ==============================================================
-0x00   MODE          RW   [0] standard (0 DVB-T2, 1 ISDB-T), [3:1] FFT size code,
-                          [6:4] pilot pattern (0 PP1 to 7 PP8)
-0x01   CARRIERS      RW   [14:0] active carriers per symbol
-0x02   SP_START      RW   [14:0] carrier of window slot 0, a multiple of Dx
-0x03   CP_COUNT      RW   [9:0] CP memory entries in use, 0 to 512
-0x04   AGC_TARGET    RW   [15:0] target of log2 of the symbol power, Q8.8
-0x05   AGC_LOOP      RW   [3:0] loop gain shift, [31:16] gain word after reset
-0x06   FT_MARGIN     RW   [9:0] fine-timing margin in bins
-0x07   PATH_SHIFT    RW   [4:0] a bin is a path above peak / 2^PATH_SHIFT
-0x08   DEPTH_THR0    RW   [13:0] rho threshold 0, [29:16] rho threshold 1
-0x09   DEPTH_THR1    RW   [13:0] rho threshold 2
-0x0A   FRAME         RW   [4:0] DVB-T2 P2 symbols per frame (0 turns frame counting
-                          off), [27:16] symbols per frame, P2 symbols included
-0x0B   FT_APPLY      RW   [1:0] symbol starts from a timing word to the front end's
-                          window move, 0 when the front end never moves it
-0x10   SEG_SEED0     RW   [10:0] ISDB-T PRBS seed of the lowest segment in
-                          frequency
-...    ...                the segments above it, in frequency order
-0x1C   SEG_SEED12    RW   [10:0] ISDB-T PRBS seed of the highest segment
-0x20   GAIN          RO   [15:0] last gain word
-0x21   DOPPLER       RO   [13:0] rho, [31:16] angle of the squared correlation (pi = 2^15)
-0x22   DELAY         RO   [9:0] first path (signed bins), [25:16] maximum echo delay (bins)
-0x23   RMS_DELAY     RO   [15:0] RMS delay in bins, Q8.8
-0x24   STEERING      RO   [15:0] last timing word, [17:16] last depth code
-====== ============= ==== ==============================================================
+====== ============= ==== ===== ==========================================================
+offset name          type reset fields
+====== ============= ==== ===== ==========================================================
+0x00   MODE          RW   0     [0] standard (0 DVB-T2, 1 ISDB-T), [3:1] FFT size code,
+                                [6:4] pilot pattern (0 PP1 to 7 PP8)
+0x01   CARRIERS      RW   0     [14:0] active carriers per symbol
+0x02   SP_START      RW   0     [14:0] carrier of window slot 0, a multiple of Dx
+0x03   CP_COUNT      RW   0     [9:0] CP memory entries in use, 0 to 512
+0x04   AGC_TARGET    RW   0     [15:0] target of log2 of the symbol power, Q8.8
+0x05   AGC_LOOP      RW   0     [3:0] loop gain shift, [31:16] gain word after reset
+0x06   FT_MARGIN     RW   0     [9:0] fine-timing margin in bins
+0x07   PATH_SHIFT    RW   0     [4:0] a bin is a path above peak / 2^PATH_SHIFT
+0x08   DEPTH_THR0    RW   0     [13:0] rho threshold 0, [29:16] rho threshold 1
+0x09   DEPTH_THR1    RW   0     [13:0] rho threshold 2
+0x0A   FRAME         RW   0     [4:0] DVB-T2 P2 symbols per frame (0 turns frame counting
+                                off), [27:16] symbols per frame, P2 symbols included
+0x0B   FT_APPLY      RW   0     [1:0] symbol starts from a timing word to the front end's
+                                window move, 0 when the front end never moves it
+0x10   SEG_SEED0     RW   0     [10:0] ISDB-T PRBS seed of the lowest segment in
+                                frequency
+...    ...                      the segments above it, in frequency order
+0x1C   SEG_SEED12    RW   0     [10:0] ISDB-T PRBS seed of the highest segment
+0x20   GAIN          RO   0     [15:0] last gain word
+0x21   DOPPLER       RO   0     [13:0] rho, [31:16] angle of the squared correlation
+                                (pi = 2^15)
+0x22   DELAY         RO   0     [9:0] first path (signed bins), [25:16] maximum echo
+                                delay (bins)
+0x23   RMS_DELAY     RO   0     [15:0] RMS delay in bins, Q8.8
+0x24   STEERING      RO   0     [15:0] last timing word, [17:16] last depth code
+====== ============= ==== ===== ==========================================================
 
 Memory windows, one 32-bit word per address:
 
@@ -241,10 +256,12 @@ Where requests meet
   one per symbol and channel), then the SPI access, and the load waits a
   cycle for each.
 * Two SPI writes to one register: the later frame wins.
-* A soft reset against traffic: the unit drops what it holds, its outputs are
-  idle while the bit is 1, and it takes carriers again at the channel's first
-  car_sym after the bit clears. The first access after the bit clears is
-  served.
+* A soft reset against traffic: the unit drops what it holds, and its
+  outputs are idle while it is in reset. A channel takes carriers again from
+  the first car_sym that reaches it after it leaves reset (section Resets).
+  A car_sym sampled on a car_clk edge after that core_clk edge always
+  reaches it in time, and one sampled 50 ns or more before that edge never
+  does. The first SPI access after the bit clears is served.
 * MBIST against function: MBIST holds the pipeline and engines in reset for
   its whole run, so carriers are dropped, and no result word leaves.
   Register accesses are served as usual. An SPI access to a memory window
@@ -259,14 +276,45 @@ Resets
 reset        effect
 ============ ======================================================================
 rst_n        the whole chip but the TAP; registers go to their reset values
-trst_n       the TAP alone; IDCODE is selected
+trst_n       the TAP alone; IDCODE is selected and the BSR update flops are cleared
 ingress      both sides of the carrier FIFO, which is emptied
 channel c    channel c's pipeline context with its frame lock, Doppler and AGC
-             state, its window fill, and its pending profile; the gain word
-             returns to its reset value
+             state, its window fill, and its pending profile; GAIN returns to
+             AGC_LOOP[31:16] and DOPPLER to 0, while DELAY, RMS_DELAY and
+             STEERING keep their values
 engines      every delay-profile engine and the statistics; profiles under way
              are dropped
 ============ ======================================================================
+
+No reset clears the CP or SP memory.
+
+rst_n and trst_n take effect at once. The TAP follows tms from the first
+rising edge of tck after trst_n rises. rst_n is released through a two-flop
+synchronizer on core_clk. The events below are counted in rising core_clk
+edges after rst_n rises, and when the synchronizer resolves late every
+event comes one edge later.
+
+===== ======================================================================
+edge  event
+===== ======================================================================
+2     the core leaves reset, and the SPI port samples its pins from edge 3
+      on, so a frame may start there
+3     the ingress, the channels and the engines leave reset
+5     first rising edge of res_clk. The result logic leaves reset at its
+      second rising edge (edge 7).
+===== ======================================================================
+
+While rst_n is low, res_clk is held low from the third rising core_clk edge
+after rst_n falls, and none of its phases is cut short.
+
+A write of SOFT_RESET puts a unit into reset, or releases it, on the fifth
+rising core_clk edge after the rising spi_sck edge that samples the frame's
+last bit (the sixth when the SCK synchronizer resolves late).
+
+Whichever reset it leaves, the ingress takes carriers from the third rising
+car_clk edge after the core_clk edge on which it leaves reset (the fourth
+when its own synchronizer resolves late). Carriers sampled earlier are
+dropped.
 
 TAP
 ---
@@ -286,10 +334,40 @@ code       name       register     use
 ========== ========== ============ ==================================================
 
 The boundary-scan register covers every signal pad except tck, tms, tdi, tdo,
-trst_n, test_mode and scan_en. tms and tdi are sampled on the rising edge of
-tck and must be stable from 10 ns after the preceding rising edge; tdo
-changes on the falling edge and is valid 10 ns after it. In test mode the scan
-outputs on res_data[3:0] follow the timing of tdo. The tester drives the scan
+trst_n, test_mode and scan_en. Its cells are numbered from tdo, so cell 0 is
+the first bit shifted out and cell 56 is next to tdi. An input cell samples
+its pad. An output cell captures the core's output and, in EXTEST, drives
+the pad from its update flop.
+
+======== ====================== ======
+cell     pad                    kind
+======== ====================== ======
+0 to 15  res_data[0] to [15]    output
+16, 17   res_kind[0], [1]       output
+18, 19   res_chan[0], [1]       output
+20       res_valid              output
+21       res_clk                output
+22 to 33 car_im[0] to [11]      input
+34 to 45 car_re[0] to [11]      input
+46, 47   car_chan[0], [1]       input
+48       car_sym                input
+49       car_valid              input
+50       car_clk                input
+51       core_clk               input
+52       rst_n                  input
+53       spi_sck                input
+54       spi_csn                input
+55       spi_mosi               input
+56       spi_miso               output
+======== ====================== ======
+
+Within a row the cell numbers and the pad bits rise together, so
+res_data[k] is cell k.
+
+tms and tdi are sampled on the rising edge of tck and must be stable from
+10 ns after the preceding rising edge; tdo changes on the falling edge and
+is valid 10 ns after it. In test mode the scan outputs on res_data[3:0]
+follow the timing of tdo. The tester drives the scan
 inputs on car_re[3:0] on the falling edge of tck, so they change 20 ns after
 a rising edge and are stable from 30 ns after it until the next falling edge.
 The test clock reaches the first flop of each chain through the core or
@@ -323,7 +401,6 @@ is under way, the waiting write can land at the word that the new frame
 addresses. After a window write the host therefore sends no further frame
 until MBIST_STAT reads done.
 
-The ingress takes carriers again from the third rising car_clk edge after
-edge 20,496 (the fourth when its reset synchronizer resolves late). Carriers
-sampled earlier are dropped, and each channel starts again at the first
-car_sym taken from then on.
+The ingress leaves reset on edge 20,496 and takes carriers again as after
+any release of its reset (section Resets). Each channel starts again at the
+first car_sym taken from then on.
