@@ -815,4 +815,12 @@ module dp_engine
     end
   end
 
+  // ASSERTIONS
+  // The next profile reaches its power stage long after a readout ends, so the peak that dp_stats
+  // takes at the first readout bin holds through the whole readout.
+  peak_held_in_readout : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    out_busy |-> $stable(peak)
+  );
+
 endmodule
