@@ -79,7 +79,7 @@ class ChipModel:
         self.doppler = [doppler.Channel() for _ in range(NUM_CHAN)]
         self.agc = agc.AgcLoop()
         self.steer = steer.Steer([0] * NUM_CHAN, [[0, 0, 0] for _ in range(NUM_CHAN)])
-        self.gain_read = [0] * NUM_CHAN
+        self.gain_read = [None] * NUM_CHAN  # None: reads AGC_LOOP's init until the first gain word
         self.doppler_read = [0] * NUM_CHAN
         self.flight = []                 # (chan, ready time, words, readback)
         self.drop_until_sym = [False] * NUM_CHAN
@@ -91,7 +91,7 @@ class ChipModel:
         self.window.reset(chan)
         self.doppler[chan].reset()
         self.agc.reset(chan)
-        self.gain_read[chan] = self.agc.init[chan] & 0xFFFF
+        self.gain_read[chan] = None
         self.doppler_read[chan] = 0
         self.drop_until_sym[chan] = False
         self.flight = [entry for entry in self.flight
@@ -197,6 +197,8 @@ class ChipModel:
                 return self.registers.get(address, 0)
             readback = self.steer.readback[chan]
             if offset == 0x20:
+                if self.gain_read[chan] is None:
+                    return self.agc.init[chan] & 0xFFFF
                 return self.gain_read[chan]
             if offset == 0x21:
                 return self.doppler_read[chan]

@@ -121,6 +121,22 @@ module pma_core
     .test_mode (test_mode)
   );
 
+  // RESYNC AFTER AN INGRESS RESET
+  // An ingress reset loses carriers of every channel, so each channel drops carriers until its next
+  // car_sym, and the symbol that the reset cut ends early there.
+  logic [3:0] resync;
+  logic       take_valid;
+
+  assign take_valid = in_valid && (in_sym || !resync[in_chan]);
+
+  always_ff @(posedge clk_core or negedge rst_ingress_n) begin
+    if (!rst_ingress_n) begin
+      resync <= 4'hf;
+    end else if (in_valid && in_sym) begin
+      resync[in_chan] <= 1'b0;
+    end
+  end
+
   // PILOT EXTRACTION
   logic [3:0]   cp_req;
   logic [3:0]   cp_we;
@@ -163,7 +179,7 @@ module pma_core
     .rst_n        (rst_core_n),
     .test_mode    (test_mode),
     .chan_rst_n   (rst_chan_n),
-    .in_valid     (in_valid),
+    .in_valid     (take_valid),
     .in_sym       (in_sym),
     .in_chan      (in_chan),
     .in_re        (in_re),
