@@ -207,7 +207,8 @@ offset name          type reset fields
                                 frequency
 ...    ...                      the segments above it, in frequency order
 0x1C   SEG_SEED12    RW   0     [10:0] ISDB-T PRBS seed of the highest segment
-0x20   GAIN          RO   0     [15:0] last gain word
+0x20   GAIN          RO   0     [15:0] last gain word, and AGC_LOOP[31:16] as it
+                                stands until the first gain word after a reset
 0x21   DOPPLER       RO   0     [13:0] rho, [31:16] angle of the squared correlation
                                 (pi = 2^15)
 0x22   DELAY         RO   0     [9:0] first path (signed bins), [25:16] maximum echo
