@@ -278,7 +278,8 @@ reset        effect
 ============ ======================================================================
 rst_n        the whole chip but the TAP; registers go to their reset values
 trst_n       the TAP alone; IDCODE is selected and the BSR update flops are cleared
-ingress      both sides of the carrier FIFO, which is emptied
+ingress      both sides of the carrier FIFO, which is emptied, and every channel
+             then drops carriers until its own next car_sym
 channel c    channel c's pipeline context with its frame lock, Doppler and AGC
              state, its window fill, and its pending profile; GAIN returns to
              AGC_LOOP[31:16] and DOPPLER to 0, while DELAY, RMS_DELAY and
