@@ -8,7 +8,7 @@ SDC_FILES := $(wildcard flow/sdc/*.sdc)
 COMMON := flow/scripts/libraries.tcl flow/scripts/settings.py
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: views check-four-state-final scan-swap cts repair groute groute-repair hold route eco final gds check-scan-shift check-capture check-ir check-ir-fails check-utilization check-utilization-fails check-antennas check-antennas-fails signoff ci ci-bench ci-early check-pads check-four-state views check-clocks check-hold-buffers check-chains synth synth-engines floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-constraints layout-image clean-flow FORCE
+.PHONY: views bsdl check-four-state-final scan-swap cts repair groute groute-repair hold route eco final gds check-scan-shift check-capture check-ir check-ir-fails check-utilization check-utilization-fails check-antennas check-antennas-fails signoff ci ci-bench ci-early check-pads check-four-state views check-clocks check-hold-buffers check-chains synth synth-engines floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-constraints layout-image clean-flow FORCE
 FORCE:
 
 # A stage reruns when the hash of its inputs changes, never on timestamps alone. Its inputs are the
@@ -263,7 +263,8 @@ ci-flow: check-constraints check-floorplan check-floorplan-fails
 # with only its own corner loaded.
 VIEWS := $(OUT)/views
 VIEW_CORNERS := slow typ fast
-VIEW_FILES := $(VIEWS)/pma_chip.lef $(VIEW_CORNERS:%=$(VIEWS)/pma_chip_%.lib) $(MODES:%=$(VIEWS)/pma_chip_%.sdc)
+BSDL := $(VIEWS)/pma_chip.bsdl
+VIEW_FILES := $(VIEWS)/pma_chip.lef $(VIEW_CORNERS:%=$(VIEWS)/pma_chip_%.lib) $(MODES:%=$(VIEWS)/pma_chip_%.sdc) $(BSDL)
 views: $(VIEW_FILES)
 
 $(STAMPS)/views.sha: $(OUT)/6_final.odb flow/scripts/9_views.tcl $(COMMON) FORCE
@@ -282,6 +283,14 @@ $(VIEWS)/pma_chip_%.lib: $(VIEWS)/pma_chip.lef $(VIEWS)/pma_chip_func.sdc
 $(VIEWS)/pma_chip_%.sdc: flow/sdc/%.sdc $(SDC_FILES) flow/scripts/sdc_view.py
 	@mkdir -p $(VIEWS)
 	python3 flow/scripts/sdc_view.py $< > $@
+
+# The BSDL file comes from the RTL, the pad ring and the clocks alone, so it needs no layout.
+bsdl: $(BSDL)
+
+$(BSDL): scripts/gen_bsdl.py $(shell python3 scripts/gen_bsdl.py --sources)
+	@mkdir -p $(VIEWS)
+	python3 scripts/gen_bsdl.py -o $@.new
+	mv $@.new $@
 
 # PROJECT CHECKS
 # Targets that the sign-off tool does not measure. They judge the final database unless told

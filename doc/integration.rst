@@ -5,7 +5,8 @@ Integration notes
 is integrated on a board or in a package and not into another design. The
 hand-off set below is built from the committed files by ``make signoff``,
 which ends with the sign-off run, or by ``make views`` once the final
-database exists. Every file lies under ``build/flow``.
+database exists. The BSDL file needs no layout, and ``make bsdl`` builds it
+alone. Every file lies under ``build/flow``.
 
 Hand-off set
 ------------
@@ -45,12 +46,80 @@ Hand-off set
    * - timing models
      - ``views/pma_chip_slow.lib``, ``_typ``, ``_fast``
      - func mode at each corner, from the extraction of the same corner
+   * - boundary scan
+     - ``views/pma_chip.bsdl``
+     - IEEE 1149.1-2001 BSDL of the die, written by ``scripts/gen_bsdl.py``
+       from the RTL, the pad ring of the floorplan and the tck constraint
 
 The TAP instruction map and IDCODE are in the interface document (section
-TAP). The memory self-test on the final netlist is one of the sign-off
+TAP) and in the BSDL file (section Boundary scan below). The memory self-test on the final netlist is one of the sign-off
 tool's gate-level runs: in run 40 the ``mbist`` run passed on
 ``6_final.v`` from three random starts and from all ones, and took 20,491
 core cycles from start to done.
+
+Boundary scan
+-------------
+
+The BSDL file uses the package STD_1149_1_2001. ``scripts/gen_bsdl.py``
+takes the cell order and kinds from ``bsr``, the instruction codes, the
+instruction capture and the register lengths from ``jtag_tap``, IDCODE from
+``pma_pkg``, the ports and supply pads from ``pma_chip``, the pad order from
+``pad_sides`` in the floorplan script, and the tck period from the
+functional clock constraints. It stops with a message at any text it cannot
+read, and it checks that the cell of every output pad is the one whose update
+flop drives that pad's EXTEST mux.
+
+=================== =======================================================
+attribute           value
+=================== =======================================================
+INSTRUCTION_LENGTH  4, capture 0001
+INSTRUCTION_OPCODE  EXTEST 0000, SAMPLE and PRELOAD 0001, IDCODE 0010,
+                    MBIST_CTRL 1000, MBIST_STAT 1001, BYPASS 1111 and the
+                    ten other codes
+IDCODE_REGISTER     0x1504D001
+REGISTER_ACCESS     MBIST_CONTROL[2] for MBIST_CTRL, MBIST_STATUS[32] for
+                    MBIST_STAT
+BOUNDARY_REGISTER   57 cells: BC_4 on the 34 inputs (function ``clock`` on
+                    car_clk and core_clk), BC_1 ``output2`` on the 23
+                    outputs, safe value X throughout
+TAP_SCAN_CLOCK      25 MHz, tck may stop high or low
+COMPLIANCE_PATTERNS test_mode and scan_en low
+=================== =======================================================
+
+MBIST_CTRL is two bits long, because under that instruction tdi enters the
+shared 32-bit register at bit 1 (Test access, boundary scan and memory
+self-test, section TAP). A board tool must shift two bits for it. The
+compliance pattern is needed because test_mode holds the TAP in reset.
+
+Two points of the design fall outside what IEEE 1149.1 asks, and the file
+cannot change them:
+
+* tdo is a two-state output, driven low outside Shift-IR and Shift-DR,
+  where the standard asks for high impedance. The BSDL has no attribute for
+  this, so a DESIGN_WARNING says it. The tdo of this die must not share a
+  net with another device's tdo.
+* The manufacturer field of IDCODE is 0, which is not a JEDEC code.
+
+The DESIGN_WARNING also notes that the cells of car_clk and core_clk
+sample a running clock at a random time, so they give a defined value only
+while the board holds the clock still.
+
+Pad numbers
+~~~~~~~~~~~
+
+The BSDL names the 82 pads of the die by number in its PIN_MAP (constant
+``DIE82``). We count them counter-clockwise, seen from above, starting from
+the core_clk pad at the west end of the south side. The supply pads are
+linkage pins (VDD, VSS, IOVDD and IOVSS, as vectors).
+
+====== ==================== ========= ============================
+side   direction of count   pads      first and last
+====== ==================== ========= ============================
+south  west to east         1 to 19   core_clk, trst_n
+east   south to north       20 to 40  res_data[0], res_kind[1]
+north  east to west         41 to 61  res_clk, car_im[0]
+west   north to south       62 to 82  car_chan[1], car_re[0]
+====== ==================== ========= ============================
 
 Timing models
 -------------

@@ -82,7 +82,9 @@ capture and shift flops have no reset, because every shift follows a
 capture. The update flops are cleared by trst_n.
 
 Cell 0 is next to tdo, as in the BSDL boundary register. The order from tdi to
-tdo runs by pad side: south, west, north and east.
+tdo runs by pad side: south, west, north and east. ``scripts/gen_bsdl.py``
+writes the BSDL file from this RTL, and ``make bsdl`` puts it with the
+hand-off views (Integration notes, section Boundary scan).
 
 ====== =============== ====== ====== ====== =============== ====== ======
 cell   pad             kind   side   cell   pad             kind   side
@@ -360,6 +362,5 @@ Open items
 * No run reads a memory window while the test runs, which the interface
   forbids, or sends a frame behind a waiting window write, which the
   interface asks the host not to do.
-* No BSDL file is written yet. The table above gives its boundary register.
 * The status path bypassing its synchronizer would pass both testbenches,
   because they run without delays. Only the crossing check can catch it.
