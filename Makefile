@@ -8,7 +8,7 @@ SDC_FILES := $(wildcard flow/sdc/*.sdc)
 COMMON := flow/scripts/libraries.tcl flow/scripts/settings.py
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: views bsdl check-four-state-final scan-swap cts repair groute groute-repair hold route eco final gds check-scan-shift check-capture check-ir check-ir-fails check-utilization check-utilization-fails check-antennas check-antennas-fails signoff ci ci-bench ci-early check-pads check-four-state views check-clocks check-hold-buffers check-chains synth synth-engines floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-constraints layout-image clean-flow FORCE
+.PHONY: views bsdl check-bsdl check-bsdl-fails check-four-state-final scan-swap cts repair groute groute-repair hold route eco final gds check-scan-shift check-capture check-ir check-ir-fails check-utilization check-utilization-fails check-antennas check-antennas-fails signoff ci ci-bench ci-early check-pads check-four-state views check-clocks check-hold-buffers check-chains synth synth-engines floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-constraints layout-image clean-flow FORCE
 FORCE:
 
 # A stage reruns when the hash of its inputs changes, never on timestamps alone. Its inputs are the
@@ -310,6 +310,20 @@ check-pads: $(OUT)/1_synth.v
 check-four-state:
 	python3 scripts/check_four_state.py --work $(CHECKS)/four_state
 
+# The BSDL file against an Icarus run of the RTL top driven at its pins.
+check-bsdl: $(BSDL)
+	python3 scripts/check_bsdl.py $(BSDL) --work $(CHECKS)/bsdl
+
+# The BSDL check must fail on a copy whose boundary cells 46 and 47 name each other's pads.
+check-bsdl-fails: $(BSDL)
+	@mkdir -p $(REPORTS) $(CHECKS)
+	python3 tests/cases/checks/bsdl_swap.py $(BSDL) $(CHECKS)/bad_swapped.bsdl --cells 46 47
+	if python3 scripts/check_bsdl.py $(CHECKS)/bad_swapped.bsdl --work $(CHECKS)/bsdl_bad \
+	    > $(REPORTS)/bad_swapped_bsdl.log 2>&1; then \
+	  echo "the BSDL check passed two swapped cells"; exit 1; fi
+	grep -q "cell 46 (car_chan(1)) read" $(REPORTS)/bad_swapped_bsdl.log
+	grep "^FAIL" $(REPORTS)/bad_swapped_bsdl.log
+
 # The same on the final netlist, whose clock trees, scan flops and repair buffers the RTL run cannot show.
 check-four-state-final:
 	python3 scripts/check_four_state.py $(OUT)/6_final.v --work $(CHECKS)/four_state_final
@@ -402,7 +416,7 @@ check-antennas-fails:
 # Everything from a clean checkout: the flow to GDS, the sign-off run in full, and the project's own
 # checks on the final database. An own check that fails does not stop the others. The antenna check
 # runs beside the sign-off command, since it takes the longest.
-OWN_CHECKS := check-pads check-four-state check-four-state-final check-clocks check-hold-buffers check-chains check-utilization \
+OWN_CHECKS := check-pads check-four-state check-four-state-final check-bsdl check-clocks check-hold-buffers check-chains check-utilization \
   check-scan-shift check-ir check-capture
 
 # SIGNOFF_ARGS passes options to the command, such as -j 12 --record.
@@ -431,7 +445,7 @@ ci-bench:
 ci-early: ci-flow
 	signoff run signoff/pma_chip.toml --early $(PLACED) --out build/signoff-early
 
-ci: ci-bench ci-flow ci-early check-pads check-four-state check-antennas-fails
+ci: ci-bench ci-flow ci-early check-pads check-four-state check-bsdl check-bsdl-fails check-antennas-fails
 
 # A small picture of the placed design for the run records: make layout-image RUN=04_place
 layout-image: $(OUT)/4_place.odb
