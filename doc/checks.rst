@@ -21,6 +21,8 @@ script                       reads                            target
                                                               flop, listed exceptions only
 ``check_four_state.py``      RTL or netlist file list         no control output unknown after
                                                               reset (Icarus, four-state)
+``check_bsdl.py``            BSDL file, RTL file list         the BSDL file holds for the RTL
+                                                              at the pins (Icarus)
 ``check_hold_buffers.py``    database after hold repair       hold-buffer area under 8% of the
                                                               cell area
 ``check_clocks.py``          database after the clock tree    insertion at most 3.5 ns from the
@@ -43,8 +45,9 @@ script                       reads                            target
 ``make signoff`` runs every one of them after the sign-off run, except the
 antenna check, which runs beside the sign-off run because it takes about 45
 minutes. The pad check reads the synthesized netlist
-(``build/flow/1_synth.v``), and the four-state check runs on the RTL and on
-the final netlist. The others read
+(``build/flow/1_synth.v``), the four-state check runs on the RTL and on
+the final netlist, and the BSDL check reads the BSDL file and the RTL, so
+it needs no layout and also runs in ``make ci``. The others read
 the final database, its netlist and chain view, or its GDS. The clock check
 reads the flow's own extraction of the final database, with its capacitance
 scaled by 1.12 at the slow corner and 0.88 at the fast one as sign-off
@@ -119,6 +122,97 @@ empty model, since the kit has none and they carry no logic. Run 47's
 ``make signoff`` ran both cases, and each passed with 298 res_clk edges.
 Run 40's had run the RTL case only. Its final netlist, checked after that
 run, passed with 298 res_clk edges as well, in 25 s.
+
+BSDL file
+---------
+
+``python3 scripts/check_bsdl.py BSDL [--work DIR] [--seed S]`` reads the
+BSDL file that ``make bsdl`` writes (``build/flow/views/pma_chip.bsdl``)
+and simulates the RTL of ``pma_chip`` in Icarus with the kit's cell, pad
+and SRAM models, as the four-state check does. The script writes the
+testbench from the BSDL's port list. It binds the ports by name and adds
+``.*``, so a port that the BSDL names wrongly, leaves out or sizes wrongly
+stops the compile, and the check fails. The testbench drives only the pins:
+tck at the TAP_SCAN_CLOCK frequency (25 MHz), tms, tdi and trst_n from a
+list of vectors, the compliance pins at their COMPLIANCE_PATTERNS levels,
+and every other input at 0 or at a random level. core_clk and car_clk get
+no clock, only the random levels of their cells. The outputs are sampled
+just before each rising edge of tck.
+
+The reader takes the subset of BSDL that ``scripts/gen_bsdl.py`` writes and
+fails on any other statement, cell type or function. Before the simulation
+the file must also meet these rules: every input other than the TAP and
+compliance pins has a cell, every output other than tdo has one, each cell
+names a port bit of its own direction and no bit is named twice, and the
+pin map gives every port one pad per bit with no pad used twice.
+
+====================== ==================================================================
+step                   what must hold
+====================== ==================================================================
+reset                  IDCODE_REGISTER is read after trst_n and after five tms ones
+instruction register   INSTRUCTION_CAPTURE in every instruction scan (19), and
+                       INSTRUCTION_LENGTH as the delay from tdi to tdo
+every opcode           for each of the 16 codes, the delay from tdi to tdo is the length
+                       of the register that INSTRUCTION_OPCODE and REGISTER_ACCESS give
+                       (a code that is not listed counts as BYPASS); BYPASS captures 0
+                       and IDCODE its register
+SAMPLE                 24 rounds of random levels on the 34 input pads with cells: each
+                       input cell reads its pad, each output cell the level on its pad
+PRELOAD and EXTEST     a random preload reaches the 23 output pads at Update-IR of
+                       EXTEST, then in 24 rounds the output pads show the newly loaded
+                       cells after Update-DR while the input cells read random pad levels
+====================== ==================================================================
+
+A length is measured by shifting the register's length plus 40 random
+bits and finding the delay at which tdo repeats tdi. The script fails when
+the random rounds leave two cells with the same column of values, because a
+swap of those two would then pass. The values come from ``--seed`` (1149 by
+default).
+
+At commit 889ca49, ``make bsdl check-bsdl`` from an empty ``build/flow``
+took 0.9 s, generation included, and passed::
+
+  IDCODE after trst_n: 0001 0101000001001101 00000000000 1 (0x1504D001)
+  instruction register: 0 of 19 scans differ from the capture 0001
+  length 2, as in the BSDL: 1000 MBIST_CTRL (MBIST_CONTROL)
+  length 57, as in the BSDL: 0000 EXTEST (BOUNDARY), 0001 PRELOAD/SAMPLE (BOUNDARY)
+  SAMPLE: 24 rounds, 34 input cells against their driven pads and 23 output cells against their pads (537 of 552 pad levels known), 0 mismatches
+  EXTEST: preload and 24 rounds, 23 output pads against their cells and 34 input cells against their pads, 0 mismatches
+  PASS: build/flow/views/pma_chip.bsdl holds for the RTL of pma_chip in 4392 tck cycles (seed 1149)
+
+``make check-bsdl-fails`` makes a copy of the file in which cells 46 and 47
+name each other's pads (``tests/cases/checks/bsdl_swap.py``) and must see
+the check fail. At the same commit it did, in 1.0 s::
+
+  SAMPLE: 24 rounds, 34 input cells against their driven pads and 23 output cells against their pads (537 of 552 pad levels known), 22 mismatches
+  EXTEST: preload and 24 rounds, 23 output pads against their cells and 34 input cells against their pads, 12 mismatches
+  SAMPLE round 2: cell 46 (car_chan(1)) read 1, pad car_chan(1) driven 0
+  SAMPLE round 2: cell 47 (car_chan(0)) read 0, pad car_chan(0) driven 1
+  FAIL: 34 differences between build/flow/checks/bad_swapped.bsdl and the RTL
+
+With output cells 3 and 4 swapped instead (``--cells 3 4``), SAMPLE passes
+and EXTEST fails with 28 mismatches, the first being ``EXTEST preload: pad
+res_data(4) at 1, cell 3 loaded 0``. A copy with MBIST_CONTROL declared as
+32 bits fails with ``1000 MBIST_CTRL (MBIST_CONTROL): 2 bits from tdi to
+tdo, BSDL 32``.
+
+Not checked:
+
+- The pad numbers of the pin map. The check sees only that every port has
+  its pads and no pad is used twice. We compared the map once with the pad
+  positions in the pad database of run 48 (``2_1_pads.odb``, commit 0480d3a,
+  whose RTL and floorplan script are unchanged here), and all 82 pads
+  matched. A map with core_clk and rst_n exchanged gave two mismatches. That
+  comparison was a probe and is not in the repository.
+- Output cells in SAMPLE do not tell the cells apart, because the core is
+  not clocked and its outputs sit at the same levels (15 of the 552 levels
+  are unknown). Only EXTEST separates the output cells.
+- What the output cells capture in EXTEST, the contents of the MBIST
+  registers, the safe values, the TAP with test_mode high, and timing, since
+  the RTL runs without delays.
+- The BSDL syntax is read only by this script. No independent BSDL checker
+  has been run on the file.
+- The check runs on the RTL, not on the final netlist.
 
 Hold-buffer area
 ----------------
@@ -534,7 +628,8 @@ What is not checked
 -------------------
 
 In run 47 (the flow of commit bcb51e6) ``make signoff`` ran every project
-check and each passed. The database checks read the final database with its
+check of its time, which did not yet include the BSDL check, and each
+passed. The database checks read the final database with its
 clock trees, hold repair and scan chains. These points are still not
 checked:
 

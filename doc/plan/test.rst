@@ -331,6 +331,11 @@ stuck-at-1 cell in ``u_tb_mem[1][1]`` and a stuck port-B read bit in
 requests during a run are ignored, that clear and start drop the old result,
 and that rst_n in mid-run stops the run and a full run follows.
 
+``scripts/check_bsdl.py`` runs the RTL of the whole chip in Icarus from
+its pins, driven by what the BSDL file says, and compares every boundary
+cell, register length, IDCODE and the instruction capture with the file
+(Project checks, section BSDL file).
+
 In the top-level bench the wrappers' assertions check the guard rule in
 every run on the RTL. The bench run ``mbist`` starts the test through the
 TAP and reads the status word. While the test runs it sets up a channel

@@ -138,6 +138,12 @@ Closed:
   corners, constraints by mode and a timing model per corner, each written
   in a session with only its corner loaded (Integration notes). The
   four-state check also runs on the final netlist.
+- A BSDL file for board test, written from the RTL, the pad ring and the
+  tck constraint (`make bsdl`, also in `make views`), and our own check
+  that simulates the RTL from its pins against it (`make check-bsdl`, in
+  `make ci` and `make signoff`). At commit 889ca49 the check passed and
+  failed on a copy with two cells swapped (Project checks, section BSDL
+  file); no sign-off run has run it yet.
 
 Open (`signoff/pending` is empty):
 
@@ -172,6 +178,11 @@ Open (`signoff/pending` is empty):
   the top-level bench, to keep all runs within 40 s; the pilot unit
   testbench runs them. The FIFO overflow is reached only by captures in
   test mode with core_clk stopped.
+- Two points of the TAP are outside IEEE 1149.1 and stated in the BSDL
+  file and the integration notes: tdo is never high-impedance, and the
+  IDCODE manufacturer field is 0, not a JEDEC code. The BSDL pad numbers
+  were compared with a pad database once, by a probe, and no committed
+  check reads them.
 - The interface document leaves open a few points that the bench settles
   by assumption (reset values of the RW registers, release latencies, the
   order of the boundary-scan cells); the verification notes list them.
@@ -208,7 +219,8 @@ runs `signoff run signoff/pma_chip.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 scan and its constraint and floorplan checks (the floorplan check is also
 shown failing on a turned macro), `signoff run --early` on the placed
-database, and the pad and four-state checks. `.ci/run` calls it.
+database, the pad and four-state checks, and the BSDL check (also shown
+failing on a BSDL file with two cells swapped). `.ci/run` calls it.
 
 ## Sign-off
 
@@ -217,8 +229,8 @@ make signoff
 ```
 
 builds every stage from the RTL to `build/flow/6_final.gds` and the hand-off
-views (abstract, parasitics, constraints by mode and a timing model at each
-corner, listed in the integration notes), runs `signoff run
+views (abstract, parasitics, constraints by mode, a timing model at each
+corner and the BSDL file, listed in the integration notes), runs `signoff run
 signoff/pma_chip.toml` in full, and then the project's own checks on the
 final database (`SIGNOFF_ARGS` passes options such as `-j 12 --record` to the
 sign-off command). The antenna check (`make check-antennas`, about 45
