@@ -82,7 +82,9 @@ capture and shift flops have no reset, because every shift follows a
 capture. The update flops are cleared by trst_n.
 
 Cell 0 is next to tdo, as in the BSDL boundary register. The order from tdi to
-tdo runs by pad side: south, west, north and east.
+tdo runs by pad side: south, west, north and east. ``scripts/gen_bsdl.py``
+writes the BSDL file from this RTL, and ``make bsdl`` puts it with the
+hand-off views (Integration notes, section Boundary scan).
 
 ====== =============== ====== ====== ====== =============== ====== ======
 cell   pad             kind   side   cell   pad             kind   side
@@ -329,6 +331,11 @@ stuck-at-1 cell in ``u_tb_mem[1][1]`` and a stuck port-B read bit in
 requests during a run are ignored, that clear and start drop the old result,
 and that rst_n in mid-run stops the run and a full run follows.
 
+``scripts/check_bsdl.py`` runs the RTL of the whole chip in Icarus from
+its pins, driven by what the BSDL file says, and compares every boundary
+cell, register length, IDCODE and the instruction capture with the file
+(Project checks, section BSDL file).
+
 In the top-level bench the wrappers' assertions check the guard rule in
 every run on the RTL. The bench run ``mbist`` starts the test through the
 TAP and reads the status word. While the test runs it sets up a channel
@@ -360,6 +367,5 @@ Open items
 * No run reads a memory window while the test runs, which the interface
   forbids, or sends a frame behind a waiting window write, which the
   interface asks the host not to do.
-* No BSDL file is written yet. The table above gives its boundary register.
 * The status path bypassing its synchronizer would pass both testbenches,
   because they run without delays. Only the crossing check can catch it.

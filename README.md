@@ -145,6 +145,12 @@ Closed:
   corners, constraints by mode and a timing model per corner, each written
   in a session with only its corner loaded (Integration notes). The
   four-state check also runs on the final netlist.
+- A BSDL file for board test, written from the RTL, the pad ring and the
+  tck constraint (`make bsdl`, also in `make views`), and our own check
+  that simulates the RTL from its pins against it (`make check-bsdl`, in
+  `make ci` and `make signoff`). At commit 889ca49 the check passed and
+  failed on a copy with two cells swapped (Project checks, section BSDL
+  file); no sign-off run has run it yet.
 
 Open (`signoff/pending` is empty):
 
@@ -185,6 +191,11 @@ Open (`signoff/pending` is empty):
   the model drop them until the next car_sym, and before a channel's first
   gain word GAIN follows later writes of AGC_LOOP in the RTL only (Top-level
   verification, section Open points of the interface).
+- Two points of the TAP are outside IEEE 1149.1 and stated in the BSDL
+  file and the integration notes: tdo is never high-impedance, and the
+  IDCODE manufacturer field is 0, not a JEDEC code. The BSDL pad numbers
+  were compared with a pad database once, by a probe, and no committed
+  check reads them.
 
 ## Layout of the repository
 
@@ -218,7 +229,8 @@ runs `signoff run signoff/pma_chip.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 scan and its constraint and floorplan checks (the floorplan check is also
 shown failing on a turned macro), `signoff run --early` on the placed
-database, and the pad and four-state checks. `.ci/run` calls it.
+database, the pad and four-state checks, and the BSDL check (also shown
+failing on a BSDL file with two cells swapped). `.ci/run` calls it.
 
 ## Sign-off
 
@@ -227,8 +239,8 @@ make signoff
 ```
 
 builds every stage from the RTL to `build/flow/6_final.gds` and the hand-off
-views (abstract, parasitics, constraints by mode and a timing model at each
-corner, listed in the integration notes), runs `signoff run
+views (abstract, parasitics, constraints by mode, a timing model at each
+corner and the BSDL file, listed in the integration notes), runs `signoff run
 signoff/pma_chip.toml` in full, and then the project's own checks on the
 final database (`SIGNOFF_ARGS` passes options such as `-j 12 --record` to the
 sign-off command). The antenna check (`make check-antennas`, about 45
