@@ -820,7 +820,7 @@ module dp_engine
   // takes at the first readout bin holds through the whole readout.
   peak_held_in_readout : assert property (
     @(posedge clk) disable iff (!rst_n)
-    out_busy |-> $stable(peak)
+    !(out_busy && (peak != $past(peak)))
   );
 
 endmodule
