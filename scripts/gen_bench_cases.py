@@ -1036,17 +1036,22 @@ def run_resets():
     both(order=(1, 0))
 
     # ingress, in mid-symbol
+    # Channel 1 sends the rest of its cut symbol while the ingress is held,
+    # and channel 0 after the release, without car_sym. Both channels drop
+    # those carriers, so both symbols end short at the next car_sym.
     carriers = [sources[0].next(), sources[1].next()]
     run.symbols([(0, carriers[0][:500]), (1, carriers[1][:500])])
     run.idle(40)
     run.pause()
+    run.write(0x0003, 0x0F1F)
     run.write(0x0002, 0x01)
     run.resume()
-    run.symbols([(0, carriers[0][500:]), (1, carriers[1][500:])], first=False)
+    run.symbols([(1, carriers[1][500:])], first=False)
     run.idle(200)
     run.pause()
     run.write(0x0002, 0x00)
     run.resume()
+    run.symbols([(0, carriers[0][500:])], first=False)
     both()
 
     # chip reset in mid-symbol while carriers flow; CHIP_ID is read in the
@@ -1054,6 +1059,7 @@ def run_resets():
     carriers = [sources[0].next(), sources[1].next()]
     run.symbols([(0, carriers[0][:400]), (1, carriers[1][:400])])
     run.pause()
+    run.read(0x0003, 0x00000F1F)
     run.drain()
     run.resume()
     run.op(OP_CHIP_RESET, 0, 40)
