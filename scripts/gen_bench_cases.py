@@ -68,6 +68,7 @@ WITHOUT_MISSES = False
 AGC_TARGET = 0x1900             # log2 of the symbol power, Q8.8
 AGC_SHIFT = 2
 AGC_INIT = 0x0100
+GAIN_AFTER_RESET = 0x0180       # AGC_LOOP init written after a reset in resets
 FT_MARGIN = 8
 PATH_SHIFT = 3
 RHO_THRESHOLDS = (8192, 11469, 14746)   # 0.5, 0.7 and 0.9 in Q0.14
@@ -1019,6 +1020,8 @@ def run_resets():
     run.pause()
     run.write(0x0002, 0x04)
     run.read(0x0220, 0xFFFF)
+    run.write(0x0205, (GAIN_AFTER_RESET << 16) | AGC_SHIFT)
+    run.read(0x0220, 0xFFFF)
     run.resume()
     run.symbols([(0, carriers[0][300:]), (1, carriers[1][300:])], first=False)
 
@@ -1072,10 +1075,14 @@ def run_resets():
     # one gain word after the reset, which needs only the carrier count and the AGC
     run.pause()
     configure(run, 0, mode, cp_entries=0, profiles=False, frames=False)
+    run.read(0x0120, 0xFFFF)
     enable(run, 0x1)
     run.resume()
     run.symbols([(0, sources[0].next())])
     run.drain()
+
+    # GAIN keeps the gain word through a later AGC_LOOP write
+    run.write(0x0105, (GAIN_AFTER_RESET << 16) | AGC_SHIFT)
     run.read(0x0120, 0xFFFF)
     run.read(0x0003, 0x00000F1F)
     return run
