@@ -411,18 +411,28 @@ quantized with a unit-power data cell at 256.
        IDCODE and CHIP_ID afterwards
      - DR-5, R2-5
    * - resets
-     - Two PP2 channels sharing the engine. Channel 1 reset in mid-symbol
-       (GAIN read while it is held), which drops its frame lock; the engines
-       reset while channel 0's first profile is under way, and the write
-       that clears both bits is followed by channel 1's car_sym; trst_n
-       while carriers flow with IDCODE right after; ingress reset in
-       mid-symbol; rst_n in mid-symbol while
-       carriers flow with CHIP_ID read in the first allowed cycle, then
-       channel 0 set up again for one symbol. That set-up writes only
-       CARRIERS, MODE and the AGC registers, because the symbol gives a
-       gain word and nothing else.
-     - words after each reset, dropped profile, GAIN back to its reset
-       value, CHIP_ID, CONTROL back to 0
+     - Two PP2 channels sharing the engine. Channel 1 is reset in
+       mid-symbol, which drops its frame lock. While it is held, GAIN is
+       read, AGC_LOOP is written with a gain word after reset of 0x0180
+       and GAIN is read again. The engines are reset while channel 0's
+       first profile is under way, and the write that clears both bits is
+       followed by channel 1's car_sym. trst_n is pulsed while carriers
+       flow, with IDCODE right after. STATUS is cleared and the ingress is
+       reset after 500 carriers of a symbol. Channel 1 sends the rest of
+       that symbol while the ingress is held, and channel 0 sends it after
+       the release, without car_sym. Both channels then send their next
+       symbol. rst_n is pulsed in mid-symbol while carriers flow, with
+       CHIP_ID read in the first allowed cycle, and STATUS is read just
+       before. Channel 0 is then set up again for one symbol, with GAIN read
+       after the set-up, and after the symbol AGC_LOOP is written with
+       0x0180 and GAIN read. That set-up writes only CARRIERS, MODE and the
+       AGC registers, because the symbol gives a gain word and nothing else.
+     - words after each reset, dropped profile; no words for either
+       symbol cut by the ingress reset, length-error bits of both channels
+       and a gain word from the next symbol; GAIN at AGC_LOOP[31:16] as
+       last written, before the first gain word after a channel reset and
+       after rst_n, and at the last gain word after a later AGC_LOOP write;
+       CHIP_ID, CONTROL back to 0
      - DR-4, DR-14
 
 Self-test status while the test runs
@@ -583,9 +593,8 @@ which the cycle order does not change a result:
 * After an ingress reset each channel drops carriers until its next
   car_sym. The symbol that the reset cut then ends at that car_sym, short of
   its count, as the interface document describes for any symbol that ends
-  early. The RTL differs here (see Open points of the interface). The
-  generator parks the stream for 40 car_clk cycles before the ingress reset,
-  so the FIFO is empty when it lands.
+  early. The generator parks the stream for 40 car_clk cycles before the
+  ingress reset, so the FIFO is empty when it lands.
 * MBIST resets every channel and the engines, and the CP memory words are
   unknown until the host writes them again. A window write made while the
   test runs lands after the march, so the model takes it at its place in the
@@ -760,26 +769,48 @@ and the model agree on it, and we note for each what checks it.
   waits for, so it ends before channel 3's last profile, which that run
   also reports as missing. ``p2`` also checks the case where the first
   symbol after the enable is a P2 symbol (channel 2).
+* Ingress reset in mid-symbol. After a reset of the ingress every channel
+  drops carriers until its own next car_sym, so a symbol that the reset cut
+  ends early at that car_sym, with a length error and no words. The model of
+  commit ab5d6d7 already did this. The RTL of that commit reset only the
+  FIFO and took the carriers after the release as the rest of the cut
+  symbol, and the merge b27b248 brought the RTL in line. ``resets`` checks
+  it with the ingress reset after 500 carriers of a symbol on both channels.
+  Channel 0 sends its other 353 carriers after the release without car_sym,
+  and channel 1 sends its own while the ingress is held. The run expects no
+  words for either cut symbol, a gain word from each channel's next symbol
+  and STATUS 0x3 (the length-error bits of both channels) after those
+  symbols. With ``pma_core.sv`` of commit ab5d6d7, in a copy outside the
+  repository, the run fails first with ``ERROR 1012351.8 ns: chan 0 kind 0
+  symbol 7: data ff9c, model ff9a``. That is the gain word of channel 0's
+  cut symbol, which the old RTL completes at the count, compared with the
+  model's word for the next symbol. The run then reports timing and depth
+  words that the model does not give (fff4 and fffd) and STATUS reading 0x2.
+  The drain counts the extra words and ends early, and the later steps fail
+  as well. The other eleven runs pass on that copy.
+* GAIN before the first gain word. Until a channel's first gain word after a
+  channel reset or rst_n, GAIN reads AGC_LOOP[31:16] as it stands, and from
+  then on it holds the last gain word whatever AGC_LOOP is written to. The
+  RTL of commit ab5d6d7 already did this. The model of that commit kept the
+  value of AGC_LOOP from the time of the reset, and 0 after rst_n.
+  ``resets`` writes AGC_LOOP of channel 1 while the channel is held in reset
+  and reads GAIN as 0x0180, reads GAIN of channel 0 as 0x0100 after its
+  set-up following rst_n, and after that channel's gain word writes AGC_LOOP
+  again and reads the gain word (0x00D1). We regenerated the run's files
+  with ``model/chain.py`` of commit ab5d6d7 in a copy outside the
+  repository. Only the two reads before a gain word changed, and against the
+  current RTL the run fails on both, first with ``ERROR 780480.2 ns:
+  register 0220 reads 00000180, expected 00000100 under mask 0000ffff`` and
+  then with ``register 0120 reads 00000100, expected 00000000``. Both models
+  agree on the read after the gain word. A copy of the current RTL whose
+  GAIN always reads AGC_LOOP[31:16] fails that read with ``register 0120
+  reads 00000180, expected 000000d1`` (and eight other runs on their GAIN
+  reads).
 
 Open points of the interface
 ----------------------------
 
-* An ingress reset leaves the channels' symbols open in the RTL. The
-  interface and the model say that after a reset of the ingress a channel
-  drops carriers until its next car_sym, but the RTL resets only the FIFO,
-  so a channel in mid-symbol takes the carriers that follow the release as
-  the rest of its symbol. A second probe of the same kind cut a symbol of
-  100 carriers after 40, reset and released the ingress with no carrier in
-  flight and sent the other 60 without car_sym. The RTL gave a gain word for
-  that symbol and no length error, where the model drops the 60 carriers and
-  ends the symbol early at the next car_sym, with a length error and no
-  word. ``resets`` sends the rest of its cut symbol while the ingress is
-  still held in reset, where both drop it, so the bench does not see this.
-* GAIN before a channel's first gain word after a reset. The RTL reads
-  AGC_LOOP[31:16] as it stands, so a write of AGC_LOOP after the reset
-  shows in GAIN, while the model keeps the value from the time of the reset.
-  Both read 0 after rst_n and agree right after a channel reset, and no run
-  writes AGC_LOOP between a reset and a read of GAIN.
+None at present.
 
 Status
 ------
@@ -1024,6 +1055,27 @@ just before the case (no complete row when the channel is disabled), and a
 source symbol skipped so that the first symbol after the enable is a P2
 symbol. With ``model/chain.py`` from before commit 11e9b96 the generator
 stops because channel 1 gives profiles for symbols 6, 7, 9 and 11.
+
+The ingress and GAIN cases of ``resets`` add five SPI frames and send
+channel 0's rest of the cut symbol alone, which takes the run from 1,341 us
+to 1,350 us of simulated time (160,933 and 161,957 core_clk edges). Two
+bench checks each way, one after the other (``signoff run
+signoff/pma_chip.toml --only design,bench -j 4``, build machine at a load
+of about 8), gave these times for the tree before the cases (commit
+f6506d0) and with them:
+
+========== ========== =======================================
+check      ``resets`` all twelve (``rtl_simulation_s``)
+========== ========== =======================================
+before, 1  2.01 s     25.4 s
+with, 1    2.06 s     26.2 s
+before, 2  1.97 s     25.1 s
+with, 2    2.03 s     26.1 s
+========== ========== =======================================
+
+Only the files of ``resets`` changed, and that run gained 0.05 s, so we take
+most of the 0.9 s in the sum to be the load of the machine. Every run passed
+in all four checks.
 
 Gate level
 ----------
