@@ -93,6 +93,14 @@ Closed:
   enable, taken without frame lock, gives no profile, as the interface
   document requires. Bench run `p2` checks it and fails on the RTL from
   before that commit.
+- After an ingress reset every channel drops carriers until its own next
+  car_sym, so the cut symbol ends there with a length error and no words
+  (RTL since the merge b27b248, and the model). Until a channel's first
+  gain word after a reset GAIN reads AGC_LOOP[31:16] as it stands (RTL, and
+  the model since the same merge). Bench run `resets` checks both. It fails
+  on the RTL of commit ab5d6d7 for the first and with run files from that
+  commit's model for the second (Top-level verification, section Points
+  settled in the interface).
 - The interface document gives the reset values of the registers, the
   release of every reset in clock edges, the boundary-scan cell order and
   the rules for the first profile, the AGC after a cut symbol and DOPPLER
@@ -179,12 +187,6 @@ Open (`signoff/pending` is empty):
   the top-level bench, to keep all runs within 40 s; the pilot unit
   testbench runs them. The FIFO overflow is reached only by captures in
   test mode with core_clk stopped.
-- Two points where the RTL and the model differ, which no bench run
-  reaches: after an ingress reset the RTL lets a channel finish its cut
-  symbol with the carriers that follow, where the interface document and
-  the model drop them until the next car_sym, and before a channel's first
-  gain word GAIN follows later writes of AGC_LOOP in the RTL only (Top-level
-  verification, section Open points of the interface).
 
 ## Layout of the repository
 
