@@ -1432,38 +1432,43 @@ is caught by the test-mode check in ``tap``.
 Planted faults
 --------------
 
-Six faults of this design stand under ``[[fault]]`` in the sign-off
+Seven faults of this design stand under ``[[fault]]`` in the sign-off
 configuration. The sign-off tool plants each one in a copy of the project
 and its build, and the named bench run or command must fail there while it
-passes on a clean copy. Three patches in ``tests/cases/faults/`` damage the
-memories or the self-test. The other three damage a copy of a built netlist
-with the generators of the project checks' bad inputs (Project checks).
+passes on a clean copy. Four patches in ``tests/cases/faults/`` damage the
+memories, the self-test or the engine. The other three damage a copy of a
+built netlist with the generators of the project checks' bad inputs
+(Project checks).
 
-================== ================================================ ==========================
-fault              planted                                          caught by
-================== ================================================ ==========================
-sp_cell_stuck      bit 5 of word 37 of every 512x32 memory reads 1  ``mbist``: MBIST_STAT reads
-                   (a stuck-at-1 cell, on both access paths)        0d2dc3fe, failing macros 0
-                                                                    to 7
-tp_port_b_bit      bit 3 of port B's read data of every 256x32      ``mbist``: MBIST_STAT reads
-                   memory stuck at 0                                0d2dfc02, failing macros 8
-                                                                    to 11
-bist_en_guard      BIST_EN falls in the cycle after the last march  ``mbist``: the assertion
-                   read (DRAIN_WAIT of 0)                           ``bist_b_guard`` of
-                                                                    ``u_tb_mem[0]``
-pad_inverter       an inverter after the car_valid pad in           ``check_pads.py``: passes
-                   ``1_synth.v``                                    sg13g2_inv_1 u_bad_inverter
-shift_disturb      RESET_B of flop 600 of chain 0 on the core       ``sim_scan_shift.py``: A_MEN
-                   tree, A_MEN of ``u_cp_mem[0]`` tied to 1, in     = 1 during shift, RESET_B at
-                   ``6_final.v``                                    0, chain 0 broken
-capture_gate_open  the core capture gate's GATE tied to 1 in        ``sim_capture.py``: core and
-                   ``6_final.v``                                    result trees see 16 edges
-================== ================================================ ==========================
+======================== ================================================ ==========================
+fault                    planted                                          caught by
+======================== ================================================ ==========================
+sp_cell_stuck            bit 5 of word 37 of every 512x32 memory reads 1  ``mbist``: MBIST_STAT reads
+                         (a stuck-at-1 cell, on both access paths)        0d2dc3fe, failing macros 0
+                                                                          to 7
+tp_port_b_bit            bit 3 of port B's read data of every 256x32      ``mbist``: MBIST_STAT reads
+                         memory stuck at 0                                0d2dfc02, failing macros 8
+                                                                          to 11
+bist_en_guard            BIST_EN falls in the cycle after the last march  ``mbist``: the assertion
+                         read (DRAIN_WAIT of 0)                           ``bist_b_guard`` of
+                                                                          ``u_tb_mem[0]``
+peak_cleared_in_readout  the engine clears its peak at readout bin 100,   ``workload``: the assertion
+                         after dp_stats has taken it, so no result word   ``peak_held_in_readout``
+                         changes                                          of the engine
+pad_inverter             an inverter after the car_valid pad in           ``check_pads.py``: passes
+                         ``1_synth.v``                                    sg13g2_inv_1 u_bad_inverter
+shift_disturb            RESET_B of flop 600 of chain 0 on the core       ``sim_scan_shift.py``: A_MEN
+                         tree, A_MEN of ``u_cp_mem[0]`` tied to 1, in     = 1 during shift, RESET_B at
+                         ``6_final.v``                                    0, chain 0 broken
+capture_gate_open        the core capture gate's GATE tied to 1 in        ``sim_capture.py``: core and
+                         ``6_final.v``                                    result trees see 16 edges
+======================== ================================================ ==========================
 
 The table comes from ``signoff run signoff/pma_chip.toml --only faults`` on
 the configuration and patches of this section, with the synthesized
 netlist, final netlist and chain view of run 48 in the build folder. All six
-were caught, in 553 s with 8 jobs. The port B fault is the defect that
+were caught, in 553 s with 8 jobs, and with the seventh added all seven, in
+678 s with 4 jobs. The port B fault is the defect that
 control mutant 92 (a march that skips port B) would let through. The bench
 catches the defect with the design as it stands, but it still cannot tell
 that mutant from the design, because a good memory reads the same on both

@@ -235,6 +235,12 @@ name = "bist_en_guard"
 patch = "tests/cases/faults/bist_en_guard.patch"
 fails = "bench:run/test=mbist"
 
+# No result word changes here, so only the engine's assertion can stop the run.
+[[fault]]
+name = "peak_cleared_in_readout"
+patch = "tests/cases/faults/peak_cleared_in_readout.patch"
+fails = "bench:run/test=workload"
+
 # These damage a copy of a built netlist, and the project's own checks must fail on it.
 [[fault]]
 name = "pad_inverter"
