@@ -8,7 +8,7 @@ SDC_FILES := $(wildcard flow/sdc/*.sdc)
 COMMON := flow/scripts/libraries.tcl flow/scripts/settings.py
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: views check-four-state-final scan-swap cts repair groute groute-repair hold route eco final gds check-scan-shift check-capture check-ir check-ir-fails check-utilization check-utilization-fails check-antennas check-antennas-fails signoff ci ci-bench ci-early check-pads check-four-state views check-clocks check-hold-buffers check-chains synth synth-engines floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-constraints layout-image clean-flow FORCE
+.PHONY: views check-four-state-final scan-swap cts repair groute groute-repair hold route eco final gds check-scan-shift check-capture check-activity check-activity-fails check-ir check-ir-fails check-utilization check-utilization-fails check-antennas check-antennas-fails signoff ci ci-bench ci-early check-pads check-four-state views check-clocks check-hold-buffers check-chains synth synth-engines floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-constraints layout-image clean-flow FORCE
 FORCE:
 
 # A stage reruns when the hash of its inputs changes, never on timestamps alone. Its inputs are the
@@ -329,11 +329,28 @@ check-scan-shift:
 check-capture:
 	python3 scripts/sim_capture.py $(FINAL_NETLIST) $(CHAINS) --work $(CHECKS)/scan_capture
 
+# The bench runs workload and mbist on the final netlist, each with a VCD of its measured window, which
+# the IR check takes as the full and MBIST loads.
+ACTIVITY := $(CHECKS)/activity
+ACTIVITY_JOBS ?= 4
+
+check-activity:
+	python3 scripts/sim_activity.py $(FINAL_NETLIST) --work $(ACTIVITY) --jobs $(ACTIVITY_JOBS)
+
+# The activity run must fail on a copy of the final netlist whose MBIST done flop never sets.
+check-activity-fails:
+	@mkdir -p $(REPORTS) $(CHECKS)
+	python3 tests/cases/checks/activity_done_stuck.py $(FINAL_NETLIST) $(CHECKS)/bad_done_stuck.v
+	if python3 scripts/sim_activity.py $(CHECKS)/bad_done_stuck.v --runs mbist --work $(CHECKS)/activity_bad --jobs $(ACTIVITY_JOBS) \
+	    > $(REPORTS)/bad_done_stuck.log 2>&1; then \
+	  echo "the activity run passed a netlist whose MBIST never shows done"; exit 1; fi
+	grep -q "^FAIL: mbist: no BENCH PASS" $(REPORTS)/bad_done_stuck.log
+
 # The static drop is judged at 1.25 times the highest of the full, shift and MBIST loads. Each load
 # needs its activity: a VCD on the netlist of the database, the sign-off report for the full load, or
-# an explicit vectorless estimate while no simulation exists (IR_ESTIMATES="--func-vectorless
-# --mbist-vectorless"). The shift load is estimated when no SHIFT_VCD is given; make signoff gives the
-# one that check-scan-shift records.
+# an explicit vectorless estimate (IR_ESTIMATES="--func-vectorless --mbist-vectorless"). The shift load
+# is estimated when no SHIFT_VCD is given. make signoff gives the VCDs that check-scan-shift and
+# check-activity record.
 IR_DB ?= $(OUT)/6_final.odb
 IR_SPEF ?=
 FUNC_VCD ?=
@@ -394,7 +411,7 @@ check-antennas-fails:
 # checks on the final database. An own check that fails does not stop the others. The antenna check
 # runs beside the sign-off command, since it takes the longest.
 OWN_CHECKS := check-pads check-four-state check-four-state-final check-clocks check-hold-buffers check-chains check-utilization \
-  check-scan-shift check-ir check-capture
+  check-scan-shift check-activity check-ir check-capture
 
 # SIGNOFF_ARGS passes options to the command, such as -j 12 --record.
 SIGNOFF_ARGS ?=
@@ -405,7 +422,8 @@ signoff: $(OUT)/6_final.gds views
 	$(MAKE) --no-print-directory check-antennas > $(REPORTS)/check_antennas.log 2>&1 & antennas=$$!; \
 	signoff run signoff/pma_chip.toml $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check IR_ESTIMATES="--func-vectorless --mbist-vectorless" SHIFT_VCD=$(SHIFT_VCD_OUT) \
+	  $(MAKE) --no-print-directory $$check SHIFT_VCD=$(SHIFT_VCD_OUT) FUNC_VCD=$(ACTIVITY)/workload.vcd \
+	    MBIST_VCD=$(ACTIVITY)/mbist.vcd \
 	    || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
 	wait $$antennas || { echo "OWN CHECK FAILED: check-antennas"; status=1; }; \
