@@ -35,6 +35,9 @@ script                       reads                            target
                                                               reset, clear or memory enable moves
 ``sim_capture.py``           final netlist, chain view        two at-speed pulses, every result
                                                               flop captures exactly once
+``sim_activity.py``          final netlist                    bench runs workload and mbist pass,
+                                                              a VCD of each run's window for the
+                                                              IR check
 ``check_antennas.py``        final GDS                        no antenna ratio over the kit's
                                                               limit, each diffusion counted
                                                               only at the layers that join it
@@ -352,6 +355,86 @@ or setup miss on a shift or capture path, or a clock glitch that needs
 delays to appear, is not seen here. Unknown values are not seen either, because the
 simulation has two states.
 
+Activity runs
+-------------
+
+The IR check takes the full and MBIST loads from the net activity of two
+runs of the top-level testbench on the final netlist.
+``python3 scripts/sim_activity.py NETLIST [--runs workload mbist] [--work
+DIR]`` builds ``tb/pma_chip_tb.sv`` around the netlist in Verilator with the
+cell models of the scan shift simulation, runs ``+test=workload`` and
+``+test=mbist`` side by side from the same random start (seed 1), and writes
+``workload.vcd`` and ``mbist.vcd`` in the work folder, with every net of the
+netlist under ``pma_chip_tb/dut``. The bench is used as committed. A small
+module of our own, ``tb/activity_window.sv``, is bound into it and reads the
+bench's counters to find the window, and the simulation loop in
+``tb/activity_main.cpp`` keeps the VCD open for that window only. The build
+uses ``--trace --trace-depth 2 --trace-underscore -fno-localize``. Without
+``-fno-localize``, Verilator 5.046 stops on the traced bench with an internal
+error (``V3Localize.cpp:210``).
+
+The windows follow the bench's own behaviour:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - run
+     - opens
+     - closes
+   * - workload
+     - at the first core edge at which all four channels have sent the
+       car_sym of their seventh and last symbol (``symbol_count``)
+     - once every expected result word has arrived, and not before 13,440
+       core cycles (one 1K symbol at the minimum spacing)
+   * - mbist
+     - at the first core edge after the bench has noted the start
+       (``mbist_start_time``, half a tck period after the falling tck edge
+       in Update-DR)
+     - on core edge 20,496 after the start, where done rises
+       (``mbist_start_cycle`` plus the bench's ``MBIST_END_EDGE``)
+
+In ``workload`` the four channels send their 1K symbols together at the
+minimum spacing, and the seventh symbol gives the profile of every channel.
+The window therefore holds one symbol of four-channel traffic and the four
+profiles made from it, which is what each symbol costs once every symbol
+gives a profile. The last profile word leaves 12,232 core cycles after the
+symbol's last carrier, so the window is longer than a symbol, and its
+traffic is spread over 1.21 symbol periods. Only the spread over the die is
+taken from this VCD, because the check takes the full load's total from the
+sign-off report. The ``mbist`` window is the march from the start to done,
+with whatever else the run does meanwhile (the symbol that must be dropped
+and the SPI set-up of channel 1).
+
+A run passes when it prints ``BENCH PASS`` and exits with 0, prints one
+window line, and its VCD holds the scope ``pma_chip_tb/dut`` and time stamps
+from the window's opening to its close. The ``mbist`` window must open
+before core edge 4 after the start and close on edge 20,496. Anything else,
+including a build error or a missing file, fails the script.
+
+On run 48's final netlist (commit 0480d3a) both runs pass::
+
+  workload: window core cycles 161660 to 177983 (16323 cycles, 1347.279 to 1483.314 us), VCD .../workload.vcd 534.7 MB
+  mbist: window core cycles 15477 to 35971 (20494 cycles, 128.989 to 299.786 us), VCD .../mbist.vcd 196.5 MB
+  PASS: workload, mbist ended with BENCH PASS on .../6_final.v, one VCD each under pma_chip_tb/dut
+
+The ``mbist`` window opens on core edge 2 after the start, and the run prints
+``FIGURE mbist_cycles 20491``. On the shared build machine the build took
+337 s with 4 jobs (646 s with 2), and the two simulations side by side took
+97 s. The work folder holds 1.5 GB, of which 0.8 GB is the compiled model. A
+second pass gave byte-identical VCDs.
+
+``make check-activity-fails`` runs the script on a copy of the final
+netlist whose ``u_core.mbist_done_reg`` takes 0 on D
+(``tests/cases/checks/activity_done_stuck.py``), so the self-test never
+reports done. The bench's poll of MBIST_STAT fails, and so does the script::
+
+  FAIL: mbist: no BENCH PASS (exit 0), ERROR 302067.0 ns: MBIST_STAT cycle count 20491 while the test runs, expected 20591 to 20599
+
+The run's log ends with ``MBIST_STAT never shows done, last 1402c000`` and
+``BENCH FAIL``. The window and its VCD are written as on the good netlist,
+so only the bench's verdict tells the two apart.
+
 IR drop
 -------
 
@@ -482,16 +565,68 @@ the first VCD, which was written without ``--trace-underscore``::
 
   FAIL: shift: only 39.2% of the pins took their activity from .../shift.vcd (scope scan_shift_tb/dut), below 90%
 
-Not checked yet:
+On run 48's final database (commit 0480d3a) the full and MBIST loads were
+measured from the VCDs of the activity runs on its final netlist (see
+Activity runs), the shift load from its shift VCD, and the full load's total
+taken from the run's sign-off report, as ``make signoff`` now gives them.
+The MBIST load is above the full load, so the check judges it, and passes::
 
-- The full and MBIST loads have not been measured by simulation. With
-  ``--trace``, Verilator 5.046 stops on ``tb/pma_chip_tb.sv`` with an
-  internal error (``V3Localize.cpp:210``, at the ``carrier_driver`` call),
-  on the RTL and on the netlist alike, so no VCD of the workload or MBIST
-  run exists, and the full load's spread over the die is the vectorless
-  one.
-- In run 47 the MBIST estimate put 19.02 mW in the macros against the plan's
-  figure of about 50 mW, and we have not found which is nearer.
+  func      88.22 mW: power_mw of .../signoff/pma_chip/report.json
+  shift     65.54 mW (sequential 22.23, combinational 8.72, clock 11.54, macro 1.40, pad 21.65 mW); activity VCD .../shift.vcd (scope scan_shift_tb/dut), 100.0% of the pins annotated (18 more annotations than pins)
+  mbist    131.85 mW (sequential 36.98, combinational 3.87, clock 36.04, macro 46.55, pad 8.42 mW); activity VCD .../mbist.vcd (scope pma_chip_tb/dut), 100.0% of the pins annotated (18 more annotations than pins)
+  MBIST power 131.85 mW is above the full load of 88.22 mW, so its drop is judged as well
+  func   VDD drop  13.01 mV at its own power (solved 97.70 mW), worst at FILLER_270_2758 (1664, 1365) um
+  func   VSS drop   7.36 mV at its own power (solved 97.70 mW), worst at FILLER_480_1584 (1101, 2155) um
+  shift  VDD drop   5.20 mV at its own power (solved 65.50 mW), worst at FILLER_270_2758 (1664, 1365) um
+  shift  VSS drop   4.67 mV at its own power (solved 65.50 mW), worst at clkbuf_regs_0_ (424, 1717) um
+  mbist  VDD drop  14.39 mV at its own power (solved 132.00 mW), worst at FILLER_270_2758 (1664, 1365) um
+  mbist  VSS drop  10.61 mV at its own power (solved 132.00 mW), worst at wire31305 (1895, 1852) um
+  judged load: mbist, 131.85 mW x 1.25 = 164.82 mW
+  VDD: 17.97 mV = 1.50% of 1.2 V (limit 2%, 24 mV), sources u_pad_vdd_east, ...
+  VSS: 13.25 mV = 1.10% of 1.2 V (limit 2%, 24 mV), sources u_pad_vss_east, ...
+  PASS: worst static drop 1.50% of the supply at 1.25 x the mbist load
+
+Both VCDs annotate all 258,877 pins. The workload VCD's own power, which only
+spreads the full load, is 97.70 mW (sequential 37.55, combinational 5.53,
+clock 36.60, macro 9.58, pad 8.42 mW). The sign-off report's 88.22 mW comes
+from the sign-off tool's own activity and the extracted parasitics, so the two
+are not expected to agree. The check took 7 min 14 s with 2 threads.
+
+Against ``make signoff`` of run 48, which estimated the spread of the full
+load and the whole MBIST load:
+
+============================= ============================ ============================
+figure                        run 48, estimates            activity VCDs
+============================= ============================ ============================
+full load (total)             88.22 mW, sign-off report    88.22 mW, sign-off report
+own power of the func spread  204.47 mW, vectorless        97.70 mW, workload window
+MBIST load                    82.62 mW (macros 19.02 mW)   131.85 mW (macros 46.55 mW)
+judged load                   full, 110.27 mW              MBIST, 164.82 mW
+VDD drop at the judged load   9.95 mV (0.83%)              17.97 mV (1.50%)
+VSS drop at the judged load   7.27 mV (0.61%)              13.25 mV (1.10%)
+============================= ============================ ============================
+
+The run 48 drops are its solved func drops scaled to 1.25 x 88.22 mW, as
+the check scales them. Scaled the same way, the measured func spread gives
+14.69 mV on VDD and 8.30 mV on VSS, so most of the rise comes from judging
+the MBIST load. The macros draw 46.55 mW in the march, which clocks all 12 at
+once, against 9.58 mW in the workload window, and the plan's figure of about
+50 mW is the nearer one. The clock and sequential power are about the same
+in both windows (36.04 and 36.98 mW in the march, 36.60 and 37.55 mW in the
+workload).
+
+Not checked:
+
+- Each load comes from one window of one run from one random start. The
+  workload window is 1.21 symbols long, and a stream in which every symbol
+  gives a profile would put the same work into one symbol. That would raise the
+  workload VCD's own power, but not the judged total, which is the sign-off
+  report's.
+- The ``mbist`` window closes on edge 20,496 as the bench counts it. When
+  the request synchronizer resolves late, done rises one edge later. The
+  simulation has no delays, so that case is not seen here.
+- The drops are solved with the placement estimate of the parasitics, as
+  in run 48's ``make signoff``, not with the SPEF of the final database.
 
 Core utilization
 ----------------
