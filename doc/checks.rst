@@ -420,9 +420,10 @@ On run 48's final netlist (commit 0480d3a) both runs pass::
 
 The ``mbist`` window opens on core edge 2 after the start, and the run prints
 ``FIGURE mbist_cycles 20491``. On the shared build machine the build took
-337 s with 4 jobs (646 s with 2), and the two simulations side by side took
-97 s. The work folder holds 1.5 GB, of which 0.8 GB is the compiled model. A
-second pass gave byte-identical VCDs.
+337 s and 386 s in two passes with 4 jobs (646 s with 2). The simulations
+run side by side, and in the last pass ``mbist`` took 69 s and ``workload``
+106 s. The work folder holds 1.5 GB, of which 0.8 GB is the compiled model.
+Three passes gave byte-identical VCDs.
 
 ``make check-activity-fails`` runs the script on a copy of the final
 netlist whose ``u_core.mbist_done_reg`` takes 0 on D
@@ -535,6 +536,13 @@ loads:
 
 The VDD drop rises from 26.44 mV to 173.25 mV, and the VSS figures are
 unchanged.
+
+With the measured loads below, the copy made from run 48's final database
+fails on the judged MBIST load (``make check-ir-fails`` with the activity
+VCDs and run 48's sign-off report and shift VCD, 7 min 34 s)::
+
+  VDD: 59.32 mV = 4.94% of 1.2 V (limit 2%, 24 mV), sources u_pad_vdd_east, ...
+  FAIL: VDD drop 59.32 mV (4.94%) at 1.25 x the mbist load is above 2% of 1.2 V
 
 On run 26's final database, with the full load taken from the sign-off
 report (87.97 mW) and spread by the vectorless func activity, the check
