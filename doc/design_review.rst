@@ -6,7 +6,7 @@ concrete cases through it, and a second round of cases was worked through
 later. Each row gives the failing case, its severity, the fix now in the plan
 or the reason there is none, and the test or run that covers it. Where the
 covering check needs the layout, the row names the check and the sign-off
-run in which it passed, run 47 (SIGNOFF PASS).
+run in which it passed, run 49 (SIGNOFF PASS).
 
 First round
 -----------
@@ -60,7 +60,7 @@ First round
        divider is held clear, and capture times the result flops at
        8.333 ns.
      - our scan shift and launch-on-capture simulations of the final
-       netlist (``sim_scan_shift.py``, ``sim_capture.py``), run 47: the
+       netlist (``sim_scan_shift.py``, ``sim_capture.py``), run 49: the
        result flops took exactly two at-speed edges with the core tree
    * - DR-6
      - BIST_EN switches a mux inside each macro, and no access is allowed in
@@ -72,7 +72,7 @@ First round
        to the CLK net.
      - assertion in both memory wrappers, bench run ``mbist`` with a
        functional access after the test, and the same run on the final
-       netlist in the sign-off gate-level check of run 47 (20,491 cycles
+       netlist in the sign-off gate-level check of run 49 (20,491 cycles
        from every start)
    * - DR-7
      - scan_en registered on tck stays 1 when the tester stops tck, and case
@@ -83,7 +83,7 @@ First round
        the test_mode and scan_en ports.
      - pad-registration script (``check_pads.py``) on the synthesized
        netlist and our shift and capture simulations of the final netlist,
-       run 47
+       run 49
    * - DR-8
      - No output cell meets its Liberty limits into 8 pF at the slow corner
        (Out16mA gives a 3.08 ns transition against 1.2 ns).
@@ -91,7 +91,7 @@ First round
      - Every output is sg13g2_IOPadOut30mA, the outside pins are listed as
        macro pins held to the tables' range, and the result outputs are
        timed against the forwarded res_clk on its pad.
-     - sign-off electrical and slack checks, run 47 (the result ports
+     - sign-off electrical and slack checks, run 49 (the result ports
        timed against res_clk at its pin in func and mbist)
    * - DR-9
      - A 100 um CP to SP channel leaves 60 um for the pipeline at 90% local
@@ -112,19 +112,19 @@ First round
      - lesser
      - The macros are clocked about 0.5 ns ahead of their interface flops.
      - sign-off slack check at the slow, typical and fast corners and the
-       hold-buffer area script (``check_hold_buffers.py``, 0.85% of the cell
-       area), run 47
+       hold-buffer area script (``check_hold_buffers.py``, 0.80% of the cell
+       area), run 49
    * - DR-12
      - Parallel MBIST may draw more than the full-load power.
      - lesser
      - MBIST runs all 12 macros in parallel. Our IR check judges the drop
-       at 1.25 times the highest of the full, shift and MBIST loads. The
-       MBIST load is a vectorless estimate, not a measurement (the BIST
-       inputs of all 12 macros at 0.5 transitions per core_clk cycle),
-       because no VCD of the ``mbist`` run exists.
-     - ``check_ir.py`` with ``--mbist-vectorless`` in ``make signoff``,
-       run 47: the MBIST estimate stayed below the full load, and the drop
-       at 1.25 times the full load was 0.83% on VDD
+       at 1.25 times the highest of the full, shift and MBIST loads, each
+       spread by the activity of a VCD of the final netlist. The measured
+       MBIST load is above the full load, so it is the judged one, and the
+       drop stays within the limit without splitting the test into groups.
+     - ``check_ir.py`` with the VCDs of ``sim_activity.py`` in ``make
+       signoff``, run 49: MBIST 131.39 mW against a full load of 87.99 mW,
+       and 1.57% on VDD at 1.25 times the MBIST load
    * - DR-13
      - Soft resets and reset synchronizer outputs could fire during shift.
      - lesser
@@ -132,7 +132,7 @@ First round
        bypassing its synchronizer, so the soft resets and mbist_hold have
        no effect, and the tester holds rst_n high during shift. The TAP
        reset is held asserted.
-     - our scan shift simulation of the final netlist, run 47 (no reset
+     - our scan shift simulation of the final netlist, run 49 (no reset
        change during shift)
    * - DR-14
      - An asynchronous clear of the divider could cut a res_clk high phase.
@@ -169,15 +169,15 @@ First round
        about 2.5 mm. The die is now 2,800 um, derived from the final cell
        area of a routed run (Floorplan, section Die size).
      - floorplan derivation; utilization check (``check_utilization.py``),
-       run 47: 53.49% on the 2,800 um die
+       run 49: 53.41% on the 2,800 um die
    * - DR-20
      - The clock trunk across 3.6 mm takes 2.8 to 4 ns against 3.5 ns.
      - lesser
      - The core trunk is four ``sg13g2_buf_16`` from the clock mux to the
        core centre (Clock trees, section Build).
-     - clock insertion and skew script (``check_clocks.py``), run 47:
+     - clock insertion and skew script (``check_clocks.py``), run 49:
        every domain within 3.5 ns and 0.6 ns at every corner, core_clk
-       insertion 3.062 ns and skew 0.503 ns
+       insertion 3.200 ns and skew 0.550 ns
    * - DR-21
      - One engine cannot keep up with a 1K symbol of a 10 MHz channel
        (10,752 cycles).
@@ -269,4 +269,4 @@ Second round
      - Fixed. The wrappers hold BIST_EN low while test_mode is high and the
        memory enables low while scan_en is high.
      - wrapper assertion; our scan shift simulation of the final netlist,
-       run 47 (48 SRAM enable pins watched, none active during shift)
+       run 49 (48 SRAM enable pins watched, none active during shift)

@@ -6,7 +6,7 @@ end, finds the scattered pilots (SP) and continual pilots (CP) of each
 symbol, and returns per channel a gain word, a fine-timing word and a
 time-interpolation depth on a 60 MHz result bus. It is one flat die,
 ``pma_chip``, in IHP SG13G2: a ring of 82 pads around ``pma_core``, which
-holds 12 SRAM macros and 54,516 logic cells in run 47 (ABC buffers left out,
+holds 12 SRAM macros and 54,603 logic cells in run 49 (ABC buffers left out,
 against an estimate of 32,000 before the first synthesis), built for 120 MHz
 at the slow corner (1.08 V, 125 C) with 5% OCV on a die of 2,800 um.
 
@@ -222,7 +222,7 @@ engines and 55,600 with one (ABC buffers left out), so we build one engine
 (N_BFLY = 1), the setting nearest the planned size. The port-level figure is
 the latency from a channel's last carrier to its timing word in a sustained
 four-channel 1K workload (``profile_latency_cycles``, limit 13,440), which
-the workload run measured at 12,232 cycles in run 47.
+the workload run measured at 12,232 cycles in run 49.
 
 MBIST. A 10N march on all 12 macros in parallel, with both ports of each
 two-port bank in turn and four data backgrounds, takes 20,491 cycles against
@@ -233,14 +233,15 @@ IR drop. The limit is 2% per rail at 1.25 times the higher of the
 four-channel full-load power and the scan-shift power. Static drop scales
 with current, so at the workload's own power the limit is 1.6%. If the
 scan-shift or MBIST power is the higher, our own script judges the drop at
-1.25 times that. The script takes the shift load from a VCD of the scan
-shift simulation of the final netlist, the MBIST load from a vectorless
-estimate, and the full load from the sign-off run's workload power, spread
-over the die by a vectorless estimate, since no VCD of the workload exists.
-On run 47's final database the shift simulation gives 65.54 mW and the MBIST
-estimate 82.62 mW, both below the full load of 88.22 mW, and our script reads
-0.83% on VDD at 1.25 times the full load. The sign-off tool gave 0.52% at the
-workload.
+1.25 times that. The script takes the full load's total from the sign-off
+run's workload power, and the spread of every load from a VCD of the final
+netlist: the workload and ``mbist`` bench runs for the full and MBIST loads,
+and the scan shift simulation for the shift load (Project checks, sections
+Activity runs and IR drop). On run 49's final database the shift load is
+65.11 mW, the full load 87.99 mW and the MBIST load 131.39 mW, of which
+46.55 mW is in the macros. MBIST is therefore the highest load, and our
+script reads 1.57% on VDD at 1.25 times it, so all 12 macros can be tested
+at once. The sign-off tool gave 0.51% at the workload.
 
 Clock and hold. Clock insertion is at most 3.5 ns from the pad and skew at
 most 0.6 ns per domain, at every corner and counting the SRAM clock pins.

@@ -1155,7 +1155,22 @@ round RTL          bench                                         all (26)   cont
                    symbol in ``length``, channel 3's row and
                    channel 2's disable in ``p2``
 14    5b04c80      channel 1's disable in ``p2``                 29 of 30   17 of 20
+15    d759f90      ingress reset in mid-symbol and GAIN before   28 of 30   17 of 20
+                   the first gain word in ``resets``
 ===== ============ ============================================= ========== ==========
+
+Round 15 is the mutant check of run 49's sign-off run. Mutant 8, which the
+tool had proved equivalent, stayed undecided within its time for a proof,
+in that run and in the CI run of commit e1c56e6, both beside other jobs, so
+it counts as a survivor, and the draw no longer takes mutant 30
+(``sram_tp256x32.sv:49``, caught by ``fading``) in its place. The other 49
+mutants are those of round 14, under the same numbers. The
+other survivors are those of round 14 (9, and in control 92, 105 and 108).
+Since commit 3791826 the engine asserts in every bench run that its peak
+holds through each readout, which is the condition under which mutant 105
+equals the design, and the planted fault ``peak_cleared_in_readout`` shows
+that assertion failing (section Planted faults). Mutants run without
+assertions, so 105 still survives.
 
 Since round 8 both bars are met. In rounds 9 to 11 neither has a mutant to
 spare. Round 10 (``signoff run signoff/pma_chip.toml --only mutants``) ran on
