@@ -9,62 +9,63 @@ engine, built for a 120 MHz core clock at the slow corner (1.08 V, 125 C)
 with 5% OCV. The die is flat, so timing across a hierarchy of hardened
 blocks does not apply: sign-off times the whole die at once.
 
-![final layout, run 47](runs/47_window_disable/layout.png)
+![final layout, run 49](runs/49_ingress_resync/layout.png)
 
-Run 47 ran `make signoff` from an empty `build/` of commit bcb51e6, whose
-RTL and flow are the current ones, with the bench of commit 9c6e3ac taken in
-before the sign-off run (no flow stage reads the bench), and gave **SIGNOFF
-PASS** (29 checks passed) with **every one of our own checks passing**, so
-the current design is **signed off** by the project's rule
-(runs/47_window_disable.rst). Run 48 then ran `make signoff` from an empty
-`build/` of commit 0480d3a, which holds the same RTL, flow and bench, and
-gave SIGNOFF PASS with every own check passing; its databases from
-synthesis to the final one, its final netlist, GDS and parasitics are byte
-for byte those of run 47 (runs/48_clean_rerun.rst). The figures in this
-README come from run 47 unless a column says otherwise.
+Run 49 built the current RTL and flow from an empty `build/` (commit
+f6506d0 up to the clock tree stage, then commit a82f66a, whose synthesized
+netlist is the same, to the GDS) and then ran `make signoff` at commit
+d759f90 on that build, where no stage had to run again. It gave **SIGNOFF
+PASS** (30 checks passed, the planted-fault check among them) with **every
+one of our own checks passing**, so the current design is **signed off** by
+the project's rule (runs/49_ingress_resync.rst). The figures in this README
+come from run 49 unless a column says otherwise. Runs 47 and 48 signed off
+the RTL before commit 93dd39e in the same way.
 
-Since run 45 the RTL has changed in one place: a channel disabled through
-CONTROL starts its window row again (commit 11e9b96), which the bench run
-`p2` now checks. Our IR check takes the scan-shift load from a VCD of the
-scan shift simulation of the final netlist instead of a vectorless
-estimate, and the bench gained checks that raise the caught mutants from
-26 of 30 and 14 of 20 in control to 29 of 30 and 17 of 20.
+Since run 48 the RTL has changed in one place: after an ingress reset every
+channel drops carriers until its own next car_sym (commit 93dd39e), as the
+interface document states, and the engine asserts that its peak holds
+through each readout. Our IR check now measures the full and MBIST loads
+from VCDs of the final netlist, and the measured MBIST load is the highest
+of the three. The sign-off configuration plants seven faults, and `make
+views` writes a BSDL file that our own check simulates.
 
 ## Targets and measured results
 
-| target | limit | run 40 (2ab4730, run 37's stages to the second ECO round) | run 45 (4b070a3, clean build) | run 47 (bcb51e6, clean build, bench of 9c6e3ac) |
-|---|---|---|---|---|
-| setup at the slow corner, routed and extracted, every mode | WNS 0 | passes (+0.162 ns, func) | passes (+0.206 ns, func) | passes (+0.161 ns, func and capture) |
-| hold, every mode and corner | 0 | passes (+0.018 ns, func at the fast corner) | passes (+0.007 ns, shift at the fast corner) | passes (+0.041 ns, shift at the fast corner) |
-| slope, load and fanout limits | none over | passes | passes | passes |
-| clock slope, typical corner | 150 ps | passes (114.3 ps) | passes (106.5 ps) | passes (131.7 ps) |
-| tck port registers in shift | 1.2 ns from the mean | 1.122 ns | 0.791 ns | 0.735 ns |
-| carrier inputs against the car_clk pin, [0, 4] ns | as stated | passes | passes | passes |
-| AGC latency, pin to pin, bus idle | 18 core cycles | 16 | 16 | 16 |
-| profile latency, four channels of 1K | 13,440 core cycles | 12,232 | 12,232 | 12,232 |
-| MBIST from start to done, through the TAP | 49,999 cycles | 20,491 | 20,491 | 20,491 |
-| logic cells, ABC buffers left out | 64,000 ceiling (32,000 planned) | 54,538 | 54,521 | 54,516 |
-| core utilization at RTL freeze | 52% | 53.45% | 53.48% | 53.49% |
-| bench runs passing | 12 | 12 on the RTL and on both netlists from every start | 12 on the RTL and on both netlists from every start | 12 on the RTL and on both netlists from every start |
-| bench run time | 40 s | 38.3 s | 33.9 s for the bench check at -j 12 | 27.3 s for the bench check at -j 12 |
-| RTL coverage | 90% of lines and branches | 99.2% and 99.2% | 99.2% and 99.0% | 99.4% and 99.4% |
-| mutants caught | 85% and 70% | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control |
-| clock insertion and skew, every domain and corner (`check_clocks.py`) | 3.5 ns, 0.6 ns | passes: worst skew 0.552 ns (core_clk), insertion 3.314 ns (core_clk) | passes: worst skew 0.549 ns (core_clk), insertion 3.427 ns (tck) | passes: worst skew 0.503 ns (core_clk), insertion 3.411 ns (tck) |
-| hold buffers | under 8% of cell area | 0.88% | 0.82% | 0.85% |
-| scan chains | four within 10 flops, lockups at tree changes | passes | passes | passes |
-| scan shift and launch-on-capture on the final netlist | chains intact, two pulses per tree | pass, pass | pass, pass | pass, pass |
-| power, sign-off workload | none | 88.17 mW | 88.32 mW | 88.22 mW |
-| static IR drop at the workload | 1.6% | 0.74% | 0.49% | 0.52% |
-| static IR drop at 1.25 x the highest load (`check_ir.py`) | 2% | 1.34%, full load (shift and MBIST estimated) | 1.57%, vectorless shift load of 150.36 mW | 0.83%, full load (shift load 65.54 mW from the shift VCD) |
-| detailed route and ECO route | no violation | 0 | 0 | 0 |
-| antenna ratios with each diffusion counted at the layers that join it (`check_antennas.py`) | 200 | passes: no marker | passes: no marker | passes: no marker |
-| DRC | no marker | none | none | none |
-| LVS | clean | clean | clean | clean |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| target | limit | run 47 (bcb51e6, clean build, bench of 9c6e3ac) | run 49 (flow of a82f66a, sign-off at d759f90) |
+|---|---|---|---|
+| setup at the slow corner, routed and extracted, every mode | WNS 0 | passes (+0.161 ns, func and capture) | passes (+0.224 ns, func and capture) |
+| hold, every mode and corner | 0 | passes (+0.041 ns, shift at the fast corner) | passes (+0.002 ns, shift at the fast corner) |
+| slope, load and fanout limits | none over | passes | passes |
+| clock slope, typical corner | 150 ps | passes (131.7 ps) | passes (121.6 ps) |
+| tck port registers in shift | 1.2 ns from the mean | 0.735 ns | 1.119 ns |
+| carrier inputs against the car_clk pin, [0, 4] ns | as stated | passes | passes |
+| AGC latency, pin to pin, bus idle | 18 core cycles | 16 | 16 |
+| profile latency, four channels of 1K | 13,440 core cycles | 12,232 | 12,232 |
+| MBIST from start to done, through the TAP | 49,999 cycles | 20,491 | 20,491 |
+| logic cells, ABC buffers left out | 64,000 ceiling (32,000 planned) | 54,516 | 54,603 |
+| core utilization at RTL freeze | 52% | 53.49% | 53.41% |
+| bench runs passing | 12 | 12 on the RTL and on both netlists from every start | 12 on the RTL and on both netlists from every start |
+| bench run time | 40 s | 27.3 s for the bench check at -j 12 | 27.7 s for the bench check at -j 12 |
+| RTL coverage | 90% of lines and branches | 99.4% and 99.4% | 99.4% and 99.4% |
+| mutants caught | 85% and 70% | 29 of 30, 17 of 20 in control | 28 of 30, 17 of 20 in control |
+| planted faults caught (sign-off `faults`) | every one | none listed | 7 of 7 |
+| clock insertion and skew, every domain and corner (`check_clocks.py`) | 3.5 ns, 0.6 ns | passes: worst skew 0.503 ns (core_clk), insertion 3.411 ns (tck) | passes: worst skew 0.560 ns (tck), insertion 3.200 ns (core_clk) |
+| hold buffers | under 8% of cell area | 0.85% | 0.80% |
+| scan chains | four within 10 flops, lockups at tree changes | passes | passes |
+| scan shift and launch-on-capture on the final netlist | chains intact, two pulses per tree | pass, pass | pass, pass |
+| power, sign-off workload | none | 88.22 mW | 87.99 mW |
+| static IR drop at the workload | 1.6% | 0.52% | 0.51% |
+| static IR drop at 1.25 x the highest load (`check_ir.py`) | 2% | 0.83%, full load (MBIST estimated at 82.62 mW) | 1.57%, MBIST load of 131.39 mW measured from a VCD |
+| BSDL file against the RTL driven at its pins (`check_bsdl.py`) | no difference | not run | passes |
+| detailed route and ECO route | no violation | 0 | 0 |
+| antenna ratios with each diffusion counted at the layers that join it (`check_antennas.py`) | 200 | passes: no marker | passes: no marker |
+| DRC | no marker | none | none |
+| LVS | clean | clean | clean |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-Run 40's bench and mutant figures come from the bench of its time; runs 45
-and 47 differ in the bench as described below. Run 45's IR figure judges
-the vectorless shift estimate, which our check no longer uses.
+Run 47's IR figure judged the full load because its MBIST load was a
+vectorless estimate; measured, the MBIST load is the highest, and run 49
+judges it.
 
 ## What is closed and what is open
 
@@ -83,7 +84,9 @@ Closed:
   compare every result word with the whole-chip model, all passing on the
   RTL and on both netlists from random and all-ones starts, with coverage
   and mutants run by the sign-off tool in CI. Mutant round 14 (commit
-  5b04c80) catches 29 of 30 and 17 of 20 in control; its new checks cover
+  5b04c80) caught 29 of 30 and 17 of 20 in control, and round 15 (run 49)
+  28 of 30 and 17 of 20, because a proof of equivalence did not finish in
+  time (see Open); round 14's new checks cover
   the capture pulses of both trees (`tap`), a self-test raised into test
   mode during a profile (`fading`), DOPPLER after a short symbol
   (`length`), a row of 32 good symbols and a channel disabled in
@@ -95,9 +98,9 @@ Closed:
   before that commit.
 - After an ingress reset every channel drops carriers until its own next
   car_sym, so the cut symbol ends there with a length error and no words
-  (RTL since the merge b27b248, and the model). Until a channel's first
+  (RTL since commit 93dd39e, and the model). Until a channel's first
   gain word after a reset GAIN reads AGC_LOOP[31:16] as it stands (RTL, and
-  the model since the same merge). Bench run `resets` checks both. It fails
+  the model since the same commit). Bench run `resets` checks both. It fails
   on the RTL of commit ab5d6d7 for the first and with run files from that
   commit's model for the second (Top-level verification, section Points
   settled in the interface).
@@ -112,13 +115,20 @@ Closed:
   writes of 2K PP2 with frame counting run in its set `short` (commit
   00d680a), which fails on an altered expected SP and on six altered RTL
   copies that passed every set before (Pilot extraction and SP window).
-- Sign-off of the current design: run 48 (commit 0480d3a) and run 47
-  (commit bcb51e6, bench of 9c6e3ac), each from an empty `build/`, SIGNOFF PASS in every mode at every
-  corner (setup, hold, slopes and loads, clock slope, port budgets, DRC,
-  LVS, antennas, density fill, power and IR drop, the bench on the RTL and
-  both netlists, coverage and mutants) with every own check passing. Runs
-  35, 41 and 45 signed off earlier RTL the same way, and run 41 rebuilt run
-  40's databases byte for byte.
+- Sign-off of the current design: run 49, SIGNOFF PASS in every mode at
+  every corner (setup, hold, slopes and loads, clock slope, port budgets,
+  DRC, LVS, antennas, density fill, power and IR drop, the bench on the RTL
+  and both netlists, coverage, mutants and planted faults) with every own
+  check passing. Runs 35, 41, 45, 47 and 48 signed off earlier RTL the same
+  way, and runs 41 and 48 rebuilt the databases of runs 40 and 47 byte for
+  byte.
+- Seven planted faults, which the sign-off tool puts into a copy of the
+  project and which must each fail a named run or check: a stuck cell of
+  the 512x32 memories, a stuck read bit of port B of the 256x32 banks,
+  BIST_EN falling with no guard cycle, the engine's peak cleared in
+  mid-readout, an inverter after a pad, a reset and an SRAM enable
+  disturbed in shift, and an open core capture gate. Run 49 caught all
+  seven (Top-level verification, section Planted faults).
 - Clock insertion and skew in every domain at every corner: the tree is
   balanced on Metal4's clock wire values, the builder's drivers of register
   clocks stand beside their loads, the tck leaves aim at the latest tck
@@ -130,12 +140,17 @@ Closed:
 - Antennas: a diode at every SRAM input before global routing, the router's
   repair, and in the last ECO round a diode beside every gate input at 90%
   of its limit or more leave no marker in our stricter check (each
-  diffusion counted only at the layers that join it) in runs 45 and 47.
-- IR drop: the TopMetal2 straps run at 50 um, and our IR check takes the
-  scan-shift load from a VCD that the scan shift simulation of the final
-  netlist records (65.43 mW on run 45's database, where the vectorless
-  estimate gave 150.36 mW), so the full load is the judged one (Project
-  checks, section IR drop).
+  diffusion counted only at the layers that join it) in runs 45, 47 and
+  49.
+- IR drop: the TopMetal2 straps run at 50 um, and our IR check takes every
+  load's activity from a VCD of the final netlist: the scan shift
+  simulation for the shift load, and the bench runs `workload` and `mbist`,
+  traced with Verilator's `-fno-localize` (which avoids the internal error
+  that stopped tracing before), for the full and MBIST loads. In run 49 the
+  MBIST load (131.39 mW, 46.55 mW of it in the macros) is above the full
+  load (87.99 mW) and the shift load (65.11 mW), and its drop at 1.25 times
+  is 1.57% on VDD, so all 12 macros are tested at once (Project checks,
+  sections Activity runs and IR drop).
 - The carrier inputs timed against the car_clk pin, and the scan inputs
   driven on the falling edge of tck.
 - Scan: four chains stitched by placement, a lockup latch at each tree
@@ -156,33 +171,31 @@ Closed:
 - A BSDL file for board test, written from the RTL, the pad ring and the
   tck constraint (`make bsdl`, also in `make views`), and our own check
   that simulates the RTL from its pins against it (`make check-bsdl`, in
-  `make ci` and `make signoff`). At commit 889ca49 the check passed and
-  failed on a copy with two cells swapped (Project checks, section BSDL
-  file); no sign-off run has run it yet.
+  `make ci` and `make signoff`). It passed in run 49 and fails on a copy
+  with two cells swapped (Project checks, section BSDL file).
 
 Open (`signoff/pending` is empty):
 
-- Three mutants of round 14 survive with reasons only, none proved: one CP
-  entry fewer read ahead of an idle channel's first car_sym (9), a
-  two-port march that skips port B (92), which only a fault placed inside
-  the design would show and the bench may not reach into the design, and
-  the profile peak loaded at every readout bin (105). Control mutant 108
-  (channel 2 takes a P2 symbol as good) was caught only through the
-  disabled-channel window that commit 11e9b96 removed, and we know of no
-  defined input that reaches it now.
-- Thin margins in run 47: the worst hold is +0.041 ns (+0.007 ns in run
-  45) in shift at the fast corner, on the carrier FIFO's write-pointer
-  synchronizer, which both trees clock with tck in shift, and no repair
-  step looks at shift-mode hold; tck insertion is 3.411 ns against 3.5 ns
-  at the slow corner, and setup +0.161 ns.
-- The full and MBIST loads of our IR check are not measured: Verilator
-  5.046 stops with an internal error when the top-level bench is traced, so
-  no VCD of the workload or MBIST run exists. The full load takes the
-  sign-off workload's power, spread by a vectorless estimate. We have not
-  traced why the vectorless shift estimate put 32.78 mW in the clock
-  network where the shift VCD gives 11.52 mW.
+- Mutants surviving with reasons only, none proved by us: one CP entry
+  fewer read ahead of an idle channel's first car_sym (9), a two-port
+  march that skips port B (92), which a good memory cannot show (the
+  planted port B fault is caught with the design as it is), and the profile
+  peak loaded at every readout bin (105), which equals the design while the
+  peak holds through a readout, as an assertion now checks in every bench
+  run. Control mutant 108 (channel 2 takes a P2 symbol as good) has no
+  defined input that we know of. Mutant 8, proved equivalent by the tool in
+  runs 47 and 48, was left undecided within the tool's time in run 49 and
+  in CI, both beside other jobs, and counts as a survivor there.
+- Thin margins in run 49: the worst hold is +0.002 ns in shift at the fast
+  corner, from a carrier FIFO word (carrier tree) to the FIFO read register
+  (core tree), both clocked by tck in shift, and no repair step looks at
+  shift-mode hold; the tck port registers spread 1.119 ns from their mean
+  against 1.2 ns; setup is +0.224 ns.
+- We have not traced why the vectorless shift estimate put 32.78 mW in the
+  clock network where the shift VCD gives 11.52 mW. Each measured load
+  comes from one seed and one window of its run.
 - The rebuffer chain removal of the later ECO rounds found no chain in
-  runs 43, 44, 45 and 47, so it has only been seen at work on a chain put
+  runs 43 to 49, so it has only been seen at work on a chain put
   in by hand.
 - FastRoute stopped the antenna repair of the route stage with GRT-0183
   (heap underflow in its maze router) each time run 42 reached it; later
@@ -247,7 +260,9 @@ signoff/pma_chip.toml` in full, and then the project's own checks on the
 final database (`SIGNOFF_ARGS` passes options such as `-j 12 --record` to the
 sign-off command). The antenna check (`make check-antennas`, about 45
 minutes) runs beside the sign-off command, and the scan shift simulation
-records the VCD that the IR check reads. On this machine the whole target took 2 h 05 min in
-run 47 (1 h 59 min in run 45), with the flow on eight threads and the
-sign-off run on 12 cores. `runs/signoff.csv` holds
-the figures that run 47 recorded.
+records the VCD that the IR check reads, as the activity runs on the final
+netlist record those of the workload and MBIST loads. On this machine the
+whole target took 2 h 05 min in run 47, with the flow on eight threads and
+the sign-off run on 12 cores; in run 49 the flow took 1 h 21 min and the
+sign-off command with our own checks 59 min. `runs/signoff.csv` holds the
+figures that run 49 recorded.
