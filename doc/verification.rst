@@ -1161,10 +1161,12 @@ round RTL          bench                                         all (26)   cont
 
 Round 15 is the mutant check of run 49's sign-off run. Mutant 8, which the
 tool had proved equivalent, stayed undecided within its time for a proof,
-in that run and in the CI run of commit e1c56e6, both beside other jobs, so
-it counts as a survivor, and the draw no longer takes mutant 30
-(``sram_tp256x32.sv:49``, caught by ``fading``) in its place. The other 49
-mutants are those of round 14, under the same numbers. The
+in that run and in the CI runs of commits e1c56e6 and 2804ecf (the last
+with no other job on the machine), so it counts as a survivor. We have not
+found why the proof no longer ends in time on this RTL. With 8 a survivor,
+the draw no longer takes mutant 30 (``sram_tp256x32.sv:49``, caught by
+``fading``) in its place. The other 29 mutants of the draw over all modules
+and the 20 in control are those of round 14, under the same numbers. The
 other survivors are those of round 14 (9, and in control 92, 105 and 108).
 Since commit 3791826 the engine asserts in every bench run that its peak
 holds through each readout, which is the condition under which mutant 105

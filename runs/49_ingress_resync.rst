@@ -99,7 +99,9 @@ in all on run 47's database) put far lower. The judged drop stays below
 
 Mutant 8 (``dp_stats.sv:144``), proved equivalent in runs 47 and 48, stayed
 undecided within the tool's time for a proof in this run and in the CI run
-of commit e1c56e6, and counts as a survivor. Both ran beside other jobs.
+of commits e1c56e6 and 2804ecf, the last with no other job on the machine,
+and counts as a survivor. Why the proof no longer ends in time on this RTL
+was not traced.
 
 Not checked
 -----------

@@ -184,8 +184,10 @@ Open (`signoff/pending` is empty):
   peak holds through a readout, as an assertion now checks in every bench
   run. Control mutant 108 (channel 2 takes a P2 symbol as good) has no
   defined input that we know of. Mutant 8, proved equivalent by the tool in
-  runs 47 and 48, was left undecided within the tool's time in run 49 and
-  in CI, both beside other jobs, and counts as a survivor there.
+  runs 47 and 48, has been left undecided within the tool's time since the
+  RTL of commit 93dd39e (run 49 and the CI runs of commits e1c56e6 and
+  2804ecf, the last with no other job on the machine), so it counts as a
+  survivor. We have not found why the proof no longer ends in time.
 - Thin margins in run 49: the worst hold is +0.002 ns in shift at the fast
   corner, from a carrier FIFO word (carrier tree) to the FIFO read register
   (core tree), both clocked by tck in shift, and no repair step looks at
