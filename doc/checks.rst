@@ -68,7 +68,8 @@ net through buffers and requires that each load is a data pin of a flop or a mac
 passes other logic is allowed only where every path from it ends, within
 four gates, on a capture flop of the boundary-scan register, because the
 capture mux is a separate load. For every ``sg13g2_IOPadOut30mA`` it walks
-back from ``c2p`` through buffers and through two-input muxes whose select
+back from ``c2p``, and for the three-state ``sg13g2_IOPadTriOut30mA`` of tdo
+from ``c2p`` and from the enable ``c2p_en``, through buffers and through two-input muxes whose select
 comes from the EXTEST flop (the boundary-scan output muxes) or from
 test_mode or scan_en (the test clock and scan output muxes). Both inputs of
 an EXTEST mux and the functional input of a test mux must reach a flop. The

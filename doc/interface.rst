@@ -11,7 +11,8 @@ Pins
 ----
 
 All signal pads are 3.3 V IO cells. Inputs are ``sg13g2_IOPadIn`` and
-outputs ``sg13g2_IOPadOut30mA``, rated for a board load of 8 pF.
+outputs ``sg13g2_IOPadOut30mA``, rated for a board load of 8 pF. tdo uses
+the three-state ``sg13g2_IOPadTriOut30mA``, whose tables reach 10 pF.
 
 ============== ===== ====== =======================================================
 pin            dir   side   function
