@@ -20,7 +20,8 @@ script                       reads                            target
 ``check_pads.py``            mapped netlist (Verilog)         every pad registered at its first
                                                               flop, listed exceptions only
 ``check_four_state.py``      RTL or netlist file list         no control output unknown after
-                                                              reset (Icarus, four-state)
+                                                              reset and tdo at z (Icarus,
+                                                              four-state)
 ``check_bsdl.py``            BSDL file, RTL file list         the BSDL file holds for the RTL
                                                               at the pins (Icarus)
 ``check_hold_buffers.py``    database after hold repair       hold-buffer area under 8% of the
@@ -105,16 +106,27 @@ runs core_clk, car_clk and tck from time 0, holds rst_n and trst_n low for
 48 core cycles (12 tck cycles) with every input at a defined value, releases
 both, and runs 600 core cycles. From the release on it samples on both
 core_clk edges and on every change of an output. res_valid, res_clk,
-res_chan, res_kind, spi_miso and tdo must be 0 or 1. Because no carrier and
+res_chan, res_kind and spi_miso must be 0 or 1. Because no carrier and
 no SPI frame is sent, res_valid and spi_miso must also stay 0, as the
 interface document requires for an idle bus and for spi_miso outside a read,
 and res_valid must already be low after the eighth core cycle of reset.
+tms is held high, so the TAP never leaves Test-Logic-Reset, and tdo must be
+exactly z from the eighth core cycle of reset on. A driven level or an x on
+tdo fails, since the interface document lets the pad drive only in Shift-IR
+and Shift-DR.
 res_data is judged only while res_valid is high, since the interface gives
 it no meaning otherwise. res_clk must make at least 292 rising edges in the
 600 cycles. The RTL and the synthesized netlist of the working tree at
 commit f9b6ea2 both pass, with 298 res_clk edges. A copy of ``res_tx.sv``
 without the reset of the holding register's channel and kind fails 70 ns
 after the release with res_chan and res_kind unknown.
+
+The three-state tdo pad of commit 2e44678 failed the earlier rule, which
+took z for unknown (1,794 errors). With the rule above the RTL of that
+commit passes, with 298 res_clk edges. Copies of ``jtag_tap.sv`` with the
+enable held at 1 or without its reset (``tests/cases/checks/tdo_enable.py``)
+fail from the eighth core cycle of reset on, with tdo at 0 (1,834 errors) and
+at x (51 errors). The final netlist has not been checked under this rule.
 
 Because Icarus takes the false branch of an ``if`` on an unknown value, the
 RTL run can miss an unknown that a netlist run shows. ``make
