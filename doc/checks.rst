@@ -141,10 +141,11 @@ run, passed with 298 res_clk edges as well, in 25 s.
 BSDL file
 ---------
 
-``python3 scripts/check_bsdl.py BSDL [--work DIR] [--seed S]`` reads the
-BSDL file that ``make bsdl`` writes (``build/flow/views/pma_chip.bsdl``)
-and simulates the RTL of ``pma_chip`` in Icarus with the kit's cell, pad
-and SRAM models, as the four-state check does. The script writes the
+``python3 scripts/check_bsdl.py BSDL [--work DIR] [--seed S] [--rtl
+FILES]`` reads the BSDL file that ``make bsdl`` writes
+(``build/flow/views/pma_chip.bsdl``) and simulates the RTL of ``pma_chip``
+(the list of ``design.json`` unless ``--rtl`` is given) in Icarus with the
+kit's cell, pad and SRAM models, as the four-state check does. The script writes the
 testbench from the BSDL's port list. It binds the ports by name and adds
 ``.*``, so a port that the BSDL names wrongly, leaves out or sizes wrongly
 stops the compile, and the check fails. The testbench drives only the pins:
@@ -176,6 +177,9 @@ SAMPLE                 24 rounds of random levels on the 34 input pads with cell
 PRELOAD and EXTEST     a random preload reaches the 23 output pads at Update-IR of
                        EXTEST, then in 24 rounds the output pads show the newly loaded
                        cells after Update-DR while the input cells read random pad levels
+tdo                    z in every cycle outside Shift-IR and Shift-DR, as IEEE 1149.1
+                       requires, and driven in every shift cycle (0, 1, or x where a
+                       cell of the unclocked core holds x)
 ====================== ==================================================================
 
 A length is measured by shifting the register's length plus 40 random
@@ -205,6 +209,22 @@ the check fail. At the same commit it did, in 1.0 s::
   SAMPLE round 2: cell 47 (car_chan(0)) read 0, pad car_chan(0) driven 1
   FAIL: 34 differences between build/flow/checks/bad_swapped.bsdl and the RTL
 
+On the RTL of commit 2e44678, with the tdo step added, ``make bsdl
+check-bsdl`` from an empty ``build/flow`` passed in 0.7 s with the lines
+above and::
+
+  tdo: 3844 shift cycles, where it must drive, and 548 others, where it must be z, 0 mismatches
+
+``make check-bsdl-fails`` also runs the check on the RTL with the tdo enable
+held at 1 (``tests/cases/checks/tdo_enable.py``), which must fail::
+
+  tdo: 3844 shift cycles, where it must drive, and 548 others, where it must be z, 548 mismatches
+  tdo at 0 in cycle 0 (TLR), expected z
+  FAIL: 548 differences between build/flow/views/pma_chip.bsdl and the RTL
+
+A copy with the enable held at 0, made once by hand and not kept, failed in
+all 3,844 shift cycles.
+
 With output cells 3 and 4 swapped instead (``--cells 3 4``), SAMPLE passes
 and EXTEST fails with 28 mismatches, the first being ``EXTEST preload: pad
 res_data(4) at 1, cell 3 loaded 0``. A copy with MBIST_CONTROL declared as
@@ -225,6 +245,9 @@ Not checked:
 - What the output cells capture in EXTEST, the contents of the MBIST
   registers, the safe values, the TAP with test_mode high, and timing, since
   the RTL runs without delays.
+- A tdo enable without a reset. tck falls from x to 0 at time 0, before
+  trst_n is driven, and Icarus then takes the enable flop's last branch and
+  clears it, so such a copy passes here. The four-state check fails on it.
 - The BSDL syntax is read only by this script. No independent BSDL checker
   has been run on the file.
 - The check runs on the RTL, not on the final netlist.
