@@ -8,7 +8,7 @@ SDC_FILES := $(wildcard flow/sdc/*.sdc)
 COMMON := flow/scripts/libraries.tcl flow/scripts/settings.py
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: views bsdl check-bsdl check-bsdl-fails check-four-state-final scan-swap cts repair groute groute-repair hold route eco final gds check-scan-shift check-capture check-activity check-activity-fails check-ir check-ir-fails check-utilization check-utilization-fails check-antennas check-antennas-fails signoff ci ci-bench ci-early check-pads check-four-state views check-clocks check-hold-buffers check-chains synth synth-engines floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-constraints layout-image clean-flow FORCE
+.PHONY: views bsdl check-bsdl check-bsdl-fails check-pin-map check-pin-map-placed check-pin-map-fails check-four-state-final scan-swap cts repair groute groute-repair hold route eco final gds check-scan-shift check-capture check-activity check-activity-fails check-ir check-ir-fails check-utilization check-utilization-fails check-antennas check-antennas-fails signoff ci ci-bench ci-early check-pads check-four-state views check-clocks check-hold-buffers check-chains synth synth-engines floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-constraints layout-image clean-flow FORCE
 FORCE:
 
 # A stage reruns when the hash of its inputs changes, never on timestamps alone. Its inputs are the
@@ -331,6 +331,34 @@ check-bsdl-fails: $(BSDL)
 	grep -q "tdo at 0 in cycle 0 (TLR), expected z" $(REPORTS)/bad_tdo_on_bsdl.log
 	grep "^FAIL" $(REPORTS)/bad_tdo_on_bsdl.log
 
+# The pad numbers of the BSDL pin map against the pads of a database, the final one unless told
+# otherwise. The placed database is taken as it stands when it exists, because as a prerequisite it
+# would start the flow wherever the stage stamps are missing.
+PIN_MAP_DB ?= $(OUT)/6_final.odb
+PLACED_IF_MISSING := $(if $(wildcard $(PLACED)),,$(PLACED))
+PIN_MAP := openroad -python -exit -threads 1 scripts/check_pin_map.py
+
+check-pin-map: $(BSDL)
+	$(PIN_MAP) $(BSDL) $(PIN_MAP_DB)
+
+check-pin-map-placed: $(BSDL) $(PLACED_IF_MISSING)
+	$(PIN_MAP) $(BSDL) $(PLACED)
+
+# The pin map check must fail on copies of the BSDL file with car_re(0) and car_re(1) on each other's
+# pads, and with tdo and VSS(1) exchanged.
+check-pin-map-fails: $(BSDL) $(PLACED_IF_MISSING)
+	@mkdir -p $(REPORTS) $(CHECKS)
+	python3 tests/cases/checks/pin_map_swap.py $(BSDL) $(CHECKS)/bad_pin_map.bsdl --ports "car_re(0)" "car_re(1)"
+	if $(PIN_MAP) $(CHECKS)/bad_pin_map.bsdl $(PLACED) > $(REPORTS)/bad_pin_map.log 2>&1; then \
+	  echo "the pin map check passed car_re(0) and car_re(1) on each other's pads"; exit 1; fi
+	grep -q "^pad 82 (west, .*) is car_re\[0\], DIE82 gives it to car_re(1)$$" $(REPORTS)/bad_pin_map.log
+	grep "^FAIL" $(REPORTS)/bad_pin_map.log
+	python3 tests/cases/checks/pin_map_swap.py $(BSDL) $(CHECKS)/bad_pin_map_supply.bsdl --ports tdo "VSS(1)"
+	if $(PIN_MAP) $(CHECKS)/bad_pin_map_supply.bsdl $(PLACED) > $(REPORTS)/bad_pin_map_supply.log 2>&1; then \
+	  echo "the pin map check passed tdo on a VSS pad"; exit 1; fi
+	grep -q "^pad 18 (south, .*) is VSS, DIE82 gives it to tdo$$" $(REPORTS)/bad_pin_map_supply.log
+	grep "^FAIL" $(REPORTS)/bad_pin_map_supply.log
+
 # The same on the final netlist, whose clock trees, scan flops and repair buffers the RTL run cannot show.
 check-four-state-final:
 	python3 scripts/check_four_state.py $(OUT)/6_final.v --work $(CHECKS)/four_state_final
@@ -440,7 +468,7 @@ check-antennas-fails:
 # Everything from a clean checkout: the flow to GDS, the sign-off run in full, and the project's own
 # checks on the final database. An own check that fails does not stop the others. The antenna check
 # runs beside the sign-off command, since it takes the longest.
-OWN_CHECKS := check-pads check-four-state check-four-state-final check-bsdl check-clocks check-hold-buffers check-chains check-utilization \
+OWN_CHECKS := check-pads check-four-state check-four-state-final check-bsdl check-pin-map check-clocks check-hold-buffers check-chains check-utilization \
   check-scan-shift check-activity check-ir check-capture
 
 # SIGNOFF_ARGS passes options to the command, such as -j 12 --record.
@@ -470,7 +498,8 @@ ci-bench:
 ci-early: ci-flow
 	signoff run signoff/pma_chip.toml --early $(PLACED) --out build/signoff-early
 
-ci: ci-bench ci-flow ci-early check-pads check-four-state check-bsdl check-bsdl-fails check-antennas-fails
+ci: ci-bench ci-flow ci-early check-pads check-four-state check-bsdl check-bsdl-fails check-pin-map-placed \
+  check-pin-map-fails check-antennas-fails
 
 # A small picture of the placed design for the run records: make layout-image RUN=04_place
 layout-image: $(OUT)/4_place.odb
