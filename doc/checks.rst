@@ -24,6 +24,8 @@ script                       reads                            target
                                                               four-state)
 ``check_bsdl.py``            BSDL file, RTL file list         the BSDL file holds for the RTL
                                                               at the pins (Icarus)
+``check_pin_map.py``         BSDL file, placed or final       every pad number of the pin map
+                             database                         is the pad's place in the ring
 ``check_hold_buffers.py``    database after hold repair       hold-buffer area under 8% of the
                                                               cell area
 ``check_clocks.py``          database after the clock tree    insertion at most 3.5 ns from the
@@ -51,8 +53,9 @@ antenna check, which runs beside the sign-off run because it takes about 45
 minutes. The pad check reads the synthesized netlist
 (``build/flow/1_synth.v``), the four-state check runs on the RTL and on
 the final netlist, and the BSDL check reads the BSDL file and the RTL, so
-it needs no layout and also runs in ``make ci``. The others read
-the final database, its netlist and chain view, or its GDS. The clock check
+it needs no layout and also runs in ``make ci``. The pin map check reads
+the final database in ``make signoff`` and the placed one in ``make ci``.
+The others read the final database, its netlist and chain view, or its GDS. The clock check
 reads the flow's own extraction of the final database, with its capacitance
 scaled by 1.12 at the slow corner and 0.88 at the fast one as sign-off
 scales it (the extraction of the last ECO round, whose wires the final
@@ -235,11 +238,8 @@ tdo, BSDL 32``.
 Not checked:
 
 - The pad numbers of the pin map. The check sees only that every port has
-  its pads and no pad is used twice. We compared the map once with the pad
-  positions in the pad database of run 48 (``2_1_pads.odb``, commit 0480d3a,
-  whose RTL and floorplan script are unchanged here), and all 82 pads
-  matched. A map with core_clk and rst_n exchanged gave two mismatches. That
-  comparison was a probe and is not in the repository.
+  its pads and no pad is used twice. The pin map check below compares the
+  numbers with the pads of a database.
 - Output cells in SAMPLE do not tell the cells apart, because the core is
   not clocked and its outputs sit at the same levels (15 of the 552 levels
   are unknown). Only EXTEST separates the output cells.
@@ -252,6 +252,86 @@ Not checked:
 - The BSDL syntax is read only by this script. No independent BSDL checker
   has been run on the file.
 - The check runs on the RTL, not on the final netlist.
+
+Pin map
+-------
+
+``openroad -python -exit scripts/check_pin_map.py BSDL DATABASE`` compares
+the pad numbers of the BSDL file with the pad ring of a database. It reads
+the port list and the PIN_MAP constant that PHYSICAL_PIN_MAP names
+(``DIE82``) and gives every number the database's name of what must sit
+there. An element of a vector port takes its index from the declared range
+(``res_data(3)`` is ``res_data[3]``), and a linkage port is one of the
+supply types VDD, VSS, IOVDD and IOVSS. From the database the check takes
+every ``sg13g2_IOPad*`` instance, which leaves out the corner, filler and
+bond-pad cells. A signal pad is named by the port on its ``pad`` pin, and a
+supply pad by its master (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``,
+``sg13g2_IOPadIOVdd`` or ``sg13g2_IOPadIOVss``). Each pad belongs to the die
+edge nearest its box, and the pads are counted counter-clockwise seen from
+above, from the west end of the south side, as the integration notes number
+them (section Pad numbers). The check requires:
+
+- the numbers 1 to 82 once each in the constant, and one number for every
+  bit of every declared port;
+- every port bit on the pad whose place in the count is its number;
+- the numbers of each supply vector to be exactly the places of the pads of
+  that type, in any order, because the elements of a linkage vector are not
+  told apart;
+- core_clk as the first pad, on the south side.
+
+An unparsed line of the port list or the constant, a missing constant, a pad
+whose ``pad`` pin reaches no port or more than one, a port with two pads, a
+pad as near to two die edges, or a ring of other than 82 pads fails the
+check.
+
+``make check-pin-map`` runs it on the final database and is one of the checks
+of ``make signoff``. ``make ci`` runs it on the placed database
+(``make check-pin-map-placed``). That database is a prerequisite only while
+it is missing, so in a built tree the targets take it as it stands and never
+start the flow. With the BSDL file that ``make bsdl`` wrote at commit
+9c711d7 and the placed database of the design at that commit
+(``build/flow/4_2_scan.odb``), the check passed in 0.8 s::
+
+  south: pads 1 to 19 west to east, core_clk to trst_n, 0 mismatches
+  east: pads 20 to 40 south to north, res_data[0] to res_kind[1], 0 mismatches
+  north: pads 41 to 61 east to west, res_clk to car_im[0], 0 mismatches
+  west: pads 62 to 82 north to south, car_chan[1] to car_re[0], 0 mismatches
+  PASS: DIE82 in build/flow/views/pma_chip.bsdl numbers the 82 pads of build/flow/4_2_scan.odb counter-clockwise from core_clk
+
+The floorplan database (``2_floorplan.odb``) of the same design passed with
+the same four lines per side.
+
+``make check-pin-map-fails`` writes two copies of the BSDL file with
+``tests/cases/checks/pin_map_swap.py``, one with car_re(0) and car_re(1) on
+each other's pads and one with tdo and VSS(1) exchanged, and must see the
+check fail on both against the placed database. At the same commit it did,
+with these lines among the four per side::
+
+  pad 81 (west, g_car_re\[1\].u_pad at 230.0, 474.0 um) is car_re[1], DIE82 gives it to car_re(0)
+  pad 82 (west, g_car_re\[0\].u_pad at 230.0, 371.0 um) is car_re[0], DIE82 gives it to car_re(1)
+  FAIL: 2 of 82 pads of build/flow/4_2_scan.odb differ from DIE82 in build/flow/checks/bad_pin_map.bsdl
+
+  pad 17 (south, u_pad_tdo at 2196.0, 230.0 um) is tdo, DIE82 gives it to VSS(1)
+  pad 18 (south, u_pad_vss_south1 at 2309.0, 230.0 um) is VSS, DIE82 gives it to tdo
+  FAIL: 2 of 82 pads of build/flow/4_2_scan.odb differ from DIE82 in build/flow/checks/bad_pin_map_supply.bsdl
+
+Two copies of the placed database, made once by hand and not kept, failed as
+well. With the ``pad`` pin of the tms pad disconnected the check stopped at
+``u_pad_tms (sg13g2_IOPadIn) has 0 ports on its pad pin, not one``. With
+the core_clk and rst_n pads moved into each other's places it failed on pads
+1 and 3 and with ``the count starts at rst_n on the south side, core_clk is
+pad 3 on the south side``.
+
+Not checked:
+
+- The final database. The check has run only on the placed and floorplan
+  databases named above, not in a ``make signoff`` run.
+- Two pads of one supply type exchanged in the map. Such a copy (VDD(0) and
+  VDD(1)) passes, as the rule for linkage vectors allows.
+- The counting rule itself. The check holds the map to the numbering of the
+  integration notes, not to a package or bonding drawing.
+- In a built tree the placed database may be older than the BSDL file's
+  sources, since the ``make ci`` targets do not rebuild it.
 
 Hold-buffer area
 ----------------

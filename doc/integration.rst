@@ -117,6 +117,9 @@ north  east to west         41 to 61  res_clk, car_im[0]
 west   north to south       62 to 82  car_chan[1], car_re[0]
 ====== ==================== ========= ============================
 
+These numbers are checked against the placed pad ring by the pin map check
+(Project checks, section Pin map).
+
 Timing models
 -------------
 
