@@ -211,8 +211,9 @@ Open (`signoff/pending` is empty):
 - Two points of the TAP are outside IEEE 1149.1 and stated in the BSDL
   file and the integration notes: tdo is never high-impedance, and the
   IDCODE manufacturer field is 0, not a JEDEC code. The BSDL pad numbers
-  were compared with a pad database once, by a probe, and no committed
-  check reads them.
+  are checked against the pad ring (`make check-pin-map`), which passed on
+  the placed database at commit 9c711d7 but has not yet run on a final
+  database in `make signoff` (Project checks, section Pin map).
 
 ## Layout of the repository
 
@@ -246,8 +247,10 @@ runs `signoff run signoff/pma_chip.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 scan and its constraint and floorplan checks (the floorplan check is also
 shown failing on a turned macro), `signoff run --early` on the placed
-database, the pad and four-state checks, and the BSDL check (also shown
-failing on a BSDL file with two cells swapped). `.ci/run` calls it.
+database, the pad and four-state checks, the BSDL check (also shown
+failing on a BSDL file with two cells swapped), and the pin map check on
+the placed database (also shown failing on two BSDL files with pad numbers
+exchanged). `.ci/run` calls it.
 
 ## Sign-off
 
