@@ -20,8 +20,7 @@ script                       reads                            target
 ``check_pads.py``            mapped netlist (Verilog)         every pad registered at its first
                                                               flop, listed exceptions only
 ``check_four_state.py``      RTL or netlist file list         no control output unknown after
-                                                              reset and tdo at z (Icarus,
-                                                              four-state)
+                                                              reset (Icarus, four-state)
 ``check_bsdl.py``            BSDL file, RTL file list         the BSDL file holds for the RTL
                                                               at the pins (Icarus)
 ``check_pin_map.py``         BSDL file, placed or final       every pad number of the pin map
@@ -72,8 +71,7 @@ net through buffers and requires that each load is a data pin of a flop or a mac
 passes other logic is allowed only where every path from it ends, within
 four gates, on a capture flop of the boundary-scan register, because the
 capture mux is a separate load. For every ``sg13g2_IOPadOut30mA`` it walks
-back from ``c2p``, and for the three-state ``sg13g2_IOPadTriOut30mA`` of tdo
-from ``c2p`` and from the enable ``c2p_en``, through buffers and through two-input muxes whose select
+back from ``c2p`` through buffers and through two-input muxes whose select
 comes from the EXTEST flop (the boundary-scan output muxes) or from
 test_mode or scan_en (the test clock and scan output muxes). Both inputs of
 an EXTEST mux and the functional input of a test mux must reach a flop. The
@@ -110,27 +108,16 @@ runs core_clk, car_clk and tck from time 0, holds rst_n and trst_n low for
 48 core cycles (12 tck cycles) with every input at a defined value, releases
 both, and runs 600 core cycles. From the release on it samples on both
 core_clk edges and on every change of an output. res_valid, res_clk,
-res_chan, res_kind and spi_miso must be 0 or 1. Because no carrier and
+res_chan, res_kind, spi_miso and tdo must be 0 or 1. Because no carrier and
 no SPI frame is sent, res_valid and spi_miso must also stay 0, as the
 interface document requires for an idle bus and for spi_miso outside a read,
 and res_valid must already be low after the eighth core cycle of reset.
-tms is held high, so the TAP never leaves Test-Logic-Reset, and tdo must be
-exactly z from the eighth core cycle of reset on. A driven level or an x on
-tdo fails, since the interface document lets the pad drive only in Shift-IR
-and Shift-DR.
 res_data is judged only while res_valid is high, since the interface gives
 it no meaning otherwise. res_clk must make at least 292 rising edges in the
 600 cycles. The RTL and the synthesized netlist of the working tree at
 commit f9b6ea2 both pass, with 298 res_clk edges. A copy of ``res_tx.sv``
 without the reset of the holding register's channel and kind fails 70 ns
 after the release with res_chan and res_kind unknown.
-
-The three-state tdo pad of commit 2e44678 failed the earlier rule, which
-took z for unknown (1,794 errors). With the rule above the RTL of that
-commit passes, with 298 res_clk edges. Copies of ``jtag_tap.sv`` with the
-enable held at 1 or without its reset (``tests/cases/checks/tdo_enable.py``)
-fail from the eighth core cycle of reset on, with tdo at 0 (1,834 errors) and
-at x (51 errors). The final netlist has not been checked under this rule.
 
 Because Icarus takes the false branch of an ``if`` on an unknown value, the
 RTL run can miss an unknown that a netlist run shows. ``make
@@ -145,11 +132,10 @@ run, passed with 298 res_clk edges as well, in 25 s.
 BSDL file
 ---------
 
-``python3 scripts/check_bsdl.py BSDL [--work DIR] [--seed S] [--rtl
-FILES]`` reads the BSDL file that ``make bsdl`` writes
-(``build/flow/views/pma_chip.bsdl``) and simulates the RTL of ``pma_chip``
-(the list of ``design.json`` unless ``--rtl`` is given) in Icarus with the
-kit's cell, pad and SRAM models, as the four-state check does. The script writes the
+``python3 scripts/check_bsdl.py BSDL [--work DIR] [--seed S]`` reads the
+BSDL file that ``make bsdl`` writes (``build/flow/views/pma_chip.bsdl``)
+and simulates the RTL of ``pma_chip`` in Icarus with the kit's cell, pad
+and SRAM models, as the four-state check does. The script writes the
 testbench from the BSDL's port list. It binds the ports by name and adds
 ``.*``, so a port that the BSDL names wrongly, leaves out or sizes wrongly
 stops the compile, and the check fails. The testbench drives only the pins:
@@ -181,9 +167,6 @@ SAMPLE                 24 rounds of random levels on the 34 input pads with cell
 PRELOAD and EXTEST     a random preload reaches the 23 output pads at Update-IR of
                        EXTEST, then in 24 rounds the output pads show the newly loaded
                        cells after Update-DR while the input cells read random pad levels
-tdo                    z in every cycle outside Shift-IR and Shift-DR, as IEEE 1149.1
-                       requires, and driven in every shift cycle (0, 1, or x where a
-                       cell of the unclocked core holds x)
 ====================== ==================================================================
 
 A length is measured by shifting the register's length plus 40 random
@@ -213,22 +196,6 @@ the check fail. At the same commit it did, in 1.0 s::
   SAMPLE round 2: cell 47 (car_chan(0)) read 0, pad car_chan(0) driven 1
   FAIL: 34 differences between build/flow/checks/bad_swapped.bsdl and the RTL
 
-On the RTL of commit 2e44678, with the tdo step added, ``make bsdl
-check-bsdl`` from an empty ``build/flow`` passed in 0.7 s with the lines
-above and::
-
-  tdo: 3844 shift cycles, where it must drive, and 548 others, where it must be z, 0 mismatches
-
-``make check-bsdl-fails`` also runs the check on the RTL with the tdo enable
-held at 1 (``tests/cases/checks/tdo_enable.py``), which must fail::
-
-  tdo: 3844 shift cycles, where it must drive, and 548 others, where it must be z, 548 mismatches
-  tdo at 0 in cycle 0 (TLR), expected z
-  FAIL: 548 differences between build/flow/views/pma_chip.bsdl and the RTL
-
-A copy with the enable held at 0, made once by hand and not kept, failed in
-all 3,844 shift cycles.
-
 With output cells 3 and 4 swapped instead (``--cells 3 4``), SAMPLE passes
 and EXTEST fails with 28 mismatches, the first being ``EXTEST preload: pad
 res_data(4) at 1, cell 3 loaded 0``. A copy with MBIST_CONTROL declared as
@@ -246,9 +213,6 @@ Not checked:
 - What the output cells capture in EXTEST, the contents of the MBIST
   registers, the safe values, the TAP with test_mode high, and timing, since
   the RTL runs without delays.
-- A tdo enable without a reset. tck falls from x to 0 at time 0, before
-  trst_n is driven, and Icarus then takes the enable flop's last branch and
-  clears it, so such a copy passes here. The four-state check fails on it.
 - The BSDL syntax is read only by this script. No independent BSDL checker
   has been run on the file.
 - The check runs on the RTL, not on the final netlist.
@@ -288,9 +252,11 @@ check.
 of ``make signoff``. ``make ci`` runs it on the placed database
 (``make check-pin-map-placed``). That database is a prerequisite only while
 it is missing, so in a built tree the targets take it as it stands and never
-start the flow. With the BSDL file that ``make bsdl`` wrote at commit
-9c711d7 and the placed database of the design at that commit
-(``build/flow/4_2_scan.odb``), the check passed in 0.8 s::
+start the flow. On the BSDL file and the final database of run 50 it
+passed with the same four side lines as below. With the BSDL file that
+``make bsdl`` wrote at commit 9c711d7 and the placed database of that
+commit (``build/flow/4_2_scan.odb``, with the three-state tdo pad that was
+taken out again, see the run 51 record), the check passed in 0.8 s::
 
   south: pads 1 to 19 west to east, core_clk to trst_n, 0 mismatches
   east: pads 20 to 40 south to north, res_data[0] to res_kind[1], 0 mismatches

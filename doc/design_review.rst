@@ -88,8 +88,7 @@ First round
      - No output cell meets its Liberty limits into 8 pF at the slow corner
        (Out16mA gives a 3.08 ns transition against 1.2 ns).
      - serious
-     - Every output is sg13g2_IOPadOut30mA (tdo its three-state twin,
-       sg13g2_IOPadTriOut30mA, with tables to 10 pF), the outside pins are listed as
+     - Every output is sg13g2_IOPadOut30mA, the outside pins are listed as
        macro pins held to the tables' range, and the result outputs are
        timed against the forwarded res_clk on its pad.
      - sign-off electrical and slack checks, run 49 (the result ports

@@ -91,14 +91,18 @@ shared 32-bit register at bit 1 (Test access, boundary scan and memory
 self-test, section TAP). A board tool must shift two bits for it. The
 compliance pattern is needed because test_mode holds the TAP in reset.
 
-tdo is a three-state pad that drives only in Shift-IR and Shift-DR, as
-IEEE 1149.1 asks, so it may share a net with another device's tdo. One
-point falls outside the standard, and the file cannot change it: the
-manufacturer field of IDCODE is 0, which is not a JEDEC code.
+Two points of the design fall outside what IEEE 1149.1 asks, and the file
+cannot change them:
 
-The DESIGN_WARNING notes that the cells of car_clk and core_clk sample a
-running clock at a random time, so they give a defined value only while the
-board holds the clock still.
+* tdo is a two-state output, driven low outside Shift-IR and Shift-DR,
+  where the standard asks for high impedance. The BSDL has no attribute for
+  this, so a DESIGN_WARNING says it. The tdo of this die must not share a
+  net with another device's tdo.
+* The manufacturer field of IDCODE is 0, which is not a JEDEC code.
+
+The DESIGN_WARNING also notes that the cells of car_clk and core_clk
+sample a running clock at a random time, so they give a defined value only
+while the board holds the clock still.
 
 Pad numbers
 ~~~~~~~~~~~

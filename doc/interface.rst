@@ -11,8 +11,7 @@ Pins
 ----
 
 All signal pads are 3.3 V IO cells. Inputs are ``sg13g2_IOPadIn`` and
-outputs ``sg13g2_IOPadOut30mA``, rated for a board load of 8 pF. tdo uses
-the three-state ``sg13g2_IOPadTriOut30mA``, whose tables reach 10 pF.
+outputs ``sg13g2_IOPadOut30mA``, rated for a board load of 8 pF.
 
 ============== ===== ====== =======================================================
 pin            dir   side   function
@@ -39,7 +38,7 @@ spi_miso       out   south  SPI data out
 tck            in    south  TAP clock, at most 25 MHz
 tms            in    south  TAP mode select
 tdi            in    south  TAP data in
-tdo            out   south  TAP data out, three-state
+tdo            out   south  TAP data out
 trst_n         in    south  TAP reset, asynchronous, active low
 ============== ===== ====== =======================================================
 
@@ -376,14 +375,6 @@ a rising edge and are stable from 30 ns after it until the next falling edge.
 The test clock reaches the first flop of each chain through the core or
 carrier tree, about 2 ns after the pin edge at the fast corner, and an input
 launched on the rising edge would race it.
-
-tdo is driven only while the TAP is in Shift-IR or Shift-DR, as IEEE 1149.1
-asks, so that it can share a board net. The pad starts to drive on the
-falling edge of tck in the first Shift-IR or Shift-DR cycle and stops on the
-falling edge in the state that follows the shift (Exit1). It is high
-impedance in every other state, while trst_n is low, and in test mode, where
-the TAP is held in reset. A board that reads tdo outside a shift needs its
-own pull resistor.
 
 Memory self-test
 ----------------

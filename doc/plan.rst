@@ -251,9 +251,7 @@ area).
 
 Output load. No output cell meets its Liberty limits into 8 pF at the slow
 corner. Every output is ``sg13g2_IOPadOut30mA``, whose tables reach 8 pF at
-every corner, except tdo, which must float outside a TAP shift and takes
-``sg13g2_IOPadTriOut30mA`` (tables to 10 pF). The outside pins are held to
-the tables' range, and the result
+every corner, the outside pins are held to the tables' range, and the result
 outputs are timed against the forwarded res_clk on its own pad, so the pad
 delays of clock and data cancel.
 

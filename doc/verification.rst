@@ -140,12 +140,6 @@ Checks in every run
 * No high or low phase of res_clk is shorter than 0.95 core periods, around
   resets as well (DR-14).
 * spi_miso is 0 outside the data bits of a read frame.
-* tdo floats in every TAP state but Shift-IR and Shift-DR, while trst_n is
-  low and in test mode, and is driven in the two shift states. The bench
-  follows the TAP state from tms and probes tdo 1 ns after every rising tck
-  edge by setting its own weak pull low and then high for 1 ps each, so a
-  floating pad follows the pull and a driven one does not. ``tap`` must see
-  all 16 states, trst_n low and test mode.
 * A gain word that leaves after at least 10 idle res_clk edges is at most 18
   core cycles after the car_clk edge that sampled the symbol's last carrier
   (the ``last`` flag). The worst such value is printed as

@@ -5,7 +5,6 @@ module jtag_tap (
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
-  output logic        tdo_en,
 
   // BOUNDARY-SCAN REGISTER
   output logic        bsr_capture,
@@ -187,20 +186,15 @@ module jtag_tap (
     end
   end
 
-  // The pad drives only in Shift-IR and Shift-DR and floats otherwise, so that tdo pins can share a board net.
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       tdo <= 1'b0;
-      tdo_en <= 1'b0;
     end else if (state == SHIFT_IR) begin
       tdo <= ir_shift[0];
-      tdo_en <= 1'b1;
     end else if (state == SHIFT_DR) begin
       tdo <= dr_serial;
-      tdo_en <= 1'b1;
     end else begin
       tdo <= 1'b0;
-      tdo_en <= 1'b0;
     end
   end
 

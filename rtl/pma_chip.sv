@@ -55,7 +55,6 @@ module pma_chip (
   wire        core_tms;
   wire        core_tdi;
   wire        core_tdo;
-  wire        core_tdo_en;
   wire        core_trst_n;
 
   // CARRIER PADS
@@ -103,7 +102,7 @@ module pma_chip (
   sg13g2_IOPadIn u_pad_tck (.pad(tck), .p2c(core_tck));
   sg13g2_IOPadIn u_pad_tms (.pad(tms), .p2c(core_tms));
   sg13g2_IOPadIn u_pad_tdi (.pad(tdi), .p2c(core_tdi));
-  sg13g2_IOPadTriOut30mA u_pad_tdo (.pad(tdo), .c2p(core_tdo), .c2p_en(core_tdo_en));
+  sg13g2_IOPadOut30mA u_pad_tdo (.pad(tdo), .c2p(core_tdo));
   sg13g2_IOPadIn u_pad_trst_n (.pad(trst_n), .p2c(core_trst_n));
 
   // SUPPLY PADS
@@ -151,7 +150,6 @@ module pma_chip (
     .tms       (core_tms),
     .tdi       (core_tdi),
     .tdo       (core_tdo),
-    .tdo_en    (core_tdo_en),
     .trst_n    (core_trst_n)
   );
 

@@ -30,7 +30,6 @@ module pma_core
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
-  output logic        tdo_en,
   input  logic        trst_n
 );
 
@@ -772,7 +771,6 @@ module pma_core
     .tms          (tms),
     .tdi          (tdi),
     .tdo          (tdo),
-    .tdo_en       (tdo_en),
     .bsr_capture  (bsr_capture),
     .bsr_shift    (bsr_shift),
     .bsr_update   (bsr_update),

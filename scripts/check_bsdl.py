@@ -389,13 +389,13 @@ def kit_models():
     return models + [os.path.join(sram, f"{name}.v") for name in MACROS]
 
 
-def simulate(work, model, inputs, outputs, vectors, timeout, files):
+def simulate(work, model, inputs, outputs, vectors, timeout):
     period = 1e9 / model["tck_hz"]
     bench = os.path.join(work, "bsdl_tb.v")
     write_bench(bench, model, inputs, outputs, len(vectors), period)
     with open(os.path.join(work, "vectors.mem"), "w") as handle:
         handle.write("\n".join(vectors) + "\n")
-    sources = kit_models() + files + [bench]
+    sources = kit_models() + json.load(open("design.json"))["files"] + [bench]
     missing = [path for path in sources if not os.path.isfile(path)]
     if missing:
         fail(f"missing files: {' '.join(missing)}")
@@ -457,7 +457,6 @@ def main():
     parser.add_argument("--work", default="build/checks/bsdl")
     parser.add_argument("--seed", type=int, default=1149)
     parser.add_argument("--timeout", type=int, default=600)
-    parser.add_argument("--rtl", nargs="+", help="design files (default: the RTL list in design.json)")
     arguments = parser.parse_args()
 
     try:
@@ -588,8 +587,7 @@ def main():
 
     # SIMULATE
     outputs = ["tdo"] + [bit for bit in out_bits if bit != "tdo"]
-    files = arguments.rtl or json.load(open("design.json"))["files"]
-    samples = simulate(arguments.work, model, drive_order, outputs, driver.vectors, arguments.timeout, files)
+    samples = simulate(arguments.work, model, drive_order, outputs, driver.vectors, arguments.timeout)
     tdo = [sample["tdo"] for sample in samples]
 
     def read(shifts):
@@ -677,20 +675,6 @@ def main():
                                   f"pad driven {values[bit]}")
     print(f"EXTEST: preload and {ROUNDS} rounds, {len(output_cells)} output pads against their cells and "
           f"{len(observed_inputs)} input cells against their pads, {extest_errors} mismatches")
-
-    # TDO DRIVE
-    # IEEE 1149.1 lets tdo drive only in Shift-IR and Shift-DR. A sample shows the enable set at the falling
-    # edge before it, which the TAP passed in the state of the sample's own cycle. A shifted bit may be x,
-    # since the core clocks stand still and some captured cells hold x, so a shift cycle only has to drive.
-    shifting = [state in ("SHIFT_IR", "SHIFT_DR") for state in driver.states]
-    tdo_errors = 0
-    for index, (shift, level) in enumerate(zip(shifting, tdo)):
-        if (shift and level not in "01x") or (not shift and level != "z"):
-            tdo_errors += 1
-            errors.append(f"tdo at {level} in cycle {index} ({driver.states[index]}), "
-                          f"expected {'a driven level' if shift else 'z'}")
-    print(f"tdo: {sum(shifting)} shift cycles, where it must drive, and {len(tdo) - sum(shifting)} others, where "
-          f"it must be z, {tdo_errors} mismatches")
 
     if errors:
         for line in errors[:40]:

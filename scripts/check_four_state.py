@@ -70,10 +70,10 @@ def main():
     if result.returncode != 0:
         sys.exit(f"FAIL: vvp exited with {result.returncode}")
     if re.search(r"^FOUR_STATE PASS$", output, re.M) is None:
-        sys.exit("FAIL: a control output of pma_chip is unknown or wrong after reset, or tdo is not released")
+        sys.exit("FAIL: a control output of pma_chip is unknown or wrong after reset")
     if re.search(r"ERROR", output):
         sys.exit("FAIL: the simulation printed an error beside its pass line")
-    print("PASS: no control output is unknown after reset, and tdo is z throughout")
+    print("PASS: no control output is unknown after reset")
 
 
 if __name__ == "__main__":

@@ -335,10 +335,7 @@ def main():
             pads.append((pins["pad"][0], "in", pins["p2c"][0], name))
         elif master.startswith("sg13g2_IOPadOut"):
             pads.append((pins["pad"][0], "out", pins["c2p"][0], name))
-        elif master.startswith("sg13g2_IOPadTriOut"):
-            pads.append((pins["pad"][0], "out", pins["c2p"][0], name))
-            pads.append((pins["pad"][0], "enable", pins["c2p_en"][0], name))
-        elif master.startswith("sg13g2_IOPadInOut"):
+        elif master.startswith("sg13g2_IOPadInOut") or master.startswith("sg13g2_IOPadTri"):
             pads.append((pins["pad"][0], "bidirectional", None, name))
     if not pads:
         sys.exit("FAIL: no signal pads in the netlist")
@@ -355,7 +352,7 @@ def main():
             continue
         if direction == "in":
             flops, faults, buffers = check.check_input(core_net)
-        elif direction in ("out", "enable"):
+        elif direction == "out":
             flops, faults, buffers = check.check_output(core_net)
         else:
             flops, faults, buffers = [], ["is bidirectional, which the pad list does not allow"], []
@@ -371,9 +368,8 @@ def main():
     missing = sorted(set(EXCEPTIONS) - seen_exceptions)
     if missing:
         failures.append(f"listed exceptions with no pad in the netlist: {', '.join(missing)}")
-    pad_count = len({pad for _, _, _, pad in pads})
-    registered = pad_count - len(seen_exceptions)
-    print(f"pads {pad_count}, exceptions {len(seen_exceptions)}, checked {registered}, failing pads {len(failures)}")
+    registered = len(pads) - len(seen_exceptions)
+    print(f"pads {len(pads)}, exceptions {len(seen_exceptions)}, checked {registered}, failing pads {len(failures)}")
     if failures:
         print("FAIL: pads not registered at their first flop:")
         for failure in failures:

@@ -14,7 +14,7 @@ SOURCES = [CHIP, BSR, TAP, PACKAGE, CLOCKS, FLOORPLAN, SDC]
 
 SUPPLY_MASTERS = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS", "sg13g2_IOPadIOVdd": "IOVDD",
                   "sg13g2_IOPadIOVss": "IOVSS"}
-PAD_DIRECTIONS = {"sg13g2_IOPadIn": "input", "sg13g2_IOPadOut30mA": "output", "sg13g2_IOPadTriOut30mA": "output"}
+PAD_DIRECTIONS = {"sg13g2_IOPadIn": "input", "sg13g2_IOPadOut30mA": "output"}
 TAP_PINS = {"tck": "TAP_SCAN_CLOCK", "tms": "TAP_SCAN_MODE", "tdi": "TAP_SCAN_IN", "tdo": "TAP_SCAN_OUT",
             "trst_n": "TAP_SCAN_RESET"}
 REGISTER_NAMES = {"MBIST_CTRL": "MBIST_CONTROL", "MBIST_STAT": "MBIST_STATUS"}
@@ -411,6 +411,7 @@ def write_bsdl(chip_ports, supplies, cells, table, tap, idcode, clocks, pads):
             "  attribute BOUNDARY_REGISTER of pma_chip : entity is"]
     out += string_lines(rows)
     out += ["", "  attribute DESIGN_WARNING of pma_chip : entity is",
+            '    "tdo is a two-state output, driven low outside Shift-IR and Shift-DR. " &',
             '    "The cells of car_clk and core_clk sample a running clock at random.";', "",
             "end pma_chip;", ""]
     return "\n".join(out)

@@ -92,8 +92,7 @@ modes = ["shift"]
 output_ns = [0.0, 10.0]
 
 # Every output pad drives the 8 pF board load, above the 2.63 pF and 1.2 ns
-# limits of sg13g2_IOPadOut30mA, whose tables reach 8 pF at every corner. The
-# three-state pad of tdo has a limit of 0.70 pF and tables to 10 pF.
+# limits of sg13g2_IOPadOut30mA, whose tables reach 8 pF at every corner.
 [[timing.macro_pin]]
 name = ["u_pad_res_clk/pad", "u_pad_res_valid/pad", "g_res_chan*/pad", "g_res_kind*/pad", "g_res_data*/pad", "u_pad_spi_miso/pad", "u_pad_tdo/pad"]
 reason = "the outside pin of an output pad carries the 8 pF board load, which exceeds the Liberty limits of every output cell of the kit at the slow corner; the pad's tables reach 8 pF, so the pin is held to their range"

@@ -67,8 +67,7 @@ module four_state_tb;
   always #20.0 tck = ~tck;
 
   // CHECKED OUTPUTS
-  // res_data carries meaning only while res_valid is high, so it is judged only then. tms stays high, so the
-  // TAP never leaves Test-Logic-Reset and tdo must be exactly z, in reset and after it.
+  // res_data carries meaning only while res_valid is high, so it is judged only then.
   wire [6:0] control = {res_valid, res_clk, res_chan, res_kind, spi_miso};
   wire [7:0] control_and_tdo = {control, tdo};
 
@@ -96,7 +95,7 @@ module four_state_tb;
       if (^res_chan === 1'bx) report("res_chan", res_chan);
       if (^res_kind === 1'bx) report("res_kind", res_kind);
       if (^spi_miso === 1'bx) report("spi_miso", spi_miso);
-      if (tdo !== 1'bz) report("tdo not z", tdo);
+      if (^tdo === 1'bx) report("tdo", tdo);
 
       // no carriers and no SPI frame, so the bus stays idle and spi_miso stays 0
       if (res_valid === 1'b1) report("res_valid high", res_valid);
@@ -116,10 +115,9 @@ module four_state_tb;
     if (checking) #0.001 check_outputs;
   end
 
-  // res_valid must already be low while the result logic is held in reset, and tdo released
+  // res_valid must already be low while the result logic is held in reset
   always @(posedge core_clk) begin
     if (in_reset && reset_cycles >= 8 && res_valid !== 1'b0) report("res_valid in reset", res_valid);
-    if (in_reset && reset_cycles >= 8 && tdo !== 1'bz) report("tdo in reset", tdo);
   end
 
   always @(posedge res_clk) begin

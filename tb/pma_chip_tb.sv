@@ -342,150 +342,6 @@ module pma_chip_tb;
     end
   endtask
 
-  // TDO DRIVE
-  // tdo is pulled weakly on the bench side. Just after each rising tck edge the
-  // pull is set low and then high for a picosecond each: a floating pad follows
-  // the pull, a driving one does not. tdo changes only on falling edges, so the
-  // probe judges the enable set at the falling edge before it.
-  typedef enum logic [3:0] {
-    TEST_LOGIC_RESET, RUN_TEST_IDLE, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
-    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
-  } tap_state_t;
-
-  localparam int TDO_REPORTS = 8;
-
-  logic       tdo_pull;
-  tap_state_t tap_state;                // follows tms at every rising tck edge
-  tap_state_t tdo_state;                // tap_state at the last falling tck edge
-  bit         tdo_expect_drive;
-  bit         tdo_in_reset;             // trst_n low or test_mode high since that edge
-  bit         tdo_watch;
-  int         tdo_errors;
-  int         tdo_float_seen [16];
-  int         tdo_drive_seen [16];
-  int         tdo_reset_seen;
-  int         tdo_test_seen;
-
-  assign (weak0, weak1) tdo = tdo_pull;
-
-  function automatic tap_state_t tap_next(input tap_state_t state, input bit mode_select);
-    case (state)
-      TEST_LOGIC_RESET: return mode_select ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
-      RUN_TEST_IDLE:    return mode_select ? SELECT_DR : RUN_TEST_IDLE;
-      SELECT_DR:        return mode_select ? SELECT_IR : CAPTURE_DR;
-      CAPTURE_DR:       return mode_select ? EXIT1_DR : SHIFT_DR;
-      SHIFT_DR:         return mode_select ? EXIT1_DR : SHIFT_DR;
-      EXIT1_DR:         return mode_select ? UPDATE_DR : PAUSE_DR;
-      PAUSE_DR:         return mode_select ? EXIT2_DR : PAUSE_DR;
-      EXIT2_DR:         return mode_select ? UPDATE_DR : SHIFT_DR;
-      UPDATE_DR:        return mode_select ? SELECT_DR : RUN_TEST_IDLE;
-      SELECT_IR:        return mode_select ? TEST_LOGIC_RESET : CAPTURE_IR;
-      CAPTURE_IR:       return mode_select ? EXIT1_IR : SHIFT_IR;
-      SHIFT_IR:         return mode_select ? EXIT1_IR : SHIFT_IR;
-      EXIT1_IR:         return mode_select ? UPDATE_IR : PAUSE_IR;
-      PAUSE_IR:         return mode_select ? EXIT2_IR : PAUSE_IR;
-      EXIT2_IR:         return mode_select ? UPDATE_IR : SHIFT_IR;
-      default:          return mode_select ? SELECT_DR : RUN_TEST_IDLE;
-    endcase
-  endfunction
-
-  // test_mode holds the TAP in reset, as trst_n does.
-  always @(posedge tck or negedge trst_n or posedge test_mode) begin
-    if (!trst_n || test_mode) begin
-      tap_state <= TEST_LOGIC_RESET;
-    end else begin
-      tap_state <= tap_next(tap_state, tms);
-    end
-  end
-
-  always @(negedge tck or negedge trst_n or posedge test_mode) begin
-    if (!trst_n || test_mode) begin
-      tdo_expect_drive <= 1'b0;
-      tdo_in_reset <= 1'b1;
-    end else begin
-      tdo_expect_drive <= tap_state == SHIFT_IR || tap_state == SHIFT_DR;
-      tdo_in_reset <= 1'b0;
-    end
-    tdo_state <= tap_state;
-  end
-
-  // Judged from the first falling tck edge in reset, at which every enable flop has taken its reset, even
-  // from a random start.
-  always @(negedge tck) begin
-    if (!trst_n) begin
-      tdo_watch <= 1'b1;
-    end
-  end
-
-  always @(posedge tck) begin
-    bit low;
-    bit high;
-    string place;
-    if (tdo_watch) begin
-      #1.0;
-      tdo_pull = 1'b0;
-      #0.001;
-      low = tdo;
-      tdo_pull = 1'b1;
-      #0.001;
-      high = tdo;
-      if (!trst_n) begin
-        place = "while trst_n is low";
-        tdo_reset_seen++;
-      end else if (test_mode) begin
-        place = "in test mode";
-        tdo_test_seen++;
-      end else if (tdo_in_reset) begin
-        place = "after a TAP reset";
-      end else begin
-        place = {"after the falling edge in ", tdo_state.name()};
-        if (low != high) begin
-          tdo_float_seen[tdo_state]++;
-        end else begin
-          tdo_drive_seen[tdo_state]++;
-        end
-      end
-      if ((low == high) != tdo_expect_drive) begin
-        tdo_errors++;
-        if (tdo_errors <= TDO_REPORTS) begin
-          fail($sformatf("tdo %s %s", low == high ? $sformatf("is driven to %b", low) : "floats", place));
-        end else begin
-          error_count++;
-        end
-      end
-    end
-  end
-
-  // Every state of the TAP, trst_n and test mode must have been probed, with
-  // tdo driven in the two shift states only.
-  task automatic check_tdo_coverage();
-    tap_state_t named;
-    int floating;
-    int driven;
-    floating = 0;
-    driven = 0;
-    for (int state = 0; state < 16; state++) begin
-      named = tap_state_t'(state);
-      if (state == SHIFT_IR || state == SHIFT_DR) begin
-        if (tdo_drive_seen[state] == 0) begin
-          fail($sformatf("tdo never seen driven in %s", named.name()));
-        end
-      end else if (tdo_float_seen[state] == 0) begin
-        fail($sformatf("tdo never seen floating in %s", named.name()));
-      end
-    end
-    foreach (tdo_float_seen[state]) begin
-      floating += tdo_float_seen[state];
-      driven += tdo_drive_seen[state];
-    end
-    $display("tdo probes: %0d floating and %0d driven out of reset, %0d with trst_n low, %0d in test mode",
-             floating, driven, tdo_reset_seen, tdo_test_seen);
-    if (tdo_reset_seen == 0 || tdo_test_seen == 0) begin
-      fail($sformatf("tdo probed %0d times with trst_n low and %0d times in test mode", tdo_reset_seen,
-                     tdo_test_seen));
-    end
-  endtask
-
   // CARRIER DRIVER
   // A carrier is put on the bus by nonblocking assignments at the car_clk edge
   // before the one that samples it, which saves a time step per carrier. Idle
@@ -1223,7 +1079,6 @@ module pma_chip_tb;
     int input_position [INPUT_PADS];
     int output_position [OUTPUT_PADS];
     bit used [BSR_LENGTH];
-    bit unused_bit;
     int code;
 
     // IDCODE after trst_n, instruction capture, reset by TMS
@@ -1338,11 +1193,6 @@ module pma_chip_tb;
     test_window = 1'b1;
     test_mode = 1'b1;
     wait_core(4);
-
-    // the TAP is held in reset, so a walk that would reach Shift-DR leaves tdo floating
-    tap_step(1'b0, 1'b0, unused_bit);
-    tap_step(1'b1, 1'b0, unused_bit);
-    repeat (5) tap_step(1'b0, 1'b0, unused_bit);
     /*verilator unroll_disable*/
     repeat (16) begin
       @(posedge core_clk);
@@ -1371,7 +1221,6 @@ module pma_chip_tb;
         fail($sformatf("CHIP_ID reads %h after the TAP run", chip_id));
       end
     end
-    check_tdo_coverage();
   endtask
 
   // FILE LOADING
@@ -1458,19 +1307,6 @@ module pma_chip_tb;
     res_rise_time = 0.0;
     res_fall_time = 0.0;
     test_window = 1'b0;
-    tdo_pull = 1'b1;
-    tap_state = TEST_LOGIC_RESET;
-    tdo_state = TEST_LOGIC_RESET;
-    tdo_expect_drive = 1'b0;
-    tdo_in_reset = 1'b1;
-    tdo_errors = 0;
-    tdo_reset_seen = 0;
-    tdo_test_seen = 0;
-    foreach (tdo_float_seen[state]) begin
-      tdo_float_seen[state] = 0;
-      tdo_drive_seen[state] = 0;
-    end
-    tdo_watch = 1'b0;
     foreach (expected_head[list]) begin
       expected_head[list] = 0;
       expected_tail[list] = 0;
@@ -1548,9 +1384,6 @@ module pma_chip_tb;
     end
     if (!carriers_done) begin
       fail($sformatf("carrier stream stopped at entry %0d", carrier_index));
-    end
-    if (tdo_errors > TDO_REPORTS) begin
-      $display("%0d more tdo errors", tdo_errors - TDO_REPORTS);
     end
     if (agc_measured > 0) begin
       $display("FIGURE agc_latency_cycles %0d", agc_worst);

@@ -18,9 +18,8 @@ change on the rising edge of tck. The instruction, the EXTEST select, the
 boundary-scan update flops, the MBIST request flops and tdo change on the
 falling edge. The kit has no falling-edge flop, so synthesis maps these flops
 onto rising-edge flops behind an inverter on tck. tdo comes straight from its
-flop through a three-state pad, whose enable is a second falling-edge flop
-that is set in Shift-IR and Shift-DR. In every other state, and while
-trst_n is low, the pad floats and the data flop holds 0.
+flop and is a plain output, never tri-stated. Outside Shift-IR and Shift-DR,
+and while trst_n is low, tdo is driven low.
 
 The instruction register captures 0b0001. trst_n low, or the
 Test-Logic-Reset state, selects IDCODE and clears the EXTEST select. The
@@ -319,9 +318,6 @@ table above, EXTEST driving the preloaded outputs from the falling edge of
 Update-IR and new values from the falling edge of Update-DR, the return to
 the core outputs on BYPASS and on trst_n, one-period MBIST requests, the
 MBIST_STAT capture, Pause-DR, and that tdo changes only while tck is low.
-It also checks the tdo enable and the resolved pad after every rising edge
-against the TAP state, in all 16 states and in reset, and that the enable
-changes only while tck is low.
 
 ``mbist_ctrl_tb`` holds behavioural models of the 12 macros with the
 wrappers' two-register read path. It checks every operation against an

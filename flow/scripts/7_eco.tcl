@@ -409,10 +409,7 @@ if {$::env(ROUND) >= 2} {
 }
 set stream [open $reports/${eco_name}_leftover.rpt]
 foreach line [split [read $stream] \n] {
-  # The outside pins of the pads and the ports behind them carry the board's load, which no cell
-  # of the core can mend; the three-state tdo pad's slope is reported on its port as well.
-  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && ![string match */pad $name]
-      && [llength [get_ports -quiet $name]] == 0} {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && ![string match */pad $name]} {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     dict set electrical_nets [[$iterm getNet] getName] [$iterm getNet]
   }

@@ -121,18 +121,15 @@ def pad_register_map(block, input_depth=MAX_LOGIC_DEPTH):
     for port, pad, direction in signal_pads(block):
         if port in UNREGISTERED:
             continue
-        # A three-state pad has its enable registered as well as its data.
-        pins = ["p2c"] if direction == "in" else ["c2p", "c2p_en"]
+        pin = "p2c" if direction == "in" else "c2p"
+        net = pad.findITerm(pin).getNet()
+        if net is None:
+            continue
         found = set()
-        for pin in pins:
-            iterm = pad.findITerm(pin)
-            net = iterm.getNet() if iterm is not None else None
-            if net is None:
-                continue
-            if direction == "in":
-                _forward(net, 0, found, input_depth)
-            else:
-                _backward(net, 0, found)
+        if direction == "in":
+            _forward(net, 0, found, input_depth)
+        else:
+            _backward(net, 0, found)
         for name in found:
             owner.setdefault(name, pad)
     for inst in block.getInsts():

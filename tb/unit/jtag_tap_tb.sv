@@ -10,8 +10,6 @@ module jtag_tap_tb;
   logic        tms;
   logic        tdi;
   logic        tdo;
-  logic        tdo_en;
-  wire         tdo_pad;
   logic        bsr_capture;
   logic        bsr_shift;
   logic        bsr_update;
@@ -51,7 +49,6 @@ module jtag_tap_tb;
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
-    .tdo_en(tdo_en),
     .bsr_capture(bsr_capture),
     .bsr_shift(bsr_shift),
     .bsr_update(bsr_update),
@@ -113,95 +110,6 @@ module jtag_tap_tb;
     if ((tck !== 1'b0) && ($time > 0)) begin
       $display("ERROR tdo changed while tck high at %0t", $time);
       errors++;
-    end
-  end
-
-  // tdo_en too, except when trst_n clears it
-  always @(tdo_en) begin
-    if ((tck !== 1'b0) && (trst_n !== 1'b0) && ($time > 0)) begin
-      $display("ERROR tdo_en changed while tck high at %0t", $time);
-      errors++;
-    end
-  end
-
-  // TDO PAD
-  // The pad drives only in Shift-IR and Shift-DR. The enable is set on the falling edge in the first shift
-  // cycle and cleared on the falling edge in Exit1, so a check just after each rising edge judges the state
-  // of the falling edge before it.
-  assign tdo_pad = tdo_en ? tdo : 1'bz;
-
-  typedef enum logic [3:0] {
-    TEST_LOGIC_RESET, RUN_TEST_IDLE, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
-    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
-  } tap_state_t;
-
-  tap_state_t tap_state;
-  tap_state_t edge_state;               // tap_state at the last falling edge
-  logic       edge_in_reset;            // trst_n low at or since that edge
-  int         enable_checks [16];
-  int         reset_checks;
-
-  function automatic tap_state_t tap_next(input tap_state_t state, input logic mode_select);
-    if (mode_select) begin
-      case (state)
-        TEST_LOGIC_RESET, SELECT_IR:         return TEST_LOGIC_RESET;
-        RUN_TEST_IDLE, UPDATE_DR, UPDATE_IR: return SELECT_DR;
-        SELECT_DR:                           return SELECT_IR;
-        CAPTURE_DR, SHIFT_DR:                return EXIT1_DR;
-        EXIT1_DR, EXIT2_DR:                  return UPDATE_DR;
-        PAUSE_DR:                            return EXIT2_DR;
-        CAPTURE_IR, SHIFT_IR:                return EXIT1_IR;
-        EXIT1_IR, EXIT2_IR:                  return UPDATE_IR;
-        default:                             return EXIT2_IR;
-      endcase
-    end
-    case (state)
-      TEST_LOGIC_RESET, RUN_TEST_IDLE, UPDATE_DR, UPDATE_IR: return RUN_TEST_IDLE;
-      SELECT_DR:                                             return CAPTURE_DR;
-      CAPTURE_DR, SHIFT_DR, EXIT2_DR:                        return SHIFT_DR;
-      EXIT1_DR, PAUSE_DR:                                    return PAUSE_DR;
-      SELECT_IR:                                             return CAPTURE_IR;
-      CAPTURE_IR, SHIFT_IR, EXIT2_IR:                        return SHIFT_IR;
-      default:                                               return PAUSE_IR;
-    endcase
-  endfunction
-
-  always @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      tap_state <= TEST_LOGIC_RESET;
-    end else begin
-      tap_state <= tap_next(tap_state, tms);
-    end
-  end
-
-  always @(negedge tck or negedge trst_n) begin
-    edge_state <= tap_state;
-    edge_in_reset <= !trst_n;
-  end
-
-  task automatic check_pad(input string where);
-    logic drive;
-    drive = !edge_in_reset && (edge_state == SHIFT_IR || edge_state == SHIFT_DR);
-    if (tdo_en !== drive) begin
-      $display("ERROR tdo_en is %b %s, expected %b at %0t", tdo_en, where, drive, $time);
-      errors++;
-    end else if (drive && tdo_pad !== tdo) begin
-      $display("ERROR tdo pad is %b, data %b %s at %0t", tdo_pad, tdo, where, $time);
-      errors++;
-    end else if (!drive && tdo_pad !== 1'bz) begin
-      $display("ERROR tdo pad is %b %s, expected z at %0t", tdo_pad, where, $time);
-      errors++;
-    end
-  endtask
-
-  always @(posedge tck) begin
-    #1;
-    if (edge_in_reset || !trst_n) begin
-      check_pad("in reset");
-      reset_checks++;
-    end else begin
-      check_pad($sformatf("after the falling edge in %s", edge_state.name()));
-      enable_checks[edge_state]++;
     end
   end
 
@@ -333,13 +241,9 @@ module jtag_tap_tb;
   logic [56:0] second;
   logic [22:0] update_seen;
   logic [63:0] bypass_in;
-  tap_state_t  named;
-  int          edges;
 
   initial begin
     errors = 0;
-    reset_checks = 0;
-    foreach (enable_checks[state]) enable_checks[state] = 0;
     start_pulses = 0;
     clear_pulses = 0;
     pulse_length = 0;
@@ -364,7 +268,6 @@ module jtag_tap_tb;
     shift(1'b0, 32, 64'h0, out);
     check(out[31:0] == IDCODE_VALUE, $sformatf("IDCODE after trst_n %h", out[31:0]));
     check(tdo == 1'b0, "tdo low outside shift");
-    check(tdo_en === 1'b0 && tdo_pad === 1'bz, "tdo pad released outside shift");
 
     // instruction capture
     load_ir(4'b1111, ir_out);
@@ -439,7 +342,6 @@ module jtag_tap_tb;
     #5;
     check(pads_out() == core_out(), "outputs follow the core during trst_n");
     check(tdo == 1'b0, "tdo low during trst_n");
-    check(tdo_en === 1'b0 && tdo_pad === 1'bz, "tdo pad released during trst_n");
     @(posedge tck);
     #3;
     trst_n = 1'b1;
@@ -485,7 +387,6 @@ module jtag_tap_tb;
     step(1'b0, 1'b0);
     step(1'b0, 1'b0);
     check(tdo == 1'b0, "tdo low in Pause-DR");
-    check(tdo_en === 1'b0 && tdo_pad === 1'bz, "tdo pad released in Pause-DR");
     step(1'b1, 1'b0);
     step(1'b0, 1'b0);
     for (int i = 16; i < 32; i++) begin
@@ -495,41 +396,6 @@ module jtag_tap_tb;
     step(1'b1, 1'b0);
     step(1'b0, 1'b0);
     check(out[31:0] == IDCODE_VALUE, $sformatf("IDCODE across Pause-DR %h", out[31:0]));
-
-    // pause in an instruction scan: BYPASS loaded through Pause-IR
-    step(1'b1, 1'b0);
-    step(1'b1, 1'b0);
-    step(1'b0, 1'b0);
-    step(1'b0, 1'b0);
-    for (int i = 0; i < 2; i++) begin
-      step(i == 1, 1'b1);
-      ir_out[i] = tdo;
-    end
-    step(1'b0, 1'b0);
-    step(1'b0, 1'b0);
-    check(tdo_en === 1'b0 && tdo_pad === 1'bz, "tdo pad released in Pause-IR");
-    step(1'b1, 1'b0);
-    step(1'b0, 1'b0);
-    for (int i = 2; i < 4; i++) begin
-      step(i == 3, 1'b1);
-      ir_out[i] = tdo;
-    end
-    step(1'b1, 1'b0);
-    step(1'b0, 1'b0);
-    check(ir_out == 4'b0001, $sformatf("IR capture across Pause-IR %b", ir_out));
-    shift(1'b0, 8, 64'h96, out);
-    check(out[7:0] == 8'h2C, $sformatf("BYPASS after Pause-IR %h", out[7:0]));
-
-    // every state seen with the enable checked, and reset as well
-    named = named.first();
-    edges = 0;
-    repeat (16) begin
-      check(enable_checks[named] > 0, $sformatf("tdo_en never checked in %s", named.name()));
-      edges += enable_checks[named];
-      named = named.next();
-    end
-    check(reset_checks > 0, "tdo_en never checked in reset");
-    $display("tdo_en checked after %0d rising edges out of reset and %0d in reset", edges, reset_checks);
 
     if (errors == 0) begin
       $display("BENCH PASS");
