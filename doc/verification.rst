@@ -1163,7 +1163,10 @@ Round 15 is the mutant check of run 49's sign-off run. Mutant 8, which the
 tool had proved equivalent, stayed undecided within its time for a proof,
 in that run and in the CI runs of commits e1c56e6 and 2804ecf (the last
 with no other job on the machine), so it counts as a survivor. We have not
-found why the proof no longer ends in time on this RTL. With 8 a survivor,
+found why the proof no longer ends in time on this RTL. Run 50 on the same
+RTL gave the same result. On the RTL with a three-state tdo (branch
+``tdo-three-state``, one more flop in the TAP) the proof ended and replaced
+mutant 8 in all three mutant runs made, 29 of 30 and 17 of 20 each. With 8 a survivor,
 the draw no longer takes mutant 30 (``sram_tp256x32.sv:49``, caught by
 ``fading``) in its place. The other 29 mutants of the draw over all modules
 and the 20 in control are those of round 14, under the same numbers. The

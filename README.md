@@ -11,15 +11,20 @@ blocks does not apply: sign-off times the whole die at once.
 
 ![final layout, run 49](runs/49_ingress_resync/layout.png)
 
-Run 49 built the current RTL and flow from an empty `build/` (commit
-f6506d0 up to the clock tree stage, then commit a82f66a, whose synthesized
-netlist is the same, to the GDS) and then ran `make signoff` at commit
-d759f90 on that build, where no stage had to run again. It gave **SIGNOFF
-PASS** (30 checks passed, the planted-fault check among them) with **every
-one of our own checks passing**, so the current design is **signed off** by
-the project's rule (runs/49_ingress_resync.rst). The figures in this README
-come from run 49 unless a column says otherwise. Runs 47 and 48 signed off
-the RTL before commit 93dd39e in the same way.
+Run 50 ran `make signoff` once, from an empty `build/`, at commit da3a21d
+and gave **SIGNOFF PASS** (30 checks passed, the planted-fault check among
+them) with **every one of our own checks passing**, so the current design
+is **signed off** by the project's rule (runs/50_clean_rebuild.rst). Its
+final netlist and DEF are byte for byte those of run 49, which had reached
+the same verdict on a build made by three commits in turn
+(runs/49_ingress_resync.rst), so the figures below are those of both runs.
+The RTL, flow, constraints, bench and sign-off configuration of the
+current commit equal those of da3a21d. Since then only the pin map check
+was added, and it passed on run 50's final database when run by hand.
+
+A three-state tdo, as IEEE 1149.1 asks, was built in run 51 and failed
+sign-off (see Open), so it is kept on the branch `tdo-three-state` and is
+not part of this design.
 
 Since run 48 the RTL has changed in one place: after an ingress reset every
 channel drops carriers until its own next car_sym (commit 93dd39e), as the
@@ -31,7 +36,7 @@ views` writes a BSDL file that our own check simulates.
 
 ## Targets and measured results
 
-| target | limit | run 47 (bcb51e6, clean build, bench of 9c6e3ac) | run 49 (flow of a82f66a, sign-off at d759f90) |
+| target | limit | run 47 (bcb51e6, clean build, bench of 9c6e3ac) | runs 49 and 50 (run 50: da3a21d, clean build) |
 |---|---|---|---|
 | setup at the slow corner, routed and extracted, every mode | WNS 0 | passes (+0.161 ns, func and capture) | passes (+0.224 ns, func and capture) |
 | hold, every mode and corner | 0 | passes (+0.041 ns, shift at the fast corner) | passes (+0.002 ns, shift at the fast corner) |
@@ -57,6 +62,7 @@ views` writes a BSDL file that our own check simulates.
 | static IR drop at the workload | 1.6% | 0.52% | 0.51% |
 | static IR drop at 1.25 x the highest load (`check_ir.py`) | 2% | 0.83%, full load (MBIST estimated at 82.62 mW) | 1.57%, MBIST load of 131.39 mW measured from a VCD |
 | BSDL file against the RTL driven at its pins (`check_bsdl.py`) | no difference | not run | passes |
+| BSDL pad numbers against the final pad ring (`check_pin_map.py`) | no difference | not run | passes (run by hand on run 50's database) |
 | detailed route and ECO route | no violation | 0 | 0 |
 | antenna ratios with each diffusion counted at the layers that join it (`check_antennas.py`) | 200 | passes: no marker | passes: no marker |
 | DRC | no marker | none | none |
@@ -115,7 +121,7 @@ Closed:
   writes of 2K PP2 with frame counting run in its set `short` (commit
   00d680a), which fails on an altered expected SP and on six altered RTL
   copies that passed every set before (Pilot extraction and SP window).
-- Sign-off of the current design: run 49, SIGNOFF PASS in every mode at
+- Sign-off of the current design: runs 49 and 50, SIGNOFF PASS in every mode at
   every corner (setup, hold, slopes and loads, clock slope, port budgets,
   DRC, LVS, antennas, density fill, power and IR drop, the bench on the RTL
   and both netlists, coverage, mutants and planted faults) with every own
@@ -185,10 +191,11 @@ Open (`signoff/pending` is empty):
   run. Control mutant 108 (channel 2 takes a P2 symbol as good) has no
   defined input that we know of. Mutant 8, proved equivalent by the tool in
   runs 47 and 48, has been left undecided within the tool's time since the
-  RTL of commit 93dd39e (run 49 and the CI runs of commits e1c56e6 and
-  2804ecf, the last with no other job on the machine), so it counts as a
-  survivor. We have not found why the proof no longer ends in time.
-- Thin margins in run 49: the worst hold is +0.002 ns in shift at the fast
+  RTL of commit 93dd39e (runs 49 and 50 and the CI runs of commits
+  e1c56e6 and 2804ecf, the last with no other job on the machine), so it
+  counts as a survivor. On the RTL of the tdo branch the same proof ended
+  in all three mutant runs. We have not found why.
+- Thin margins in runs 49 and 50: the worst hold is +0.002 ns in shift at the fast
   corner, from a carrier FIFO word (carrier tree) to the FIFO read register
   (core tree), both clocked by tck in shift, and no repair step looks at
   shift-mode hold; the tck port registers spread 1.119 ns from their mean
@@ -210,10 +217,19 @@ Open (`signoff/pending` is empty):
   test mode with core_clk stopped.
 - Two points of the TAP are outside IEEE 1149.1 and stated in the BSDL
   file and the integration notes: tdo is never high-impedance, and the
-  IDCODE manufacturer field is 0, not a JEDEC code. The BSDL pad numbers
-  are checked against the pad ring (`make check-pin-map`), which passed on
-  the placed database at commit 9c711d7 but has not yet run on a final
-  database in `make signoff` (Project checks, section Pin map).
+  IDCODE manufacturer field is 0, not a JEDEC code. The branch
+  `tdo-three-state` puts tdo on `sg13g2_IOPadTriOut30mA` with an enable
+  flop and checks it in the bench, the unit bench, the four-state, BSDL and
+  pad checks. Its build, run 51, failed sign-off: one net with partial
+  parasitics (LVS clean), hold -0.050 ns in shift and -0.023 ns in func,
+  and a tck port spread of 1.225 ns. The third ECO round had trimmed 6,683
+  of 9,523 core flops (8,828 buffers, 17 mW more) against a single late
+  flop at 3.223 ns (runs/51_tdo_three_state.rst). That trim needs a bound
+  before the branch is built again.
+- The pin map check (`make check-pin-map`, Project checks, section Pin
+  map) is part of `make signoff` and `make ci` from this commit on, but has
+  run on a final database only by hand (run 50's), not inside `make
+  signoff`.
 
 ## Layout of the repository
 
@@ -269,5 +285,6 @@ records the VCD that the IR check reads, as the activity runs on the final
 netlist record those of the workload and MBIST loads. On this machine the
 whole target took 2 h 05 min in run 47, with the flow on eight threads and
 the sign-off run on 12 cores; in run 49 the flow took 1 h 21 min and the
-sign-off command with our own checks 59 min. `runs/signoff.csv` holds the
-figures that run 49 recorded.
+sign-off command with our own checks 59 min, and run 50 took 2 h 10 min
+as one command. `runs/signoff.csv` holds the figures that runs 49 and 50
+recorded, which are the same.
