@@ -67,8 +67,15 @@ spread, and the latest core flop arrived at 3.223 ns in run 51 against
 The trims raised the cell area by 5.1% (utilization 53.41% to 54.99%) and
 the power of the sign-off workload from 87.99 to 105.18 mW, and the
 reshaped core tree is the likely source of the hold and port spread misses,
-whose margins in run 49 were +0.002 ns and 0.081 ns. We have not traced
-which flop sets the 3.223 ns.
+whose margins in run 49 were +0.002 ns and 0.081 ns. On the database that
+the third round starts from (``5_7_eco.odb`` with its slow extraction),
+``report_clock_latency -clock core_clk`` names the latest core flop::
+
+  run 51:  3.41 network latency u_core.mbist_fail_map[10]_reg/CLK
+  run 50:  3.17 network latency u_core.u_pilot_extract.g_chan[0].u_cp.next_value[11]_reg/CLK
+
+That flop sits at (1003, 327) um beside the self-test controller. We have
+not traced why its clock comes 0.24 ns after run 50's latest.
 
 ========================== ============= =============
 figure                     run 50        run 51
