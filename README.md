@@ -20,7 +20,10 @@ the same verdict on a build made by three commits in turn
 (runs/49_ingress_resync.rst), so the figures below are those of both runs.
 The RTL, flow, constraints, bench and sign-off configuration of the
 current commit equal those of da3a21d. Since then only the pin map check
-was added, and it passed on run 50's final database when run by hand.
+was added. Run 53 built commit c474bba from an empty `build/` to the same
+final netlist and DEF and gave SIGNOFF PASS again, with the pin map check
+passing inside `make signoff`; its later own checks had not finished when
+it was recorded (runs/53_main_rebuild.rst).
 
 A three-state tdo, as IEEE 1149.1 asks, was built in run 51 and failed
 sign-off (see Open), so it is kept on the branch `tdo-three-state` and is
@@ -62,7 +65,7 @@ views` writes a BSDL file that our own check simulates.
 | static IR drop at the workload | 1.6% | 0.52% | 0.51% |
 | static IR drop at 1.25 x the highest load (`check_ir.py`) | 2% | 0.83%, full load (MBIST estimated at 82.62 mW) | 1.57%, MBIST load of 131.39 mW measured from a VCD |
 | BSDL file against the RTL driven at its pins (`check_bsdl.py`) | no difference | not run | passes |
-| BSDL pad numbers against the final pad ring (`check_pin_map.py`) | no difference | not run | passes (run by hand on run 50's database) |
+| BSDL pad numbers against the final pad ring (`check_pin_map.py`) | no difference | not run | passes (by hand on run 50's database, in run 53's make signoff) |
 | detailed route and ECO route | no violation | 0 | 0 |
 | antenna ratios with each diffusion counted at the layers that join it (`check_antennas.py`) | 200 | passes: no marker | passes: no marker |
 | DRC | no marker | none | none |
@@ -227,9 +230,9 @@ Open (`signoff/pending` is empty):
   flop at 3.223 ns (runs/51_tdo_three_state.rst). That trim needs a bound
   before the branch is built again.
 - The pin map check (`make check-pin-map`, Project checks, section Pin
-  map) is part of `make signoff` and `make ci` from this commit on, but has
-  run on a final database only by hand (run 50's), not inside `make
-  signoff`.
+  map) is part of `make signoff` and `make ci`. It passed on run 50's final
+  database by hand and in run 53's `make signoff`, and CI ran it on the
+  placed database at commit c94617a.
 
 ## Layout of the repository
 
