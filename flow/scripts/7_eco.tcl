@@ -148,13 +148,37 @@ if {$::env(ROUND) >= 2} {
   set all_latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 
   # SRAM clocks against the latest core flop
-  set flop_latest 0.0
+  set flop_times {}
   dict for {pin corners} [dict get $all_latencies core_clk] {
     set name [get_full_name $pin]
     if {[string match */CLK $name] && $name ne "u_core.u_clk_rst.divider_q_reg/CLK"} {
-      set flop_latest [expr {max($flop_latest, [dict get $corners slow] * 1e9)}]
+      lappend flop_times [expr {[dict get $corners slow] * 1e9}]
     }
   }
+
+  # A few late flops must not set the goal for all. In run 51 one flop at 3.41 ns (the latest of run 50
+  # came at 3.17 ns) put 6,683 of 9,523 core flops behind the goal, and their trims cost 5% of cell area
+  # and the hold margin. The reference steps down past the latest flops, at most 1% of them, while more
+  # than a tenth of the flops would fall behind it. The flops above it are printed and left to the clock
+  # check.
+  set flop_times [lsort -real -decreasing $flop_times]
+  set behind_limit [expr {[llength $flop_times] / 10}]
+  set step_limit [expr {[llength $flop_times] / 100}]
+  set step 0
+  while {$step < $step_limit} {
+    set goal [expr {[lindex $flop_times $step] - $trim_spread}]
+    set behind 0
+    foreach time $flop_times {
+      incr behind [expr {$time < $goal}]
+    }
+    if {$behind <= $behind_limit} {
+      break
+    }
+    incr step
+  }
+  set flop_latest [lindex $flop_times $step]
+  puts [format "clock trim: reference %.3f ns, %d later flops left above it (latest %.3f ns)" \
+    $flop_latest $step [lindex $flop_times 0]]
   set sram_drivers {}
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == input"] {
     if {[get_property $pin lib_pin_name] ni {A_CLK B_CLK}} {
