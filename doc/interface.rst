@@ -55,11 +55,16 @@ carrier, because the word needs further car_clk edges to reach the core.
 
 Each channel's carriers arrive in ascending carrier index, starting at index
 0 with car_sym set. A channel's symbols start at least 13,440 core_clk cycles
-apart, the useful part of a 1K symbol in an 8 MHz channel. The chip keeps up
-with four channels at that rate. Symbols that come faster are processed, but a
-channel's profile may then be skipped, and a depth word may carry the rho of
-a later symbol. Carriers of different channels may be interleaved in any
-way, at most one carrier per car_clk edge. A channel's symbol ends when its
+apart, the useful part of a 1K symbol in an 8 MHz channel. The chip makes
+every profile of four such channels when each channel's symbols also end (at
+their last carriers) at least 11,600 core_clk cycles apart, the time of four
+profiles on the one delay-profile engine. Each cycle in which a load of the
+SP memory waits (section Where requests meet) adds a cycle to that spacing,
+at most 170 in all at the highest carrier rate. Below it, and for symbols that
+start closer together, symbols are processed, but a channel's profile may be
+skipped, and a depth word may carry the rho of a later symbol. Carriers of
+different channels may be interleaved in any way, at most one carrier per
+car_clk edge. A channel's symbol ends when its
 programmed carrier count has arrived, or at its next car_sym, whichever comes
 first. A symbol that ends at car_sym before the count, or that runs past the
 count, sets the channel's length-error bit and gives no timing or depth

@@ -217,12 +217,19 @@ without a drain, and only the hand-over to the 512-cycle readout waits for the
 pipeline to empty. The engine takes a new channel every 2,896 cycles when it
 alternates between its two buffers, so the readout of one profile overlaps
 the load of the next. Four channels then take 12,099 cycles against the
-13,440 of a 1K symbol. The first synthesis gave 71,800 logic cells with two
-engines and 55,600 with one (ABC buffers left out), so we build one engine
-(N_BFLY = 1), the setting nearest the planned size. The port-level figure is
-the latency from a channel's last carrier to its timing word in a sustained
-four-channel 1K workload (``profile_latency_cycles``, limit 13,440), which
-the workload run measured at 12,232 cycles in run 49.
+13,440 of a 1K symbol. A window waits at most for the profile under way,
+which may be its own channel's previous one, and for one profile of each
+other channel. A ready pulse of a channel that is still pending is absorbed
+(Delay-profile engine, section Scheduling), so every window is profiled when
+a channel's symbols end at least 4 x 2,896 = 11,584 cycles apart. Each cycle
+in which a load waits for its SP memory lengthens a profile by one, at most
+42 cycles: 40 SP writes of its channel (one per 12 carriers at 100 MHz over
+the load), one PN read and one SPI access. The first synthesis gave 71,800
+logic cells with two engines and 55,600 with one (ABC buffers left out), so we
+build one engine (N_BFLY = 1), the setting nearest the planned size. The
+port-level figure is the latency from a channel's last carrier to its timing
+word in a sustained four-channel 1K workload (``profile_latency_cycles``,
+limit 13,440), which the workload run measured at 12,232 cycles in run 49.
 
 MBIST. A 10N march on all 12 macros in parallel, with both ports of each
 two-port bank in turn and four data backgrounds, takes 20,491 cycles against
