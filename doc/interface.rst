@@ -233,8 +233,9 @@ addresses                       memory
 
 CP memory entry: [31:24] distance to the previous CP position (entry 0: the
 position itself), where 0 is an escape that advances the position by 255 and
-holds no CP; [23:12] and [11:0] the previous symbol's CP value. The host
-writes the gaps of the standard's CP table before enabling the channel.
+holds no CP; [23:12] and [11:0] the previous symbol's CP value. Every
+position of the table must be below 32,768. The host writes the gaps of the
+standard's CP table before enabling the channel.
 
 SP memory slot ``i``: [31:24] chips ``8i`` to ``8i + 7`` of the DVB-T2 frame
 PN sequence, chip ``8i + b`` in bit ``24 + b``, where chip ``l`` belongs to
@@ -256,7 +257,8 @@ Where requests meet
   the SPI access waits for a free cycle, which always comes within half an
   SCK period. A read returns the word as it was in the cycle of the access. A
   write to a CP entry's value bits while the channel runs is overwritten at
-  that CP's next carrier.
+  that CP's next carrier. The Doppler correlation of the symbol during which
+  it is written may use the old or the new value.
 * An engine's load against pipeline writes, PN chip reads and SPI accesses
   to the SP memory: the pipeline write goes first, then the PN read (at most
   one per symbol and channel), then the SPI access, and the load waits a
