@@ -123,9 +123,9 @@ res_kind         word       res_data
 
 Each symbol that ends without error gives one gain word. Each symbol whose
 delay profile is computed gives one timing word followed by one depth word. A
-profile is computed for a data symbol that ends the Dy-th good data symbol in
-a row of the channel, where a good symbol has the right length and the
-predicted grid phase and is not left out after a timing word. The first
+profile is computed for every good data symbol from the Dy-th of a row of the
+channel on, where a good symbol has the right length and the predicted grid
+phase and is not left out after a timing word. The first
 symbol that a channel takes after a reset or an enable only finds the grid
 phase and is not good. A DVB-T2 symbol is good only when the channel has
 found the frame start (FRAME) and knows the symbol's PN chip. The lock
@@ -170,7 +170,8 @@ Registers
 ---------
 
 Addresses are word addresses. Unlisted addresses read as 0 and ignore
-writes. RW registers read back what was written. rst_n sets every register
+writes. RW registers read back their fields as written and 0 in the other
+bits. rst_n sets every register
 to the value in its reset column. A channel reset, which the self-test also
 applies, changes only GAIN and DOPPLER of the channel (section Resets).
 
