@@ -92,11 +92,13 @@ The front end applies the chip's timing words as follows. It moves a
 channel's FFT window only between two symbols, by exactly the value of a
 nonzero timing word (in profile bins), and it makes the move at the
 FT_APPLY-th symbol whose car_sym it sends after the word has arrived on the
-result bus. FT_APPLY is 1 to 3, and 0 tells the chip that the front end never
+result bus. A positive word moves the window later, so every path delay drops
+by the word. FT_APPLY is 1 to 3, and 0 tells the chip that the front end never
 moves the window. The front end makes no other move of the window while
 FT_APPLY is above 0. The chip leaves out of its Doppler and profile
 measurements every symbol from the word up to and including the
-(FT_APPLY + 1)-th symbol start after it. While the FIFO is full a carrier
+(FT_APPLY + 1)-th symbol start after it. With FT_APPLY = 0 no symbol is left
+out. While the FIFO is full a carrier
 is dropped and the overflow bit is set. At the architecture's carrier rate
 (at most one per car_clk edge, 100 MHz, against a core of 120 MHz) the FIFO
 never fills.
