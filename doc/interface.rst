@@ -86,7 +86,9 @@ symbol cut by it gives no words. Once the bit is set again the channel
 drops carriers until its first car_sym, and it gives a profile only after it
 has found the frame start again and seen Dy good data symbols in a row. The
 enable bit clears neither the channel's registers and memories nor its AGC
-loop and DOPPLER.
+loop and DOPPLER. DOPPLER from the first symbol after an enable is not
+defined, because that symbol is correlated with the CP values left from
+before the clear.
 
 The front end applies the chip's timing words as follows. It moves a
 channel's FFT window only between two symbols, by exactly the value of a
@@ -295,7 +297,7 @@ channel c    channel c's pipeline context with its frame lock, Doppler and AGC
              AGC_LOOP[31:16] and DOPPLER to 0, while DELAY, RMS_DELAY and
              STEERING keep their values
 engines      every delay-profile engine and the statistics; profiles under way
-             are dropped
+             or pending are dropped
 ============ ======================================================================
 
 No reset clears the CP or SP memory.
@@ -415,4 +417,8 @@ until MBIST_STAT reads done.
 
 The ingress leaves reset on edge 20,496 and takes carriers again as after
 any release of its reset (section Resets). Each channel starts again at the
-first car_sym taken from then on.
+first car_sym taken from then on. Until its CP table and PN chips are loaded
+again, a DVB-T2 channel would lock and make profiles from the test pattern,
+and with FT_APPLY above 0 the front end would move its window by their
+timing words. The host therefore clears CONTROL before a self-test and sets
+it again after reloading the tables.
