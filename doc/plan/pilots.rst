@@ -175,15 +175,15 @@ and reads the result. ``cfg_carriers`` must be at least ``Dx*Dy + 24``.
 
 Prediction, at the end of each symbol:
 
-============================= =============== ============== ==============
-symbol end                    next prediction ``sym_phase``  ``phase_lost``
-============================= =============== ============== ==============
-first after reset (acquire)   found + 1       found          0
-P2                            ``N_P2``        found          0
-data, found = predicted       found + 1       found          0
-data, found /= predicted      found + 1       found          1
-early end (``sym_ok = 0``)    predicted + 1   predicted      0
-============================= =============== ============== ==============
+=========================================== =============== ============== ==============
+symbol end                                  next prediction ``sym_phase``  ``phase_lost``
+=========================================== =============== ============== ==============
+first after reset or enable, data (acquire) found + 1       found          0
+P2, first after reset or enable included    ``N_P2``        found          0
+data, found = predicted                     found + 1       found          0
+data, found /= predicted                    found + 1       found          1
+early end (``sym_ok = 0``)                  predicted + 1   predicted      0
+=========================================== =============== ============== ==============
 
 All additions are modulo Dy, and ``N_P2`` is ``cfg_p2_count`` modulo Dy. The
 first symbol after a reset sends no SPs. An early end during acquisition
