@@ -338,8 +338,10 @@ Port rules, which every request follows:
   share of the port.
 
 The CP of entry ``i + 2`` is held from ``t + 4``, so two gaps in a row must
-add up to at least 4 carriers. The table must keep these distances, at any
-carrier rate up to one carrier per cycle:
+add up to at least 4 carriers. A gap in these rules is the carrier distance
+from one CP to the next, so an escape adds 255 to the gap in which it lies.
+The table must keep these distances, at any carrier rate up to one carrier
+per cycle:
 
 ================================== ===========================================
 rule for the CP table              reason
