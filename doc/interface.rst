@@ -55,11 +55,16 @@ carrier, because the word needs further car_clk edges to reach the core.
 
 Each channel's carriers arrive in ascending carrier index, starting at index
 0 with car_sym set. A channel's symbols start at least 13,440 core_clk cycles
-apart, the useful part of a 1K symbol in an 8 MHz channel. The chip keeps up
-with four channels at that rate. Symbols that come faster are processed, but a
-channel's profile may then be skipped, and a depth word may carry the rho of
-a later symbol. Carriers of different channels may be interleaved in any
-way, at most one carrier per car_clk edge. A channel's symbol ends when its
+apart, the useful part of a 1K symbol in an 8 MHz channel. The chip makes
+every profile of four such channels when each channel's symbols also end (at
+their last carriers) at least 11,600 core_clk cycles apart, the time of four
+profiles on the one delay-profile engine. Each cycle in which a load of the
+SP memory waits (section Where requests meet) adds a cycle to that spacing,
+at most 170 in all at the highest carrier rate. Below it, and for symbols that
+start closer together, symbols are processed, but a channel's profile may be
+skipped, and a depth word may carry the rho of a later symbol. Carriers of
+different channels may be interleaved in any way, at most one carrier per
+car_clk edge. A channel's symbol ends when its
 programmed carrier count has arrived, or at its next car_sym, whichever comes
 first. A symbol that ends at car_sym before the count, or that runs past the
 count, sets the channel's length-error bit and gives no timing or depth
@@ -81,17 +86,21 @@ symbol cut by it gives no words. Once the bit is set again the channel
 drops carriers until its first car_sym, and it gives a profile only after it
 has found the frame start again and seen Dy good data symbols in a row. The
 enable bit clears neither the channel's registers and memories nor its AGC
-loop and DOPPLER.
+loop and DOPPLER. DOPPLER from the first symbol after an enable is not
+defined, because that symbol is correlated with the CP values left from
+before the clear.
 
 The front end applies the chip's timing words as follows. It moves a
 channel's FFT window only between two symbols, by exactly the value of a
 nonzero timing word (in profile bins), and it makes the move at the
 FT_APPLY-th symbol whose car_sym it sends after the word has arrived on the
-result bus. FT_APPLY is 1 to 3, and 0 tells the chip that the front end never
+result bus. A positive word moves the window later, so every path delay drops
+by the word. FT_APPLY is 1 to 3, and 0 tells the chip that the front end never
 moves the window. The front end makes no other move of the window while
 FT_APPLY is above 0. The chip leaves out of its Doppler and profile
 measurements every symbol from the word up to and including the
-(FT_APPLY + 1)-th symbol start after it. While the FIFO is full a carrier
+(FT_APPLY + 1)-th symbol start after it. With FT_APPLY = 0 no symbol is left
+out. While the FIFO is full a carrier
 is dropped and the overflow bit is set. At the architecture's carrier rate
 (at most one per car_clk edge, 100 MHz, against a core of 120 MHz) the FIFO
 never fills.
@@ -118,9 +127,9 @@ res_kind         word       res_data
 
 Each symbol that ends without error gives one gain word. Each symbol whose
 delay profile is computed gives one timing word followed by one depth word. A
-profile is computed for a data symbol that ends the Dy-th good data symbol in
-a row of the channel, where a good symbol has the right length and the
-predicted grid phase and is not left out after a timing word. The first
+profile is computed for every good data symbol from the Dy-th of a row of the
+channel on, where a good symbol has the right length and the predicted grid
+phase and is not left out after a timing word. The first
 symbol that a channel takes after a reset or an enable only finds the grid
 phase and is not good. A DVB-T2 symbol is good only when the channel has
 found the frame start (FRAME) and knows the symbol's PN chip. The lock
@@ -165,7 +174,8 @@ Registers
 ---------
 
 Addresses are word addresses. Unlisted addresses read as 0 and ignore
-writes. RW registers read back what was written. rst_n sets every register
+writes. RW registers read back their fields as written and 0 in the other
+bits. rst_n sets every register
 to the value in its reset column. A channel reset, which the self-test also
 applies, changes only GAIN and DOPPLER of the channel (section Resets).
 
@@ -228,8 +238,9 @@ addresses                       memory
 
 CP memory entry: [31:24] distance to the previous CP position (entry 0: the
 position itself), where 0 is an escape that advances the position by 255 and
-holds no CP; [23:12] and [11:0] the previous symbol's CP value. The host
-writes the gaps of the standard's CP table before enabling the channel.
+holds no CP; [23:12] and [11:0] the previous symbol's CP value. Every
+position of the table must be below 32,768. The host writes the gaps of the
+standard's CP table before enabling the channel.
 
 SP memory slot ``i``: [31:24] chips ``8i`` to ``8i + 7`` of the DVB-T2 frame
 PN sequence, chip ``8i + b`` in bit ``24 + b``, where chip ``l`` belongs to
@@ -251,7 +262,8 @@ Where requests meet
   the SPI access waits for a free cycle, which always comes within half an
   SCK period. A read returns the word as it was in the cycle of the access. A
   write to a CP entry's value bits while the channel runs is overwritten at
-  that CP's next carrier.
+  that CP's next carrier. The Doppler correlation of the symbol during which
+  it is written may use the old or the new value.
 * An engine's load against pipeline writes, PN chip reads and SPI accesses
   to the SP memory: the pipeline write goes first, then the PN read (at most
   one per symbol and channel), then the SPI access, and the load waits a
@@ -285,7 +297,7 @@ channel c    channel c's pipeline context with its frame lock, Doppler and AGC
              AGC_LOOP[31:16] and DOPPLER to 0, while DELAY, RMS_DELAY and
              STEERING keep their values
 engines      every delay-profile engine and the statistics; profiles under way
-             are dropped
+             or pending are dropped
 ============ ======================================================================
 
 No reset clears the CP or SP memory.
@@ -405,4 +417,8 @@ until MBIST_STAT reads done.
 
 The ingress leaves reset on edge 20,496 and takes carriers again as after
 any release of its reset (section Resets). Each channel starts again at the
-first car_sym taken from then on.
+first car_sym taken from then on. Until its CP table and PN chips are loaded
+again, a DVB-T2 channel would lock and make profiles from the test pattern,
+and with FT_APPLY above 0 the front end would move its window by their
+timing words. The host therefore clears CONTROL before a self-test and sets
+it again after reloading the tables.
