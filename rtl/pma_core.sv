@@ -661,6 +661,7 @@ module pma_core
 
     sram_sp512x32 u_ram (
       .clk       (clk_core),
+      .rst_n     (rst_core_n),
       .req       (mem_req),
       .we        (mem_we),
       .addr      (mem_addr),
@@ -707,6 +708,7 @@ module pma_core
 
     sram_sp512x32 u_ram (
       .clk       (clk_core),
+      .rst_n     (rst_core_n),
       .req       (mem_req),
       .we        (mem_we),
       .addr      (mem_addr),
@@ -733,6 +735,7 @@ module pma_core
 
       sram_tp256x32 u_ram (
         .clk         (clk_core),
+        .rst_n       (rst_core_n),
         .rd_req      (tb_rd_req[INDEX]),
         .rd_addr     (tb_rd_addr[8*INDEX +: 8]),
         .rd_data     (tb_rd_data[32*INDEX +: 32]),

@@ -1,6 +1,7 @@
 // Single-port 512x32 memory with a registered read port and BIST access.
 module sram_sp512x32 (
   input  logic        clk,
+  input  logic        rst_n,      // core reset, for the guard assertions only
 
   // FUNCTIONAL PORT
   input  logic        req,
@@ -64,8 +65,10 @@ module sram_sp512x32 (
   end
 
   // BIST_EN switches a mux inside the macro, so no access may sit next to a change.
+  // The core reset clears BIST_EN at once, even in mid-run, and holds every user of
+  // the macro in reset with it, so the checks pause while it is asserted.
   bist_en_guard : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     !((macro_bist_en != $past(macro_bist_en)) && (macro_men || macro_bist_men || $past(macro_men || macro_bist_men)))
   );
 

@@ -1,6 +1,7 @@
 // Two-port 256x32 memory, read on port A and write on port B, with BIST access.
 module sram_tp256x32 (
   input  logic        clk,
+  input  logic        rst_n,      // core reset, for the guard assertions only
 
   // READ PORT
   input  logic        rd_req,
@@ -96,13 +97,15 @@ module sram_tp256x32 (
   end
 
   // BIST_EN switches a mux inside the macro, so no access may sit next to a change.
+  // The core reset clears BIST_EN at once, even in mid-run, and holds every user of
+  // the macro in reset with it, so the checks pause while it is asserted.
   bist_a_guard : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     !((a_bist_en != $past(a_bist_en)) && (a_men || a_bist_men || $past(a_men || a_bist_men)))
   );
 
   bist_b_guard : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     !((b_bist_en != $past(b_bist_en)) && (b_men || b_bist_men || $past(b_men || b_bist_men)))
   );
 

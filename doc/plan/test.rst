@@ -218,7 +218,10 @@ A clear drops done, and one cycle later clears the other fields. Start and
 clear requests that arrive during a run are ignored. A start during a run is
 not queued, and the host checks done before it starts another run. rst_n
 stops a run at once, with BIST_EN and mbist_hold low. The whole chip is in
-reset then, so the guard rule has no access to protect.
+reset then, so the guard rule has no access to protect. The guard assertions
+of the wrappers take ``rst_core_n`` on their ``rst_n`` port and pause while
+it is low, so the change of BIST_EN that the reset makes is exempt and every
+other change is checked.
 
 Status word
 ~~~~~~~~~~~

@@ -200,8 +200,9 @@ mbist_ctrl
 sram_sp512x32, sram_tp256x32
    Wrappers around the two macros with the functional ports above, the BIST
    ports (``bist_en, bist_men, bist_wen, bist_ren, bist_addr, bist_din``; the
-   two-port wrapper has ``bist_a_*`` and ``bist_b_*``), ``test_mode`` and
-   ``scan_en``. BIST_EN is held low while test_mode is high, and MEN while
+   two-port wrapper has ``bist_a_*`` and ``bist_b_*``), ``test_mode``,
+   ``scan_en`` and ``rst_n`` (the core reset, read only by the BIST_EN guard
+   assertions). BIST_EN is held low while test_mode is high, and MEN while
    scan_en is high. BIST_CLK is tied to CLK, A_DLY and B_DLY to 1.
 
 sync_2ff, clock_gate, clock_mux
