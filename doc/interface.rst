@@ -330,6 +330,7 @@ code       name       register     use
 0001       SAMPLE     BSR (57)     sample and preload
 0010       IDCODE     32           0x1504D001 (after reset)
 1000       MBIST_CTRL 2            [0] start the self-test, [1] clear its result
+                                   (a start clears it as well)
 1001       MBIST_STAT 32           [0] done, [1] fail, [13:2] failing macros,
                                    [31:14] core cycles from start to done
 1111       BYPASS     1            and every other code
@@ -379,10 +380,11 @@ launched on the rising edge would race it.
 Memory self-test
 ----------------
 
-A write of MBIST_CTRL with bit 0 set starts a run. The events of the run
-below are counted in core_clk edges from the falling tck edge in Update-DR
-of that write. The request passes a two-flop synchronizer on core_clk, and
-when it resolves late every event comes one edge later.
+A write of MBIST_CTRL with bit 0 set starts a run, whether or not bit 1 is
+set. The events of the run below are counted in core_clk edges from the
+falling tck edge in Update-DR of that write. The request passes a two-flop
+synchronizer on core_clk, and when it resolves late every event comes one
+edge later.
 
 ========= ======================================================================
 edge      event

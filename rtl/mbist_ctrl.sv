@@ -58,6 +58,7 @@ module mbist_ctrl (
   mbist_state_t state;
   logic [1:0]   req_sync;
   logic [1:0]   req_seen;
+  logic         clear_rose;
   logic         start_event;
   logic         clear_event;
   logic [2:0]   wait_count;
@@ -102,16 +103,22 @@ module mbist_ctrl (
     .q(req_sync)
   );
 
+  // A write of both bits raises the two lines on one tck edge, but each bit
+  // resolves in its own synchronizer and may come one core edge after the
+  // other. A clear is therefore taken one cycle after its line rises, so a
+  // start that resolves in that cycle wins and the pair is one start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_seen <= 2'b00;
+      clear_rose <= 1'b0;
     end else begin
       req_seen <= req_sync;
+      clear_rose <= req_sync[1] && !req_seen[1];
     end
   end
 
   assign start_event = req_sync[0] && !req_seen[0];
-  assign clear_event = req_sync[1] && !req_seen[1];
+  assign clear_event = clear_rose;
 
   // SEQUENCE
   assign wait_over = (wait_count == 3'd0);
@@ -352,6 +359,12 @@ module mbist_ctrl (
   groups_in_step : assert property (
     @(posedge clk) disable iff (!rst_n)
     !sp_last || (tp_last && port_b)
+  );
+
+  // pair skew within one core edge
+  request_pair_skew : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !((state == S_CLEAR) && start_event)
   );
 
   bist_en_guard : assert property (

@@ -203,7 +203,7 @@ reason = "The three SPI pads share one sync_2ff (u_pin_sync) on clk_core, so the
 scheme = "synchroniser"
 from = ["u_core.mbist_req[*]_reg"]
 to = ["u_core.u_mbist_ctrl.u_sync_req.gen_bit[*].u_stage1"]
-reason = "Each MBIST request is high for one tck period (40 ns at 25 MHz, over four core periods) and enters clk_core through sync_2ff u_sync_req and a rising-edge detect."
+reason = "Each MBIST request line is high for one tck period (40 ns at 25 MHz, over four core periods) and enters clk_core through its own bit of sync_2ff u_sync_req. A write of both bits raises the two lines on one tck edge, and with each path bounded to 4.0 ns they resolve on the same core edge or on adjacent ones. mbist_ctrl acts on a start at its rising edge and on a clear one core cycle after the clear's rising edge, with the start taking priority, so a write of both bits gives one start in either order."
 
 [[crossing]]
 scheme = "synchroniser"

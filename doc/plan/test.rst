@@ -44,7 +44,9 @@ from the pins. Bits shift in and out least significant bit first.
 A write of MBIST_CTRL with a bit set makes the matching request line high for
 exactly one tck period, from the falling edge in Update-DR to the next
 falling edge. A write with both bits set is a start, because a start clears
-the old result as well.
+the old result as well. ``mbist_ctrl`` takes the two lines of one write as
+one request, in whichever order they leave their synchronizers (section
+Clock-domain crossings below).
 
 Ports of ``jtag_tap``:
 
@@ -214,7 +216,9 @@ Memory self-test).
 A start request arrives in the core domain two or three core cycles after
 the falling tck edge that raises it. In the idle state a start drops done,
 and one cycle later clears fail, fail_map and cycles and raises mbist_hold.
-A clear drops done, and one cycle later clears the other fields. Start and
+A clear is taken one cycle after its line leaves the synchronizer, three or
+four core cycles after the tck edge, and only when no start has come by
+then. It drops done, and one cycle later clears the other fields. Start and
 clear requests that arrive during a run are ignored. A start during a run is
 not queued, and the host checks done before it starts another run. rst_n
 stops a run at once, with BIST_EN and mbist_hold low. The whole chip is in
@@ -245,7 +249,7 @@ Clock-domain crossings
 signal            direction     scheme
 ================= ============= ======================================================================
 mbist_req[1:0]    tck to core   pulse of one tck period (40 ns at 25 MHz), through ``sync_2ff``
-                                in ``mbist_ctrl`` and a rising-edge detect
+                                in ``mbist_ctrl``; both lines of one write give one request
 mbist_status      core to tck   32 bits through ``sync_2ff`` in ``jtag_tap``; coherent when done is 1
 BSR input cells   pads to tck   asynchronous sample of the pad; valid for pads held static
 BSR output cells  core to tck   asynchronous sample of the core output; valid when it is static
@@ -255,6 +259,17 @@ The request pulse is always seen, because it is more than four core
 periods long. A tck faster than half the core clock would break this, and
 the interface limits tck to 25 MHz.
 
+A write of both bits raises the two lines on the same falling tck edge, but
+each bit resolves on its own, so one line can leave its synchronizer a core
+edge before the other. The controller takes the start at its own rising edge
+and the clear one cycle after the clear's rising edge, so the pair gives one
+start in either order. This needs the two lines to resolve at most one core
+edge apart. We therefore bound each request path to 4.0 ns, data path only,
+which keeps the two arrivals at the first stages less than half a core period
+plus the clock skews apart. The assertion ``request_pair_skew`` in
+``mbist_ctrl`` fires if a start arrives two edges after a clear, the only
+skew at which the start would be lost.
+
 The status word crosses as 32 separate synchronized bits. This is safe
 because of its order of change. fail, fail_map and cycles stop changing one
 core cycle before done rises, and stay static while done is 1. done falls one
@@ -262,8 +277,7 @@ core cycle before they change again. A word captured with done set therefore
 holds only settled bits, provided that each status path is shorter than one
 core period. We ask the constraints for a maximum delay of 8.333 ns,
 data path only, from the ``mbist_ctrl`` status flops to the first stage of
-``u_sync_status``, and for the same bound on the ``mbist_req`` paths into
-``u_sync_req``. A tester reads MBIST_STAT until done is 1.
+``u_sync_status``. A tester reads MBIST_STAT until done is 1.
 
 The boundary-scan capture of a pad that changes at the sample gives either
 value. In EXTEST the board holds the inputs, and in SAMPLE the result of a
@@ -372,3 +386,7 @@ Open items
   interface asks the host not to do.
 * The status path bypassing its synchronizer would pass both testbenches,
   because they run without delays. Only the crossing check can catch it.
+* The skew between the two request lines is bounded by the constraints
+  alone. The benches run without delays, and the top-level bench raises both
+  lines on the same edge, so ``request_pair_skew`` sees a skew only when a
+  unit testbench drives one.

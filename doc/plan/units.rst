@@ -194,8 +194,9 @@ jtag_tap, bsr
    boundary-scan register over 57 pads, ``mbist_start``, ``mbist_status``.
 
 mbist_ctrl
-   ``clk, rst_n``, ``start`` (from the TAP, synchronized), BIST ports of all
-   12 wrappers, ``mbist_hold``, ``done, fail, fail_map[12], cycles[18]``.
+   ``clk, rst_n``, ``tap_req[2]`` (start and clear from the TAP, synchronized
+   here), BIST ports of all 12 wrappers, ``mbist_hold``, ``done, fail,
+   fail_map[12], cycles[18]``.
 
 sram_sp512x32, sram_tp256x32
    Wrappers around the two macros with the functional ports above, the BIST

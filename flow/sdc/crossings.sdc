@@ -14,10 +14,15 @@ set_max_delay 8.333 -ignore_clock_latency -from $core_clocks -to [get_clocks car
 # The read pointer reaches the write side only through a two-flop synchronizer.
 set_false_path -hold -from $core_clocks -to [get_clocks car_clk]
 
-# TAP to core: self-test start, through a synchronizer
+# TAP to core: self-test start and clear, one synchronizer each
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks tck] -to $core_clocks
-# The start request reaches the core only through a two-flop synchronizer.
+# The request lines reach the core only through two-flop synchronizers.
 set_false_path -hold -from [get_clocks tck] -to $core_clocks
+# A write of both MBIST_CTRL bits raises the two lines on one tck edge, and mbist_ctrl decides between
+# start and clear one core cycle after the clear line rises. Half a core period on each line keeps
+# their arrivals well under a period apart, so the pair resolves on one core edge or two adjacent ones.
+set_max_delay 4.0 -ignore_clock_latency -from [get_cells {u_core.mbist_req[*]_reg}] \
+  -to [get_pins {u_core.u_mbist_ctrl.u_sync_req.gen_bit[*].u_stage1/D}]
 
 # core to TAP: self-test status, captured by the TAP once done is set
 set_max_delay 8.333 -ignore_clock_latency -from $core_clocks -to [get_clocks tck]
