@@ -194,14 +194,16 @@ jtag_tap, bsr
    boundary-scan register over 57 pads, ``mbist_start``, ``mbist_status``.
 
 mbist_ctrl
-   ``clk, rst_n``, ``start`` (from the TAP, synchronized), BIST ports of all
-   12 wrappers, ``mbist_hold``, ``done, fail, fail_map[12], cycles[18]``.
+   ``clk, rst_n``, ``tap_req[2]`` (start and clear from the TAP, synchronized
+   here), BIST ports of all 12 wrappers, ``mbist_hold``, ``done, fail,
+   fail_map[12], cycles[18]``.
 
 sram_sp512x32, sram_tp256x32
    Wrappers around the two macros with the functional ports above, the BIST
    ports (``bist_en, bist_men, bist_wen, bist_ren, bist_addr, bist_din``; the
-   two-port wrapper has ``bist_a_*`` and ``bist_b_*``), ``test_mode`` and
-   ``scan_en``. BIST_EN is held low while test_mode is high, and MEN while
+   two-port wrapper has ``bist_a_*`` and ``bist_b_*``), ``test_mode``,
+   ``scan_en`` and ``rst_n`` (the core reset, read only by the BIST_EN guard
+   assertions). BIST_EN is held low while test_mode is high, and MEN while
    scan_en is high. BIST_CLK is tied to CLK, A_DLY and B_DLY to 1.
 
 sync_2ff, clock_gate, clock_mux
