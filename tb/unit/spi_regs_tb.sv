@@ -85,6 +85,7 @@ module spi_regs_tb;
   for (genvar c = 0; c < 4; c++) begin : gen_mem
     sram_sp512x32 u_cp (
       .clk(clk),
+      .rst_n(rst_n),
       .req(spc_req[c] & spc_gnt[c]),
       .we(spc_we),
       .addr(spc_addr),
@@ -103,6 +104,7 @@ module spi_regs_tb;
 
     sram_sp512x32 u_sp (
       .clk(clk),
+      .rst_n(rst_n),
       .req(sps_req[c] & sps_gnt[c]),
       .we(sps_we),
       .addr(sps_addr),

@@ -32,6 +32,7 @@ module sram_wrap_tb;
 
   sram_sp512x32 u_sp (
     .clk(clk),
+    .rst_n(1'b1),
     .req(req),
     .we(we),
     .addr(addr),
@@ -50,6 +51,7 @@ module sram_wrap_tb;
 
   sram_tp256x32 u_tp (
     .clk(clk),
+    .rst_n(1'b1),
     .rd_req(rd_req),
     .rd_addr(rd_addr),
     .rd_data(rd_data),
