@@ -128,7 +128,9 @@ symbol and the symbol after it are not good, and neither is the symbol
 after one that ends early, because its chip is not known in time. An
 ISDB-T symbol after one that ends early is good if it has the predicted
 grid phase. P2 symbols of a found frame neither count nor break a row that
-has reached Dy, and a shorter row starts again after them. A DVB-T2 channel
+has reached Dy, and a shorter row starts again after them. A P2 symbol that
+is left out after a timing word starts the row again like any other
+left-out symbol. A DVB-T2 channel
 with FRAME[4:0] = 0 gives no timing or depth words.
 
 An ISDB-T channel therefore gives its first profile with the symbol that has

@@ -57,8 +57,9 @@ module sp_window
   // FILL PER CHANNEL
   // Slots are written with the frame PN removed, so a window is ready after
   // Dy good symbols in a row. A P2 symbol of a locked frame writes nothing
-  // and keeps a complete fill. A shorter row starts again, because the row
-  // after the P2 run can repeat a phase and leave another one unwritten.
+  // and keeps a complete fill, unless it is left out after a timing word.
+  // A shorter row starts again, because the row after the P2 run can repeat
+  // a phase and leave another one unwritten.
   for (genvar c = 0; c < NUM_CHAN; c++) begin : g_chan
     logic [4:0] dy;
     logic       sp_here;
@@ -80,7 +81,7 @@ module sp_window
     // cycle of an early end it is carrier 0 of the next symbol, which is not
     // recorded: a symbol that ends good has further SPs in its window.
     assign good = sym_ok && !sym_p2 && !phase_lost[c] && !sym_fresh && (sp_seen || sp_here);
-    assign skip = sym_ok && sym_p2 && !phase_lost[c] && fill >= dy;
+    assign skip = sym_ok && sym_p2 && !phase_lost[c] && !sym_fresh && fill >= dy;
     assign fill_next = fill == 5'd16 ? fill : fill + 5'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -435,8 +435,8 @@ symbol end                                     fill
 ============================================== ==================================
 good: ``sym_ok``, not P2, no ``phase_lost``,   fill + 1 (at most 16), and
 no ``sym_fresh``, at least one SP sent         ``win_ready`` when it reaches Dy
-P2 with ``sym_ok`` and no ``phase_lost``       unchanged once it has reached
-                                               Dy, else 0
+P2 with ``sym_ok``, no ``phase_lost`` and no   unchanged once it has reached
+``sym_fresh``                                  Dy, else 0
 any other                                      0
 ============================================== ==================================
 
@@ -448,8 +448,9 @@ Consequences of these rules: the lock symbol and the symbol after it send
 no SPs, so after a reset a DVB-T2 window is first ready at the end of
 position ``N_P2 + Dy + 1`` of the first frame whose P2 run the channel sees.
 An ISDB-T window is first ready at the end of symbol ``Dy + 1``.
-A P2 run does not interrupt the windows of a locked channel. After a phase
-loss or an early end the fill starts again.
+A P2 run does not interrupt the windows of a locked channel unless one of
+its symbols is left out after a timing word. After a phase loss, an early end
+or a left-out symbol the fill starts again.
 
 Size and timing
 ---------------
