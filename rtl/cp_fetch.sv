@@ -57,7 +57,8 @@ module cp_fetch (
   // While the last symbol's writes drain, the first reads wait, because a
   // short table reads the entries just written. After an escape the next
   // CP is at least 255 carriers away, so those reads wait for an idle port
-  // to keep the SPI window's share.
+  // to keep the SPI window's share, and they never take the cycle of a
+  // stage-3 write, whose deferral could meet the next CP's write.
   logic [2:0]  occupied;
   logic        room;
   logic        more;
@@ -75,7 +76,7 @@ module cp_fetch (
   assign fetch_cur = restart ? 10'd0 : fetch_index;
   assign waiting = (restart || fresh) && write_pending;
   assign issue = !clear && room && more && !deferred && !waiting
-              && !((relaxed || escape) && req && !restart);
+              && !((relaxed || escape) && (req || write) && !restart);
 
   // TABLE WALK
   always_ff @(posedge clk or negedge rst_n) begin

@@ -333,9 +333,9 @@ Port rules, which every request follows:
 * the first reads of a symbol are requested in the ``in_sym`` cycle, but
   wait while a CP write of the channel is in stages 1 to 3, because with a
   table of one or two entries they read an entry just written;
-* a read after an escape waits for a cycle in which the port is idle. The
-  next CP is then at least 255 carriers away, and the SPI window keeps its
-  share of the port.
+* a read after an escape waits for a cycle in which the port is idle and no
+  stage-3 write is due, so it never defers a write. The next CP is then at
+  least 255 carriers away, and the SPI window keeps its share of the port.
 
 The CP of entry ``i + 2`` is held from ``t + 4``, so two gaps in a row must
 add up to at least 4 carriers. The table must keep these distances, at any
