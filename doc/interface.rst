@@ -28,7 +28,7 @@ res_chan[1:0]  out   north  channel of the word
 res_kind[1:0]  out   n/e    kind of word (table below)
 res_data[15:0] out   east   the word; bits 3:0 are scan_out[3:0] in test mode
 core_clk       in    south  core clock, 120 MHz (southwest corner)
-rst_n          in    south  chip reset, asynchronous assertion
+rst_n          in    south  chip reset, active low
 test_mode      in    south  1 selects scan and at-speed test; static
 scan_en        in    south  1 shifts the scan chains; its fall starts a capture of two pulses
 spi_sck        in    south  SPI clock, at most 7.5 MHz
@@ -292,11 +292,16 @@ engines      every delay-profile engine and the statistics; profiles under way
 
 No reset clears the CP or SP memory.
 
-rst_n and trst_n take effect at once. The TAP follows tms from the first
-rising edge of tck after trst_n rises. rst_n is released through a two-flop
-synchronizer on core_clk. The events below are counted in rising core_clk
-edges after rst_n rises, and when the synchronizer resolves late every
-event comes one edge later.
+trst_n takes effect at once. The TAP follows tms from the first rising edge
+of tck after trst_n rises.
+
+rst_n clears the result logic at once. It reaches the core through a
+two-flop synchronizer on core_clk in both directions, so the core enters
+reset on the second rising core_clk edge after rst_n falls, and the CP and SP
+memory pins change only at core_clk edges. core_clk must run while rst_n is
+low, and rst_n must stay low for at least two core_clk periods. The events
+below are counted in rising core_clk edges after rst_n rises, and when the
+synchronizer resolves late every event comes one edge later.
 
 ===== ======================================================================
 edge  event
@@ -308,7 +313,7 @@ edge  event
       second rising edge (edge 7).
 ===== ======================================================================
 
-While rst_n is low, res_clk is held low from the third rising core_clk edge
+While rst_n is low, res_clk is held low from the fifth rising core_clk edge
 after rst_n falls, and none of its phases is cut short.
 
 A write of SOFT_RESET puts a unit into reset, or releases it, on the fifth

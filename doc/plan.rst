@@ -186,7 +186,10 @@ the result registers are timed at 8.333 ns.
 Resets
 ------
 
-rst_n asserts asynchronously and is released synchronously in each domain.
+rst_n is released synchronously in each domain. It clears the result logic
+at once and the core on the second core_clk edge, because core flops drive
+the CP and SP memory pins through multiplexers and a clear between edges could
+write the memories.
 trst_n resets the TAP alone. The SPI soft resets cover the ingress (both FIFO
 sides), each channel and the engines. No port accepts a transfer while the
 logic behind it is in reset: carriers are dropped, SPI reads return zeros and

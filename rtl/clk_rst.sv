@@ -85,7 +85,13 @@ module clk_rst (
   assign clk_tck = tck;
 
   // CORE RESET
-  rst_sync u_core_reset (
+  // rst_n is sampled like data, so the core reset asserts at a core_clk edge
+  // too. The flops behind it drive the CP and SP memory pins through
+  // multiplexers, and a clear in mid-cycle could move the mask and address
+  // while the macro still samples a write.
+  rst_sync #(
+    .CLOCKED_ASSERT (1'b1)
+  ) u_core_reset (
     .clk(clk_core),
     .rst_n(rst_n),
     .test_mode(test_mode),

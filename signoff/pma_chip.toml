@@ -147,11 +147,18 @@ reason = "In capture the carrier pads are held inputs. The tester changes them o
 
 # RESETS
 [[crossing]]
+scheme = "synchroniser"
+modes = ["func", "mbist"]
+from = ["rst_n"]
+to = ["u_core.u_clk_rst.u_core_reset.u_sync.gen_bit[*].u_stage1"]
+reason = "rst_n enters clk_core as data through the two flops of rst_sync u_core_reset (CLOCKED_ASSERT), which have no clear, so rst_core_n asserts and releases on the second core_clk edge and the flops that drive the CP and SP memory pins are never cleared between edges."
+
+[[crossing]]
 scheme = "reset"
 modes = ["func", "mbist"]
 from = ["rst_n"]
-to = ["u_core.u_clk_rst.u_core_reset.u_sync.gen_bit[*].u_stage1", "u_core.u_clk_rst.u_core_reset.u_sync.gen_bit[*].u_stage2", "u_core.u_clk_rst.u_res_reset.u_sync.gen_bit[*].u_stage1", "u_core.u_clk_rst.u_res_reset.u_sync.gen_bit[*].u_stage2"]
-reason = "rst_n asserts rst_core_n and rst_res_n at once and is released by rst_sync on the second edge of clk_core and of clk_res."
+to = ["u_core.u_clk_rst.u_res_reset.u_sync.gen_bit[*].u_stage1", "u_core.u_clk_rst.u_res_reset.u_sync.gen_bit[*].u_stage2"]
+reason = "rst_n asserts rst_res_n at once and is released by rst_sync on the second edge of clk_res."
 
 [[crossing]]
 scheme = "reset"

@@ -57,23 +57,36 @@ tree and ``res_phase`` is constantly high.
 Resets
 ------
 
-Every synchronizer is ``rst_sync``: two kit flops with D tied high, cleared
-asynchronously by their reset input and released on the second edge of their
-own clock. The unit resets are registered in the core domain
-(``unit_run_q``), so they never glitch.
+Every reset synchronizer is ``rst_sync``: two kit flops released on the
+second edge of their own clock. The carrier and result synchronizers have D
+tied high and are cleared asynchronously by their reset input. The core's
+(``CLOCKED_ASSERT``) has no clear and samples rst_n on D, so ``rst_core_n``
+asserts on the second core edge as well. The unit resets are registered in
+the core domain (``unit_run_q``), so they never glitch.
+
+Every core flop therefore enters reset at a core edge. This matters for the
+flops that drive the CP and SP memory pins through the multiplexers of
+``pma_core`` with no register in between: the requests, write enables,
+addresses, data and masks of ``cp_fetch``, ``sp_window``, ``pilot_extract``
+(PN reads), ``spi_regs`` and the engines, the configuration registers behind
+the PN address, and the select terms, mbist_hold among them. Cleared between
+edges, they would move the mask and the address while the macro can still
+sample MEN and WEN high, and a reset could write the gaps or PN chips. Static
+timing checks the release of ``rst_core_n`` (recovery and removal) but not
+the path from the synchronizer through the clear pins to the memory pins.
 
 ============== ========== =================================== ===============================
-reset          clock      asserted by (asynchronously)        released
+reset          clock      asserted by                         released
 ============== ========== =================================== ===============================
-rst_core_n     clk_core   rst_n                               2nd core edge after rst_n rises
+rst_core_n     clk_core   rst_n (at the 2nd core edge)        2nd core edge after rst_n rises
 rst_ingress_n  clk_core   rst_core_n, SOFT_RESET[0],          1 core edge after the last
                           mbist_hold (at the next core edge)  source clears
 rst_chan_n[c]  clk_core   rst_core_n, SOFT_RESET[1+c],        as rst_ingress_n
                           mbist_hold
 rst_engine_n   clk_core   rst_core_n, SOFT_RESET[5],          as rst_ingress_n
                           mbist_hold
-rst_car_n      clk_car    rst_ingress_n                       2nd car edge after rst_ingress_n
-rst_res_n      clk_res    rst_n                               2nd clk_res edge after rst_n
+rst_car_n      clk_car    rst_ingress_n (asynchronously)      2nd car edge after rst_ingress_n
+rst_res_n      clk_res    rst_n (asynchronously)              2nd clk_res edge after rst_n
 rst_tck_n      tck        trst_n                              with trst_n
 ============== ========== =================================== ===============================
 
@@ -216,7 +229,7 @@ Clock domain crossings
 unit         synchronizer (first stage        crossing
              ``gen_bit[i].u_stage1``)
 ============ ================================ =========================================
-clk_rst      u_core_reset.u_sync              rst_n release into clk_core
+clk_rst      u_core_reset.u_sync              rst_n into clk_core
 clk_rst      u_car_reset.u_sync               rst_ingress_n release into clk_car
 clk_rst      u_res_reset.u_sync               rst_n release into clk_res
 clk_rst      u_divider_sync                   rst_core_n into the divider clear
@@ -238,7 +251,8 @@ module                   contents                                           inst
 ======================== ================================================== =======================
 sync_2ff #(WIDTH)        two sg13g2_dfrbpq_1 per bit, reset to 0            gen_bit[i].u_stage1,
                                                                             gen_bit[i].u_stage2
-rst_sync                 sync_2ff with D tied high, test-mode bypass        u_sync
+rst_sync                 sync_2ff with D tied high (on rst_n for the core), u_sync
+                         test-mode bypass
 clock_gate               sg13g2_slgcp_1, SCE on test_enable                 u_gate
 clock_mux                sg13g2_mux2_2, clk1 when select is high            u_mux
 sram_sp512x32            RM_IHPSG13_1P_512x32_c2_bm_bist, read register     u_macro
@@ -271,7 +285,8 @@ kit cell and SRAM models for the first three, Verilator for the wrappers.
 ==================== ===================================================================
 testbench            checks
 ==================== ===================================================================
-clk_rst_tb           reset release edge counts per domain, soft resets and mbist_hold
+clk_rst_tb           reset release edge counts per domain, core reset assertion on the
+                     second core edge, soft resets and mbist_hold
                      alone, a reset in a res_clk high phase, res_clk phase widths,
                      res_phase against every clk_res edge, tree selection and reset
                      bypass in shift and capture
@@ -289,6 +304,6 @@ sram_wrap_tb         two-cycle read latency on both wrappers, write mask, no acc
 ==================== ===================================================================
 
 The testbenches were seen to fail on deliberately broken copies of the RTL:
-no full check, a binary write pointer, an asynchronous divider clear, no TAP
-reset hold, MISO one bit early, window data taken one cycle early, a request
+no full check, a binary write pointer, an asynchronous divider clear, an
+asynchronous core reset assertion, no TAP reset hold, MISO one bit early, window data taken one cycle early, a request
 dropped before its grant, and a STATUS write clearing every bit.

@@ -226,8 +226,8 @@ well. The unit testbench drives exactly this burst.
 Resets
 ~~~~~~
 
-The core side uses ``rst_n`` and the output registers ``rst_res_n``, both
-asynchronous.
+The core side uses ``rst_core_n``, which asserts at a core edge, and the
+output registers ``rst_res_n``, which asserts at once.
 
 * ``rst_res_n`` clears ``res_valid`` at once. A two-flop synchronizer
   (``sync_2ff``, reset by ``rst_res_n``, clocked by the core) gives the core

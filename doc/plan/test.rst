@@ -217,7 +217,7 @@ and one cycle later clears fail, fail_map and cycles and raises mbist_hold.
 A clear drops done, and one cycle later clears the other fields. Start and
 clear requests that arrive during a run are ignored. A start during a run is
 not queued, and the host checks done before it starts another run. rst_n
-stops a run at once, with BIST_EN and mbist_hold low. The whole chip is in
+stops a run on the second core edge, with BIST_EN and mbist_hold low. The whole chip is in
 reset then, so the guard rule has no access to protect.
 
 Status word

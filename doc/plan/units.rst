@@ -6,8 +6,8 @@ here. ``pma_core`` joins them and ``pma_chip`` puts the pad ring around
 ``pma_core``. Widths are in bits. Per-channel buses are flattened with channel
 ``c`` in bits ``[W*c +: W]``. Signals are active high unless the name ends in
 ``_n``. All core-domain units use ``clk`` (the core tree) and a synchronous
-view of their reset that ``clk_rst`` provides (asynchronous assert,
-synchronous release).
+view of their reset that ``clk_rst`` provides (assertion and release at a
+core edge).
 
 Shared definitions live in ``rtl/pma_pkg.sv`` (package ``pma_pkg``): channel
 count 4, ``N_BFLY``, FFT size and pattern codes, register addresses.

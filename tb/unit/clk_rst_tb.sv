@@ -287,6 +287,7 @@ module clk_rst_tb;
     #3.1;
     trst_n = 1'b1;
     repeat (5) @(posedge core_clk);
+    #0.1;
     check(rst_core_n === 1'b0 && rst_car_n === 1'b0 && rst_res_n === 1'b0, "resets not asserted");
     check(rst_ingress_n === 1'b0 && rst_chan_n === 4'b0 && rst_engine_n === 1'b0, "unit resets not asserted");
     check(clk_res === 1'b0, "clk_res runs during reset");
@@ -355,9 +356,18 @@ module clk_rst_tb;
     #2.0;
     rst_n = 1'b0;
     #0.1;
-    check(rst_core_n === 1'b0 && rst_res_n === 1'b0 && rst_car_n === 1'b0, "reset assertion not asynchronous");
+    check(rst_res_n === 1'b0, "result reset assertion not asynchronous");
+    check(rst_core_n === 1'b1 && rst_car_n === 1'b1, "core reset asserted between core_clk edges");
     check(clk_res === 1'b1, "clk_res high phase cut by the reset");
-    repeat (6) @(posedge core_clk);
+    edges = 0;
+    while (rst_core_n !== 1'b0 && edges < 4) begin
+      @(posedge core_clk);
+      #0.1;
+      edges++;
+    end
+    check(edges == 2, "core reset not asserted on the second core edge");
+    check({rst_engine_n, rst_chan_n, rst_ingress_n, rst_car_n} === 7'h0, "unit resets not asserted with the core reset");
+    repeat (4) @(posedge core_clk);
     check(clk_res === 1'b0, "divider not cleared during reset");
     #1.0;
     rst_n = 1'b1;
