@@ -304,6 +304,8 @@ sram_wrap_tb         two-cycle read latency on both wrappers, write mask, no acc
 ==================== ===================================================================
 
 The testbenches were seen to fail on deliberately broken copies of the RTL:
-no full check, a binary write pointer, an asynchronous divider clear, an
-asynchronous core reset assertion, no TAP reset hold, MISO one bit early, window data taken one cycle early, a request
-dropped before its grant, and a STATUS write clearing every bit.
+no full check, a binary write pointer, an asynchronous divider clear, no TAP
+reset hold, MISO one bit early, window data taken one cycle early, a request
+dropped before its grant, and a STATUS write clearing every bit. The core
+reset checks of ``clk_rst_tb`` fail on the ``clk_rst`` of commit 9764ce1,
+whose core reset asserts at once.
