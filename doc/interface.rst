@@ -290,7 +290,7 @@ engines      every delay-profile engine and the statistics; profiles under way
              are dropped
 ============ ======================================================================
 
-No reset clears the CP or SP memory.
+No reset clears or writes the CP or SP memory.
 
 trst_n takes effect at once. The TAP follows tms from the first rising edge
 of tck after trst_n rises.

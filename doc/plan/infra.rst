@@ -64,7 +64,7 @@ tied high and are cleared asynchronously by their reset input. The core's
 asserts on the second core edge as well. The unit resets are registered in
 the core domain (``unit_run_q``), so they never glitch.
 
-Every core flop therefore enters reset at a core edge. This matters for the
+Every flop of the core domain therefore enters reset at a core edge. This matters for the
 flops that drive the CP and SP memory pins through the multiplexers of
 ``pma_core`` with no register in between: the requests, write enables,
 addresses, data and masks of ``cp_fetch``, ``sp_window``, ``pilot_extract``
