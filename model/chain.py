@@ -37,7 +37,8 @@ SEGMENTS = 13
 
 # A profile is under way for about one engine run (setup, load, nine stages,
 # readout) after its window is ready, counted here in car_clk cycles. A reset
-# of the engines or of the channel inside that span drops it, so runs with
+# of the engines or of the channel, or a clear of the channel's enable bit,
+# inside that span drops it, so runs with
 # resets keep one channel per engine and place resets well inside or well
 # outside the span.
 PROFILE_SPAN = 3500
@@ -94,6 +95,9 @@ class ChipModel:
         self.gain_read[chan] = None
         self.doppler_read[chan] = 0
         self.drop_until_sym[chan] = False
+        self._drop_profiles(chan, time)
+
+    def _drop_profiles(self, chan, time):
         self.flight = [entry for entry in self.flight
                        if entry[0] != chan or time >= entry[1] + PROFILE_SPAN]
 
@@ -127,6 +131,7 @@ class ChipModel:
             mode = self._field(chan, 0x00)
             config.enable = (control >> chan) & 1
             if not config.enable:
+                self.pilots.reset(chan)
                 self.window.reset(chan)
             config.std = mode & 1
             config.fft = (mode >> 1) & 7
@@ -147,7 +152,15 @@ class ChipModel:
                                            self._field(chan, 0x09) & 0x3FFF]
 
     def write(self, address, data, time=0):
+        # Words that have left by now go first, so that a reset or an enable
+        # clear acts after them, as on the bus.
+        if address in (ADDR_CONTROL, ADDR_SOFT_RESET):
+            self._commit(time)
         if address == ADDR_CONTROL:
+            # clearing an enable bit drops the channel's profile as a channel reset does
+            for chan in range(NUM_CHAN):
+                if (self.registers.get(address, 0) >> chan) & 1 and not (data >> chan) & 1:
+                    self._drop_profiles(chan, time)
             self.registers[address] = data & 0xF
         elif address == ADDR_SOFT_RESET:
             data &= 0x3F

@@ -24,12 +24,13 @@ class SpWindow:
         """Symbol end; an SP of the next symbol in the same cycle is passed to sp() after this.
 
         A P2 symbol of a locked frame writes no SPs and keeps a complete fill;
-        a shorter row starts again.
+        a shorter row starts again, and so does every P2 symbol left out after
+        a timing word.
         """
         seen = self.sp_seen[c]
         self.sp_seen[c] = False
         dy = pattern_dy(self.cfg[c].std, self.cfg[c].pp)
-        if ok and p2 and not lost:
+        if ok and p2 and not lost and not fresh:
             if self.fill[c] < dy:
                 self.fill[c] = 0
             return
