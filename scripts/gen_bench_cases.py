@@ -635,7 +635,9 @@ def echo_run(name, mode, chan, seed):
 
 
 def run_isdbt():
-    return echo_run("isdbt", channel.Mode(1, 1), 1, 61)
+    run = echo_run("isdbt", channel.Mode(1, 1), 1, 61)
+    moved_p2_and_dropped_profiles(run)
+    return run
 
 
 def run_echo():
@@ -1086,6 +1088,140 @@ def run_resets():
     run.read(0x0120, 0xFFFF)
     run.read(0x0003, 0x00000F1F)
     return run
+
+
+# TIMING MOVES OVER P2 AND DROPPED PROFILES
+# Channel 2, DVB-T2 2K PP2 in frames of 3 P2 and 4 data symbols with
+# FT_APPLY 1, gives its first profile at the last data symbol of a frame. Its
+# front end moves the window at the next car_sym, so both symbols left out
+# after the word are P2 symbols, and the row must start again behind them.
+#
+# Channels 3 and 0, ISDB-T with FT_APPLY 3, give their first profile with
+# symbol 4. Channel 3's enable bit is cleared and channel 0 is reset while
+# that profile is under way, and no word may leave until the channel is back.
+# Each channel's next profile comes with its symbol 9.
+MOVE_CARRIERS = {2: 1300, 0: 420, 3: 420}
+MOVE_P2 = 3                     # P2 symbols per frame of channel 2
+MOVE_FRAME = 7
+MOVE_PERIODS = 12
+DROP_PERIOD = {3: 4, 0: 5}      # period of the symbol whose profile is dropped
+DROP_AFTER = 200                # core cycles from the park to the frame that clears the channel
+DROP_HOLD = 2700                # core cycles from that frame to the one that brings it back
+
+
+class FrameSource(Source):
+    """A DVB-T2 source whose frames carry p2_count P2 symbols."""
+
+    def __init__(self, mode, test_channel, seed, p2_count, frame_length):
+        super().__init__(mode, test_channel, seed, frame_length=frame_length)
+        self.p2_count = p2_count
+
+    def p2(self):
+        return self.l < self.p2_count
+
+
+def wait_parked(run, cycles):
+    # core cycles of 8.333 ns in car_clk cycles of 10 ns
+    run.op(OP_WAIT, 0, cycles)
+    run.time += -(-cycles * 5 // 6)
+    run.stream += cycles * 5 // 6
+
+
+def setup_move_channel(run, chan, mode, margin, path_shift, ft_apply):
+    # The 420 ISDB-T carriers span segments 0 to 3, so only their seeds are written.
+    base = chain.channel_base(chan)
+    run.modes[chan] = mode
+    for offset, value in ((0x00, mode_word(mode)), (0x01, MOVE_CARRIERS[chan]), (0x04, AGC_TARGET),
+                          (0x05, AGC_INIT << 16 | AGC_SHIFT), (0x06, margin), (0x07, path_shift), (0x0B, ft_apply)):
+        run.write(base + offset, value)
+    if mode.std == channel.STD_ISDBT:
+        for segment in range(-(-MOVE_CARRIERS[chan] // channel.ISDBT_SEGMENT_CARRIERS[mode.fft])):
+            run.write(base + 0x10 + segment, channel.seed_register(mode.seeds[segment]))
+    else:
+        run.write(base + 0x0A, MOVE_P2 | MOVE_FRAME << 16)
+        load_pn_table(run, chan, MOVE_FRAME)
+
+
+def drop_profile(run, chan):
+    """Clear the channel while its profile is under way and bring it back before its next car_sym.
+
+    Channel 3 goes off through its enable bit alone and channel 0 through its
+    reset. No other channel has a word due while the quiet window is open.
+    """
+    run.pause()
+    wait_parked(run, DROP_AFTER)
+    if chan == 0:
+        run.write(0x0002, 0x02)
+    else:
+        run.write(0x0001, 0x5)
+    run.op(OP_QUIET, 0, 1)
+    wait_parked(run, DROP_HOLD)
+    if chan == 0:
+        run.write(0x0002, 0x00)
+    else:
+        run.write(0x0001, 0xD)
+    run.op(OP_QUIET, 0, 0)
+    run.read(chain.channel_base(chan) + 0x24, 0x3FFFF)
+    run.resume()
+
+
+def moved_p2_and_dropped_profiles(run):
+    p2_mode = channel.Mode(0, 1, 1)
+    isdbt = channel.Mode(1, 1)
+    delay = 40.0 * isdbt.size / (512 * isdbt.dx)      # bin 40
+    sources = {
+        2: FrameSource(p2_mode, channel.Channel([channel.Path(37.0)], snr_db=35.0, seed=121), 1210, MOVE_P2,
+                       MOVE_FRAME),             # bin 55.5, timing word 49
+        3: Source(isdbt, channel.Channel([channel.Path(delay)], snr_db=35.0, seed=122), 1220),
+        0: Source(isdbt, channel.Channel([channel.Path(delay)], snr_db=35.0, seed=123), 1230),
+    }
+    run.pause()
+    setup_move_channel(run, 2, p2_mode, margin=4, path_shift=3, ft_apply=1)
+    setup_move_channel(run, 3, isdbt, margin=6, path_shift=5, ft_apply=3)
+    enable(run, 0xC)
+    run.resume()
+
+    # Channel 0 starts one period after channel 3, so each profile to drop
+    # has a period of its own. It is set up while the first period flows.
+    setup_move_channel(run, 0, isdbt, margin=6, path_shift=5, ft_apply=3)
+    heard = set()
+    moves = []
+    for period in range(MOVE_PERIODS):
+        for chan in (3, 0):
+            if chan == 0 and period == 0:
+                continue
+            if chan == 0 and period == 1:
+                join(run, [0], 0xD)
+            run.symbols([(chan, sources[chan].next()[:MOVE_CARRIERS[chan]])])
+            if period == DROP_PERIOD[chan]:
+                drop_profile(run, chan)
+
+        # the front end counts its car_syms from each nonzero word it has received
+        run.space([2])
+        for symbol, data, ready in timing_words(run, 2):
+            if symbol not in heard:
+                heard.add(symbol)
+                assert ready is None or ready + chain.PROFILE_SPAN < run.now(), \
+                    "a timing word of channel 2 reaches the front end after its car_sym"
+                if data:
+                    moves.append([data - 0x10000 if data & 0x8000 else data, 1])
+        for move in moves:
+            move[1] -= 1
+            if move[1] == 0:
+                sources[2].window_shift += move[0] * p2_mode.size / (512 * p2_mode.dx)
+        moves = [move for move in moves if move[1] > 0]
+        run.symbols([(2, sources[2].next()[:MOVE_CARRIERS[2]])])
+    run.drain()
+
+    # no profile with the first data symbol behind the P2 run, one with the second
+    words = timing_words(run, 2)
+    assert [symbol for symbol, _, _ in words] == [MOVE_FRAME - 1, MOVE_FRAME + MOVE_P2 + 1], \
+        f"channel 2 gives profiles for symbols {words}"
+    assert words[0][1] != 0 and words[1][1] == 0, f"channel 2 gives timing words {words}"
+    for chan in (3, 0):
+        words = timing_words(run, chan)
+        assert [symbol for symbol, _, _ in words] == [9], f"channel {chan} gives profiles for symbols {words}"
+        assert words[0][1] != 0, f"channel {chan} gives timing words {words}"
 
 
 RUNS = {
