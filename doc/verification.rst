@@ -308,9 +308,17 @@ quantized with a unit-power data cell at 256.
    * - isdbt
      - ISDB-T mode 1 (1,405 carriers) on channel 1 with the 13 segment
        seeds and an echo of -3 dB at 0.15 Tu, 5 symbols (no frame counting).
+       Then 12 symbol periods on the other channels (see Timing moves over
+       a P2 run and dropped profiles): DVB-T2 2K PP2 with FT_APPLY 1 on
+       channel 2, whose window move falls on a P2 run, and ISDB-T with
+       FT_APPLY 3 on channels 3 and 0, which the host disables or resets
+       while their first profile is under way.
      - profiles through the per-segment PRBS restart; maximum echo delay in
        226 to 236 bins and first path in -3 to 3 bins, independent of the
-       model
+       model; channel 2: no profile with the first data symbol after the
+       P2 run, and timing word 0 with the second; channels 3 and 0: no word
+       while the channel is off, STEERING after it, and the next profile
+       with symbol 9
      - DR-1, DR-17
    * - echo
      - DVB-T2 1K PP1 with an echo of -3 dB at 0.15 Tu: beyond
@@ -552,16 +560,87 @@ Cases of the second review round
   content, and in RTL simulation the run passes from a zeroed start, from
   random starts and from all ones.
 
+Timing moves over a P2 run and dropped profiles
+-----------------------------------------------
+
+``isdbt`` goes on after its echo case with three channels of its own, set
+up while the stream is parked. Channel 0 joins one symbol period after
+channels 2 and 3, so that each dropped profile has a period to itself, and
+in every period the ISDB-T symbols come before the DVB-T2 one.
+
+* Left-out P2 symbols (channel 2). DVB-T2 2K PP2 with 1,300 carriers, FRAME
+  of 3 P2 symbols in frames of 7, FT_APPLY 1, FT_MARGIN 4, PATH_SHIFT 3 and
+  one path at bin 55.5. The channel locks at position 3 and gives its first
+  profile at position 6, the last data symbol of the frame, with timing word
+  49. The generator's front end moves the window at the next car_sym, so the
+  two symbols that the chip leaves out are positions 0 and 1, both P2
+  symbols. A left-out P2 symbol restarts the row like any other left-out
+  symbol, so the channel must give no profile with position 3 and one with
+  position 4, with timing word 0. A fill kept across the P2 run instead gives
+  a profile with position 3 from slots of both timings, with timing word
+  -256.
+* Dropped profiles (channels 3 and 0). ISDB-T with 420 carriers (segments 0
+  to 3), FT_APPLY 3, FT_MARGIN 6, PATH_SHIFT 5 and one path at bin 40, so
+  each channel gives its first profile with symbol 4 and timing word 29,
+  3,545 core cycles after the symbol's last carrier. With the stream parked
+  behind that carrier, the host takes the channel off about 1,100 core
+  cycles after it, channel 3 by clearing its enable bit (CONTROL 0x5) and
+  channel 0 by its reset (SOFT_RESET 0x02), and brings it back about 4,700
+  cycles after it, before the next car_sym. No result word may leave between
+  the two writes (QUIET), and STEERING must read 0 after them, because the
+  channel has sent no word yet. The first symbol after the channel is back
+  only finds the grid phase, so the next profile comes with symbol 9, with
+  word 29 again.
+
+The front end of the run follows the model's words. An RTL that sends the
+dropped profile's words would have a real front end move its window by 29
+bins at the third car_sym after them, while the chip leaves nothing out, so
+the next profile would mix slots of both timings. The stream of the run makes
+no such move, and the run catches the fault at the words themselves and at
+STEERING.
+
+The cases take the run's stream from 669 us to 2,171 us. In the bench checks
+(``signoff run signoff/pma_chip.toml --only lock,design,bench -j 4``) of
+commit 9764ce1 and of commit 7257b25, which adds them, ``isdbt`` took 2.4 s
+and 5.8 s, and the twelve runs 41.3 s and 41.0 s. The two checks ran a few
+minutes apart at a load of about 7 to 19, so the sums compare poorly.
+
 Known failures
 --------------
 
-None. The two failures that ``length`` held before the frame rules
+``isdbt`` fails on the RTL of commit 9764ce1, whose ``sp_window`` keeps a
+complete fill across every P2 symbol of a locked frame and whose engine and
+``steer`` send the words of a profile whose channel is disabled or reset
+after its window is ready. The run's errors in the bench check of commit
+7257b25 are:
+
+.. code-block:: text
+
+   ERROR 1402033.0 ns: result word chan 3 kind 1 data 001d while no word may leave
+   ERROR 1402049.7 ns: result word chan 3 kind 2 data c000 while no word may leave
+   ERROR 1419407.6 ns: register 0424 reads 0003001d, expected 00000000 under mask 0003ffff
+   ERROR 1565196.0 ns: result word chan 0 kind 1 data 001d while no word may leave
+   ERROR 1565212.7 ns: result word chan 0 kind 2 data c000 while no word may leave
+   ERROR 1582562.3 ns: register 0124 reads 0003001d, expected 00000000 under mask 0003ffff
+   ERROR 2185145.6 ns: chan 2 kind 1 symbol 11: data ff00, model 0000
+   ERROR 2185145.6 ns: chan 2 symbol 11: timing word before its gain word
+
+The last two lines are the profile of position 3 on channel 2, compared with
+the model's word for position 4. In a copy outside the repository whose
+``sp_window`` keeps the fill only over P2 symbols that are not left out, the
+channel 3 and channel 0 lines remain, and the drain, which counts the four
+words sent while the channels were off, ends before channel 2's last profile,
+which the run then reports as missing. With that change and a ``steer`` that
+drops the record of a channel taken off since its window became ready, also
+outside the repository, the run passes. ``--without-misses`` does not leave
+these cases out, so the mutant and coverage checks need the RTL to follow
+both rules first.
+
+The two failures that ``length`` held before the frame rules
 (R2-1: RMS_DELAY of channel 3 read 0x01F7 against the model's 0x01F0;
 R2-2: rho of the closed-loop channel read 9,568 after the first shifted
 symbol, below threshold 2) are gone with the frame rules and the
-programming of FRAME, the PN chips and FT_APPLY. ``--without-misses``
-therefore writes the same files as the plain run, and the mutant and
-coverage checks can run on the committed files.
+programming of FRAME, the PN chips and FT_APPLY.
 
 Reference model
 ---------------
@@ -583,9 +662,11 @@ which the cycle order does not change a result:
   R2-1 case in ``length`` breaks the first on purpose, on a channel without
   noise whose symbols write the same sign-free estimates.
 * A profile counts as under way for 3,500 car_clk cycles after its window
-  became ready (``PROFILE_SPAN``). An engine or channel reset drops the
-  profiles under way. Runs with resets put every reset well inside or well
-  outside that span, with at most two channels.
+  became ready (``PROFILE_SPAN``). An engine or channel reset, or a clear of
+  the channel's enable bit, drops the profiles under way, and words that
+  have left by then count before it. Runs with resets put every reset well
+  inside or well outside that span, with at most two channels making
+  profiles around it.
 * A channel reset clears the channel's DOPPLER register, as the RTL does
   and the interface says.
 * A symbol that runs past its count withdraws the timing and depth words of
