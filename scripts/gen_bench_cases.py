@@ -1211,6 +1211,12 @@ def moved_p2_and_dropped_profiles(run):
                 sources[2].window_shift += move[0] * p2_mode.size / (512 * p2_mode.dx)
         moves = [move for move in moves if move[1] > 0]
         run.symbols([(2, sources[2].next()[:MOVE_CARRIERS[2]])])
+
+    # The drain counts every word, so words sent while a channel is off
+    # would end it before the last profile. That profile leaves first here.
+    run.pause()
+    wait_parked(run, 4500)
+    run.resume()
     run.drain()
 
     # no profile with the first data symbol behind the P2 run, one with the second
