@@ -599,11 +599,12 @@ the next profile would mix slots of both timings. The stream of the run makes
 no such move, and the run catches the fault at the words themselves and at
 STEERING.
 
-The cases take the run's stream from 669 us to 2,171 us. In the bench checks
+The cases take the run's stream from 669 us to 2,208 us. In the bench checks
 (``signoff run signoff/pma_chip.toml --only lock,design,bench -j 4``) of
-commit 9764ce1 and of commit 7257b25, which adds them, ``isdbt`` took 2.4 s
-and 5.8 s, and the twelve runs 41.3 s and 41.0 s. The two checks ran a few
-minutes apart at a load of about 7 to 19, so the sums compare poorly.
+commit 9764ce1 and of commit 5efe245, which adds them, ``isdbt`` took 2.4 s
+and 4.1 s, and the twelve runs 41.3 s and 37.8 s. The two checks ran ten
+minutes apart at loads of about 19 and 5 on the build machine's 15 cores, so
+the sums do not compare, and the twelve runs stay close to 40 s.
 
 Known failures
 --------------
@@ -612,7 +613,7 @@ Known failures
 complete fill across every P2 symbol of a locked frame and whose engine and
 ``steer`` send the words of a profile whose channel is disabled or reset
 after its window is ready. The run's errors in the bench check of commit
-7257b25 are:
+5efe245 are:
 
 .. code-block:: text
 
@@ -626,13 +627,19 @@ after its window is ready. The run's errors in the bench check of commit
    ERROR 2185145.6 ns: chan 2 symbol 11: timing word before its gain word
 
 The last two lines are the profile of position 3 on channel 2, compared with
-the model's word for position 4. In a copy outside the repository whose
-``sp_window`` keeps the fill only over P2 symbols that are not left out, the
-channel 3 and channel 0 lines remain, and the drain, which counts the four
-words sent while the channels were off, ends before channel 2's last profile,
-which the run then reports as missing. With that change and a ``steer`` that
-drops the record of a channel taken off since its window became ready, also
-outside the repository, the run passes. ``--without-misses`` does not leave
+the model's word for position 4. The run parks for 4,500 core cycles after
+its last symbol, so that the drain, which counts every word, cannot end
+before channel 2's last profile when words leave that the model does not
+give.
+
+We ran the bench on copies of other RTL outside the repository, built with
+the bench check's Verilator command. With the ``sp_window`` of commit
+8360360, which keeps the fill only over P2 symbols that are not left out,
+``isdbt`` fails on the six lines of channels 3 and 0 alone. With the RTL of
+commit da2cfe3, whose ``steer`` and engine drop the profile of a channel
+that is reset or disabled, it fails on the two lines of channel 2 alone.
+With the RTL of commit da2cfe3 and the ``sp_window`` and ``cp_fetch`` of
+commit ed5eb5d all twelve runs pass. ``--without-misses`` does not leave
 these cases out, so the mutant and coverage checks need the RTL to follow
 both rules first.
 
