@@ -420,6 +420,7 @@ module pma_core
   ) u_steer (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
+    .engine_rst_n  (rst_engine_n),
     .st_valid      (st_valid),
     .st_chan       (st_chan),
     .st_first      (st_first),

@@ -4,6 +4,7 @@ module steer #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  engine_rst_n,
 
   // STATISTICS OF EVERY ENGINE
   input  logic [ENGINES-1:0]    st_valid,
@@ -109,8 +110,8 @@ module steer #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
       pending <= '0;
       taken <= 1'b0;
     end else begin
@@ -164,15 +165,23 @@ module steer #(
     assign record_taken[chan] = taken && record_chan == 2'(chan);
   end
 
+  // The engine reset clears the fields that a record reads, so it also drops
+  // the record in the cycle its word is made.
+  always_ff @(posedge clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      ft_valid <= 1'b0;
+    end else begin
+      ft_valid <= taken && keep;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ft_valid <= 1'b0;
       dep_valid <= 1'b0;
       ft_chan <= '0;
       ft_word <= '0;
       dep_word <= '0;
     end else begin
-      ft_valid <= taken && keep;
       dep_valid <= ft_valid;
       if (taken) begin
         ft_chan <= record_chan;

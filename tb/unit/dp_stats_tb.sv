@@ -121,6 +121,7 @@ module dp_stats_tb;
   ) u_steer (
     .clk(clk),
     .rst_n(rst_n),
+    .engine_rst_n(rst_n),
     .st_valid(st_valid),
     .st_chan(st_chan),
     .st_first(st_first),
