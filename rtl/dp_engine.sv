@@ -10,6 +10,9 @@ module dp_engine
 
   // CHANNELS
   input  logic [3:0]          win_ready,
+  input  logic [3:0]          chan_live,
+  output logic [3:0]          queued,
+  output logic [3:0]          started,
   input  logic [63:0]         pn_sign,
   input  logic [3:0]          cfg_std,
   input  logic [11:0]         cfg_pp,
@@ -84,13 +87,16 @@ module dp_engine
   end
 
   assign take = (state == S_IDLE) && next_found;
+  assign queued = pending;
+  assign started = take ? 4'd1 << next_chan : 4'd0;
 
+  // a channel that is not live drops its waiting window
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 4'd0;
       chan <= 2'd0;
     end else begin
-      pending <= (pending & ~(take ? (4'd1 << next_chan) : 4'd0)) | (win_ready & OWN);
+      pending <= ((pending & ~started) | (win_ready & OWN)) & chan_live;
       if (take) begin
         chan <= next_chan;
       end

@@ -293,16 +293,17 @@ module pma_core
   logic [35:0]  spw_addr;
   logic [127:0] spw_wdata;
   logic [3:0]   win_ready;
-  logic [3:0]   window_rst_n;
+  logic [3:0]   chan_live;
 
   // A disabled channel drops its frame lock in pilot_extract, so its window
-  // row must start again too, or an SP of the cut symbol completes it.
-  assign window_rst_n = rst_chan_n & cfg_enable;
+  // row must start again too, or an SP of the cut symbol completes it. Its
+  // waiting and running profiles are dropped as well.
+  assign chan_live = rst_chan_n & cfg_enable;
 
   sp_window u_sp_window (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
-    .chan_rst_n    (window_rst_n),
+    .chan_rst_n    (chan_live),
     .cfg_std       (cfg_std),
     .cfg_pp        (cfg_pp),
     .sp_valid      (sp_valid),
@@ -346,6 +347,10 @@ module pma_core
   logic [10*N_BFLY-1:0] st_first;
   logic [10*N_BFLY-1:0] st_max;
   logic [16*N_BFLY-1:0] st_rms;
+  logic [3:0]           engine_queued [N_BFLY];
+  logic [3:0]           engine_started [N_BFLY];
+  logic [3:0]           profile_queued;
+  logic [3:0]           profile_started;
 
   for (genvar engine = 0; engine < N_BFLY; engine++) begin : g_engine
     dp_engine #(
@@ -355,6 +360,9 @@ module pma_core
       .clk          (clk_core),
       .rst_n        (rst_engine_n),
       .win_ready    (win_ready),
+      .chan_live    (chan_live),
+      .queued       (engine_queued[engine]),
+      .started      (engine_started[engine]),
       .pn_sign      (64'd0),       // slots hold estimates with the frame PN removed
       .cfg_std      (cfg_std),
       .cfg_pp       (cfg_pp),
@@ -396,6 +404,16 @@ module pma_core
     );
   end
 
+  // windows waiting for or taken by any engine
+  always_comb begin
+    profile_queued = '0;
+    profile_started = '0;
+    for (int engine = 0; engine < N_BFLY; engine++) begin
+      profile_queued |= engine_queued[engine];
+      profile_started |= engine_started[engine];
+    end
+  end
+
   // channel c loads through engine c mod N_BFLY
   for (genvar chan = 0; chan < NUM_CHAN; chan++) begin : g_load
     assign spl_req[chan] = engine_spl_req[chan % N_BFLY][chan];
@@ -426,10 +444,12 @@ module pma_core
     .st_first      (st_first),
     .st_max        (st_max),
     .st_rms        (st_rms),
+    .chan_live     (chan_live),
+    .win_ready     (win_ready),
+    .queued        (profile_queued),
+    .started       (profile_started),
     .sym_end       (sym_end),
     .sym_chan      (sym_chan),
-    .sym_ok        (sym_ok),
-    .sym_p2        (sym_p2),
     .len_error     (len_error),
     .dop_valid     (dop_valid),
     .dop_chan      (dop_chan),

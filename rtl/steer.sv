@@ -13,11 +13,15 @@ module steer #(
   input  logic [10*ENGINES-1:0] st_max,
   input  logic [16*ENGINES-1:0] st_rms,
 
+  // WINDOWS AND ENGINES
+  input  logic [3:0]            chan_live,      // out of reset and enabled
+  input  logic [3:0]            win_ready,
+  input  logic [3:0]            queued,         // window waiting for an engine
+  input  logic [3:0]            started,        // an engine took the window
+
   // SYMBOL ENDS AND LENGTH ERRORS
   input  logic                  sym_end,
   input  logic [1:0]            sym_chan,
-  input  logic                  sym_ok,
-  input  logic                  sym_p2,
   input  logic [3:0]            len_error,
 
   // DOPPLER
@@ -54,37 +58,6 @@ module steer #(
         rho_all[14*chan +: 14] <= '0;
       end else if (dop_valid && dop_chan == 2'(chan)) begin
         rho_all[14*chan +: 14] <= dop_rho;
-      end
-    end
-  end
-
-  // LONG SYMBOLS
-  // A symbol that runs past its count has given its sym_end already, and its
-  // len_error comes with the first extra carrier, long before the profile is
-  // done. The profile of such a symbol is dropped here.
-  logic [3:0] symbol_open;
-  logic [3:0] symbol_long;
-  logic [3:0] record_taken;
-
-  for (genvar chan = 0; chan < 4; chan++) begin : gen_long
-    logic ends;
-    logic extra;
-
-    assign ends = sym_end && sym_chan == 2'(chan);
-    assign extra = len_error[chan] && !ends;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        symbol_open[chan] <= 1'b0;
-        symbol_long[chan] <= 1'b0;
-      end else if (ends) begin
-        symbol_open[chan] <= sym_ok && !sym_p2;
-        symbol_long[chan] <= 1'b0;
-      end else if (record_taken[chan]) begin
-        symbol_open[chan] <= 1'b0;
-        symbol_long[chan] <= 1'b0;
-      end else if (extra && symbol_open[chan]) begin
-        symbol_long[chan] <= 1'b1;
       end
     end
   end
@@ -146,11 +119,89 @@ module steer #(
   assign record_thresholds = cfg_depth_thr[42*record_chan +: 42];
   assign record_rho = rho_all[14*record_chan +: 14];
 
+  // PROFILES IN FLIGHT
+  // An engine serves a channel's windows in order, so each channel keeps a
+  // count of the profiles taken by an engine and not yet read here, with a
+  // drop mark per profile, oldest in bit 0. A channel that is not live marks
+  // all of them. The first extra carrier of a long symbol marks the profile
+  // of that symbol's window: the one waiting for an engine, else the newest
+  // taken. A record with no profile counted carries no mark, which only a
+  // testbench without engines gives.
+  logic [3:0] record_drop;
+
+  for (genvar chan = 0; chan < 4; chan++) begin : gen_flight
+    logic       ends;
+    logic       extra;
+    logic       long_now;
+    logic       long_newest;
+    logic       long_pushed;
+    logic       popped;
+    logic       window_open;          // the last symbol end made a window
+    logic       long_waiting;         // that window, long, waits for an engine
+    logic [1:0] count;
+    logic [1:0] count_left;
+    logic [2:0] held;
+    logic [2:0] newest;
+    logic [2:0] marks;
+    logic [2:0] marks_now;
+    logic [2:0] marks_left;
+
+    assign ends = sym_end && sym_chan == 2'(chan);
+    assign extra = len_error[chan] && !ends;
+    assign long_now = extra && (window_open || win_ready[chan]);
+    assign long_newest = long_now && !win_ready[chan] && !queued[chan];
+    assign long_pushed = long_waiting || (long_now && !win_ready[chan]) || !chan_live[chan];
+    assign popped = taken && record_chan == 2'(chan);
+
+    always_comb begin
+      case (count)
+        2'd0: held = 3'b000;
+        2'd1: held = 3'b001;
+        2'd2: held = 3'b011;
+        default: held = 3'b111;
+      endcase
+    end
+
+    assign newest = held & ~(held >> 1);
+    assign marks_now = held & (marks | {3{!chan_live[chan]}} | (long_newest ? newest : 3'b000));
+    assign record_drop[chan] = marks_now[0] || !chan_live[chan];
+    assign count_left = (popped && count != 2'd0) ? count - 2'd1 : count;
+    assign marks_left = popped ? marks_now >> 1 : marks_now;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        window_open <= 1'b0;
+      end else if (!chan_live[chan] || ends) begin
+        window_open <= 1'b0;
+      end else if (win_ready[chan]) begin
+        window_open <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk or negedge engine_rst_n) begin
+      if (!engine_rst_n) begin
+        count <= '0;
+        marks <= '0;
+        long_waiting <= 1'b0;
+      end else begin
+        marks <= marks_left;
+        count <= count_left;
+        if (started[chan] && count_left != 2'd3) begin
+          marks[count_left] <= long_pushed;
+          count <= count_left + 2'd1;
+        end
+        long_waiting <= chan_live[chan]
+                     && ((long_waiting && !started[chan])
+                      || (long_now && (win_ready[chan] || (queued[chan] && !started[chan]))));
+      end
+    end
+  end
+
   // TIMING AND DEPTH
   logic [15:0] timing;
   logic [2:0]  reached;
   logic [1:0]  code;
-  logic        keep;
+  logic        send;
 
   assign timing = {{6{record_first[9]}}, record_first} - {6'd0, record_margin};
 
@@ -159,21 +210,20 @@ module steer #(
   end
 
   assign code = 2'(reached[0]) + 2'(reached[1]) + 2'(reached[2]);
-  assign keep = !symbol_long[record_chan];
-
-  for (genvar chan = 0; chan < 4; chan++) begin : gen_taken
-    assign record_taken[chan] = taken && record_chan == 2'(chan);
-  end
 
   // The engine reset clears the fields that a record reads, so it also drops
   // the record in the cycle its word is made.
   always_ff @(posedge clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
-      ft_valid <= 1'b0;
+      send <= 1'b0;
     end else begin
-      ft_valid <= taken && keep;
+      send <= taken && !record_drop[record_chan];
     end
   end
+
+  // A word leaves only in a cycle in which its channel is live, which is
+  // also the condition under which pilot_extract counts it for the move.
+  assign ft_valid = send && chan_live[ft_chan];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -200,12 +250,12 @@ module steer #(
         rb_rms[16*chan +: 16] <= '0;
         rb_timing[16*chan +: 16] <= '0;
         rb_depth[2*chan +: 2] <= '0;
-      end else if (record_taken[chan] && keep) begin
+      end else if (ft_valid && ft_chan == 2'(chan)) begin
         rb_first[10*chan +: 10] <= record_first;
         rb_max[10*chan +: 10] <= record_max;
         rb_rms[16*chan +: 16] <= record_rms;
-        rb_timing[16*chan +: 16] <= timing;
-        rb_depth[2*chan +: 2] <= code;
+        rb_timing[16*chan +: 16] <= ft_word;
+        rb_depth[2*chan +: 2] <= dep_word[15:14];
       end
     end
   end
