@@ -69,7 +69,8 @@ symbol that runs past its count has already left at the count, because the
 AGC takes its symbol end from the count. The timing and depth words of a
 symbol that runs past its count are withheld when its first extra carrier
 arrives before its profile is done, at least 3,400 core cycles after the
-count.
+count. Only that symbol's words are withheld. The next symbol's words leave
+even when the next symbol ends before the long symbol's profile is done.
 Carriers past the count are dropped until the next car_sym.
 
 After a reset of the chip, of the ingress or of the channel, the channel
@@ -77,11 +78,13 @@ drops all carriers until its first car_sym.
 
 A channel whose enable bit in CONTROL is 0 takes no carriers. Clearing the
 bit drops the channel's frame lock and starts its window row again, and a
-symbol cut by it gives no words. Once the bit is set again the channel
-drops carriers until its first car_sym, and it gives a profile only after it
-has found the frame start again and seen Dy good data symbols in a row. The
-enable bit clears neither the channel's registers and memories nor its AGC
-loop and DOPPLER.
+symbol cut by it gives no words. It also drops the channel's profile that
+is waiting for the engine or under way, so no timing or depth word is made
+from a window that was ready before the bit was cleared. Once the bit is set
+again the channel drops carriers until its first car_sym, and it gives a
+profile only after it has found the frame start again and seen Dy good data
+symbols in a row. The enable bit clears neither the channel's registers and
+memories nor its AGC loop and DOPPLER.
 
 The front end applies the chip's timing words as follows. It moves a
 channel's FFT window only between two symbols, by exactly the value of a
@@ -91,7 +94,11 @@ result bus. FT_APPLY is 1 to 3, and 0 tells the chip that the front end never
 moves the window. The front end makes no other move of the window while
 FT_APPLY is above 0. The chip leaves out of its Doppler and profile
 measurements every symbol from the word up to and including the
-(FT_APPLY + 1)-th symbol start after it. While the FIFO is full a carrier
+(FT_APPLY + 1)-th symbol start after it. A timing word is made only in a
+core cycle in which its channel is enabled and out of reset, and the chip
+starts this count in that cycle for every word it makes. A word made before
+a channel reset or a cleared enable bit still leaves, but the reset or the
+clear ends the count. While the FIFO is full a carrier
 is dropped and the overflow bit is set. At the architecture's carrier rate
 (at most one per car_clk edge, 100 MHz, against a core of 120 MHz) the FIFO
 never fills.
@@ -281,7 +288,9 @@ trst_n       the TAP alone; IDCODE is selected and the BSR update flops are clea
 ingress      both sides of the carrier FIFO, which is emptied, and every channel
              then drops carriers until its own next car_sym
 channel c    channel c's pipeline context with its frame lock, Doppler and AGC
-             state, its window fill, and its pending profile; GAIN returns to
+             state, its window fill, and its profile waiting for the engine
+             or under way, so no timing or depth word is made from a window
+             that was ready before the reset; GAIN returns to
              AGC_LOOP[31:16] and DOPPLER to 0, while DELAY, RMS_DELAY and
              STEERING keep their values
 engines      every delay-profile engine and the statistics; profiles under way

@@ -18,6 +18,10 @@ idle it takes the next pending channel after the one it served last, in
 channel order (round robin), and clears its pending bit. A pulse that arrives
 while the channel is pending is absorbed. A pulse in the cycle the channel is
 taken, or later, leaves it pending again, so it will be served once more.
+A channel that is not live (``chan_live`` low, in reset or disabled) loses
+its pending bit. ``queued`` shows the pending bits and ``started`` the
+channel taken in the cycle, for ``steer``, which drops the records of
+profiles whose channel was not live after they were taken.
 
 ``pn_sign[c]`` is sampled when the channel is taken. In ``pma_core`` it is
 tied to zero, because the pipeline writes every slot with its symbol's frame

@@ -263,7 +263,9 @@ means the front end never moves). Each carrier of the first moved symbol
 turns by a phase linear in ``k`` against the same carrier before, so no slot
 or CP of an earlier symbol may be compared with it.
 
-``steer`` pulses ``ft_step[c]`` with every nonzero timing word. The channel
+``steer`` pulses ``ft_step[c]`` with every nonzero timing word that leaves,
+and a word leaves only in a cycle in which its channel is live, so the load
+below is never lost to the clear of a channel that is not live. The channel
 then loads ``D + 1`` into a move counter, and every ``in_sym`` while the
 counter is above 0 marks its symbol as moving and counts down. A pulse in the
 cycle of an ``in_sym`` loads the counter, and that symbol is not counted.

@@ -135,7 +135,10 @@ Timing of a profile, counted in cycles with ``pdp_last`` high in cycle
 
 The fields hold until the next profile ends, which leaves ``steer`` several
 hundred cycles to read them. The engine reset (``rst_n`` of ``dp_stats``)
-drops a profile in progress and the arithmetic after it.
+drops a profile in progress and the arithmetic after it. It clears the
+fields as well, so ``steer`` keeps its pending flags, the record it is
+reading and the timing word's valid flag on the same reset. A reset in the
+cycles of a record then gives no words, never a word from cleared fields.
 
 Steering
 --------
@@ -160,10 +163,24 @@ dep_word     ``{code[1:0], rho[13:0]}``
 ``ft_valid`` is high three cycles after ``st_valid`` when no other record is
 waiting, and ``dep_valid`` one cycle after ``ft_valid``, with the same
 ``ft_chan``/``dep_chan``, so the two are never high together and the timing
-word always comes first.
+word always comes first. ``ft_valid`` is also gated by ``chan_live`` of its
+channel (out of reset and enabled) in its own cycle. ``pilot_extract`` loads
+its move counter from ``ft_step`` under the same condition in the same
+cycle, so every timing word that leaves is counted. A depth word follows
+every timing word that leaves.
 
-For the register read-back ``steer`` also holds the last served values per
-channel, reset to 0. Channel ``c`` is in the bits given.
+A record is dropped when its channel has not been live since an engine took
+its window, or when its symbol ran long (below). ``steer`` counts per
+channel the profiles that an engine has taken (``started``) and that it has
+not yet read, with one drop mark per profile, oldest first. The engines
+serve a channel's windows in order, so the record read is always the oldest
+counted profile of its channel. A channel that is not live marks every
+counted profile, and ``dp_engine`` clears its waiting window
+(``queued``).
+
+For the register read-back ``steer`` also holds the values of the last
+timing word that left, per channel, reset to 0. Channel ``c`` is in the bits
+given.
 
 ============= ====== ===================================== ==================
 port          width  field                                 register
@@ -282,11 +299,21 @@ Long symbols
 
 A symbol that runs past its count has already given its ``sym_end`` with
 ``sym_ok`` set, and pilot_extract reports it by a ``len_error`` pulse with the
-first extra carrier, without a ``sym_end``. steer keeps per channel a flag
-that a good symbol has ended and its profile is not yet taken, and a second
-flag that such a symbol ran long. A record of a channel whose flag is set
-gives no timing or depth word and leaves the read-back registers as they
-were. The next ``sym_end`` of the channel, or the record, clears both flags.
+first extra carrier, without a ``sym_end``. The mark belongs to the profile
+of that symbol's window, not to the channel. steer keeps per channel a flag
+that the last symbol end made a window (``win_ready``), which the next
+``sym_end`` clears. An extra carrier while the flag is set marks the window's
+profile:
+
+* while the window waits for an engine (``queued``, or ``win_ready`` in the
+  same cycle), a waiting mark that the profile takes when an engine starts
+  it,
+* once an engine has started it, the newest counted profile of the channel,
+* once its record has been read, nothing.
+
+A marked record gives no timing or depth word and leaves the read-back
+registers as they were. The next symbol's profile carries its own mark, so
+its words leave even when that symbol ends before the long symbol's record.
 Because a profile takes at least 3,411 cycles after ``win_ready``, the extra
 carrier always comes first when the front end streams the symbol at the
 interface's rate.

@@ -156,7 +156,8 @@ agc_loop
    the loop filter has run.
 
 dp_engine (N_BFLY instances, parameters ``ENGINE`` and ``NBUF``)
-   ``clk, rst_n`` (rst_engine_n), ``win_ready[4]``, ``pn_sign[4x16]`` (tied
+   ``clk, rst_n`` (rst_engine_n), ``win_ready[4]``, ``chan_live[4]``,
+   ``queued[4]`` and ``started[4]`` (to ``steer``), ``pn_sign[4x16]`` (tied
    to zero in the core),
    the configuration buses, SP memory load ports ``spl_req[4],
    spl_addr[4x9], spl_gnt[4], spl_rdata[4x32]``, transform buffer ports for
@@ -173,9 +174,11 @@ dp_stats (one per engine)
    (bins), ``st_rms[16]`` (bins, Q8.8).
 
 steer
-   ``clk, rst_n``, the stats of every engine, ``dop_*``, ``cfg_ft_margin``,
-   ``cfg_depth_thr``. Outputs ``ft_valid, ft_chan[2], ft_word[16]`` and
-   ``dep_valid, dep_chan[2], dep_word[16]``.
+   ``clk, rst_n, engine_rst_n`` (rst_engine_n), the stats of every engine,
+   ``chan_live[4]``, ``win_ready[4]``, ``queued[4]`` and ``started[4]`` of
+   the engines, ``sym_end, sym_chan[2], len_error[4]``, ``dop_*``,
+   ``cfg_ft_margin``, ``cfg_depth_thr``. Outputs ``ft_valid, ft_chan[2],
+   ft_word[16]`` and ``dep_valid, dep_chan[2], dep_word[16]``.
 
 res_tx
    ``clk, rst_n, clk_res, rst_res_n, res_phase``, gain, timing and depth
