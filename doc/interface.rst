@@ -74,7 +74,8 @@ symbol that runs past its count has already left at the count, because the
 AGC takes its symbol end from the count. The timing and depth words of a
 symbol that runs past its count are withheld when its first extra carrier
 arrives before its profile is done, at least 3,400 core cycles after the
-count.
+count. Only that symbol's words are withheld. The next symbol's words leave
+even when the next symbol ends before the long symbol's profile is done.
 Carriers past the count are dropped until the next car_sym.
 
 After a reset of the chip, of the ingress or of the channel, the channel
@@ -82,13 +83,15 @@ drops all carriers until its first car_sym.
 
 A channel whose enable bit in CONTROL is 0 takes no carriers. Clearing the
 bit drops the channel's frame lock and starts its window row again, and a
-symbol cut by it gives no words. Once the bit is set again the channel
-drops carriers until its first car_sym, and it gives a profile only after it
-has found the frame start again and seen Dy good data symbols in a row. The
-enable bit clears neither the channel's registers and memories nor its AGC
-loop and DOPPLER. DOPPLER from the first symbol after an enable is not
-defined, because that symbol is correlated with the CP values left from
-before the clear.
+symbol cut by it gives no words. It also drops the channel's profile that
+is waiting for the engine or under way, so no timing or depth word is made
+from a window that was ready before the bit was cleared. Once the bit is set
+again the channel drops carriers until its first car_sym, and it gives a
+profile only after it has found the frame start again and seen Dy good data
+symbols in a row. The enable bit clears neither the channel's registers and
+memories nor its AGC loop and DOPPLER. DOPPLER from the first symbol after
+an enable is not defined, because that symbol is correlated with the CP
+values left from before the clear.
 
 The front end applies the chip's timing words as follows. It moves a
 channel's FFT window only between two symbols, by exactly the value of a
@@ -100,7 +103,11 @@ moves the window. The front end makes no other move of the window while
 FT_APPLY is above 0. The chip leaves out of its Doppler and profile
 measurements every symbol from the word up to and including the
 (FT_APPLY + 1)-th symbol start after it. With FT_APPLY = 0 no symbol is left
-out. While the FIFO is full a carrier
+out. A timing word is made only in a core cycle in which its channel is
+enabled and out of reset, and the chip starts this count in that cycle for
+every word it makes. A word made before a channel reset or a cleared enable
+bit still leaves, but the reset or the clear ends the count. While the FIFO
+is full a carrier
 is dropped and the overflow bit is set. At the architecture's carrier rate
 (at most one per car_clk edge, 100 MHz, against a core of 120 MHz) the FIFO
 never fills.
@@ -295,7 +302,9 @@ trst_n       the TAP alone; IDCODE is selected and the BSR update flops are clea
 ingress      both sides of the carrier FIFO, which is emptied, and every channel
              then drops carriers until its own next car_sym
 channel c    channel c's pipeline context with its frame lock, Doppler and AGC
-             state, its window fill, and its pending profile; GAIN returns to
+             state, its window fill, and its profile waiting for the engine
+             or under way, so no timing or depth word is made from a window
+             that was ready before the reset; GAIN returns to
              AGC_LOOP[31:16] and DOPPLER to 0, while DELAY, RMS_DELAY and
              STEERING keep their values
 engines      every delay-profile engine and the statistics; profiles under way
