@@ -105,9 +105,9 @@ measurements every symbol from the word up to and including the
 (FT_APPLY + 1)-th symbol start after it. With FT_APPLY = 0 no symbol is left
 out. A timing word is made only in a core cycle in which its channel is
 enabled and out of reset, and the chip starts this count in that cycle for
-every word it makes. A word made before a channel reset or a cleared enable
-bit still leaves, but the reset or the clear ends the count. While the FIFO
-is full a carrier
+every word it makes. The count goes on through a channel reset or a cleared
+enable bit, at every car_sym of the channel that enters the FIFO. While the
+FIFO is full a carrier
 is dropped and the overflow bit is set. At the architecture's carrier rate
 (at most one per car_clk edge, 100 MHz, against a core of 120 MHz) the FIFO
 never fills.

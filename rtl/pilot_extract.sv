@@ -449,8 +449,11 @@ module pilot_extract
           pn_next_valid_q[i] <= 1'b0;
           pn_req_q[i] <= 1'b0;
           pn_wait_q[i] <= '0;
-          move_left_q[i] <= '0;
-          moving_q[i] <= 1'b0;
+          // The front end still moves at its count of car_sym, so the
+          // count of symbols to leave out goes on while the channel is off.
+          if (in_valid && in_sym && c == 2'(i) && move_left_q[i] != 3'd0) begin
+            move_left_q[i] <= move_left_q[i] - 3'd1;
+          end
         end else begin
           // read of the next position's chip
           pn_wait_q[i] <= {pn_wait_q[i][0], pn_req_q[i] && pn_gnt[i]};

@@ -264,10 +264,12 @@ turns by a phase linear in ``k`` against the same carrier before, so no slot
 or CP of an earlier symbol may be compared with it.
 
 ``steer`` pulses ``ft_step[c]`` with every nonzero timing word that leaves,
-and a word leaves only in a cycle in which its channel is live, so the load
-below is never lost to the clear of a channel that is not live. The channel
+and a word leaves only in a cycle in which its channel is live. The channel
 then loads ``D + 1`` into a move counter, and every ``in_sym`` while the
-counter is above 0 marks its symbol as moving and counts down. A pulse in the
+counter is above 0 marks its symbol as moving and counts down. The counter
+is kept through a channel reset or a cleared enable bit and counts every
+``in_sym`` of the channel then too, because the front end still makes the
+move at its own count. A pulse in the
 cycle of an ``in_sym`` loads the counter, and that symbol is not counted.
 The word reaches the front end some cycles after ``ft_step``, so the front
 end's ``D``-th symbol is the chip's ``D``-th or ``(D+1)``-th, and both are
