@@ -74,9 +74,12 @@ module pma_chip_tb;
   localparam int OP_IDCODE = 13;
   localparam int OP_READ_SRANGE = 14;
   localparam int OP_WATCHDOG = 15;
+  localparam int OP_WRITE_AT = 16;
+  localparam int OP_KEPT = 17;
 
   // Carrier entry: {flags[3:0] (valid, sym, last, mark), chan[1:0], 2'b0, wait[11:0], re[11:0], im[11:0]}.
-  // Expected word: {flags[3:0] (bit 0: data not modelled), sym[11:0], chan[1:0], kind[1:0], data[15:0]}.
+  // Expected word: {flags[3:0] (bit 0: data not modelled, bit 1: a reset may drop it), sym[11:0], chan[1:0],
+  // kind[1:0], data[15:0]}.
   localparam int SCRIPT_DEPTH = 4096;
   localparam int CARRIER_DEPTH = 131072;
   localparam int EXPECT_DEPTH = 8192;
@@ -504,6 +507,8 @@ module pma_chip_tb;
   int      expected_head [12];
   int      expected_tail [12];
   int      words_received;
+  int      words_required;              // words that matched an expected word no reset may drop
+  int      words_kept;                  // timing words that a reset might have dropped
   int      words_unmodelled;
   int      agc_worst;
   int      agc_measured;
@@ -556,6 +561,7 @@ module pma_chip_tb;
       fail($sformatf("result word of kind 3 on channel %0d", channel));
       return;
     end
+    skip_dropped(3 * channel + kind, symbol_count[channel] - 1);
     if (expected_head[3 * channel + kind] == expected_tail[3 * channel + kind]) begin
       fail($sformatf("unexpected result word chan %0d kind %0d data %h", channel, kind, data));
       return;
@@ -563,6 +569,11 @@ module pma_chip_tb;
     expected = expected_list[3 * channel + kind][expected_head[3 * channel + kind]];
     expected_head[3 * channel + kind]++;
     symbol = int'(expected[31:20]);
+    if (!expected[33]) begin
+      words_required++;
+    end else if (kind == 2'd1) begin
+      words_kept++;
+    end
     if (expected[32]) begin
       words_unmodelled++;
     end else if (expected[15:0] !== data) begin
@@ -608,12 +619,29 @@ module pma_chip_tb;
     endcase
   endfunction
 
+  // DROPPED WORDS
+  // A word whose profile may meet a reset is expected with flag bit 1. It
+  // leaves before the channel's next car_sym, so a word of the channel's
+  // latest symbol passes over such words of earlier symbols that never came.
+  function automatic void skip_dropped(input int list, input int latest);
+    logic [35:0] head;
+    while (expected_head[list] < expected_tail[list]) begin
+      head = expected_list[list][expected_head[list]];
+      if (!head[33] || int'(head[31:20]) >= (latest & 12'hFFF)) begin
+        break;
+      end
+      expected_head[list]++;
+    end
+  endfunction
+
   function automatic int words_outstanding();
     int count;
     count = 0;
-    for (int channel = 0; channel < 4; channel++) begin
-      for (int kind = 0; kind < 3; kind++) begin
-        count += expected_tail[3 * channel + kind] - expected_head[3 * channel + kind];
+    for (int list = 0; list < 12; list++) begin
+      for (int index = expected_head[list]; index < expected_tail[list]; index++) begin
+        if (!expected_list[list][index][33]) begin
+          count++;
+        end
       end
     end
     return count;
@@ -797,6 +825,35 @@ module pma_chip_tb;
     tap_instruction(4'b0010);
   endtask
 
+  // WRITE TIMED TO A LAST CARRIER
+  // The interface puts a SOFT_RESET write into effect on the fifth rising
+  // core_clk edge after the SCK rise that samples the frame's last bit. The
+  // frame starts half a core period after core edge cycles - 893 (counted
+  // from the car_clk edge that sampled the channel's last carrier), so that
+  // rise comes about 3 ns after edge cycles - 5, clear of both edges.
+  localparam int FRAME_LAST_RISE = 888;   // core periods from spi_csn low to the last SCK rise
+
+  task automatic write_at(input logic [14:0] address, input logic [31:0] data, input int channel,
+                          input int symbol, input int cycles);
+    realtime sampled;
+    int start;
+    start = cycles - 5 - FRAME_LAST_RISE;
+    while (symbol_count[channel] - 1 < symbol || last_sample_time[channel][symbol % MAX_SYMBOLS] == 0.0) begin
+      @(posedge core_clk);
+    end
+    sampled = last_sample_time[channel][symbol % MAX_SYMBOLS];
+    if (symbol_count[channel] - 1 != symbol || cycles_of($realtime - sampled) > start) begin
+      fail($sformatf("write of %h for chan %0d symbol %0d comes too late for edge %0d", address, channel,
+                     symbol, cycles));
+      return;
+    end
+    while (cycles_of($realtime - sampled) < start) begin
+      @(posedge core_clk);
+    end
+    #(period_ns / 2.0);
+    spi_write(address, data);
+  endtask
+
   // SCRIPT EXECUTION
   task automatic check_field(input string what, input logic [14:0] address, input logic [31:0] value,
                              input logic [31:0] mask, input logic [31:0] low, input logic [31:0] high,
@@ -869,13 +926,13 @@ module pma_chip_tb;
         OP_CHIP_RESET: chip_reset(int'(op[95:64]));
         OP_DRAIN: begin
           limit = 0;
-          while ((words_received < int'(op[63:32]) || (!carriers_done && marker_parked < 0))
+          while ((words_required < int'(op[63:32]) || (!carriers_done && marker_parked < 0))
                  && limit < int'(op[95:64])) begin
             @(posedge core_clk);
             limit++;
           end
-          if (words_received < int'(op[63:32])) begin
-            fail($sformatf("%0d of %0d result words after %0d core cycles of draining", words_received,
+          if (words_required < int'(op[63:32])) begin
+            fail($sformatf("%0d of %0d result words after %0d core cycles of draining", words_required,
                            op[63:32], limit));
           end
           wait_core(400);
@@ -904,6 +961,14 @@ module pma_chip_tb;
           end
         end
         OP_QUIET: quiet_window = op[64];
+        OP_WRITE_AT: write_at(op[110:96], op[95:64], int'(op[63:32]), int'(op[31:16]), int'(op[15:0]));
+        OP_KEPT: begin
+          $display("%0d timing words kept of those a reset may drop", words_kept);
+          if (words_kept < int'(op[95:64]) || words_kept > int'(op[63:32])) begin
+            fail($sformatf("%0d timing words kept where a reset may drop them, expected %0d to %0d",
+                           words_kept, op[95:64], op[63:32]));
+          end
+        end
         OP_WATCHDOG: begin
           if (real'(op[95:64]) > watchdog_us) begin
             watchdog_us = real'(op[95:64]);
@@ -1291,6 +1356,8 @@ module pma_chip_tb;
     marker_release = 1'b0;
     carriers_done = 1'b1;
     words_received = 0;
+    words_required = 0;
+    words_kept = 0;
     words_unmodelled = 0;
     agc_worst = 0;
     agc_measured = 0;
@@ -1380,6 +1447,11 @@ module pma_chip_tb;
                      expected_list[3 * channel + kind][expected_head[3 * channel + kind]][31:20]);
           end
         end
+      end
+    end
+    foreach (timing_pending[channel]) begin
+      if (timing_pending[channel]) begin
+        fail($sformatf("chan %0d: the last timing word has no depth word", channel));
       end
     end
     if (!carriers_done) begin
