@@ -89,7 +89,8 @@ SPI_CUT    a frame cut short after a given number of bits
 MARK_WAIT  wait until the carrier stream is parked at a marker
 RELEASE    let the stream go on
 WAIT       core cycles
-DRAIN      wait until the model's result words so far have arrived
+DRAIN      wait until the model's result words so far have arrived, those
+           that a reset may drop left out
 CHIP_RESET rst_n low for a number of core cycles
 TAP_RESET  trst_n low for half a tck period
 IDCODE     IDCODE read through the TAP
@@ -101,6 +102,12 @@ MBIST      start the memory self-test through the TAP, or poll MBIST_STAT
            w + 2 after that core edge. With arg1 bit 3 set the test runs in
            test mode (see Self-test in test mode).
 QUIET      open or close a window in which no result word may leave
+WRITE_AT   SPI write whose frame is placed so that a SOFT_RESET write takes
+           effect on core edge arg3[15:0] after the car_clk edge that
+           sampled the last carrier of symbol arg3[27:16] of channel arg2.
+           The model does not see it.
+KEPT       the number of flagged timing words that came so far must lie in
+           arg1 to arg2
 WATCHDOG   lengthen the watchdog to arg1 us. The generator puts it first in
            a run whose stream passes 2 ms, at 1.5 times the stream.
 ========== ==========================================================
@@ -116,7 +123,8 @@ carriers.hex 44 bits  ``{valid, sym, last, mark, chan[1:0], 2'b0, wait[11:0],
                       re[11:0], im[11:0]}``, ``wait`` idle car_clk cycles first,
                       ``last`` on the carrier that reaches the programmed count
 expect.hex   36 bits  ``{flags[3:0], symbol[11:0], chan[1:0], kind[1:0],
-                      data[15:0]}``
+                      data[15:0]}``, flag bit 0 for data the model does not
+                      give, bit 1 for a word that a reset may drop
 ============ ======== ==========================================================
 
 Symbols are numbered per channel by the car_sym edges that the bench has
@@ -133,7 +141,8 @@ Checks in every run
   fails the run as a comparison not made.
 * No word of kind 3, no unknown bit on a valid word.
 * The timing word of a symbol comes after its gain word, and per channel
-  timing and depth words alternate, timing first.
+  timing and depth words alternate, timing first. A channel's last timing
+  word has its depth word by the end of the run.
 * A channel's car_sym comes at least 13,440 core cycles after its previous
   car_sym, the minimum spacing of the interface.
 * res_valid is low at every core_clk edge while rst_n is low.
@@ -308,9 +317,15 @@ quantized with a unit-power data cell at 256.
    * - isdbt
      - ISDB-T mode 1 (1,405 carriers) on channel 1 with the 13 segment
        seeds and an echo of -3 dB at 0.15 Tu, 5 symbols (no frame counting).
+       Channel 0 runs ISDB-T mode 1 in 252 carriers with CP_COUNT 5 and CP
+       gaps 8, 1, 0, 35 and 2 (CPs on carriers 8 and 9, an escape, and two
+       CPs beyond the count), so a gap of 1 is followed by an escape. Its
+       symbols come alone at one carrier per car_clk edge, ahead of channel
+       1's.
      - profiles through the per-segment PRBS restart; maximum echo delay in
        226 to 236 bins and first path in -3 to 3 bins, independent of the
-       model
+       model; channel 0: CP entries 0 and 1 after the third symbol, the
+       depth word, DOPPLER, STEERING and all five CP entries at the end
      - DR-1, DR-17
    * - echo
      - DVB-T2 1K PP1 with an echo of -3 dB at 0.15 Tu: beyond
@@ -427,13 +442,52 @@ quantized with a unit-power data cell at 256.
        after the set-up, and after the symbol AGC_LOOP is written with
        0x0180 and GAIN read. That set-up writes only CARRIERS, MODE and the
        AGC registers, because the symbol gives a gain word and nothing else.
+       Then rst_n is pulsed again and the engine reset is swept across the
+       records of two ISDB-T channels, and channel 0 sends a long symbol
+       whose next symbol ends before its record (see Engine resets across
+       a record).
      - words after each reset, dropped profile; no words for either
        symbol cut by the ingress reset, length-error bits of both channels
        and a gain word from the next symbol; GAIN at AGC_LOOP[31:16] as
        last written, before the first gain word after a channel reset and
        after rst_n, and at the last gain word after a later AGC_LOOP write;
-       CHIP_ID, CONTROL back to 0
+       CHIP_ID, CONTROL back to 0; every timing word of the swept profiles
+       is 13 and is followed by its depth word, 1 to 28 of the 29 are kept;
+       after the long symbol only the next symbol's pair, STATUS, DELAY
+       and STEERING
      - DR-4, DR-14
+
+Engine resets across a record
+-----------------------------
+
+The last section of ``resets`` starts from a chip reset with two static
+ISDB-T channels (mode 1, 420 carriers, FT_MARGIN 13, PATH_SHIFT 3, paths at
+30 and 70 bins), for which every profile gives the timing word 13. Channel
+1's symbols come half a symbol period after channel 0's, so each profile
+has the engine to itself. From the first profile on, each profile meets an
+engine reset (SOFT_RESET 0x20, then 0) that takes effect 3,518 to 3,546
+core cycles after the car_clk edge that sampled its last carrier, one cycle
+later for each profile, alternating between the channels. That span runs
+from the statistics still under way to the words on the bus. The step
+WRITE_AT places the frame so that the interface puts the write into effect
+on the given edge.
+
+The model does not see these resets and keeps every profile, so their
+timing and depth words are expected with flag bit 1. Such a word need not
+come. If it comes, it must match the model, and a timing word must be
+followed by its depth word. A word of the channel's latest symbol passes
+over flagged words of earlier symbols, because a profile's words leave
+before the channel's next car_sym. KEPT then requires between 1 and 28 of
+the 29 timing words, which shows that the sweep covers both sides of the
+record.
+
+Channel 0 then sends a long symbol. Its carriers come every 25 car_clk
+edges, so the count is reached about 12,570 core cycles after its car_sym,
+and three extra carriers follow on the next edges. The next symbol starts
+at the minimum spacing and ends about 1,370 cycles after that count, well
+before the long symbol's record. The model withholds the long symbol's
+pair, and the run waits 4,000 cycles after the next symbol's pair, so a
+pair of the long symbol shows up as a word too many.
 
 Self-test status while the test runs
 ------------------------------------
