@@ -104,8 +104,8 @@ MBIST      start the memory self-test through the TAP, or poll MBIST_STAT
 QUIET      open or close a window in which no result word may leave
 WRITE_AT   SPI write whose frame is placed so that a SOFT_RESET write takes
            effect on core edge arg3[15:0] after the car_clk edge that
-           sampled the last carrier of symbol arg3[27:16] of channel arg2.
-           The model does not see it.
+           follows the one that sampled the last carrier of symbol
+           arg3[27:16] of channel arg2. The model does not see it.
 KEPT       the number of flagged timing words that came so far must lie in
            arg1 to arg2
 WATCHDOG   lengthen the watchdog to arg1 us. The generator puts it first in
@@ -443,7 +443,7 @@ quantized with a unit-power data cell at 256.
        0x0180 and GAIN read. That set-up writes only CARRIERS, MODE and the
        AGC registers, because the symbol gives a gain word and nothing else.
        Then rst_n is pulsed again and the engine reset is swept across the
-       records of two ISDB-T channels, and channel 0 sends a long symbol
+       records of three ISDB-T channels, and channel 0 sends a long symbol
        whose next symbol ends before its record (see Engine resets across
        a record).
      - words after each reset, dropped profile; no words for either
@@ -452,7 +452,7 @@ quantized with a unit-power data cell at 256.
        last written, before the first gain word after a channel reset and
        after rst_n, and at the last gain word after a later AGC_LOOP write;
        CHIP_ID, CONTROL back to 0; every timing word of the swept profiles
-       is 13 and is followed by its depth word, 1 to 28 of the 29 are kept;
+       is 13 and is followed by its depth word, 1 to 26 of the 27 are kept;
        after the long symbol only the next symbol's pair, STATUS, DELAY
        and STEERING
      - DR-4, DR-14
@@ -460,25 +460,32 @@ quantized with a unit-power data cell at 256.
 Engine resets across a record
 -----------------------------
 
-The last section of ``resets`` starts from a chip reset with two static
+The last section of ``resets`` starts from a chip reset with three static
 ISDB-T channels (mode 1, 420 carriers, FT_MARGIN 13, PATH_SHIFT 3, paths at
-30 and 70 bins), for which every profile gives the timing word 13. Channel
-1's symbols come half a symbol period after channel 0's, so each profile
-has the engine to itself. From the first profile on, each profile meets an
-engine reset (SOFT_RESET 0x20, then 0) that takes effect 3,518 to 3,546
-core cycles after the car_clk edge that sampled its last carrier, one cycle
-later for each profile, alternating between the channels. That span runs
-from the statistics still under way to the words on the bus. The step
-WRITE_AT places the frame so that the interface puts the write into effect
-on the given edge.
+30 and 70 bins), for which every profile gives the timing word 13. The
+channels' symbols come a third of a symbol period apart (3,734 car_clk
+cycles), so each profile has the engine to itself. From the first profile
+on, each profile meets an engine reset (SOFT_RESET 0x20, then 0) that takes
+effect a given number of core cycles after the car_clk edge that writes its
+last carrier into the ingress FIFO (the edge after the one that samples
+it). The count is 3,525 to 3,545, one cycle more for each profile in turn
+over the channels, and then 3,536 to 3,541 once more. That span runs from
+the statistics' arithmetic to the words on the bus. In a simulation of the
+RTL of commit 9764ce1 with a probe on ``st_valid``, the statistics of a
+profile ended 3,537 or 3,538 cycles after that edge, varying from profile
+to profile, so the cycles around the record are swept twice, by profiles
+of other channels. The release frame puts the engines out of reset about
+4,450 cycles after the edge, before the next channel's last carrier.
+The step WRITE_AT places the frame so that the interface puts the write
+into effect on the given edge.
 
 The model does not see these resets and keeps every profile, so their
 timing and depth words are expected with flag bit 1. Such a word need not
 come. If it comes, it must match the model, and a timing word must be
 followed by its depth word. A word of the channel's latest symbol passes
 over flagged words of earlier symbols, because a profile's words leave
-before the channel's next car_sym. KEPT then requires between 1 and 28 of
-the 29 timing words, which shows that the sweep covers both sides of the
+before the channel's next car_sym. KEPT then requires between 1 and 26 of
+the 27 timing words, which shows that the sweep covers both sides of the
 record.
 
 Channel 0 then sends a long symbol. Its carriers come every 25 car_clk

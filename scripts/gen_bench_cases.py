@@ -1154,22 +1154,32 @@ def run_resets():
 
 
 # ENGINE RESETS ACROSS A RECORD, AND A LONG SYMBOL BEFORE ITS RECORD
-# Two static ISDB-T channels of 420 carriers, with paths at 30 and 70 bins,
-# so that every profile gives the timing word 13. Their symbols come half a
-# period apart, which leaves each profile the engine to itself. Each profile
-# meets an engine reset that takes effect a number of core cycles after its
-# last carrier, one cycle later for each profile, from before the statistics
-# are done until after the words have left. The model keeps every profile,
-# and the bench takes the timing and depth words of these profiles as words
-# that the reset may drop. Channel 0 then sends a long symbol whose count
-# comes late, and the next symbol ends before the long one's record.
+# Three static ISDB-T channels of 420 carriers, with paths at 30 and 70
+# bins, so that every profile gives the timing word 13. Their symbols come a
+# third of a period apart, which leaves each profile the engine to itself.
+# Each profile meets an engine reset that takes effect a number of core
+# cycles after its last carrier, one cycle later for each profile, from
+# inside the statistics' arithmetic until after the words have left. The
+# model keeps every profile, and the bench takes the timing and depth words
+# of these profiles as words that the reset may drop. Channel 0 then sends a
+# long symbol whose count comes late, and the next symbol ends before the
+# long one's record.
+RECORD_CHANNELS = 3
 RECORD_CARRIERS = 420
 RECORD_MARGIN = 13
 RECORD_WORD = 13
-RECORD_SWEEP = range(3518, 3547)        # core cycles from the last carrier to the reset
-RECORD_STAGGER = SYMBOL_SPACING // 2
+# Core cycles from the car_clk edge that writes a profile's last carrier into
+# the ingress FIFO to its engine reset. The statistics end one cycle earlier
+# or later from profile to profile, so the cycles around the record are
+# swept twice, by profiles of other channels.
+RECORD_SWEEP = list(range(3525, 3546)) + list(range(3536, 3542))
 LONG_PACE = 25                          # count about 12,570 core cycles after car_sym
 LONG_EXTRA = 3
+
+# The release frame puts the engines out of reset at most 3,546 + 902 core
+# cycles after a profile's last carrier, before the next channel's last
+# carrier 3,734 car_clk cycles (4,481 core cycles) later.
+RECORD_STAGGER = 3734
 
 
 def record_cases(run):
@@ -1179,22 +1189,24 @@ def record_cases(run):
     run.count = [0] * 4
     mode = channel.Mode(1, 1)
     sources = []
-    for chan in range(2):
+    for chan in range(RECORD_CHANNELS):
         # 30 and 70 bins are 40 and 93.3 samples at 512 * Dx / 2048 bins a sample
         paths = [channel.Path(40.0), channel.Path(70.0 / 0.75, -3.0)]
         sources.append(Source(mode, channel.Channel(paths, snr_db=35.0, seed=121 + chan), 1210 + chan))
-        configure(run, chan, narrow(mode, RECORD_CARRIERS), margin=RECORD_MARGIN, carriers=RECORD_CARRIERS,
-                  cp_entries=0)
-    enable(run, 0x3)
+        configure(run, chan, narrow(mode, RECORD_CARRIERS), target=0, shift=0, init=0, margin=RECORD_MARGIN,
+                  thresholds=(0, 0, 0), carriers=RECORD_CARRIERS, cp_entries=0)
+    enable(run, (1 << RECORD_CHANNELS) - 1)
     run.resume()
 
     sweep = iter(RECORD_SWEEP)
     swept = []
-    for number in range(mode.dy + -(-len(RECORD_SWEEP) // 2)):
-        for chan in range(2):
+    previous = None
+    for number in range(mode.dy + -(-len(RECORD_SWEEP) // RECORD_CHANNELS)):
+        for chan in range(RECORD_CHANNELS):
             run.space([chan])
-            if chan == 1:
-                run.wait += max(0, run.starts[0] + RECORD_STAGGER - (run.stream + run.wait + 1))
+            if previous is not None:
+                run.wait += max(0, run.starts[previous] + RECORD_STAGGER - (run.stream + run.wait + 1))
+            previous = chan
             run.symbols([(chan, sources[chan].next()[:RECORD_CARRIERS])])
             cycles = next(sweep, None) if number >= mode.dy else None
             if cycles is not None:

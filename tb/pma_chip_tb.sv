@@ -828,9 +828,12 @@ module pma_chip_tb;
   // WRITE TIMED TO A LAST CARRIER
   // The interface puts a SOFT_RESET write into effect on the fifth rising
   // core_clk edge after the SCK rise that samples the frame's last bit. The
-  // frame starts half a core period after core edge cycles - 893 (counted
-  // from the car_clk edge that sampled the channel's last carrier), so that
-  // rise comes about 3 ns after edge cycles - 5, clear of both edges.
+  // frame starts half a core period after core edge cycles - 893, so that
+  // rise comes about 3 ns after edge cycles - 5, clear of both edges. Edges
+  // are counted from the car_clk edge after the one that sampled the
+  // channel's last carrier, which writes it into the ingress FIFO. Counted
+  // from the sampling edge, the count would move by one with the phase of
+  // the two clocks.
   localparam int FRAME_LAST_RISE = 888;   // core periods from spi_csn low to the last SCK rise
 
   task automatic write_at(input logic [14:0] address, input logic [31:0] data, input int channel,
@@ -841,7 +844,7 @@ module pma_chip_tb;
     while (symbol_count[channel] - 1 < symbol || last_sample_time[channel][symbol % MAX_SYMBOLS] == 0.0) begin
       @(posedge core_clk);
     end
-    sampled = last_sample_time[channel][symbol % MAX_SYMBOLS];
+    sampled = last_sample_time[channel][symbol % MAX_SYMBOLS] + car_period_ns;
     if (symbol_count[channel] - 1 != symbol || cycles_of($realtime - sampled) > start) begin
       fail($sformatf("write of %h for chan %0d symbol %0d comes too late for edge %0d", address, channel,
                      symbol, cycles));
