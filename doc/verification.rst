@@ -616,7 +616,37 @@ Cases of the second review round
 Known failures
 --------------
 
-None. The two failures that ``length`` held before the frame rules
+On the RTL of commit 9764ce1 two runs fail on the cases added with the
+escape table and the engine reset sweep. Both are failures of the RTL, and
+the RTL changes made for them pass. We ran the twelve runs on the bench
+build of the sign-off tool's Verilator command, with copies of the changed
+RTL outside the repository:
+
+================================================== ========== ========== =========
+RTL                                                ``isdbt``  ``resets`` other ten
+================================================== ========== ========== =========
+commit 9764ce1                                     fail       fail       pass
+steer, dp_engine, pma_core of da2cfe3              fail       pass       pass
+cp_fetch, sp_window, clk_rst, rst_sync of a0ab86d  pass       fail       pass
+both sets of changes                               pass       pass       pass
+================================================== ========== ========== =========
+
+* ``isdbt`` stops at the assertion ``write_after_deferred`` of channel 0's
+  ``cp_fetch`` in the first symbols. With ``+verilator+error+limit+1000``
+  it goes on and reads CP entry 1 as 0x01000000 after the third symbol
+  (model 0x010B9FC3), so the CP on carrier 9 is never written back, and
+  gives the depth word 0xB239 (model 0xFE1B), DOPPLER 0xFEE33239 (model
+  0xF4513E1B) and depth code 2 in STEERING (model 3).
+* ``resets`` gets the timing word 0xFFF3 (-FT_MARGIN, a record of cleared
+  statistics) for channel 1's symbol 17 and channel 2's symbol 11, each on
+  its own channel, and on channel 0 for channel 1's symbol 20, whose
+  channel field was cleared as well. After the long symbol it gets two
+  pairs, the second one unexpected (0x000D and 0xC000).
+
+With the steer changes 8 of the 27 swept profiles keep their words, and
+13 on the RTL of 9764ce1, three of them with cleared statistics.
+
+Before these cases there were no known failures. The two failures that ``length`` held before the frame rules
 (R2-1: RMS_DELAY of channel 3 read 0x01F7 against the model's 0x01F0;
 R2-2: rho of the closed-loop channel read 9,568 after the first shifted
 symbol, below threshold 2) are gone with the frame rules and the
