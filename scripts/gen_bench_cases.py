@@ -171,8 +171,9 @@ class Run:
                 if word[1] == chain.KIND_GAIN or (word[0], word[3]) not in self.optional]
 
     def write_at(self, address, data, chan, symbol, cycles):
-        """A write that takes effect on core edge cycles after the car_clk edge that sampled the last carrier of
-        the channel's symbol. The model does not see it."""
+        """A write that takes effect on core edge cycles after the car_clk edge that writes the last carrier of the
+        channel's symbol into the ingress FIFO (the edge after the one that samples it). The model does not see
+        it."""
         self.op(OP_WRITE_AT, address, data & 0xFFFFFFFF, chan, (symbol & 0xFFF) << 16 | cycles)
 
     # CARRIER STREAM
@@ -681,7 +682,7 @@ def escape_setup(run, chan):
 def escape_symbol(run, chan, source, number):
     run.symbols([(chan, source.next()[:ESCAPE_CARRIERS])])
     if number == 2:
-        # both CPs written back by the last two symbols
+        # both CPs as the third symbol wrote them back
         run.pause()
         for entry in range(2):
             run.read(0x4000 + 0x200 * chan + entry)
