@@ -496,6 +496,16 @@ before the long symbol's record. The model withholds the long symbol's
 pair, and the run waits 4,000 cycles after the next symbol's pair, so a
 pair of the long symbol shows up as a word too many.
 
+The section adds 1,713 us of stream to ``resets`` (3,063 us in all), and
+channel 0 of ``isdbt`` adds its set-up frames and two parked reads. On
+one bench build with the changed ``cp_fetch`` (a0ab86d), at a load of about
+6, ``resets`` took 4.5 s of CPU time against 2.75 s with the files of
+commit 9764ce1, and ``isdbt`` 1.83 s against 1.55 s. The sign-off tool's
+bench check (``--only lock,design,bench``) gave ``rtl_simulation_s`` of
+33.4 s on commit 9764ce1 and 37.1 s and 43.3 s on commits b625288 and
+905ec76, at loads of 6 to 8, with ``isdbt`` stopped early at its
+assertion. The sum is near the 40 s that the tool asks for.
+
 Self-test status while the test runs
 ------------------------------------
 
