@@ -89,7 +89,8 @@ SPI_CUT    a frame cut short after a given number of bits
 MARK_WAIT  wait until the carrier stream is parked at a marker
 RELEASE    let the stream go on
 WAIT       core cycles
-DRAIN      wait until the model's result words so far have arrived
+DRAIN      wait until the model's result words so far have arrived, those
+           that a reset may drop left out
 CHIP_RESET rst_n low for a number of core cycles
 TAP_RESET  trst_n low for half a tck period
 IDCODE     IDCODE read through the TAP
@@ -101,6 +102,12 @@ MBIST      start the memory self-test through the TAP, or poll MBIST_STAT
            w + 2 after that core edge. With arg1 bit 3 set the test runs in
            test mode (see Self-test in test mode).
 QUIET      open or close a window in which no result word may leave
+WRITE_AT   SPI write whose frame is placed so that a SOFT_RESET write takes
+           effect on core edge arg3[15:0] after the car_clk edge that
+           follows the one that sampled the last carrier of symbol
+           arg3[27:16] of channel arg2. The model does not see it.
+KEPT       the number of flagged timing words that came so far must lie in
+           arg1 to arg2
 WATCHDOG   lengthen the watchdog to arg1 us. The generator puts it first in
            a run whose stream passes 2 ms, at 1.5 times the stream.
 ========== ==========================================================
@@ -116,7 +123,8 @@ carriers.hex 44 bits  ``{valid, sym, last, mark, chan[1:0], 2'b0, wait[11:0],
                       re[11:0], im[11:0]}``, ``wait`` idle car_clk cycles first,
                       ``last`` on the carrier that reaches the programmed count
 expect.hex   36 bits  ``{flags[3:0], symbol[11:0], chan[1:0], kind[1:0],
-                      data[15:0]}``
+                      data[15:0]}``, flag bit 0 for data the model does not
+                      give, bit 1 for a word that a reset may drop
 ============ ======== ==========================================================
 
 Symbols are numbered per channel by the car_sym edges that the bench has
@@ -133,7 +141,8 @@ Checks in every run
   fails the run as a comparison not made.
 * No word of kind 3, no unknown bit on a valid word.
 * The timing word of a symbol comes after its gain word, and per channel
-  timing and depth words alternate, timing first.
+  timing and depth words alternate, timing first. A channel's last timing
+  word has its depth word by the end of the run.
 * A channel's car_sym comes at least 13,440 core cycles after its previous
   car_sym, the minimum spacing of the interface.
 * res_valid is low at every core_clk edge while rst_n is low.
@@ -324,9 +333,15 @@ quantized with a unit-power data cell at 256.
      - DVB-T2 1K PP1 with an echo of -3 dB at 0.15 Tu: beyond
        Tu/(Dx·Dy) = Tu/12, inside the 1/4 guard. It belongs at bin
        512·Dx·0.15 = 230.4. A window of one symbol's pilots would alias it
-       to bin 60. 7 symbols.
+       to bin 60. 7 symbols. Channel 1 runs ISDB-T mode 1 in 252 carriers
+       with CP_COUNT 5 and CP gaps 8, 1, 0, 35 and 2 (CPs on carriers 8 and
+       9, an escape, and two CPs beyond the count), so a gap of 1 is
+       followed by an escape. Its 5 symbols come alone at one carrier per
+       car_clk edge, each ahead of one of channel 0's.
      - maximum echo delay in 226 to 236 bins, first path in -3 to 3 bins,
-       independent of the model
+       independent of the model; channel 1: CP entries 0 and 1 after the
+       third symbol, the depth word, DOPPLER, STEERING and all five CP
+       entries at the end
      - DR-1
    * - fading
      - PP2, a still channel with a 200 Hz offset against six Rayleigh paths
@@ -435,13 +450,69 @@ quantized with a unit-power data cell at 256.
        after the set-up, and after the symbol AGC_LOOP is written with
        0x0180 and GAIN read. That set-up writes only CARRIERS, MODE and the
        AGC registers, because the symbol gives a gain word and nothing else.
+       Then rst_n is pulsed again and the engine reset is swept across the
+       records of three ISDB-T channels, and channel 0 sends a long symbol
+       whose next symbol ends before its record (see Engine resets across
+       a record).
      - words after each reset, dropped profile; no words for either
        symbol cut by the ingress reset, length-error bits of both channels
        and a gain word from the next symbol; GAIN at AGC_LOOP[31:16] as
        last written, before the first gain word after a channel reset and
        after rst_n, and at the last gain word after a later AGC_LOOP write;
-       CHIP_ID, CONTROL back to 0
+       CHIP_ID, CONTROL back to 0; every timing word of the swept profiles
+       is 13 and is followed by its depth word, 1 to 26 of the 27 are kept;
+       after the long symbol only the next symbol's pair, STATUS, DELAY
+       and STEERING
      - DR-4, DR-14
+
+Engine resets across a record
+-----------------------------
+
+The last section of ``resets`` starts from a chip reset with three static
+ISDB-T channels (mode 1, 420 carriers, FT_MARGIN 13, PATH_SHIFT 3, paths at
+30 and 70 bins), for which every profile gives the timing word 13. The
+channels' symbols come a third of a symbol period apart (3,734 car_clk
+cycles), so each profile has the engine to itself. From the first profile
+on, each profile meets an engine reset (SOFT_RESET 0x20, then 0) that takes
+effect a given number of core cycles after the car_clk edge that writes its
+last carrier into the ingress FIFO (the edge after the one that samples
+it). The count is 3,525 to 3,545, one cycle more for each profile in turn
+over the channels, and then 3,536 to 3,541 once more. That span runs from
+the statistics' arithmetic to the words on the bus. In a simulation of the
+RTL of commit 9764ce1 with a probe on ``st_valid``, the statistics of a
+profile ended 3,537 or 3,538 cycles after that edge, varying from profile
+to profile, so the cycles around the record are swept twice, by profiles
+of other channels. The release frame puts the engines out of reset about
+4,450 cycles after the edge, before the next channel's last carrier.
+The step WRITE_AT places the frame so that the interface puts the write
+into effect on the given edge.
+
+The model does not see these resets and keeps every profile, so their
+timing and depth words are expected with flag bit 1. Such a word need not
+come. If it comes, it must match the model, and a timing word must be
+followed by its depth word. A word of the channel's latest symbol passes
+over flagged words of earlier symbols, because a profile's words leave
+before the channel's next car_sym. KEPT then requires between 1 and 26 of
+the 27 timing words, which shows that the sweep covers both sides of the
+record.
+
+Channel 0 then sends a long symbol. Its carriers come every 25 car_clk
+edges, so the count is reached about 12,570 core cycles after its car_sym,
+and three extra carriers follow on the next edges. The next symbol starts
+at the minimum spacing and ends about 1,370 cycles after that count, well
+before the long symbol's record. The model withholds the long symbol's
+pair, and the run waits 4,000 cycles after the next symbol's pair, so a
+pair of the long symbol shows up as a word too many.
+
+The section adds 1,713 us of stream to ``resets`` (3,063 us in all), and
+channel 0 of ``isdbt`` adds its set-up frames and two parked reads. On
+one bench build with the changed ``cp_fetch`` (a0ab86d), at a load of about
+6, ``resets`` took 4.5 s of CPU time against 2.75 s with the files of
+commit 9764ce1, and ``isdbt`` 1.83 s against 1.55 s. The sign-off tool's
+bench check (``--only lock,design,bench``) gave ``rtl_simulation_s`` of
+33.4 s on commit 9764ce1 and 37.1 s and 43.3 s on commits b625288 and
+905ec76, at loads of 6 to 8, with ``isdbt`` stopped early at its
+assertion. The sum is near the 40 s that the tool asks for.
 
 Self-test status while the test runs
 ------------------------------------
@@ -642,6 +713,37 @@ With the RTL of commit da2cfe3 and the ``sp_window`` and ``cp_fetch`` of
 commit ed5eb5d all twelve runs pass. ``--without-misses`` does not leave
 these cases out, so the mutant and coverage checks need the RTL to follow
 both rules first.
+
+
+On the RTL of commit 9764ce1 two runs fail on the cases added with the
+escape table and the engine reset sweep. Both are failures of the RTL, and
+the RTL changes made for them pass. We ran the twelve runs on the bench
+build of the sign-off tool's Verilator command, with copies of the changed
+RTL outside the repository:
+
+================================================== ========== ========== =========
+RTL                                                ``isdbt``  ``resets`` other ten
+================================================== ========== ========== =========
+commit 9764ce1                                     fail       fail       pass
+steer, dp_engine, pma_core of da2cfe3              fail       pass       pass
+cp_fetch, sp_window, clk_rst, rst_sync of a0ab86d  pass       fail       pass
+both sets of changes                               pass       pass       pass
+================================================== ========== ========== =========
+
+* ``isdbt`` stops at the assertion ``write_after_deferred`` of channel 0's
+  ``cp_fetch`` in the first symbols. With ``+verilator+error+limit+1000``
+  it goes on and reads CP entry 1 as 0x01000000 after the third symbol
+  (model 0x010B9FC3), so the CP on carrier 9 is never written back, and
+  gives the depth word 0xB239 (model 0xFE1B), DOPPLER 0xFEE33239 (model
+  0xF4513E1B) and depth code 2 in STEERING (model 3).
+* ``resets`` gets the timing word 0xFFF3 (-FT_MARGIN, a record of cleared
+  statistics) for channel 1's symbol 17 and channel 2's symbol 11, each on
+  its own channel, and on channel 0 for channel 1's symbol 20, whose
+  channel field was cleared as well. After the long symbol it gets two
+  pairs, the second one unexpected (0x000D and 0xC000).
+
+With the steer changes 8 of the 27 swept profiles keep their words, and
+13 on the RTL of 9764ce1, three of them with cleared statistics.
 
 The two failures that ``length`` held before the frame rules
 (R2-1: RMS_DELAY of channel 3 read 0x01F7 against the model's 0x01F0;
