@@ -354,6 +354,76 @@ module mbist_ctrl_tb;
     end
   endtask
 
+
+  // SKEWED START AND CLEAR
+  // A write of 0b11 raises both lines on one falling tck edge, and each line
+  // passes its own synchronizer, so one of them can resolve a core edge before
+  // the other. The leading line rises 1 ns before a core edge and the other
+  // 1 ns after it. Both stay high for one tck period.
+  task automatic skewed_request(input logic [1:0] leading);
+    logic [1:0] lagging;
+    lagging = 2'b11 & ~leading;
+    @(negedge tck);
+    @(posedge clk);
+    #(CLK_NS - 1.0);
+    tap_req = leading;
+    #2.0;
+    tap_req = 2'b11;
+    #(TCK_NS - 2.0);
+    tap_req = lagging;
+    #2.0;
+    tap_req = 2'b00;
+  endtask
+
+  task automatic skew_case(input string name, input logic [1:0] leading);
+    int start_sp;
+    int start_tp_b;
+    int edges;
+    start_sp = sp_ops;
+    start_tp_b = tp_b_ops;
+    fork
+      skewed_request(leading);
+    join_none
+    wait (tap_req != 2'b00);
+    edges = 0;
+    repeat (12) begin
+      @(posedge clk);
+      edges++;
+    end
+    if (done || !mbist_hold) begin
+      $display("ERROR %s: no run 12 core edges after the write of 0b11, done %b hold %b", name, done, mbist_hold);
+      errors++;
+    end
+    while (!done && (edges < 30000)) begin
+      @(posedge clk);
+      edges++;
+    end
+    @(posedge clk);
+    $display("%s: done %b after %0d core edges, fail %b map %03h cycles %0d", name, done, edges, fail, fail_map,
+             cycles);
+    if (!done) begin
+      $display("ERROR %s: no done within 30000 core edges of the write of 0b11", name);
+      errors++;
+    end else begin
+      if (cycles != EXPECTED_CYCLES) begin
+        $display("ERROR %s: cycles %0d, expected %0d", name, cycles, EXPECTED_CYCLES);
+        errors++;
+      end
+      if (fail || (fail_map != 0)) begin
+        $display("ERROR %s: fail %b map %03h on fault-free memories", name, fail, fail_map);
+        errors++;
+      end
+      if ((sp_ops - start_sp) != 4 * OPS_PER_BACKGROUND) begin
+        $display("ERROR %s: %0d operations on the 512-word group", name, sp_ops - start_sp);
+        errors++;
+      end
+      if ((tp_b_ops - start_tp_b) != 4 * 2560) begin
+        $display("ERROR %s: %0d operations on port B", name, tp_b_ops - start_tp_b);
+        errors++;
+      end
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     fault = 0;
@@ -370,6 +440,20 @@ module mbist_ctrl_tb;
     if (done || fail || mbist_hold || bist_sp_en || (cycles != 0)) begin
       $display("ERROR outputs not idle after reset");
       errors++;
+    end
+
+    // +request_skew: three writes of 0b11, the later two with done set by the run before
+    if ($test$plusargs("request_skew")) begin
+      fault = 0;
+      skew_case("in step", 2'b11);
+      skew_case("clear ahead", 2'b10);
+      skew_case("start ahead", 2'b01);
+      if (errors == 0) begin
+        $display("BENCH PASS mbist_ctrl_tb");
+      end else begin
+        $display("BENCH FAIL mbist_ctrl_tb, %0d errors", errors);
+      end
+      $finish;
     end
 
     // clean run, with a start and a clear that must be ignored mid-run
@@ -420,9 +504,9 @@ module mbist_ctrl_tb;
     run_case(1, 12'hA04);
 
     if (errors == 0) begin
-      $display("BENCH PASS");
+      $display("BENCH PASS mbist_ctrl_tb");
     end else begin
-      $display("BENCH FAIL %0d errors", errors);
+      $display("BENCH FAIL mbist_ctrl_tb, %0d errors", errors);
     end
     $finish;
   end
