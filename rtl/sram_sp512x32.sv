@@ -69,4 +69,20 @@ module sram_sp512x32 (
     !((macro_bist_en != $past(macro_bist_en)) && (macro_men || macro_bist_men || $past(macro_men || macro_bist_men)))
   );
 
+  // FUNCTIONAL PIN TIMING
+  // Outside test mode MEN, WEN, A, D and BM change only in the time step of a
+  // rising CLK edge. A reset that clears their flops between edges moves them
+  // inside the macro's setup window, where a write can land anywhere. A
+  // change while CLK is high shows in the sampled CLK, and one while CLK is
+  // low in its present value. Time 0 holds the power-on reset.
+  pins_clk_high : assert property (
+    @({macro_men, macro_wen, addr, wdata, wmask}) disable iff (test_mode)
+    !clk
+  ) else $error("MEN, WEN, A, D or BM changed while CLK was high, not at a rising CLK edge");
+
+  always @(macro_men, macro_wen, addr, wdata, wmask) begin
+    pins_clk_low : assert (test_mode || clk || ($time == 0))
+      else $error("MEN, WEN, A, D or BM changed while CLK was low, not at a rising CLK edge");
+  end
+
 endmodule

@@ -61,6 +61,17 @@ build_icarus spi_regs_tb "$RTL/pma_pkg.sv" "$TB/spi_regs_tb.sv" "$RTL/spi_regs.s
 run_icarus spi_regs_tb spi_regs_tb
 run_icarus spi_regs_tb spi_regs_tb_status_windows +status_windows
 
+# Icarus skips the controller's concurrent assertions, and the testbench repeats
+# their checks. +request_skew writes 0b11 with the two request lines one core
+# edge apart, either way round, and in step.
+build_icarus mbist_ctrl_tb "$RTL/pma_pkg.sv" "$TB/mbist_ctrl_tb.sv" "$RTL/mbist_ctrl.sv" "$RTL/mbist_march.sv" \
+  "$RTL/sync_2ff.sv" "${KIT_CELLS[@]}"
+for run in "" +request_skew; do
+  log="$OUT/mbist_ctrl_tb${run:+_${run#+}}.log"
+  timeout 60 vvp -n "$OUT/mbist_ctrl_tb.vvp" $run >"$log" 2>&1 || true
+  judge mbist_ctrl_tb "$log" "BENCH PASS"
+done
+
 # VERILATOR BENCH FOR THE WRAPPER ASSERTIONS
 # Icarus skips concurrent assertions, so the BIST_EN guard runs here, once
 # legal and once with an access next to a BIST_EN change, which must fail.
@@ -79,5 +90,20 @@ else
   echo "FAIL sram_wrap_tb +break_guard: stopped without the guard assertion"
   status=1
 fi
+
+# A functional pin of the single-port wrapper moved between edges, once with
+# clk low and once with clk high, must fire the matching pin assertion.
+for phase in low high; do
+  log="$OUT/sram_wrap_pins_$phase.log"
+  if timeout 60 "$OUT/sram_wrap_tb/Vsram_wrap_tb" "+break_pins_$phase" >"$log" 2>&1; then
+    echo "FAIL sram_wrap_tb +break_pins_$phase: no pin assertion fired"
+    status=1
+  elif grep -q "Assertion failed.*pins_clk_$phase" "$log"; then
+    echo "PASS sram_wrap_tb +break_pins_$phase (assertion fired as intended)"
+  else
+    echo "FAIL sram_wrap_tb +break_pins_$phase: stopped without pins_clk_$phase"
+    status=1
+  fi
+done
 
 exit $status

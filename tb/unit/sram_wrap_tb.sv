@@ -30,47 +30,97 @@ module sram_wrap_tb;
   logic        bist_b_ren = 1'b0;
   logic [31:0] bist_b_dout;
 
+  // INPUT FLOPS
+  // Every input reaches the wrappers on a rising clk edge, as from a
+  // requester's flops, because the wrappers reject a functional pin that
+  // moves between edges.
+  logic        req_q;
+  logic        we_q;
+  logic [8:0]  addr_q;
+  logic [31:0] wdata_q;
+  logic [31:0] wmask_q;
+  logic        bist_en_q;
+  logic        bist_men_q;
+  logic        bist_wen_q;
+  logic        bist_ren_q;
+  logic [8:0]  bist_addr_q;
+  logic [31:0] bist_din_q;
+  logic        test_mode_q;
+  logic        scan_en_q;
+  logic        rd_req_q;
+  logic [7:0]  rd_addr_q;
+  logic        wr_req_q;
+  logic [7:0]  wr_addr_q;
+  logic [31:0] wr_data_q;
+  logic        bist_b_en_q;
+  logic        bist_b_men_q;
+  logic        bist_b_ren_q;
+
+  always @(posedge clk) begin
+    req_q <= req;
+    we_q <= we;
+    addr_q <= addr;
+    wdata_q <= wdata;
+    wmask_q <= wmask;
+    bist_en_q <= bist_en;
+    bist_men_q <= bist_men;
+    bist_wen_q <= bist_wen;
+    bist_ren_q <= bist_ren;
+    bist_addr_q <= bist_addr;
+    bist_din_q <= bist_din;
+    test_mode_q <= test_mode;
+    scan_en_q <= scan_en;
+    rd_req_q <= rd_req;
+    rd_addr_q <= rd_addr;
+    wr_req_q <= wr_req;
+    wr_addr_q <= wr_addr;
+    wr_data_q <= wr_data;
+    bist_b_en_q <= bist_b_en;
+    bist_b_men_q <= bist_b_men;
+    bist_b_ren_q <= bist_b_ren;
+  end
+
   sram_sp512x32 u_sp (
     .clk(clk),
-    .req(req),
-    .we(we),
-    .addr(addr),
-    .wdata(wdata),
-    .wmask(wmask),
+    .req(req_q),
+    .we(we_q),
+    .addr(addr_q),
+    .wdata(wdata_q),
+    .wmask(wmask_q),
     .rdata(rdata),
-    .bist_en(bist_en),
-    .bist_men(bist_men),
-    .bist_wen(bist_wen),
-    .bist_ren(bist_ren),
-    .bist_addr(bist_addr),
-    .bist_din(bist_din),
-    .test_mode(test_mode),
-    .scan_en(scan_en)
+    .bist_en(bist_en_q),
+    .bist_men(bist_men_q),
+    .bist_wen(bist_wen_q),
+    .bist_ren(bist_ren_q),
+    .bist_addr(bist_addr_q),
+    .bist_din(bist_din_q),
+    .test_mode(test_mode_q),
+    .scan_en(scan_en_q)
   );
 
   sram_tp256x32 u_tp (
     .clk(clk),
-    .rd_req(rd_req),
-    .rd_addr(rd_addr),
+    .rd_req(rd_req_q),
+    .rd_addr(rd_addr_q),
     .rd_data(rd_data),
-    .wr_req(wr_req),
-    .wr_addr(wr_addr),
-    .wr_data(wr_data),
+    .wr_req(wr_req_q),
+    .wr_addr(wr_addr_q),
+    .wr_data(wr_data_q),
     .bist_a_en(1'b0),
     .bist_a_men(1'b0),
     .bist_a_wen(1'b0),
     .bist_a_ren(1'b0),
     .bist_a_addr('0),
     .bist_a_din('0),
-    .bist_b_en(bist_b_en),
-    .bist_b_men(bist_b_men),
+    .bist_b_en(bist_b_en_q),
+    .bist_b_men(bist_b_men_q),
     .bist_b_wen(1'b0),
-    .bist_b_ren(bist_b_ren),
+    .bist_b_ren(bist_b_ren_q),
     .bist_b_addr(8'd5),
     .bist_b_din('0),
     .bist_b_dout(bist_b_dout),
-    .test_mode(test_mode),
-    .scan_en(scan_en)
+    .test_mode(test_mode_q),
+    .scan_en(scan_en_q)
   );
 
   always #4.1665 clk = ~clk;
@@ -84,7 +134,8 @@ module sram_wrap_tb;
     end
   endtask
 
-  // Requests launch from flops just after an edge, as a requester's would.
+  // The next input values are set just after an edge and reach the wrappers
+  // on the edge after, so every check waits one step more.
   task automatic step;
     @(posedge clk);
     #0.5;
@@ -110,6 +161,7 @@ module sram_wrap_tb;
     req = 1'b0;
     rd_req = 1'b0;
     step();
+    step();
     check(rdata === 32'hcafe_0123, "single-port read data not valid two cycles after the request");
     check(rd_data === 32'h1234_5678, "two-port read data not valid two cycles after the request");
 
@@ -121,6 +173,7 @@ module sram_wrap_tb;
     we = 1'b0;
     step();
     req = 1'b0;
+    step();
     step();
     check(rdata === 32'hcafe_aaaa, "write mask not applied");
 
@@ -139,6 +192,7 @@ module sram_wrap_tb;
     step();
     req = 1'b0;
     step();
+    step();
     check(rdata === 32'hcafe_aaaa, "a write went through during scan shift");
 
     // BIST access with a guard cycle on both sides of BIST_EN
@@ -155,6 +209,7 @@ module sram_wrap_tb;
     bist_men = 1'b0;
     bist_b_men = 1'b0;
     step();
+    step();
     check(rdata === 32'hcafe_aaaa, "BIST read data not on rdata");
     check(bist_b_dout === 32'h1234_5678, "BIST read data not on bist_b_dout");
     step();
@@ -170,6 +225,19 @@ module sram_wrap_tb;
       bist_men = 1'b0;
     end
     step();
+    step();
+
+    // a functional pin that moves between edges, with clk low or high
+    if ($test$plusargs("break_pins_low")) begin
+      @(negedge clk);
+      #1.0;
+      addr_q = 9'd7;
+    end
+    if ($test$plusargs("break_pins_high")) begin
+      @(posedge clk);
+      #1.0;
+      addr_q = 9'd7;
+    end
     step();
 
     if (errors == 0) begin
