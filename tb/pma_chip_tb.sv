@@ -74,6 +74,7 @@ module pma_chip_tb;
   localparam int OP_IDCODE = 13;
   localparam int OP_READ_SRANGE = 14;
   localparam int OP_WATCHDOG = 15;
+  localparam int OP_RESET_AT = 16;
 
   // Carrier entry: {flags[3:0] (valid, sym, last, mark), chan[1:0], 2'b0, wait[11:0], re[11:0], im[11:0]}.
   // Expected word: {flags[3:0] (bit 0: data not modelled), sym[11:0], chan[1:0], kind[1:0], data[15:0]}.
@@ -663,6 +664,32 @@ module pma_chip_tb;
     wait_core(3);
   endtask
 
+  // RESET JUST BEFORE A CORE EDGE
+  // rst_n falls lead_ps before the core_clk edge that follows the given number
+  // of core edges after the car_clk edge that samples carrier entry `entry`.
+  // The entry must have no wait, so the driver puts it on the bus at the first
+  // car_clk edge after taking it. rst_n rises as in chip_reset.
+  task automatic reset_before_edge(input int entry, input int edges, input int low_cycles, input int lead_ps);
+    wait (carrier_index > entry || carriers_done);
+    if (carrier_index != entry + 1) begin
+      fail($sformatf("the stream is past carrier entry %0d before the reset that follows it", entry));
+      return;
+    end
+    @(posedge car_clk);
+    @(posedge car_clk);
+    wait_core(edges);
+    #(period_ns - real'(lead_ps) / 1000.0);
+    rst_n = 1'b0;
+    wait_core(low_cycles);
+    @(negedge core_clk);
+    #1.3;
+    rst_n = 1'b1;
+    foreach (timing_pending[channel]) begin
+      timing_pending[channel] = 1'b0;
+    end
+    wait_core(3);
+  endtask
+
   // MEMORY SELF-TEST THROUGH THE TAP
   realtime mbist_start_time;            // falling tck edge in Update-DR of the start
   longint  mbist_start_cycle;           // core_clk edges before that tck edge
@@ -904,6 +931,7 @@ module pma_chip_tb;
           end
         end
         OP_QUIET: quiet_window = op[64];
+        OP_RESET_AT: reset_before_edge(int'(op[119:96]), int'(op[95:64]), int'(op[63:32]), int'(op[31:0]));
         OP_WATCHDOG: begin
           if (real'(op[95:64]) > watchdog_us) begin
             watchdog_us = real'(op[95:64]);
