@@ -310,6 +310,8 @@ module spi_regs_tb;
       check_config_outputs();
 
       // RESET CLEARS THE REGISTERS
+      // The core reset asserts at a clock edge, like the chip's.
+      @(posedge clk);
       rst_n = 1'b0;
       #(50.0);
       check(cfg_enable === 4'h0 && cfg_carriers === '0 && cfg_seg_seed === '0 && soft_reset === 6'h0, "registers not reset");
