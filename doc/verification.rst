@@ -103,6 +103,10 @@ MBIST      start the memory self-test through the TAP, or poll MBIST_STAT
 QUIET      open or close a window in which no result word may leave
 WATCHDOG   lengthen the watchdog to arg1 us. The generator puts it first in
            a run whose stream passes 2 ms, at 1.5 times the stream.
+RESET_AT   rst_n falls arg3 ps before the core_clk edge that follows arg1
+           core edges after the car_clk edge that samples carrier entry
+           arg0, stays low for arg2 core cycles and rises as in CHIP_RESET.
+           The entry and the one before it must be carriers with no wait.
 ========== ==========================================================
 
 File formats, all ``$readmemh`` with a first comment line that names the
@@ -189,7 +193,11 @@ FRAME and PN writes of every DVB-T2 channel and the longer ``p2`` and
 ``length`` cases, which brought the runs to 13.2 ms. The clock stops, the
 joins, the shorter ``spi`` and ``resets`` cases and the compact symbols of
 channel 3 in ``length`` bring them to 12.4 ms. The cases of mutant round 13
-add 3.2 ms, 2.9 ms of it in ``p2`` (see Status).
+add 3.2 ms, 2.9 ms of it in ``p2`` (see Status). The reset cases of
+``resets`` and ``mbist`` (see Resets and the memories) add 0.78 ms of stream
+to ``resets`` and about 0.24 ms of simulated time with the stream parked to
+``mbist``. The sign-off design check allows twelve runs, so these cases
+extend existing runs instead of adding new ones.
 
 Frames, PN chips and timing moves
 ---------------------------------
@@ -284,13 +292,15 @@ quantized with a unit-power data cell at 256.
        has no noise, so rho saturates at 0x3FFF. The carriers come at scale
        254, which puts the normalized CP power within 2^14 of 2^18, where
        the divider's quotient bits give 0x3FF9 and only its overflow check
-       gives 0x3FFF.
+       gives 0x3FFF. Last, a self-test cut by rst_n and a second one (see
+       Resets and the memories).
      - done, no fail bit, failing-macro map 0, exactly 20,491 cycles
        (``FIGURE mbist_cycles``); every poll while the test runs (see
        below); CONTROL read while the test runs; CP entry 0 keeps the word
        written while the test ran; the gain word of channel 1's symbol
        from the first allowed car_sym against the model; words after the
-       test, GAIN, DOPPLER (rho uses entry 0)
+       test, GAIN, DOPPLER (rho uses entry 0); the window access after
+       the cut and the second self-test's result
      - DR-6, DR-18
    * - patterns
      - 2K PP2, 1K PP4, 4K PP5 and 8K PP2 on four channels, two-path
@@ -427,12 +437,15 @@ quantized with a unit-power data cell at 256.
        after the set-up, and after the symbol AGC_LOOP is written with
        0x0180 and GAIN read. That set-up writes only CARRIERS, MODE and the
        AGC registers, because the symbol gives a gain word and nothing else.
+       Last, rst_n falls just before a core edge with pipeline writes under
+       way (see Resets and the memories).
      - words after each reset, dropped profile; no words for either
        symbol cut by the ingress reset, length-error bits of both channels
        and a gain word from the next symbol; GAIN at AGC_LOOP[31:16] as
        last written, before the first gain word after a channel reset and
        after rst_n, and at the last gain word after a later AGC_LOOP write;
-       CHIP_ID, CONTROL back to 0
+       CHIP_ID, CONTROL back to 0; CP gaps and PN chips after the last
+       reset
      - DR-4, DR-14
 
 Self-test status while the test runs
@@ -454,6 +467,94 @@ word is coherent only once done is set (Test access, boundary scan and
 memory self-test, section Clock-domain crossings). The check therefore
 holds for the RTL and for netlists simulated without delays, and a
 simulation with delays would have to drop it.
+
+Resets and the memories
+-----------------------
+
+No reset may write the CP or SP memories, and rst_n stops a self-test at
+once. In zero-delay simulation a reset that clears the flops behind the
+memory pins between two edges leaves no trace in the memory contents, so
+each wrapper of the CP and SP memories (``sram_sp512x32``) carries two
+assertions on its functional pins MEN, WEN, A, D and BM. Outside test mode
+they may change only in the time step of a rising CLK edge.
+
+* ``pins_clk_high`` is clocked by any change of those pins and fails when
+  the sampled CLK is high, that is, for a change in the high phase.
+* ``pins_clk_low`` sits in a block sensitive to the same pins and fails when
+  CLK is low at the change, which is the case of a reset asserted shortly
+  before an edge.
+
+Time 0 is exempt, because the power-on reset clears the flops there.
+Verilator runs both assertions. Icarus runs ``pins_clk_low`` only, since it
+skips concurrent assertions.
+
+``resets`` ends with a chip reset, after which channels 0 and 1 are set up
+again (1K PP2, 8 CP entries, frame counting) and run to the middle of their
+fourth symbol, the first that writes SPs. The script step RESET_AT then
+drops rst_n 300 ps before the core edge that follows 53 core edges after the
+car_clk edge that samples channel 1's 300th carrier of that symbol. At that
+edge the SP memory of channel 0 and the CP memory of channel 1 take pipeline
+writes (mask 0x00FFFFFF), as probes on a copy of the bench outside the
+repository showed. rst_n stays low for 20 cycles. The host then reads bits
+31:24 of CP entries 0 to 7 and SP slots 0 to 4 of both channels, which hold
+the CP gaps, the PN chips and zeros beyond the frame, and compares them with
+the model. If the pipeline timing changes, the edge may no longer meet a
+write, and the step would not notice.
+
+``mbist`` ends with a self-test started through the TAP, cut by rst_n about
+5,000 core cycles into the run and held low for 10 cycles. A CP window
+write and read follow at once, which pass only if the reset has dropped
+mbist_hold. A second self-test through the TAP must then end with done, no
+failing macro and 20,491 cycles. No result word may leave meanwhile.
+
+On the RTL of commit 9764ce1, before the reset and self-test mends, the
+additions fail as follows (bench built as sign-off builds it):
+
+========== ================================================================
+run        first failure
+========== ================================================================
+``mbist``  ``pins_clk_low`` of ``u_cp_mem[0]`` at 581.181 us, at the rst_n
+           that cuts the self-test
+``resets`` ``pins_clk_low`` of ``u_cp_mem[0]`` at 1,212.873 us, at the
+           older chip reset in mid-symbol
+``tap``    ``pins_clk_low`` of ``u_cp_mem[0]`` at 65.423 us
+========== ================================================================
+
+With the core reset asserted at a core_clk edge but the BIST_EN guards
+unchanged, ``mbist`` fails through ``bist_b_guard`` of
+``u_tb_mem[0].u_bank[0]`` at 581.201 us and the other runs pass. The reset
+step of ``resets`` alone fails through ``pins_clk_low`` at its own reset,
+and the cut self-test alone through ``bist_b_guard``. All twelve runs pass
+on the RTL of 9764ce1 with the mends of this round applied, among them the
+core reset asserted at a core_clk edge, the two MBIST request lines taken as
+one request and the BIST_EN guards paused during the core reset.
+
+The unit testbenches of ``tb/unit/run_infra.sh`` cover the same rules:
+
+=============================== ===========================================
+run                             checks
+=============================== ===========================================
+``mbist_ctrl_tb``               the existing checks (Test access, boundary
+                                scan and memory self-test, section
+                                Verification)
+``mbist_ctrl_tb +request_skew`` MBIST_CTRL written 0b11 three times, with
+                                the request lines in step, the clear line
+                                one core edge ahead and the start line one
+                                core edge ahead. Each write must start a
+                                run within 12 core edges that ends with
+                                done, 20,491 cycles, no failing macro and
+                                the full count of operations.
+``sram_wrap_tb +break_pins_*``  A moved between edges with CLK low and with
+                                CLK high must fire ``pins_clk_low`` and
+                                ``pins_clk_high``.
+=============================== ===========================================
+
+``sram_wrap_tb`` now applies its inputs through flops on the rising edge,
+and ``spi_regs_tb`` drops rst_n at an edge, as the chip's core reset does
+once it asserts at a core_clk edge. On the RTL of 9764ce1 ``+request_skew``
+fails in the clear-ahead write (no run 12 core edges after the write, no
+done within 30,000 core edges), and passes with the request lines taken as
+one request.
 
 Capture pulses
 --------------
