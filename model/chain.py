@@ -229,7 +229,11 @@ class ChipModel:
         if sym:
             self.symbol[chan] += 1
         self._commit(time)
-        if self.hold or self.soft & 1 or (self.soft >> (chan + 1)) & 1:
+        if self.hold or self.soft & 1:
+            return
+        if (self.soft >> (chan + 1)) & 1:
+            if sym:
+                self.pilots.count_off(chan)
             return
         if self.drop_until_sym[chan]:
             if not sym:

@@ -95,9 +95,13 @@ class ChannelConfig:
 
 class Channel:
     def __init__(self):
+        self.move_left = 0
+        self.moving = False
         self.reset()
 
     def reset(self):
+        # A channel reset or a cleared enable bit keeps the count to the front
+        # end's window move, which only the chip reset clears.
         self.sync = False
         self.done = False
         self.error_sent = False
@@ -125,8 +129,6 @@ class Channel:
         self.signed = False
         self.pn_next = 0
         self.pn_next_valid = False
-        self.move_left = 0
-        self.moving = False
 
 
 def pn_bit(table, position):
@@ -153,6 +155,11 @@ class PilotExtract:
 
     def reset(self, c):
         self.chan[c].reset()
+
+    def count_off(self, c):
+        """A car_sym of channel c entered the FIFO while the channel is off."""
+        if self.chan[c].move_left:
+            self.chan[c].move_left -= 1
 
     def _symbol_end(self, c, ok, p2, phase, lost):
         ch = self.chan[c]
@@ -249,6 +256,8 @@ class PilotExtract:
         cfg = self.cfg[c]
         if not cfg.enable:
             ch.reset()
+            if sym:
+                self.count_off(c)
             return
         if sym:
             early = ch.sync and not ch.done
