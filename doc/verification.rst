@@ -321,13 +321,16 @@ quantized with a unit-power data cell at 256.
        a P2 run and dropped profiles): DVB-T2 2K PP2 with FT_APPLY 1 on
        channel 2, whose window move falls on a P2 run, and ISDB-T with
        FT_APPLY 3 on channels 3 and 0, which the host disables or resets
-       while their first profile is under way.
+       while their first profile is under way. Channel 1 goes on for 13
+       periods as ISDB-T with FT_APPLY 3, and the host resets it after its
+       first timing word has left and releases it before the next car_sym.
      - profiles through the per-segment PRBS restart; maximum echo delay in
        226 to 236 bins and first path in -3 to 3 bins, independent of the
        model; channel 2: no profile with the first data symbol after the
        P2 run, and timing word 0 with the second; channels 3 and 0: no word
        while the channel is off, STEERING after it, and the next profile
-       with symbol 9
+       with symbol 9; channel 1: no profile until the eighth symbol after
+       the word, and timing word 0 with it
      - DR-1, DR-17
    * - echo
      - DVB-T2 1K PP1 with an echo of -3 dB at 0.15 Tu: beyond
@@ -635,9 +638,10 @@ Timing moves over a P2 run and dropped profiles
 -----------------------------------------------
 
 ``isdbt`` goes on after its echo case with three channels of its own, set
-up while the stream is parked. Channel 0 joins one symbol period after
-channels 2 and 3, so that each dropped profile has a period to itself, and
-in every period the ISDB-T symbols come before the DVB-T2 one.
+up while the stream is parked, and with channel 1 changed to a short ISDB-T
+channel. Channel 0 joins one symbol period after channels 1, 2 and 3, so
+that each dropped profile has a period to itself, and in every period the
+ISDB-T symbols come before the DVB-T2 one, in the order 3, 0, 1.
 
 * Left-out P2 symbols (channel 2). DVB-T2 2K PP2 with 1,300 carriers, FRAME
   of 3 P2 symbols in frames of 7, FT_APPLY 1, FT_MARGIN 4, PATH_SHIFT 3 and
@@ -655,13 +659,26 @@ in every period the ISDB-T symbols come before the DVB-T2 one.
   each channel gives its first profile with symbol 4 and timing word 29,
   3,545 core cycles after the symbol's last carrier. With the stream parked
   behind that carrier, the host takes the channel off about 1,100 core
-  cycles after it, channel 3 by clearing its enable bit (CONTROL 0x5) and
+  cycles after it, channel 3 by clearing its enable bit (CONTROL 0x7) and
   channel 0 by its reset (SOFT_RESET 0x02), and brings it back about 4,700
   cycles after it, before the next car_sym. No result word may leave between
   the two writes (QUIET), and STEERING must read 0 after them, because the
   channel has sent no word yet. The first symbol after the channel is back
   only finds the grid phase, so the next profile comes with symbol 9, with
   word 29 again.
+* Move count through a channel reset (channel 1). After its five echo
+  symbols the channel keeps its mode, seeds and AGC set-up and takes 420
+  carriers, FT_APPLY 3, FT_MARGIN 6, PATH_SHIFT 5 and one path at bin 40. It
+  gives its first profile with the fifth symbol of the case (symbol 9 of the
+  run), with timing word 29. The stream parks behind that symbol for 4,500
+  core cycles, past the word and past the model's commit of it, and the host
+  writes SOFT_RESET 0x04 and then 0. The generator's front end moves the
+  window by 29 bins at the third car_sym after the word (symbol 12). The
+  chip must keep its count through the reset and leave out symbols 10 to 13,
+  so the next profile comes with symbol 17, from the new timing alone, with
+  timing word 0. A count cleared by the reset takes symbol 10 for the grid
+  phase and gives a profile with symbol 14 from the slots of symbol 11 (old
+  timing) and symbols 12 to 14 (new timing).
 
 The front end of the run follows the model's words. An RTL that sends the
 dropped profile's words would have a real front end move its window by 29
@@ -670,7 +687,8 @@ the next profile would mix slots of both timings. The stream of the run makes
 no such move, and the run catches the fault at the words themselves and at
 STEERING.
 
-The cases take the run's stream from 669 us to 2,208 us. In the bench checks
+The cases take the run's stream from 669 us to 2,208 us, and the channel 1
+case, with its thirteenth period, to 2,341 us. In the bench checks
 (``signoff run signoff/pma_chip.toml --only lock,design,bench -j 4``) of
 commit 9764ce1 and of commit 5efe245, which adds them, ``isdbt`` took 2.4 s
 and 4.1 s, and the twelve runs 41.3 s and 37.8 s. The two checks ran ten
@@ -713,6 +731,23 @@ With the RTL of commit da2cfe3 and the ``sp_window`` and ``cp_fetch`` of
 commit ed5eb5d all twelve runs pass. ``--without-misses`` does not leave
 these cases out, so the mutant and coverage checks need the RTL to follow
 both rules first.
+
+The channel 1 case fails on the RTL of commit f21074a, whose
+``pilot_extract`` clears the move count while the channel is not live. We
+built a copy of that commit's ``rtl/`` outside the repository with the bench
+check's Verilator command and the testbench and run files that add the case,
+and ran ``isdbt`` on it:
+
+.. code-block:: text
+
+   ERROR 2095088.4 ns: chan 1 kind 1 symbol 17: data ff02, model 0000
+   ERROR 2095088.4 ns: chan 1 symbol 17: timing word before its gain word
+
+The word (-254) is the profile of symbol 14, which leaves right after that
+symbol's last carrier and is compared with the model's word for symbol 17.
+The same build with the ``rtl/`` of commit 8d64377 passes. The case has no
+car_sym of channel 1 while the channel is in reset, so it does not check that
+such a car_sym counts.
 
 
 On the RTL of commit 9764ce1 two runs fail on the cases added with the

@@ -1167,13 +1167,26 @@ def run_resets():
 # symbol 4. Channel 3's enable bit is cleared and channel 0 is reset while
 # that profile is under way, and no word may leave until the channel is back.
 # Each channel's next profile comes with its symbol 9.
-MOVE_CARRIERS = {2: 1300, 0: 420, 3: 420}
+#
+# Channel 1, ISDB-T with FT_APPLY 3 after its echo symbols, gives its first
+# profile in period 4. Its timing word leaves, and the host resets the
+# channel before its next car_sym. The front end moves the window at the third
+# car_sym after the word, so the first symbol after the reset, which only
+# finds the grid phase, and the next one are still at the old timing. The
+# kept count leaves out the four symbols after the word, and the next profile
+# comes in period 12 from the new timing alone.
+MOVE_CARRIERS = {2: 1300, 0: 420, 3: 420, 1: 420}
 MOVE_P2 = 3                     # P2 symbols per frame of channel 2
 MOVE_FRAME = 7
 MOVE_PERIODS = 12
 DROP_PERIOD = {3: 4, 0: 5}      # period of the symbol whose profile is dropped
 DROP_AFTER = 200                # core cycles from the park to the frame that clears the channel
 DROP_HOLD = 2700                # core cycles from that frame to the one that brings it back
+KEEP_PERIOD = 4                 # period of channel 1's profile whose word starts the count
+KEEP_PERIODS = 13
+# The chip sends the word about 3,550 core cycles after the last carrier, and
+# the model commits it PROFILE_SPAN car_clk cycles (4,200 core cycles) after.
+KEEP_AFTER = 4500               # core cycles from the park to the frame that resets the channel
 
 
 class FrameSource(Source):
@@ -1209,7 +1222,7 @@ def setup_move_channel(run, chan, mode, margin, path_shift, ft_apply):
         load_pn_table(run, chan, MOVE_FRAME)
 
 
-def drop_profile(run, chan):
+def drop_profile(run, chan, control):
     """Clear the channel while its profile is under way and bring it back before its next car_sym.
 
     Channel 3 goes off through its enable bit alone and channel 0 through its
@@ -1220,15 +1233,26 @@ def drop_profile(run, chan):
     if chan == 0:
         run.write(0x0002, 0x02)
     else:
-        run.write(0x0001, 0x5)
+        run.write(0x0001, control & ~(1 << chan))
     run.op(OP_QUIET, 0, 1)
     wait_parked(run, DROP_HOLD)
     if chan == 0:
         run.write(0x0002, 0x00)
     else:
-        run.write(0x0001, 0xD)
+        run.write(0x0001, control)
     run.op(OP_QUIET, 0, 0)
     run.read(chain.channel_base(chan) + 0x24, 0x3FFFF)
+    run.resume()
+
+
+def reset_after_word(run, chan):
+    """Reset the channel once its timing word has left and release it before its next car_sym."""
+    run.pause()
+    wait_parked(run, KEEP_AFTER)
+    run.write(0x0002, 1 << (chan + 1))
+    assert run.model.pilots.chan[chan].move_left == run.model.configs[chan].ft_apply + 1, \
+        f"channel {chan} counts no move before its reset"
+    run.write(0x0002, 0x00)
     run.resume()
 
 
@@ -1241,42 +1265,45 @@ def moved_p2_and_dropped_profiles(run):
                        MOVE_FRAME),             # bin 55.5, timing word 49
         3: Source(isdbt, channel.Channel([channel.Path(delay)], snr_db=35.0, seed=122), 1220),
         0: Source(isdbt, channel.Channel([channel.Path(delay)], snr_db=35.0, seed=123), 1230),
+        1: Source(isdbt, channel.Channel([channel.Path(delay)], snr_db=35.0, seed=124), 1240),
     }
     run.pause()
     setup_move_channel(run, 2, p2_mode, margin=4, path_shift=3, ft_apply=1)
     setup_move_channel(run, 3, isdbt, margin=6, path_shift=5, ft_apply=3)
-    enable(run, 0xC)
+
+    # Channel 1 keeps the mode, seeds and AGC set-up of its echo symbols.
+    base = chain.channel_base(1)
+    for offset, value in ((0x01, MOVE_CARRIERS[1]), (0x06, 6), (0x07, 5), (0x0B, 3)):
+        run.write(base + offset, value)
+    enable(run, 0xE)
     run.resume()
 
     # Channel 0 starts one period after channel 3, so each profile to drop
     # has a period of its own. It is set up while the first period flows.
     setup_move_channel(run, 0, isdbt, margin=6, path_shift=5, ft_apply=3)
-    heard = set()
-    moves = []
-    for period in range(MOVE_PERIODS):
-        for chan in (3, 0):
+    heard = {2: set(), 1: {symbol for symbol, _, _ in timing_words(run, 1)}}
+    moves = {2: [], 1: []}
+    first_symbol = run.model.symbol[1]
+    for period in range(KEEP_PERIODS):
+        for chan in (3, 0, 1):
+            if chan != 1 and period >= MOVE_PERIODS:
+                continue
             if chan == 0 and period == 0:
                 continue
             if chan == 0 and period == 1:
-                join(run, [0], 0xD)
+                join(run, [0], 0xF)
+            if chan == 1:
+                front_end_moves(run, 1, sources[1], isdbt, heard[1], moves[1])
             run.symbols([(chan, sources[chan].next()[:MOVE_CARRIERS[chan]])])
-            if period == DROP_PERIOD[chan]:
-                drop_profile(run, chan)
+            if chan != 1 and period == DROP_PERIOD[chan]:
+                drop_profile(run, chan, 0xF)
+            if chan == 1 and period == KEEP_PERIOD:
+                reset_after_word(run, 1)
+        if period >= MOVE_PERIODS:
+            continue
 
-        # the front end counts its car_syms from each nonzero word it has received
         run.space([2])
-        for symbol, data, ready in timing_words(run, 2):
-            if symbol not in heard:
-                heard.add(symbol)
-                assert ready is None or ready + chain.PROFILE_SPAN < run.now(), \
-                    "a timing word of channel 2 reaches the front end after its car_sym"
-                if data:
-                    moves.append([data - 0x10000 if data & 0x8000 else data, 1])
-        for move in moves:
-            move[1] -= 1
-            if move[1] == 0:
-                sources[2].window_shift += move[0] * p2_mode.size / (512 * p2_mode.dx)
-        moves = [move for move in moves if move[1] > 0]
+        front_end_moves(run, 2, sources[2], p2_mode, heard[2], moves[2])
         run.symbols([(2, sources[2].next()[:MOVE_CARRIERS[2]])])
 
     # The drain counts every word, so words sent while a channel is off
@@ -1295,6 +1322,29 @@ def moved_p2_and_dropped_profiles(run):
         words = timing_words(run, chan)
         assert [symbol for symbol, _, _ in words] == [9], f"channel {chan} gives profiles for symbols {words}"
         assert words[0][1] != 0, f"channel {chan} gives timing words {words}"
+
+    # channel 1: the word of period 4, and the next profile with the eighth symbol after it
+    words = [word for word in timing_words(run, 1) if word[0] >= first_symbol]
+    assert [symbol for symbol, _, _ in words] == [first_symbol + KEEP_PERIOD, first_symbol + KEEP_PERIOD + 8], \
+        f"channel 1 gives profiles for symbols {words}"
+    assert words[0][1] != 0 and words[1][1] == 0, f"channel 1 gives timing words {words}"
+
+
+def front_end_moves(run, chan, source, mode, heard, moves):
+    """Count the car_sym about to be sent from each nonzero word the front end has received, and move the
+    window at the FT_APPLY-th."""
+    for symbol, data, ready in timing_words(run, chan):
+        if symbol not in heard:
+            heard.add(symbol)
+            assert ready is None or ready + chain.PROFILE_SPAN < run.now(), \
+                f"a timing word of channel {chan} reaches the front end after its car_sym"
+            if data:
+                moves.append([data - 0x10000 if data & 0x8000 else data, run.model.configs[chan].ft_apply])
+    for move in moves:
+        move[1] -= 1
+        if move[1] == 0:
+            source.window_shift += move[0] * mode.size / (512 * mode.dx)
+    moves[:] = [move for move in moves if move[1] > 0]
 
 
 # ENGINE RESETS ACROSS A RECORD, AND A LONG SYMBOL BEFORE ITS RECORD
