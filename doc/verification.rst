@@ -745,7 +745,10 @@ and ran ``isdbt`` on it:
 
 The word (-254) is the profile of symbol 14, which leaves right after that
 symbol's last carrier and is compared with the model's word for symbol 17.
-The same build with the ``rtl/`` of commit 8d64377 passes. The case has no
+The same build with the ``rtl/`` of commit 8d64377 passes, and so does the
+bench check of commit c497066, which adds the case, with every run passing.
+There ``isdbt`` took 5.8 s and the twelve runs 47 s, at a load of about 10
+on the build machine. The case has no
 car_sym of channel 1 while the channel is in reset, so it does not check that
 such a car_sym counts.
 
