@@ -65,8 +65,10 @@ module sram_sp512x32 (
   end
 
   // BIST_EN switches a mux inside the macro, so no access may sit next to a change.
-  // The core reset clears BIST_EN at once, even in mid-run, and holds every user of
-  // the macro in reset with it, so the checks pause while it is asserted.
+  // The core reset asserts on the second core_clk edge after rst_n falls and clears
+  // BIST_EN there, even in mid-run, so the next edge sees the change next to the last
+  // march access. Every user of the macro is in reset with it, so the checks pause
+  // while it is asserted.
   bist_en_guard : assert property (
     @(posedge clk) disable iff (!rst_n)
     !((macro_bist_en != $past(macro_bist_en)) && (macro_men || macro_bist_men || $past(macro_men || macro_bist_men)))
