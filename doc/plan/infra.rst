@@ -283,7 +283,8 @@ Verification
 ------------
 
 ``tb/unit/run_infra.sh`` builds and runs the unit testbenches: Icarus with the
-kit cell and SRAM models for the first three, Verilator for the wrappers.
+kit cell models for the first four (and the SRAM model for ``spi_regs_tb``),
+Verilator for the wrappers.
 
 ==================== ===================================================================
 testbench            checks
@@ -302,8 +303,17 @@ spi_regs_tb          SCK = core / 16: access during reset, write and read-back o
                      and unlisted addresses, STATUS set and clear, CP and SP windows of
                      every channel with the grant held low 5 to 9 cycles, frames cut
                      short and MISO idle outside read data (run +status_windows)
+mbist_ctrl_tb        the self-test checks (Test access, boundary scan and memory
+                     self-test, section Verification); MBIST_CTRL written 0b11 three
+                     times, with the request lines in step, the clear line one core edge
+                     ahead and the start line one core edge ahead, each write starting
+                     a run within 12 core edges that ends with done, 20,491 cycles and
+                     no failing macro (run +request_skew)
 sram_wrap_tb         two-cycle read latency on both wrappers, write mask, no access in
-                     shift, BIST reads, and the BIST_EN guard firing (run +break_guard)
+                     shift, BIST reads, the BIST_EN guard firing (run +break_guard),
+                     and A moved between edges with CLK low and with CLK high firing
+                     ``pins_clk_low`` and ``pins_clk_high`` (runs +break_pins_low and
+                     +break_pins_high)
 ==================== ===================================================================
 
 The testbenches were seen to fail on deliberately broken copies of the RTL:
@@ -311,4 +321,6 @@ no full check, a binary write pointer, an asynchronous divider clear, no TAP
 reset hold, MISO one bit early, window data taken one cycle early, a request
 dropped before its grant, and a STATUS write clearing every bit. The core
 reset checks of ``clk_rst_tb`` fail on the ``clk_rst`` of commit 9764ce1,
-whose core reset asserts at once.
+whose core reset asserts at once, and the +request_skew run of ``mbist_ctrl_tb``
+fails on the ``mbist_ctrl`` of that commit when the clear line leads (no run
+12 core edges after the write of 0b11).

@@ -326,7 +326,13 @@ plain code.
      tb/unit/mbist_ctrl_tb.sv $CELLS/sg13g2_stdcell.v $CELLS/sg13g2_udp.v
    vvp -n build/test/mbist.vvp
 
-Each ends with ``BENCH PASS`` or ``BENCH FAIL``.
+Each ends with ``BENCH PASS`` or ``BENCH FAIL``. ``tb/unit/run_infra.sh``
+builds ``mbist_ctrl_tb`` in Icarus as well and runs it twice, plain and with
+``+request_skew``. The same script runs the wrapper testbench
+``sram_wrap_tb`` in Verilator, whose runs ``+break_guard``,
+``+break_pins_low`` and ``+break_pins_high`` must fire ``bist_en_guard``,
+``pins_clk_low`` and ``pins_clk_high`` (Clocks, resets, carrier ingress and
+SPI, section Verification).
 
 ``jtag_tap_tb`` checks IDCODE after trst_n and after five tms ones, the
 instruction capture 0b0001, BYPASS with its captured 0 and one-bit delay, an
@@ -346,7 +352,12 @@ at once, each in a different macro: a stuck-at-0 cell in ``u_cp_mem[2]``, a
 stuck-at-1 cell in ``u_tb_mem[1][1]`` and a stuck port-B read bit in
 ``u_tb_mem[0][1]``, and expects the fail map 0xA04. It also checks that
 requests during a run are ignored, that clear and start drop the old result,
-and that rst_n in mid-run stops the run and a full run follows.
+and that rst_n in mid-run stops the run and a full run follows. With
+``+request_skew`` it only writes MBIST_CTRL = 0b11 three times: with the
+request lines in step, with the clear line one core edge ahead and with the
+start line one core edge ahead. Each write must start a run within 12 core
+edges that ends with done, 20,491 cycles, no failing macro and the full
+count of operations.
 
 ``scripts/check_bsdl.py`` runs the RTL of the whole chip in Icarus from
 its pins, driven by what the BSDL file says, and compares every boundary
