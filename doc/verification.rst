@@ -202,11 +202,14 @@ FRAME and PN writes of every DVB-T2 channel and the longer ``p2`` and
 ``length`` cases, which brought the runs to 13.2 ms. The clock stops, the
 joins, the shorter ``spi`` and ``resets`` cases and the compact symbols of
 channel 3 in ``length`` bring them to 12.4 ms. The cases of mutant round 13
-add 3.2 ms, 2.9 ms of it in ``p2`` (see Status). The reset cases of
-``resets`` and ``mbist`` (see Resets and the memories) add 0.78 ms of stream
-to ``resets`` and about 0.24 ms of simulated time with the stream parked to
-``mbist``. The sign-off design check allows twelve runs, so these cases
-extend existing runs instead of adding new ones.
+add 3.2 ms, 2.9 ms of it in ``p2`` (see Status). The cases of the RTL
+mends (see Cases of the RTL mends) take the stream of the eleven runs with
+files from 14.1 ms to 18.5 ms, as the generator counts it: ``isdbt`` from
+669 us to 2,341 us, ``resets`` from 1,305 us to 3,839 us, ``echo`` from
+843 us to 986 us and ``mbist`` from 509 us to 524 us, with about 0.24 ms
+more of simulated time in ``mbist`` while the stream is parked. The
+sign-off design check allows twelve runs, so these cases extend existing
+runs instead of adding new ones.
 
 Frames, PN chips and timing moves
 ---------------------------------
@@ -519,16 +522,6 @@ before the long symbol's record. The model withholds the long symbol's
 pair, and the run waits 4,000 cycles after the next symbol's pair, so a
 pair of the long symbol shows up as a word too many.
 
-The section adds 1,713 us of stream to ``resets`` (3,063 us in all), and
-channel 0 of ``isdbt`` adds its set-up frames and two parked reads. On
-one bench build with the changed ``cp_fetch`` (a0ab86d), at a load of about
-6, ``resets`` took 4.5 s of CPU time against 2.75 s with the files of
-commit 9764ce1, and ``isdbt`` 1.83 s against 1.55 s. The sign-off tool's
-bench check (``--only lock,design,bench``) gave ``rtl_simulation_s`` of
-33.4 s on commit 9764ce1 and 37.1 s and 43.3 s on commits b625288 and
-905ec76, at loads of 6 to 8, with ``isdbt`` stopped early at its
-assertion. The sum is near the 40 s that the tool asks for.
-
 Self-test status while the test runs
 ------------------------------------
 
@@ -787,14 +780,6 @@ the next profile would mix slots of both timings. The stream of the run makes
 no such move, and the run catches the fault at the words themselves and at
 STEERING.
 
-The cases take the run's stream from 669 us to 2,208 us, and the channel 1
-case, with its thirteenth period, to 2,341 us. In the bench checks
-(``signoff run signoff/pma_chip.toml --only lock,design,bench -j 4``) of
-commit 9764ce1 and of commit 5efe245, which adds them, ``isdbt`` took 2.4 s
-and 4.1 s, and the twelve runs 41.3 s and 37.8 s. The two checks ran ten
-minutes apart at loads of about 19 and 5 on the build machine's 15 cores, so
-the sums do not compare, and the twelve runs stay close to 40 s.
-
 Known failures
 --------------
 
@@ -847,8 +832,7 @@ The word (-254) is the profile of symbol 14, which leaves right after that
 symbol's last carrier and is compared with the model's word for symbol 17.
 The same build with the ``rtl/`` of commit 8d64377 passes, and so does the
 bench check of commit c497066, which adds the case, with every run passing.
-There ``isdbt`` took 5.8 s and the twelve runs 47 s, at a load of about 10
-on the build machine. The case has no
+The case has no
 car_sym of channel 1 while the channel is in reset, so it does not check that
 such a car_sym counts.
 
@@ -1006,10 +990,9 @@ Not covered here
   sign-off tool. The bench checks that res_clk follows core_clk in test
   mode and counts the capture pulses, but shifts no chain.
 * DVB-T2 16K and 32K, PP6 and PP8 and ISDB-T modes 2 and 3 are not run, to
-  keep all runs within 40 s. The FIFO overflow is set only by the captures
-  of ``tap`` with core_clk stopped, because at the carrier rate the FIFO
-  never fills. 8K runs in ``patterns`` and
-  ``p2``. In ``patterns`` channel 3 changes to 1K after its first signed 8K
+  keep the bench time down (see Status). The FIFO overflow is set only by
+  the captures of ``tap`` with core_clk stopped, because at the carrier rate
+  the FIFO never fills. 8K runs in ``patterns`` and ``p2``. In ``patterns`` channel 3 changes to 1K after its first signed 8K
   symbol, so no 8K profile is made there. In ``p2`` the 8K still channel
   gives a first path of -1 bin, a timing word of -9 bins, a maximum echo
   delay of 2 bins, an RMS delay of 0.57 bins and rho 16,382 after the
@@ -1146,11 +1129,19 @@ Status
 All twelve runs pass on the RTL with Verilator 5.046, in run 40's sign-off
 run and in the CI run on commit 7f7ad62 (the design and bench of 2ab4730),
 for 12.4 ms of simulated time, and in the bench checks of commit b4341b9,
-for 15.6 ms. The bench's run time (``rtl_simulation_s``)
-is the sum of the times of its twelve runs, so it follows the load of the
-build machine. The limit is 40 s. On commit a49b9b1 the twelve runs pass
-in the CI check (the command of ``make ci-bench`` with ``-j 3``), in 32.3 s,
-and in a check of design and bench alone, in 37.6 s.
+for 15.6 ms. They also pass in the bench check of commit eca03b5
+(``signoff run signoff/pma_chip.toml --only lock,design,bench``, 17 of 17
+items). The bench's run time (``rtl_simulation_s``) is the sum of the times
+of its twelve runs, so it follows the load of the build machine. The
+sign-off tool asks for 40 s and notes a longer bench without failing it.
+With the cases of the RTL mends the sum is above that, at 51 to 66 s in the
+bench check of commit eca03b5 at loads of 10 to 20 on the build machine's
+15 cores. The figure without load comes from the next sign-off run and is
+not measured yet.
+
+On commit a49b9b1 the twelve runs pass in the CI check (the command of
+``make ci-bench`` with ``-j 3``), in 32.3 s, and in a check of design and
+bench alone, in 37.6 s.
 
 ========================================================== ========
 check                                                      run time
