@@ -483,45 +483,6 @@ quantized with a unit-power data cell at 256.
        and STEERING; CP gaps and PN chips after the last reset
      - DR-4, DR-14
 
-Engine resets across a record
------------------------------
-
-The last section of ``resets`` starts from a chip reset with three static
-ISDB-T channels (mode 1, 420 carriers, FT_MARGIN 13, PATH_SHIFT 3, paths at
-30 and 70 bins), for which every profile gives the timing word 13. The
-channels' symbols come a third of a symbol period apart (3,734 car_clk
-cycles), so each profile has the engine to itself. From the first profile
-on, each profile meets an engine reset (SOFT_RESET 0x20, then 0) that takes
-effect a given number of core cycles after the car_clk edge that writes its
-last carrier into the ingress FIFO (the edge after the one that samples
-it). The count is 3,525 to 3,545, one cycle more for each profile in turn
-over the channels, and then 3,536 to 3,541 once more. That span runs from
-the statistics' arithmetic to the words on the bus. In a simulation of the
-RTL of commit 9764ce1 with a probe on ``st_valid``, the statistics of a
-profile ended 3,537 or 3,538 cycles after that edge, varying from profile
-to profile, so the cycles around the record are swept twice, by profiles
-of other channels. The release frame puts the engines out of reset about
-4,450 cycles after the edge, before the next channel's last carrier.
-The step WRITE_AT places the frame so that the interface puts the write
-into effect on the given edge.
-
-The model does not see these resets and keeps every profile, so their
-timing and depth words are expected with flag bit 1. Such a word need not
-come. If it comes, it must match the model, and a timing word must be
-followed by its depth word. A word of the channel's latest symbol passes
-over flagged words of earlier symbols, because a profile's words leave
-before the channel's next car_sym. KEPT then requires between 1 and 26 of
-the 27 timing words, which shows that the sweep covers both sides of the
-record.
-
-Channel 0 then sends a long symbol. Its carriers come every 25 car_clk
-edges, so the count is reached about 12,570 core cycles after its car_sym,
-and three extra carriers follow on the next edges. The next symbol starts
-at the minimum spacing and ends about 1,370 cycles after that count, well
-before the long symbol's record. The model withholds the long symbol's
-pair, and the run waits 4,000 cycles after the next symbol's pair, so a
-pair of the long symbol shows up as a word too many.
-
 Self-test status while the test runs
 ------------------------------------
 
@@ -541,94 +502,6 @@ word is coherent only once done is set (Test access, boundary scan and
 memory self-test, section Clock-domain crossings). The check therefore
 holds for the RTL and for netlists simulated without delays, and a
 simulation with delays would have to drop it.
-
-Resets and the memories
------------------------
-
-No reset may write the CP or SP memories, and rst_n stops a self-test at
-once. In zero-delay simulation a reset that clears the flops behind the
-memory pins between two edges leaves no trace in the memory contents, so
-each wrapper of the CP and SP memories (``sram_sp512x32``) carries two
-assertions on its functional pins MEN, WEN, A, D and BM. Outside test mode
-they may change only in the time step of a rising CLK edge.
-
-* ``pins_clk_high`` is clocked by any change of those pins and fails when
-  the sampled CLK is high, that is, for a change in the high phase.
-* ``pins_clk_low`` sits in a block sensitive to the same pins and fails when
-  CLK is low at the change, which is the case of a reset asserted shortly
-  before an edge.
-
-Time 0 is exempt, because the power-on reset clears the flops there.
-Verilator runs both assertions. Icarus runs ``pins_clk_low`` only, since it
-skips concurrent assertions.
-
-``resets`` ends with a chip reset, after which channels 0 and 1 are set up
-again (1K PP2, 8 CP entries, frame counting) and run to the middle of their
-fourth symbol, the first that writes SPs. The script step RESET_AT then
-drops rst_n 300 ps before the core edge that follows 53 core edges after the
-car_clk edge that samples channel 1's 300th carrier of that symbol. At that
-edge the SP memory of channel 0 and the CP memory of channel 1 take pipeline
-writes (mask 0x00FFFFFF), as probes on a copy of the bench outside the
-repository showed. rst_n stays low for 20 cycles. The host then reads bits
-31:24 of CP entries 0 to 7 and SP slots 0 to 4 of both channels, which hold
-the CP gaps, the PN chips and zeros beyond the frame, and compares them with
-the model. If the pipeline timing changes, the edge may no longer meet a
-write, and the step would not notice.
-
-``mbist`` ends with a self-test started through the TAP, cut by rst_n about
-5,000 core cycles into the run and held low for 10 cycles. A CP window
-write and read follow at once, which pass only if the reset has dropped
-mbist_hold. A second self-test through the TAP must then end with done, no
-failing macro and 20,491 cycles. No result word may leave meanwhile.
-
-On the RTL of commit 9764ce1, before the reset and self-test mends, the
-additions fail as follows (bench built as sign-off builds it):
-
-========== ================================================================
-run        first failure
-========== ================================================================
-``mbist``  ``pins_clk_low`` of ``u_cp_mem[0]`` at 581.181 us, at the rst_n
-           that cuts the self-test
-``resets`` ``pins_clk_low`` of ``u_cp_mem[0]`` at 1,212.873 us, at the
-           older chip reset in mid-symbol
-``tap``    ``pins_clk_low`` of ``u_cp_mem[0]`` at 65.423 us
-========== ================================================================
-
-With the core reset asserted at a core_clk edge but the BIST_EN guards
-unchanged, ``mbist`` fails through ``bist_b_guard`` of
-``u_tb_mem[0].u_bank[0]`` at 581.201 us and the other runs pass. The reset
-step of ``resets`` alone fails through ``pins_clk_low`` at its own reset,
-and the cut self-test alone through ``bist_b_guard``. All twelve runs pass
-on the RTL of 9764ce1 with the mends of this round applied, among them the
-core reset asserted at a core_clk edge, the two MBIST request lines taken as
-one request and the BIST_EN guards paused during the core reset.
-
-The unit testbenches of ``tb/unit/run_infra.sh`` cover the same rules:
-
-=============================== ===========================================
-run                             checks
-=============================== ===========================================
-``mbist_ctrl_tb``               the existing checks (Test access, boundary
-                                scan and memory self-test, section
-                                Verification)
-``mbist_ctrl_tb +request_skew`` MBIST_CTRL written 0b11 three times, with
-                                the request lines in step, the clear line
-                                one core edge ahead and the start line one
-                                core edge ahead. Each write must start a
-                                run within 12 core edges that ends with
-                                done, 20,491 cycles, no failing macro and
-                                the full count of operations.
-``sram_wrap_tb +break_pins_*``  A moved between edges with CLK low and with
-                                CLK high must fire ``pins_clk_low`` and
-                                ``pins_clk_high``.
-=============================== ===========================================
-
-``sram_wrap_tb`` now applies its inputs through flops on the rising edge,
-and ``spi_regs_tb`` drops rst_n at an edge, as the chip's core reset does
-once it asserts at a core_clk edge. On the RTL of 9764ce1 ``+request_skew``
-fails in the clear-ahead write (no run 12 core edges after the write, no
-done within 30,000 core edges), and passes with the request lines taken as
-one request.
 
 Capture pulses
 --------------
@@ -727,6 +600,66 @@ Cases of the second review round
   content, and in RTL simulation the run passes from a zeroed start, from
   random starts and from all ones.
 
+Cases of the RTL mends
+----------------------
+
+Eight faults of the RTL of commit 9764ce1 were mended up to commit eca03b5.
+The sign-off design check allows twelve runs, so each case went into an
+existing run or a unit testbench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - rule that the mend gives
+     - tested in
+     - described in
+   * - A P2 symbol left out after a timing move restarts the window row.
+     - ``isdbt``, channel 2
+     - Timing moves over a P2 run and dropped profiles
+   * - A channel reset or a cleared enable bit drops the channel's profile
+       waiting or under way, and no word leaves while the channel is not
+       live. The move count is kept through a channel reset (commit
+       8d64377).
+     - ``isdbt``, channels 3 (enable bit) and 0 (reset), and channel 1
+       (move count)
+     - Timing moves over a P2 run and dropped profiles
+   * - The engine reset drops a record that ``steer`` has not sent.
+     - ``resets``
+     - Engine resets across a record
+   * - The long-symbol mark belongs to the long symbol's own profile.
+     - ``resets``
+     - Engine resets across a record
+   * - A CP read after an escape never takes the cycle of a due write.
+     - ``echo``, channel 1
+     - below
+   * - A write of both MBIST_CTRL bits is one start, whichever request line
+       resolves first.
+     - ``mbist_ctrl_tb +request_skew``
+     - Resets and the memories
+   * - The core reset asserts at a core_clk edge.
+     - ``pins_clk_high`` and ``pins_clk_low`` in every run, last case of
+       ``resets``
+     - Resets and the memories
+   * - rst_n during a self-test does not fire the BIST_EN guards.
+     - last case of ``mbist``
+     - Resets and the memories
+
+The MBIST request pair has no top-level case, because a zero-delay
+simulation of the chip raises both request lines on one edge.
+
+Channel 1 of ``echo`` carries the escape case. It runs ISDB-T mode 1 in 252
+carriers with CP_COUNT 5 and the CP gaps 8, 1, 0, 35 and 2, that is, CPs on
+carriers 8 and 9, an escape, and two CPs beyond the count. The read that
+follows the escape then falls in the cycle in which the write-back of
+carrier 8's CP is due. Taken there, it defers that write into the cycle of
+carrier 9's write, which ``write_after_deferred`` of ``cp_fetch`` rejects,
+and entry 1 is not written back. The channel sends 5 symbols, one ahead of
+each of channel 0's first five, alone at one carrier per car_clk edge. The
+host reads CP entries 0 and 1 after the third symbol, and DOPPLER, STEERING
+and all five entries at the end. The channel's depth word is compared with
+the model like every other word.
+
 Timing moves over a P2 run and dropped profiles
 -----------------------------------------------
 
@@ -780,98 +713,198 @@ the next profile would mix slots of both timings. The stream of the run makes
 no such move, and the run catches the fault at the words themselves and at
 STEERING.
 
-Known failures
---------------
+The run parks for 4,500 core cycles after its last symbol before the drain.
+The drain counts every word, so without the wait it could end before
+channel 2's last profile when words leave that the model does not give.
 
-``isdbt`` fails on the RTL of commit 9764ce1, whose ``sp_window`` keeps a
-complete fill across every P2 symbol of a locked frame and whose engine and
-``steer`` send the words of a profile whose channel is disabled or reset
-after its window is ready. The run's errors in the bench check of commit
-5efe245 are:
+Engine resets across a record
+-----------------------------
+
+After the GAIN cases ``resets`` starts again from a chip reset with three
+static ISDB-T channels (mode 1, 420 carriers, FT_MARGIN 13, PATH_SHIFT 3,
+paths at 30 and 70 bins), for which every profile gives the timing word 13.
+The channels' symbols come a third of a symbol period apart (3,734 car_clk
+cycles), so each profile has the engine to itself. From the first profile
+on, each profile meets an engine reset (SOFT_RESET 0x20, then 0) that takes
+effect a given number of core cycles after the car_clk edge that writes its
+last carrier into the ingress FIFO (the edge after the one that samples
+it). The count is 3,525 to 3,545, one cycle more for each profile in turn
+over the channels, and then 3,536 to 3,541 once more. That span runs from
+the statistics' arithmetic to the words on the bus. In a simulation of the
+RTL of commit 9764ce1 with a probe on ``st_valid``, the statistics of a
+profile ended 3,537 or 3,538 cycles after that edge, varying from profile
+to profile, so the cycles around the record are swept twice, by profiles
+of other channels. The release frame puts the engines out of reset about
+4,450 cycles after the edge, before the next channel's last carrier.
+The step WRITE_AT places the frame so that the interface puts the write
+into effect on the given edge.
+
+The model does not see these resets and keeps every profile, so their
+timing and depth words are expected with flag bit 1. Such a word need not
+come. If it comes, it must match the model, and a timing word must be
+followed by its depth word. A word of the channel's latest symbol passes
+over flagged words of earlier symbols, because a profile's words leave
+before the channel's next car_sym. KEPT then requires between 1 and 26 of
+the 27 timing words, which shows that the sweep covers both sides of the
+record.
+
+Channel 0 then sends a long symbol. Its carriers come every 25 car_clk
+edges, so the count is reached about 12,570 core cycles after its car_sym,
+and three extra carriers follow on the next edges. The next symbol starts
+at the minimum spacing and ends about 1,370 cycles after that count, well
+before the long symbol's record. The model withholds the long symbol's
+pair, and the run waits 4,000 cycles after the next symbol's pair, so a
+pair of the long symbol shows up as a word too many.
+
+Resets and the memories
+-----------------------
+
+No reset may write the CP or SP memories, and rst_n stops a self-test on
+the second core edge after it falls. In zero-delay simulation a reset that
+clears the flops behind the memory pins between two edges leaves no trace
+in the memory contents, so each wrapper of the CP and SP memories
+(``sram_sp512x32``) carries two assertions on its functional pins MEN, WEN,
+A, D and BM. Outside test mode they may change only in the time step of a
+rising CLK edge.
+
+* ``pins_clk_high`` is clocked by any change of those pins and fails when
+  the sampled CLK is high, that is, for a change in the high phase.
+* ``pins_clk_low`` sits in a block sensitive to the same pins and fails when
+  CLK is low at the change, which is the case of a reset asserted shortly
+  before an edge.
+
+Time 0 is exempt, because the power-on reset clears the flops there.
+Verilator runs both assertions. Icarus runs ``pins_clk_low`` only, since it
+skips concurrent assertions. The chip resets of ``resets``, ``mbist`` and
+``tap`` fall between core edges, so they check the core reset in every
+bench check.
+
+``resets`` ends with a chip reset, after which channels 0 and 1 are set up
+again (1K PP2, 8 CP entries, frame counting) and run to the middle of their
+fourth symbol, the first that writes SPs. The script step RESET_AT then
+drops rst_n 300 ps before the core edge that follows 53 core edges after the
+car_clk edge that samples channel 1's 300th carrier of that symbol. rst_n
+stays low for 20 cycles. The host then reads bits 31:24 of CP entries 0 to
+7 and SP slots 0 to 4 of both channels, which hold the CP gaps, the PN chips
+and zeros beyond the frame, and compares them with the model.
+
+The reset edge was chosen by a probe on the case's branch, where the case
+followed the older cases of ``resets`` and the SP memory of channel 0 and
+the CP memory of channel 1 took pipeline writes (mask 0x00FFFFFF) at that
+edge. In the merged run the case comes after the record cases, at another
+position of the stream, and whether a write is due at that edge was not
+probed again. ``pins_clk_low`` catches a reset between edges wherever it
+falls, but the read-back shows a written gap or PN chip only if a write is
+due at the reset.
+
+``mbist`` ends with a self-test started through the TAP, cut by rst_n about
+5,000 core cycles into the run and held low for 10 cycles. A CP window
+write and read follow at once, which pass only if the reset has dropped
+mbist_hold. A second self-test through the TAP must then end with done, no
+failing macro and 20,491 cycles. No result word may leave meanwhile. The
+BIST_EN guards of the wrappers pause while the core reset is asserted, so
+the cut must not fire them.
+
+The unit testbenches of ``tb/unit/run_infra.sh`` cover the same rules:
+
+================================= =========================================
+run                               checks
+================================= =========================================
+``mbist_ctrl_tb``                 the existing checks (Test access,
+                                  boundary scan and memory self-test,
+                                  section Verification)
+``mbist_ctrl_tb +request_skew``   MBIST_CTRL written 0b11 three times, with
+                                  the request lines in step, the clear line
+                                  one core edge ahead and the start line
+                                  one core edge ahead. Each write must
+                                  start a run within 12 core edges that
+                                  ends with done, 20,491 cycles, no failing
+                                  macro and the full count of operations.
+``sram_wrap_tb +break_pins_low``  A moved between edges with CLK low must
+                                  fire ``pins_clk_low``.
+``sram_wrap_tb +break_pins_high`` A moved between edges with CLK high must
+                                  fire ``pins_clk_high``.
+================================= =========================================
+
+``sram_wrap_tb`` applies its inputs through flops on the rising edge, and
+``spi_regs_tb`` drops rst_n at an edge, as the chip's core reset does.
+
+Failures on the RTL of commit 9764ce1
+-------------------------------------
+
+We ran the bench check (``signoff run signoff/pma_chip.toml --only
+lock,design,bench``) with the testbench, run files and wrapper assertion
+block of commit eca03b5 on the RTL of commit 9764ce1, in a scratch copy
+outside the repository. Lock and design passed, and the bench failed on
+five runs, each stopping at its first failure:
+
+========== ============================================= ====================
+run        first failure                                 case
+========== ============================================= ====================
+``mbist``  ``pins_clk_low`` of ``u_cp_mem[0]`` at        rst_n cutting the
+           581.181 us                                    self-test
+``resets`` ``pins_clk_low`` of ``u_cp_mem[0]`` at        the older chip reset
+           1,212.873 us                                  in mid-symbol
+``tap``    ``pins_clk_low`` of ``u_cp_mem[0]`` at        a step that the run
+           65.423 us                                     had before
+``echo``   ``write_after_deferred`` of                   escape after a gap
+           ``g_chan[1].u_cp`` at 296.303 us              of 1
+``isdbt``  the lines below                               left-out P2 symbols,
+                                                         dropped profiles,
+                                                         move count
+========== ============================================= ====================
 
 .. code-block:: text
 
-   ERROR 1402033.0 ns: result word chan 3 kind 1 data 001d while no word may leave
-   ERROR 1402049.7 ns: result word chan 3 kind 2 data c000 while no word may leave
-   ERROR 1419407.6 ns: register 0424 reads 0003001d, expected 00000000 under mask 0003ffff
-   ERROR 1565196.0 ns: result word chan 0 kind 1 data 001d while no word may leave
-   ERROR 1565212.7 ns: result word chan 0 kind 2 data c000 while no word may leave
-   ERROR 1582562.3 ns: register 0124 reads 0003001d, expected 00000000 under mask 0003ffff
-   ERROR 2185145.6 ns: chan 2 kind 1 symbol 11: data ff00, model 0000
-   ERROR 2185145.6 ns: chan 2 symbol 11: timing word before its gain word
-
-The last two lines are the profile of position 3 on channel 2, compared with
-the model's word for position 4. The run parks for 4,500 core cycles after
-its last symbol, so that the drain, which counts every word, cannot end
-before channel 2's last profile when words leave that the model does not
-give.
-
-We ran the bench on copies of other RTL outside the repository, built with
-the bench check's Verilator command. With the ``sp_window`` of commit
-8360360, which keeps the fill only over P2 symbols that are not left out,
-``isdbt`` fails on the six lines of channels 3 and 0 alone. With the RTL of
-commit da2cfe3, whose ``steer`` and engine drop the profile of a channel
-that is reset or disabled, it fails on the two lines of channel 2 alone.
-With the RTL of commit da2cfe3 and the ``sp_window`` and ``cp_fetch`` of
-commit ed5eb5d all twelve runs pass. ``--without-misses`` does not leave
-these cases out, so the mutant and coverage checks need the RTL to follow
-both rules first.
-
-The channel 1 case fails on the RTL of commit f21074a, whose
-``pilot_extract`` clears the move count while the channel is not live. We
-built a copy of that commit's ``rtl/`` outside the repository with the bench
-check's Verilator command and the testbench and run files that add the case,
-and ran ``isdbt`` on it:
-
-.. code-block:: text
-
+   ERROR 1432368.7 ns: result word chan 3 kind 1 data 001d while no word may leave
+   ERROR 1432385.4 ns: result word chan 3 kind 2 data c000 while no word may leave
+   ERROR 1449735.0 ns: register 0424 reads 0003001d, expected 00000000 under mask 0003ffff
+   ERROR 1595931.8 ns: result word chan 0 kind 1 data 001d while no word may leave
+   ERROR 1595948.5 ns: result word chan 0 kind 2 data c000 while no word may leave
+   ERROR 1613306.4 ns: register 0124 reads 0003001d, expected 00000000 under mask 0003ffff
    ERROR 2095088.4 ns: chan 1 kind 1 symbol 17: data ff02, model 0000
    ERROR 2095088.4 ns: chan 1 symbol 17: timing word before its gain word
+   ERROR 2226032.2 ns: chan 2 kind 1 symbol 11: data ff00, model 0000
+   ERROR 2226032.2 ns: chan 2 symbol 11: timing word before its gain word
 
-The word (-254) is the profile of symbol 14, which leaves right after that
-symbol's last carrier and is compared with the model's word for symbol 17.
-The same build with the ``rtl/`` of commit 8d64377 passes, and so does the
-bench check of commit c497066, which adds the case, with every run passing.
-The case has no
-car_sym of channel 1 while the channel is in reset, so it does not check that
-such a car_sym counts.
+The first six lines are the dropped profiles of channels 3 and 0, whose
+words leave while the channel is off and then show in STEERING. The
+channel 1 lines are the profile of symbol 14 (word -254), which a count
+cleared by the reset gives right after that symbol's last carrier, compared
+with the model's word for symbol 17. The last two are the profile of
+position 3 on channel 2, compared with the model's word for position 4. The
+other seven runs passed. On the RTL of commit eca03b5 every run passes (see
+Status).
 
+``mbist`` and ``resets`` stop at their first reset between edges, so this
+check does not reach the guard case of ``mbist``, the record cases of
+``resets`` or its reset in pipeline writes. Before the merge each case was
+seen to fail on its own on the old RTL and to pass with its own mend, in
+builds of the case's branch with copies of the RTL outside the repository:
 
-On the RTL of commit 9764ce1 two runs fail on the cases added with the
-escape table and the engine reset sweep. Both are failures of the RTL, and
-the RTL changes made for them pass. We ran the twelve runs on the bench
-build of the sign-off tool's Verilator command, with copies of the changed
-RTL outside the repository:
-
-================================================== ========== ========== =========
-RTL                                                ``isdbt``  ``resets`` other ten
-================================================== ========== ========== =========
-commit 9764ce1                                     fail       fail       pass
-steer, dp_engine, pma_core of da2cfe3              fail       pass       pass
-cp_fetch, sp_window, clk_rst, rst_sync of a0ab86d  pass       fail       pass
-both sets of changes                               pass       pass       pass
-================================================== ========== ========== =========
-
-* ``isdbt`` stops at the assertion ``write_after_deferred`` of channel 0's
-  ``cp_fetch`` in the first symbols. With ``+verilator+error+limit+1000``
-  it goes on and reads CP entry 1 as 0x01000000 after the third symbol
-  (model 0x010B9FC3), so the CP on carrier 9 is never written back, and
-  gives the depth word 0xB239 (model 0xFE1B), DOPPLER 0xFEE33239 (model
-  0xF4513E1B) and depth code 2 in STEERING (model 3).
-* ``resets`` gets the timing word 0xFFF3 (-FT_MARGIN, a record of cleared
-  statistics) for channel 1's symbol 17 and channel 2's symbol 11, each on
-  its own channel, and on channel 0 for channel 1's symbol 20, whose
-  channel field was cleared as well. After the long symbol it gets two
-  pairs, the second one unexpected (0x000D and 0xC000).
-
-With the steer changes 8 of the 27 swept profiles keep their words, and
-13 on the RTL of 9764ce1, three of them with cleared statistics.
-
-The two failures that ``length`` held before the frame rules
-(R2-1: RMS_DELAY of channel 3 read 0x01F7 against the model's 0x01F0;
-R2-2: rho of the closed-loop channel read 9,568 after the first shifted
-symbol, below threshold 2) are gone with the frame rules and the
-programming of FRAME, the PN chips and FT_APPLY.
+* Record sweep and long symbol (``resets``). The run got the timing word
+  0xFFF3 (-FT_MARGIN, a record of cleared statistics) for channel 1's
+  symbol 17 and channel 2's symbol 11, and on channel 0 for channel 1's
+  symbol 20, whose channel field was cleared as well. After the long symbol
+  it got two pairs, the second one unexpected (0x000D and 0xC000). With the
+  ``steer`` mend 8 of the 27 swept profiles kept their words, against 13 on
+  the old RTL, three of them with cleared statistics.
+* Escape after a gap of 1, written then as channel 0 of ``isdbt``. With
+  ``+verilator+error+limit+1000`` the run went on past
+  ``write_after_deferred`` and read CP entry 1 as 0x01000000 after the third
+  symbol (model 0x010B9FC3), so the CP on carrier 9 was never written back,
+  and gave the depth word 0xB239 (model 0xFE1B).
+* Core reset at an edge. The reset step of ``resets`` alone failed through
+  ``pins_clk_low`` at its own reset.
+* BIST_EN guards. With the core reset at a core_clk edge but the guards
+  unchanged, ``mbist`` failed through ``bist_b_guard`` of
+  ``u_tb_mem[0].u_bank[0]`` at 581.201 us.
+* MBIST request pair. ``mbist_ctrl_tb +request_skew`` failed in the write
+  with the clear line ahead (no run 12 core edges after the write of 0b11,
+  no done within 30,000 core edges).
+* Move count. On the RTL of commit f21074a, which holds the other mends,
+  ``isdbt`` failed on the two lines of channel 1 above alone, and passed
+  with the ``pilot_extract`` of commit 8d64377.
 
 Reference model
 ---------------
@@ -1427,8 +1460,9 @@ Mutants
 The mutant check (``signoff run ... --only mutants``) needs every run to
 pass. Rounds 1 to 9 therefore ran on the bench files written with
 ``--without-misses``, which left the failures of ``length`` out and changed
-nothing else. Since the frame rules those files equal the committed ones
-(see Known failures). Rounds 1 to 3 ran with one row beyond
+nothing else. The frame rules removed those failures (R2-1 and R2-2 of the
+design review), and ``signoff/pending`` now lists no case, so those files
+equal the committed ones. Rounds 1 to 3 ran with one row beyond
 ``signoff/pma_chip.toml``, ``[[mutants.keep]]`` for ``steer``, because the
 tool's Yosys output of the earlier ``steer`` wrote its per-channel
 part-select stores as part-selects that start below bit 0, which Verilator
