@@ -160,6 +160,30 @@ Checks in every run
 * A watchdog of 3,000 us of simulated time (``+watchdog_us`` changes it), or
   the time of the run's WATCHDOG step where that is longer.
 
+The RTL's assertions run in every run, and the first one that fails stops
+the run:
+
+========================== ============= ============================================
+assertion                  module        fails when
+========================== ============= ============================================
+``bist_en_guard``          sram_sp512x32 an access is next to a BIST_EN change, except
+                                         while the core reset is asserted
+``bist_a_guard``,          sram_tp256x32 the same, for each port
+``bist_b_guard``
+``pins_clk_high``          sram_sp512x32 MEN, WEN, A, D or BM change in the high phase
+                                         of CLK, outside test mode
+``pins_clk_low``           sram_sp512x32 those pins change while CLK is low, outside
+                                         test mode and after time 0
+``write_after_deferred``   cp_fetch      a stage-3 CP write comes in the cycle of a
+                                         deferred write
+``peak_held_in_readout``   dp_engine     the peak changes during a readout
+``groups_in_step``         mbist_ctrl    the last step of the single-port march is
+                                         not the two-port march's last port B step
+``request_pair_skew``      mbist_ctrl    a start arrives in the cycle after a clear
+                                         was taken, where it would be lost
+``bist_en_guard``          mbist_ctrl    a march access is next to a BIST_EN change
+========================== ============= ============================================
+
 ``+verbose`` prints every word with its latency. ``+cases=DIR`` reads the run
 files from another folder.
 
@@ -311,8 +335,8 @@ quantized with a unit-power data cell at 256.
        below); CONTROL read while the test runs; CP entry 0 keeps the word
        written while the test ran; the gain word of channel 1's symbol
        from the first allowed car_sym against the model; words after the
-       test, GAIN, DOPPLER (rho uses entry 0); the window access after
-       the cut and the second self-test's result
+       test, GAIN, DOPPLER (rho uses entry 0); no guard assertion at the
+       cut, the window access after it and the second self-test's result
      - DR-6, DR-18
    * - patterns
      - 2K PP2, 1K PP4, 4K PP5 and 8K PP2 on four channels, two-path
@@ -352,8 +376,9 @@ quantized with a unit-power data cell at 256.
        to bin 60. 7 symbols. Channel 1 runs ISDB-T mode 1 in 252 carriers
        with CP_COUNT 5 and CP gaps 8, 1, 0, 35 and 2 (CPs on carriers 8 and
        9, an escape, and two CPs beyond the count), so a gap of 1 is
-       followed by an escape. Its 5 symbols come alone at one carrier per
-       car_clk edge, each ahead of one of channel 0's.
+       followed by an escape (see Cases of the RTL mends). Its 5 symbols
+       come alone at one carrier per car_clk edge, one ahead of each of
+       channel 0's first five.
      - maximum echo delay in 226 to 236 bins, first path in -3 to 3 bins,
        independent of the model; channel 1: CP entries 0 and 1 after the
        third symbol, the depth word, DOPPLER, STEERING and all five CP
@@ -470,8 +495,9 @@ quantized with a unit-power data cell at 256.
        records of three ISDB-T channels, and channel 0 sends a long symbol
        whose next symbol ends before its record (see Engine resets across
        a record).
-       Last, rst_n falls just before a core edge with pipeline writes under
-       way (see Resets and the memories).
+       Last, rst_n falls 300 ps before a core edge in the middle of two
+       channels' first symbols that write SPs (see Resets and the
+       memories).
      - words after each reset, dropped profile; no words for either
        symbol cut by the ingress reset, length-error bits of both channels
        and a gain word from the next symbol; GAIN at AGC_LOOP[31:16] as
@@ -1025,8 +1051,9 @@ Not covered here
 * DVB-T2 16K and 32K, PP6 and PP8 and ISDB-T modes 2 and 3 are not run, to
   keep the bench time down (see Status). The FIFO overflow is set only by
   the captures of ``tap`` with core_clk stopped, because at the carrier rate
-  the FIFO never fills. 8K runs in ``patterns`` and ``p2``. In ``patterns`` channel 3 changes to 1K after its first signed 8K
-  symbol, so no 8K profile is made there. In ``p2`` the 8K still channel
+  the FIFO never fills. 8K runs in ``patterns`` and ``p2``. In ``patterns``
+  channel 3 changes to 1K after its first signed 8K symbol, so no 8K
+  profile is made there. In ``p2`` the 8K still channel
   gives a first path of -1 bin, a timing word of -9 bins, a maximum echo
   delay of 2 bins, an RMS delay of 0.57 bins and rho 16,382 after the
   second data symbol behind the P2 run (bench of commit a49b9b1). The bench
@@ -1036,6 +1063,28 @@ Not covered here
 * The SPI window reads of a running channel's CP and SP values are checked
   on their fixed bits only, because the cycle of the access is not known to
   the model.
+* The move-count case in ``isdbt`` sends no car_sym of channel 1 while the
+  channel is in reset, so a count that does not go down while the channel
+  is off passes it. The same case with a cleared enable bit is not run.
+* The dropped-profile cases in ``isdbt`` clear the channel at one moment,
+  about 1,100 core cycles after the window is ready. A clear just before the
+  words leave, or while the profile waits behind another channel's, is not
+  run.
+* The record sweep in ``resets`` samples the cycles around the record with
+  one profile per count (two for the counts 3,536 to 3,541), and is not
+  exhaustive.
+* ``pins_clk_high`` has been seen to fire only in ``sram_wrap_tb``. The
+  script's resets (CHIP_RESET and RESET_AT) drop rst_n while core_clk is
+  low.
+* Whether a pipeline write is due at the reset edge of the last case in
+  ``resets`` was probed on the case's branch, not in the merged run (see
+  Resets and the memories). If none is due, only ``pins_clk_low`` checks
+  that reset.
+* The skew of the two MBIST request lines is run only in ``mbist_ctrl_tb``,
+  because the chip's zero-delay simulation raises both lines on one edge.
+* ``scripts/check_bsdl.py`` does not look for assertion failures in its
+  simulation log. On the RTL of commit 9764ce1 it passed while the log held
+  16 failures of ``pins_clk_low``.
 
 Points settled in the interface
 -------------------------------
