@@ -956,7 +956,12 @@ which the cycle order does not change a result:
   the channel's enable bit, drops the profiles under way, and words that
   have left by then count before it. Runs with resets put every reset well
   inside or well outside that span, with at most two channels making
-  profiles around it.
+  profiles around it. The engine resets of the record sweep in ``resets``
+  are not given to the model, and the words of their profiles carry flag
+  bit 1.
+* A channel reset or a clear of the enable bit keeps the count to the front
+  end's window move, and every car_sym of the channel meanwhile counts.
+  Only the chip reset clears the count.
 * A channel reset clears the channel's DOPPLER register, as the RTL does
   and the interface says.
 * A symbol that runs past its count withdraws the timing and depth words of
