@@ -677,8 +677,8 @@ simulation of the chip raises both request lines on one edge.
 Channel 1 of ``echo`` carries the escape case. It runs ISDB-T mode 1 in 252
 carriers with CP_COUNT 5 and the CP gaps 8, 1, 0, 35 and 2, that is, CPs on
 carriers 8 and 9, an escape, and two CPs beyond the count. The read that
-follows the escape then falls in the cycle in which the write-back of
-carrier 8's CP is due. Taken there, it defers that write into the cycle of
+follows the escape can then meet the write-back of carrier 8's CP in one
+cycle. A read that takes that cycle defers the write into the cycle of
 carrier 9's write, which ``write_after_deferred`` of ``cp_fetch`` rejects,
 and entry 1 is not written back. The channel sends 5 symbols, one ahead of
 each of channel 0's first five, alone at one carrier per car_clk edge. The
@@ -902,11 +902,13 @@ position 3 on channel 2, compared with the model's word for position 4. The
 other seven runs passed. On the RTL of commit eca03b5 every run passes (see
 Status).
 
-``mbist`` and ``resets`` stop at their first reset between edges, so this
-check does not reach the guard case of ``mbist``, the record cases of
-``resets`` or its reset in pipeline writes. Before the merge each case was
-seen to fail on its own on the old RTL and to pass with its own mend, in
-builds of the case's branch with copies of the RTL outside the repository:
+``mbist`` and ``resets`` stop at their first reset between edges. This
+check therefore does not show the guard case of ``mbist``, whose reset
+fails ``pins_clk_low`` first, nor the record cases of ``resets`` and its
+reset in pipeline writes, which come after the failure. Before the merge
+each case was seen to fail on its own on the old RTL and to pass with its
+own mend, in builds of the case's branch with copies of the RTL outside
+the repository:
 
 * Record sweep and long symbol (``resets``). The run got the timing word
   0xFFF3 (-FT_MARGIN, a record of cleared statistics) for channel 1's
