@@ -321,6 +321,6 @@ no full check, a binary write pointer, an asynchronous divider clear, no TAP
 reset hold, MISO one bit early, window data taken one cycle early, a request
 dropped before its grant, and a STATUS write clearing every bit. The core
 reset checks of ``clk_rst_tb`` fail on the ``clk_rst`` of commit 9764ce1,
-whose core reset asserts at once, and the +request_skew run of ``mbist_ctrl_tb``
-fails on the ``mbist_ctrl`` of that commit when the clear line leads (no run
-12 core edges after the write of 0b11).
+whose core reset asserts at once, and the +request_skew run of
+``mbist_ctrl_tb`` fails on the ``mbist_ctrl`` of that commit when the clear
+line leads (no run 12 core edges after the write of 0b11).
