@@ -318,9 +318,11 @@ of tck after trst_n rises.
 
 rst_n clears the result logic at once. It reaches the core through a
 two-flop synchronizer on core_clk in both directions, so the core enters
-reset on the second rising core_clk edge after rst_n falls, and the CP and SP
-memory pins change only at core_clk edges. core_clk must run while rst_n is
-low, and rst_n must stay low for at least two core_clk periods. The events
+reset on the second rising core_clk edge after rst_n falls (the third when
+the synchronizer resolves late), and the CP and SP memory pins change only at
+core_clk edges. core_clk must run while rst_n is low, and rst_n must stay low
+for at least five core_clk periods, so that the last rising edge of res_clk
+before it is held low comes before rst_n rises. The events
 below are counted in rising core_clk edges after rst_n rises, and when the
 synchronizer resolves late every event comes one edge later.
 
@@ -335,7 +337,8 @@ edge  event
 ===== ======================================================================
 
 While rst_n is low, res_clk is held low from the fifth rising core_clk edge
-after rst_n falls, and none of its phases is cut short.
+after rst_n falls (the sixth when the synchronizer resolves late), and none
+of its phases is cut short.
 
 A write of SOFT_RESET puts a unit into reset, or releases it, on the fifth
 rising core_clk edge after the rising spi_sck edge that samples the frame's
