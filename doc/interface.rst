@@ -74,8 +74,9 @@ symbol that runs past its count has already left at the count, because the
 AGC takes its symbol end from the count. The timing and depth words of a
 symbol that runs past its count are withheld when its first extra carrier
 arrives before its profile is done, at least 3,400 core cycles after the
-count. Only that symbol's words are withheld. The next symbol's words leave
-even when the next symbol ends before the long symbol's profile is done.
+count. When the channel's symbol ends keep the spacing above, only that
+symbol's words are withheld, even when the next symbol ends before the long
+symbol's profile is done.
 Carriers past the count are dropped until the next car_sym.
 
 After a reset of the chip, of the ingress or of the channel, the channel
