@@ -107,7 +107,10 @@ measurements every symbol from the word up to and including the
 out. A timing word is made only in a core cycle in which its channel is
 enabled and out of reset, and the chip starts this count in that cycle for
 every word it makes. The count goes on through a channel reset or a cleared
-enable bit, at every car_sym of the channel that enters the FIFO. While the
+enable bit, at every car_sym of the channel that enters the FIFO. rst_n
+clears it, so after rst_n rises the host keeps each channel disabled for
+FT_APPLY + 1 of its symbol periods, with the FT_APPLY in use before the
+reset, unless the front end has dropped its pending moves. While the
 FIFO is full a carrier
 is dropped and the overflow bit is set. At the architecture's carrier rate
 (at most one per car_clk edge, 100 MHz, against a core of 120 MHz) the FIFO
