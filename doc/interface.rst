@@ -164,7 +164,9 @@ Gain words are sent before timing and depth words. When the bus is idle a
 gain word goes out on the first res_clk edge after it is ready, at most 18
 core_clk cycles after the car_clk edge that sampled the symbol's last carrier.
 Words of one kind leave in the order they were made. res_valid is low while
-the result logic is in reset.
+the result logic is in reset. rst_n clears the bus at once, at any point of a
+res_clk cycle, so the receiver ignores the bus from the fall of rst_n until
+the result logic has left reset (section Resets).
 
 SPI
 ---
