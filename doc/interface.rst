@@ -442,6 +442,11 @@ is under way, the waiting write can land at the word that the new frame
 addresses. After a window write the host therefore sends no further frame
 until MBIST_STAT reads done.
 
+A start that arrives while the core is in reset is lost, and rst_n stops a
+run, so in both cases done stays 0. The core must therefore be out of reset
+at the write that starts a run, and rst_n must stay high until MBIST_STAT has
+been read with done set.
+
 The ingress leaves reset on edge 20,496 and takes carriers again as after
 any release of its reset (section Resets). Each channel starts again at the
 first car_sym taken from then on. Until its CP table and PN chips are loaded
