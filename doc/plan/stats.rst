@@ -176,7 +176,8 @@ not yet read, with one drop mark per profile, oldest first. The engines
 serve a channel's windows in order, so the record read is always the oldest
 counted profile of its channel. A channel that is not live marks every
 counted profile, and ``dp_engine`` clears its waiting window
-(``queued``).
+(``queued``). The engine reset clears the counts and the drop marks, because
+it drops every profile that they count.
 
 For the register read-back ``steer`` also holds the values of the last
 timing word that left, per channel, reset to 0. Channel ``c`` is in the bits
