@@ -309,12 +309,17 @@ profile:
 * while the window waits for an engine (``queued``, or ``win_ready`` in the
   same cycle), a waiting mark that the profile takes when an engine starts
   it,
+* in the cycle in which an engine starts it, the profile started in that
+  cycle,
 * once an engine has started it, the newest counted profile of the channel,
 * once its record has been read, nothing.
 
 A marked record gives no timing or depth word and leaves the read-back
-registers as they were. The next symbol's profile carries its own mark, so
-its words leave even when that symbol ends before the long symbol's record.
+registers as they were. The waiting mark is cleared, like the waiting
+window, while the channel is not live and by the engine reset. When the
+symbol ends keep the interface's spacing, the next symbol's profile carries
+its own mark, so its words leave even when that symbol ends before the long
+symbol's record.
 Because a profile takes at least 3,411 cycles after ``win_ready``, the extra
 carrier always comes first when the front end streams the symbol at the
 interface's rate.
