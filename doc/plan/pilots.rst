@@ -25,8 +25,9 @@ Symbols and carriers
 --------------------
 
 A channel is live while its reset is released and ``cfg_enable`` is set. A
-channel that is not live drops its carriers and its context returns to the
-reset state. A live channel takes carriers as follows.
+channel that is not live drops its carriers and its context, except the move
+counter (section Timing moves), returns to the reset state. A live channel
+takes carriers as follows.
 
 ====================================== ===================================================
 carrier                                action
@@ -266,16 +267,17 @@ or CP of an earlier symbol may be compared with it.
 ``steer`` pulses ``ft_step[c]`` with every nonzero timing word that leaves,
 and a word leaves only in a cycle in which its channel is live. The channel
 then loads ``D + 1`` into a move counter, and every ``in_sym`` while the
-counter is above 0 marks its symbol as moving and counts down. The counter
-is kept through a channel reset or a cleared enable bit and counts every
-``in_sym`` of the channel then too, because the front end still makes the
-move at its own count. A pulse in the
-cycle of an ``in_sym`` loads the counter, and that symbol is not counted.
-The word reaches the front end some cycles after ``ft_step``, so the front
-end's ``D``-th symbol is the chip's ``D``-th or ``(D+1)``-th, and both are
-marked. ``sym_fresh`` is set at the end of a symbol that was moving or that
-ends while the counter is above 0. A fresh symbol is not correlated with its
-predecessor by ``doppler_est`` and restarts the window fill, so:
+counter is above 0 marks its symbol as moving and counts down. With
+``D = 0`` nothing is loaded, so no symbol is left out. The counter is kept
+through a channel reset or a cleared enable bit and counts every ``in_sym``
+of the channel then too, because the front end still makes the move at its
+own count. A pulse in the cycle of an ``in_sym`` loads the counter, and that
+symbol is not counted. The word reaches the front end some cycles after
+``ft_step``, so the front end's ``D``-th symbol is the chip's ``D``-th or
+``(D+1)``-th, and both are marked. ``sym_fresh`` is set at the end of a
+symbol that was moving or that ends while the counter is above 0. A fresh
+symbol is not correlated with its predecessor by ``doppler_est`` and
+restarts the window fill, so:
 
 * no profile is made from a window that holds slots of both timings, and
   none from a window that may be loaded after the move,
@@ -389,9 +391,10 @@ not live, so nothing of it leaves once the reset is seen: ``pw_*`` of the
 carrier that entered in the last cycle before the reset, and the CP, SP,
 symbol-end and error outputs of the last three. This holds for a reset of a
 single cycle. The grid scan, the CP walk with a deferred CP write, the frame
-lock with its PN read and move count, and the whole ``sp_window`` state of
-the channel clear, and the channel waits for ``in_sym``. The grid sums keep
-their values, which the next symbol's first round overwrites.
+lock with its PN read, and the whole ``sp_window`` state of the channel
+clear, and the channel waits for ``in_sym``. The grid sums keep their
+values, which the next symbol's first round overwrites, and the move counter
+keeps counting (section Timing moves).
 
 Outputs and added ports
 -----------------------
