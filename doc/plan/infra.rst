@@ -95,6 +95,15 @@ mbist_hold and the soft resets leave them alone. ``clk_res`` rises first three c
 cycles after ``rst_core_n`` releases, so ``rst_res_n`` releases about five core
 cycles after ``rst_core_n``.
 
+That count holds only if ``rst_n`` rises after the last ``clk_res`` edge
+before the divider clear takes effect, because ``u_res_reset`` would count
+that edge and release early. ``rst_core_n`` asserts at the second core edge
+after the fall, ``divider_run`` falls two edges later, and the divider can
+still rise at that fourth edge (the fifth when the core synchronizer
+resolves late). ``rst_n`` must therefore be low for a little over four core
+periods, the excess being the delay from the core edge to that ``clk_res``
+edge at ``u_res_reset``, so the interface document asks for five.
+
 In test mode every reset except ``rst_tck_n`` follows the ``rst_n`` pad
 directly, bypassing its synchronizer, and the soft resets and mbist_hold have
 no effect. The tester therefore controls the asynchronous resets, and it must
