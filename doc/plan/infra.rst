@@ -184,8 +184,10 @@ Registers are as in the interface document. Each channel register has its
 own clock gate, opened for one cycle by its write strobe, and resets to 0.
 STATUS bits are set by the event inputs and cleared by writing 1. An event
 in the same cycle as the clear wins. The overflow bit cannot be cleared while
-the ingress still reports overflow. While ``rst_n`` is low every flop is held
-in reset, so a read shifts out zeros and a write is lost.
+the ingress still reports overflow. From the second core edge after ``rst_n``
+falls (the third when the synchronizer resolves late) until ``rst_core_n``
+releases, every flop is held in reset, so a read shifts out zeros and a
+write is lost.
 
 The added ports of ``spi_regs`` beyond the unit table are:
 
