@@ -74,8 +74,9 @@ symbol that runs past its count has already left at the count, because the
 AGC takes its symbol end from the count. The timing and depth words of a
 symbol that runs past its count are withheld when its first extra carrier
 arrives before its profile is done, at least 3,400 core cycles after the
-count. Only that symbol's words are withheld. The next symbol's words leave
-even when the next symbol ends before the long symbol's profile is done.
+count. When the channel's symbol ends keep the spacing above, only that
+symbol's words are withheld, even when the next symbol ends before the long
+symbol's profile is done.
 Carriers past the count are dropped until the next car_sym.
 
 After a reset of the chip, of the ingress or of the channel, the channel
@@ -106,7 +107,10 @@ measurements every symbol from the word up to and including the
 out. A timing word is made only in a core cycle in which its channel is
 enabled and out of reset, and the chip starts this count in that cycle for
 every word it makes. The count goes on through a channel reset or a cleared
-enable bit, at every car_sym of the channel that enters the FIFO. While the
+enable bit, at every car_sym of the channel that enters the FIFO. rst_n
+clears it, so after rst_n rises the host keeps each channel disabled for
+FT_APPLY + 1 of its symbol periods, with the FT_APPLY in use before the
+reset, unless the front end has dropped its pending moves. While the
 FIFO is full a carrier
 is dropped and the overflow bit is set. At the architecture's carrier rate
 (at most one per car_clk edge, 100 MHz, against a core of 120 MHz) the FIFO
@@ -160,7 +164,9 @@ Gain words are sent before timing and depth words. When the bus is idle a
 gain word goes out on the first res_clk edge after it is ready, at most 18
 core_clk cycles after the car_clk edge that sampled the symbol's last carrier.
 Words of one kind leave in the order they were made. res_valid is low while
-the result logic is in reset.
+the result logic is in reset. rst_n clears the bus at once, at any point of a
+res_clk cycle, so the receiver ignores the bus from the fall of rst_n until
+the result logic has left reset (section Resets).
 
 SPI
 ---
@@ -318,9 +324,11 @@ of tck after trst_n rises.
 
 rst_n clears the result logic at once. It reaches the core through a
 two-flop synchronizer on core_clk in both directions, so the core enters
-reset on the second rising core_clk edge after rst_n falls, and the CP and SP
-memory pins change only at core_clk edges. core_clk must run while rst_n is
-low, and rst_n must stay low for at least two core_clk periods. The events
+reset on the second rising core_clk edge after rst_n falls (the third when
+the synchronizer resolves late), and the CP and SP memory pins change only at
+core_clk edges. core_clk must run while rst_n is low, and rst_n must stay low
+for at least five core_clk periods, so that the last rising edge of res_clk
+before it is held low comes before rst_n rises. The events
 below are counted in rising core_clk edges after rst_n rises, and when the
 synchronizer resolves late every event comes one edge later.
 
@@ -335,7 +343,8 @@ edge  event
 ===== ======================================================================
 
 While rst_n is low, res_clk is held low from the fifth rising core_clk edge
-after rst_n falls, and none of its phases is cut short.
+after rst_n falls (the sixth when the synchronizer resolves late), and none
+of its phases is cut short.
 
 A write of SOFT_RESET puts a unit into reset, or releases it, on the fifth
 rising core_clk edge after the rising spi_sck edge that samples the frame's
@@ -432,6 +441,11 @@ wait. The next SPI frame replaces it, and if the run ends while that frame
 is under way, the waiting write can land at the word that the new frame
 addresses. After a window write the host therefore sends no further frame
 until MBIST_STAT reads done.
+
+A start that arrives while the core is in reset is lost, and rst_n stops a
+run, so in both cases done stays 0. The core must therefore be out of reset
+at the write that starts a run, and rst_n must stay high until MBIST_STAT has
+been read with done set.
 
 The ingress leaves reset on edge 20,496 and takes carriers again as after
 any release of its reset (section Resets). Each channel starts again at the

@@ -95,6 +95,15 @@ mbist_hold and the soft resets leave them alone. ``clk_res`` rises first three c
 cycles after ``rst_core_n`` releases, so ``rst_res_n`` releases about five core
 cycles after ``rst_core_n``.
 
+That count holds only if ``rst_n`` rises after the last ``clk_res`` edge
+before the divider clear takes effect, because ``u_res_reset`` would count
+that edge and release early. ``rst_core_n`` asserts at the second core edge
+after the fall, ``divider_run`` falls two edges later, and the divider can
+still rise at that fourth edge (the fifth when the core synchronizer
+resolves late). ``rst_n`` must therefore be low for a little over four core
+periods, the excess being the delay from the core edge to that ``clk_res``
+edge at ``u_res_reset``, so the interface document asks for five.
+
 In test mode every reset except ``rst_tck_n`` follows the ``rst_n`` pad
 directly, bypassing its synchronizer, and the soft resets and mbist_hold have
 no effect. The tester therefore controls the asynchronous resets, and it must
@@ -175,8 +184,10 @@ Registers are as in the interface document. Each channel register has its
 own clock gate, opened for one cycle by its write strobe, and resets to 0.
 STATUS bits are set by the event inputs and cleared by writing 1. An event
 in the same cycle as the clear wins. The overflow bit cannot be cleared while
-the ingress still reports overflow. While ``rst_n`` is low every flop is held
-in reset, so a read shifts out zeros and a write is lost.
+the ingress still reports overflow. From the second core edge after ``rst_n``
+falls (the third when the synchronizer resolves late) until ``rst_core_n``
+releases, every flop is held in reset, so a read shifts out zeros and a
+write is lost.
 
 The added ports of ``spi_regs`` beyond the unit table are:
 

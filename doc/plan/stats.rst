@@ -176,7 +176,8 @@ not yet read, with one drop mark per profile, oldest first. The engines
 serve a channel's windows in order, so the record read is always the oldest
 counted profile of its channel. A channel that is not live marks every
 counted profile, and ``dp_engine`` clears its waiting window
-(``queued``).
+(``queued``). The engine reset clears the counts and the drop marks, because
+it drops every profile that they count.
 
 For the register read-back ``steer`` also holds the values of the last
 timing word that left, per channel, reset to 0. Channel ``c`` is in the bits
@@ -308,12 +309,17 @@ profile:
 * while the window waits for an engine (``queued``, or ``win_ready`` in the
   same cycle), a waiting mark that the profile takes when an engine starts
   it,
+* in the cycle in which an engine starts it, the profile started in that
+  cycle,
 * once an engine has started it, the newest counted profile of the channel,
 * once its record has been read, nothing.
 
 A marked record gives no timing or depth word and leaves the read-back
-registers as they were. The next symbol's profile carries its own mark, so
-its words leave even when that symbol ends before the long symbol's record.
+registers as they were. The waiting mark is cleared, like the waiting
+window, while the channel is not live and by the engine reset. When the
+symbol ends keep the interface's spacing, the next symbol's profile carries
+its own mark, so its words leave even when that symbol ends before the long
+symbol's record.
 Because a profile takes at least 3,411 cycles after ``win_ready``, the extra
 carrier always comes first when the front end streams the symbol at the
 interface's rate.
