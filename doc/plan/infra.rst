@@ -286,8 +286,9 @@ only in function, and its BIST read data comes out on ``bist_b_dout``.
 Each wrapper asserts that neither MEN nor BIST_MEN is high at the last edge
 that samples the old BIST_EN or at the first edge that samples the new one.
 The check pauses while the wrapper's ``rst_n`` (``rst_core_n``) is low,
-because the core reset clears BIST_EN at once, even in mid-run, and holds
-every user of the macro in reset with it.
+because the core reset clears BIST_EN on the edge at which it asserts, even
+in mid-run, next to the last access of the march, and holds every user of
+the macro in reset with it.
 Icarus skips concurrent assertions, so this guard is checked in Verilator.
 
 Verification
