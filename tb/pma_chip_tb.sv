@@ -847,8 +847,16 @@ module pma_chip_tb;
         fail($sformatf("MBIST cycle count %0d, the march takes 20491", status[31:14]));
       end
     end
+    // A clear alone drops the whole status word (Memory self-test).
     tap_instruction(4'b1000);
+    tap_scan(1'b0, 2, 64'h2, unused);
     tap_scan(1'b0, 2, 64'h0, unused);
+    tap_instruction(4'b1001);
+    tap_idle(8);
+    tap_scan(1'b0, 32, 64'h0, status);
+    if (status[31:0] !== 32'h0) begin
+      fail($sformatf("MBIST_STAT reads %h after a clear, expected 0", status[31:0]));
+    end
     tap_instruction(4'b0010);
   endtask
 
