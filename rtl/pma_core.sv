@@ -664,6 +664,31 @@ module pma_core
     .bist_tp_b_dout (bist_tp_b_dout)
   );
 
+  // MEMORY REQUEST GATING
+  // Every request into the CP and SP multiplexers is cut by the reset of its
+  // own requester. The requests come from flops that the resets clear through
+  // their clear pins, a path that static timing does not follow, so the
+  // resets also reach MEN as data, and MEN is low at the first core edge
+  // after any of them asserts.
+  logic [3:0] chan_allow;
+  logic       engine_allow;
+  logic [3:0] cp_pipe_req;
+  logic [3:0] spc_host_req;
+  logic [3:0] spw_pipe_req;
+  logic [3:0] pn_pipe_req;
+  logic [3:0] sps_host_req;
+  logic [3:0] spl_load_req;
+
+  assign chan_allow = {4{rst_core_n}} & rst_chan_n;
+  assign engine_allow = rst_core_n & rst_engine_n;
+
+  assign cp_pipe_req = cp_req & chan_allow;
+  assign spc_host_req = spc_req & {4{rst_core_n}};
+  assign spw_pipe_req = spw_req & chan_allow;
+  assign pn_pipe_req = pn_req & chan_allow;
+  assign sps_host_req = sps_req & {4{rst_core_n}};
+  assign spl_load_req = spl_req & {4{engine_allow}};
+
   // CP MEMORIES
   for (genvar chan = 0; chan < NUM_CHAN; chan++) begin : u_cp_mem
     logic        mem_req;
@@ -673,12 +698,12 @@ module pma_core
     logic [31:0] mem_wmask;
 
     // pipeline first, SPI in the free cycles; none during the self-test
-    assign mem_req = cp_req[chan] | (spc_req[chan] & ~mbist_hold);
-    assign mem_we = cp_req[chan] ? cp_we[chan] : spc_we;
-    assign mem_addr = cp_req[chan] ? cp_addr[9*chan +: 9] : spc_addr;
-    assign mem_wdata = cp_req[chan] ? cp_wdata[32*chan +: 32] : spc_wdata;
-    assign mem_wmask = cp_req[chan] ? cp_wmask[32*chan +: 32] : 32'hFFFF_FFFF;
-    assign spc_gnt[chan] = spc_req[chan] & ~cp_req[chan] & ~mbist_hold;
+    assign mem_req = cp_pipe_req[chan] | (spc_host_req[chan] & ~mbist_hold);
+    assign mem_we = cp_pipe_req[chan] ? cp_we[chan] : spc_we;
+    assign mem_addr = cp_pipe_req[chan] ? cp_addr[9*chan +: 9] : spc_addr;
+    assign mem_wdata = cp_pipe_req[chan] ? cp_wdata[32*chan +: 32] : spc_wdata;
+    assign mem_wmask = cp_pipe_req[chan] ? cp_wmask[32*chan +: 32] : 32'hFFFF_FFFF;
+    assign spc_gnt[chan] = spc_host_req[chan] & ~cp_pipe_req[chan] & ~mbist_hold;
 
     sram_sp512x32 u_ram (
       .clk       (clk_core),
@@ -714,17 +739,17 @@ module pma_core
 
     // pipeline write first, then the PN read, SPI and the engine's load; no
     // SPI during the self-test. Pipeline writes keep the PN table in bits 31:24.
-    assign pn_gnt[chan] = pn_req[chan] & ~spw_req[chan];
-    assign spi_take = sps_req[chan] & ~spw_req[chan] & ~pn_req[chan] & ~mbist_hold;
-    assign mem_req = spw_req[chan] | pn_req[chan] | spi_take | spl_req[chan];
-    assign mem_we = spw_req[chan] | (spi_take & sps_we);
-    assign mem_addr = spw_req[chan] ? spw_addr[9*chan +: 9]
-                    : pn_req[chan] ? pn_addr[9*chan +: 9]
+    assign pn_gnt[chan] = pn_pipe_req[chan] & ~spw_pipe_req[chan];
+    assign spi_take = sps_host_req[chan] & ~spw_pipe_req[chan] & ~pn_pipe_req[chan] & ~mbist_hold;
+    assign mem_req = spw_pipe_req[chan] | pn_pipe_req[chan] | spi_take | spl_load_req[chan];
+    assign mem_we = spw_pipe_req[chan] | (spi_take & sps_we);
+    assign mem_addr = spw_pipe_req[chan] ? spw_addr[9*chan +: 9]
+                    : pn_pipe_req[chan] ? pn_addr[9*chan +: 9]
                     : spi_take ? sps_addr : spl_addr[9*chan +: 9];
-    assign mem_wdata = spw_req[chan] ? spw_wdata[32*chan +: 32] : sps_wdata;
-    assign mem_wmask = spw_req[chan] ? 32'h00FF_FFFF : 32'hFFFF_FFFF;
+    assign mem_wdata = spw_pipe_req[chan] ? spw_wdata[32*chan +: 32] : sps_wdata;
+    assign mem_wmask = spw_pipe_req[chan] ? 32'h00FF_FFFF : 32'hFFFF_FFFF;
     assign sps_gnt[chan] = spi_take;
-    assign spl_gnt[chan] = spl_req[chan] & ~spw_req[chan] & ~pn_req[chan] & ~spi_take;
+    assign spl_gnt[chan] = spl_load_req[chan] & ~spw_pipe_req[chan] & ~pn_pipe_req[chan] & ~spi_take;
     assign pn_rdata[8*chan +: 8] = sp_rdata[32*chan + 24 +: 8];
 
     sram_sp512x32 u_ram (
