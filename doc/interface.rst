@@ -318,8 +318,9 @@ of tck after trst_n rises.
 
 rst_n clears the result logic at once. It reaches the core through a
 two-flop synchronizer on core_clk in both directions, so the core enters
-reset on the second rising core_clk edge after rst_n falls, and the CP and SP
-memory pins change only at core_clk edges. core_clk must run while rst_n is
+reset on the second rising core_clk edge after rst_n falls. From the next
+edge until the core leaves reset, the CP and SP memories take no access.
+core_clk must run while rst_n is
 low, and rst_n must stay low for at least two core_clk periods. The events
 below are counted in rising core_clk edges after rst_n rises, and when the
 synchronizer resolves late every event comes one edge later.

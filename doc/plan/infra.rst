@@ -64,16 +64,35 @@ tied high and are cleared asynchronously by their reset input. The core's
 asserts on the second core edge as well. The unit resets are registered in
 the core domain (``unit_run_q``), so they never glitch.
 
-Every flop of the core domain therefore enters reset at a core edge. This matters for the
-flops that drive the CP and SP memory pins through the multiplexers of
-``pma_core`` with no register in between: the requests, write enables,
-addresses, data and masks of ``cp_fetch``, ``sp_window``, ``pilot_extract``
-(PN reads), ``spi_regs`` and the engines, the configuration registers behind
-the PN address, and the select terms, mbist_hold among them. Cleared between
-edges, they would move the mask and the address while the macro can still
-sample MEN and WEN high, and a reset could write the gaps or PN chips. Static
-timing checks the release of ``rst_core_n`` (recovery and removal) but not
-the path from the synchronizer through the clear pins to the memory pins.
+Every reset of the core domain therefore comes from a flop that changes at a
+core edge. The flops behind the CP and SP memory pins (the requests, write
+enables, addresses, data and masks of ``cp_fetch``, ``sp_window``,
+``pilot_extract`` for the PN reads, ``spi_regs`` and the engines) reach the
+macros through the multiplexers of ``pma_core`` with no register in between.
+Static timing checks the release of a reset at their clear pins (recovery and
+removal), but it does not time the path through the clear pins to the memory
+pins. With a slow reset tree, a partly cleared address or mask could still
+be moving at the next edge while MEN is high, and a reset could write the
+gaps or PN chips.
+
+To avoid this, ``pma_core`` gates every request with the reset of its own
+requester before the multiplexers, and the gated request also drives the
+grants and the selects:
+
+* pipeline CP reads and write-backs, SP window writes and PN reads of
+  channel c: ``rst_core_n`` and ``rst_chan_n[c]``
+* the engine's window load: ``rst_core_n`` and ``rst_engine_n``
+* the SPI windows: ``rst_core_n``
+
+``rst_core_n`` is in every term because it clears ``unit_run_q`` through a
+clear pin as well. The gate adds one AND level on an ordinary data path from
+the reset flop, so static timing checks it against the MEN setup of the macro,
+and no access of a requester in reset reaches a macro from the first core edge
+after its reset asserts. The requests of a requester out of reset are
+unchanged. A channel reset clears the pipeline's requests one edge after it
+asserts, so the gate drops that one request, and a waiting SPI window access
+can take the cycle. The other pins may still move after that edge, with MEN
+low.
 
 ============== ========== =================================== ===============================
 reset          clock      asserted by                         released

@@ -81,7 +81,11 @@ priority and returns ``*_gnt`` in the request cycle. CP memory: pipeline,
 then SPI. SP memory: pipeline write, then PN read, then SPI, then engine
 load. SPI goes ahead of the load because the SPI access has a deadline
 within its frame, while the load only slows by a cycle. A requester whose
-grant is low keeps its request unchanged.
+grant is low keeps its request unchanged. Ahead of the priority, each
+request is cut by its requester's own reset (the pipeline's by
+``rst_core_n`` and ``rst_chan_n[c]``, the engine's by ``rst_core_n`` and
+``rst_engine_n``, the SPI's by ``rst_core_n``), so a requester in reset gets
+no grant and drives no MEN.
 
 CP memory word: ``[31:24]`` gap to the previous CP position (first entry: the
 position itself; 0 is an escape that advances the position by 255 and holds
