@@ -325,10 +325,11 @@ of tck after trst_n rises.
 rst_n clears the result logic at once. It reaches the core through a
 two-flop synchronizer on core_clk in both directions, so the core enters
 reset on the second rising core_clk edge after rst_n falls (the third when
-the synchronizer resolves late), and the CP and SP memory pins change only at
-core_clk edges. core_clk must run while rst_n is low, and rst_n must stay low
-for at least five core_clk periods, so that the last rising edge of res_clk
-before it is held low comes before rst_n rises. The events
+the synchronizer resolves late). From the next edge until the core leaves
+reset, the CP and SP memories take no access. core_clk must run while rst_n
+is low, and rst_n must stay low for at least five core_clk periods, so that
+the last rising edge of res_clk before it is held low comes before rst_n
+rises. The events
 below are counted in rising core_clk edges after rst_n rises, and when the
 synchronizer resolves late every event comes one edge later.
 
