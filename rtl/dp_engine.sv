@@ -11,6 +11,7 @@ module dp_engine
   // CHANNELS
   input  logic [3:0]          win_ready,
   input  logic [3:0]          chan_live,
+  input  logic [3:0]          moved,
   output logic [3:0]          queued,
   output logic [3:0]          started,
   input  logic [63:0]         pn_sign,
@@ -90,13 +91,13 @@ module dp_engine
   assign queued = pending;
   assign started = take ? 4'd1 << next_chan : 4'd0;
 
-  // a channel that is not live drops its waiting window
+  // a channel that is not live or has just moved drops its waiting window
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 4'd0;
       chan <= 2'd0;
     end else begin
-      pending <= ((pending & ~started) | (win_ready & OWN)) & chan_live;
+      pending <= ((pending & ~started & ~moved) | (win_ready & OWN)) & chan_live;
       if (take) begin
         chan <= next_chan;
       end

@@ -25,6 +25,7 @@ module pilot_extract
   input  logic [47:0]   cfg_frame_length,
   input  logic [7:0]    cfg_ft_apply,
   input  logic [3:0]    ft_step,        // a nonzero timing word of the channel was made
+  output logic [3:0]    move_load,      // the move count loads from that word
 
   output logic [3:0]    pn_req,
   output logic [35:0]   pn_addr,
@@ -116,6 +117,7 @@ module pilot_extract
       frame_length[c] = cfg_frame_length[12*c +: 12];
       ft_apply[c] = cfg_ft_apply[2*c +: 2];
       frame_on[c] = dvbt2[c] && p2_count[c] != 5'd0;
+      move_load[c] = live[c] && ft_step[c] && ft_apply[c] != 2'd0;
       for (int s = 0; s < 13; s++) begin
         seed[c][s] = cfg_seg_seed[143*c + 11*s +: 11];
       end
@@ -465,7 +467,7 @@ module pilot_extract
             pn_next_valid_q[i] <= 1'b1;
           end
 
-          if (ft_step[i] && ft_apply[i] != 2'd0) begin
+          if (move_load[i]) begin
             move_left_q[i] <= {1'b0, ft_apply[i]} + 3'd1;
           end else if (c == 2'(i) && start && move_left_q[i] != 3'd0) begin
             move_left_q[i] <= move_left_q[i] - 3'd1;

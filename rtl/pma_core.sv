@@ -169,6 +169,7 @@ module pma_core
   logic [3:0]   len_error;
   logic [3:0]   phase_lost;
   logic [3:0]   ft_step;
+  logic [3:0]   move_load;
   logic [3:0]   pn_req;
   logic [35:0]  pn_addr;
   logic [3:0]   pn_gnt;
@@ -196,6 +197,7 @@ module pma_core
     .cfg_frame_length (cfg_frame_length),
     .cfg_ft_apply (cfg_ft_apply),
     .ft_step      (ft_step),
+    .move_load    (move_load),
     .pn_req       (pn_req),
     .pn_addr      (pn_addr),
     .pn_gnt       (pn_gnt),
@@ -351,6 +353,7 @@ module pma_core
   logic [3:0]           engine_started [N_BFLY];
   logic [3:0]           profile_queued;
   logic [3:0]           profile_started;
+  logic [3:0]           moved;
 
   for (genvar engine = 0; engine < N_BFLY; engine++) begin : g_engine
     dp_engine #(
@@ -361,6 +364,7 @@ module pma_core
       .rst_n        (rst_engine_n),
       .win_ready    (win_ready),
       .chan_live    (chan_live),
+      .moved        (moved),
       .queued       (engine_queued[engine]),
       .started      (engine_started[engine]),
       .pn_sign      (64'd0),       // slots hold estimates with the frame PN removed
@@ -448,6 +452,8 @@ module pma_core
     .win_ready     (win_ready),
     .queued        (profile_queued),
     .started       (profile_started),
+    .moved         (moved),
+    .move_load     (move_load),
     .sym_end       (sym_end),
     .sym_chan      (sym_chan),
     .len_error     (len_error),

@@ -18,6 +18,10 @@ module steer #(
   input  logic [3:0]            win_ready,
   input  logic [3:0]            queued,         // window waiting for an engine
   input  logic [3:0]            started,        // an engine took the window
+  output logic [3:0]            moved,          // drop the waiting windows
+
+  // TIMING MOVES
+  input  logic [3:0]            move_load,      // pilot_extract loads its move count
 
   // SYMBOL ENDS AND LENGTH ERRORS
   input  logic                  sym_end,
@@ -119,14 +123,27 @@ module steer #(
   assign record_thresholds = cfg_depth_thr[42*record_chan +: 42];
   assign record_rho = rho_all[14*record_chan +: 14];
 
+  // TIMING MOVES
+  // A timing word that loads the move count drops every other profile of its
+  // channel, because those windows measured the same error. The flag acts one
+  // cycle after the word, on the windows ready up to the word's cycle, and no
+  // record can be taken in the word's own cycle.
+  always_ff @(posedge clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      moved <= '0;
+    end else begin
+      moved <= move_load;
+    end
+  end
+
   // PROFILES IN FLIGHT
   // An engine serves a channel's windows in order, so each channel keeps a
   // count of the profiles taken by an engine and not yet read here, with a
-  // drop mark per profile, oldest in bit 0. A channel that is not live marks
-  // all of them. The first extra carrier of a long symbol marks the profile
-  // of that symbol's window: the one waiting for an engine, else the newest
-  // taken. A record with no profile counted carries no mark, which only a
-  // testbench without engines gives.
+  // drop mark per profile, oldest in bit 0. A channel that is not live, or
+  // one that has just moved, marks all of them. The first extra carrier of a
+  // long symbol marks the profile of that symbol's window: the one waiting
+  // for an engine, else the newest taken. A record with no profile counted
+  // carries no mark, which only a testbench without engines gives.
   logic [3:0] record_drop;
 
   for (genvar chan = 0; chan < 4; chan++) begin : gen_flight
@@ -136,6 +153,7 @@ module steer #(
     logic       long_newest;
     logic       long_pushed;
     logic       popped;
+    logic       stale;                // not live or just moved
     logic       window_open;          // the last symbol end made a window
     logic       long_waiting;         // that window, long, waits for an engine
     logic [1:0] count;
@@ -150,7 +168,8 @@ module steer #(
     assign extra = len_error[chan] && !ends;
     assign long_now = extra && (window_open || win_ready[chan]);
     assign long_newest = long_now && !win_ready[chan] && !queued[chan];
-    assign long_pushed = long_waiting || (long_now && !win_ready[chan]) || !chan_live[chan];
+    assign stale = !chan_live[chan] || moved[chan];
+    assign long_pushed = long_waiting || (long_now && !win_ready[chan]) || stale;
     assign popped = taken && record_chan == 2'(chan);
 
     always_comb begin
@@ -163,7 +182,7 @@ module steer #(
     end
 
     assign newest = held & ~(held >> 1);
-    assign marks_now = held & (marks | {3{!chan_live[chan]}} | (long_newest ? newest : 3'b000));
+    assign marks_now = held & (marks | {3{stale}} | (long_newest ? newest : 3'b000));
     assign record_drop[chan] = marks_now[0] || !chan_live[chan];
     assign count_left = (popped && count != 2'd0) ? count - 2'd1 : count;
     assign marks_left = popped ? marks_now >> 1 : marks_now;
@@ -191,8 +210,8 @@ module steer #(
           count <= count_left + 2'd1;
         end
         long_waiting <= chan_live[chan]
-                     && ((long_waiting && !started[chan])
-                      || (long_now && (win_ready[chan] || (queued[chan] && !started[chan]))));
+                     && ((long_waiting && !started[chan] && !moved[chan])
+                      || (long_now && (win_ready[chan] || (queued[chan] && !started[chan] && !moved[chan]))));
       end
     end
   end

@@ -76,6 +76,7 @@ module dp_engine_tb;
     .rst_n        (rst_n),
     .win_ready    (win_ready),
     .chan_live    (4'hf),
+    .moved        (4'd0),
     .queued       (),
     .started      (),
     .pn_sign      (pn_sign),

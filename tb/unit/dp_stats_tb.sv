@@ -131,6 +131,8 @@ module dp_stats_tb;
     .win_ready(4'd0),
     .queued(4'd0),
     .started(4'd0),
+    .moved(),
+    .move_load(4'd0),
     .sym_end(1'b0),
     .sym_chan(2'd0),
     .len_error(4'd0),

@@ -95,6 +95,7 @@ module pilot_extract_tb;
     .cfg_frame_length (cfg_frame_length),
     .cfg_ft_apply (cfg_ft_apply),
     .ft_step      (ft_step),
+    .move_load    (),
     .pn_req       (pn_req),
     .pn_addr      (pn_addr),
     .pn_gnt       (pn_gnt),
