@@ -106,7 +106,11 @@ measurements every symbol from the word up to and including the
 out. A timing word is made only in a core cycle in which its channel is
 enabled and out of reset, and the chip starts this count in that cycle for
 every word it makes. The count goes on through a channel reset or a cleared
-enable bit, at every car_sym of the channel that enters the FIFO. While the
+enable bit, at every car_sym of the channel that enters the FIFO. A word
+that starts the count drops every other profile of its channel that is
+waiting for the engine or under way, so no timing or depth word is made from
+a window that was ready in or before the word's core cycle. A window ready
+after that cycle is kept. With FT_APPLY = 0 no profile is dropped. While the
 FIFO is full a carrier
 is dropped and the overflow bit is set. At the architecture's carrier rate
 (at most one per car_clk edge, 100 MHz, against a core of 120 MHz) the FIFO

@@ -283,7 +283,12 @@ predecessor by ``doppler_est`` and restarts the window fill, so:
   slots written at the new timing only, and
 * rho is not measured across the move.
 
-The dead time also keeps the timing loop from acting twice on one error.
+A word that loads the counter also drops every other profile of its
+channel whose window was ready in or before the word's cycle, because those
+windows measured the same error and may be loaded after the move.
+``pilot_extract`` gives the load condition as ``move_load``, and ``steer``
+and ``dp_engine`` drop the profiles (section Steering of the statistics
+plan). The dead time also keeps the timing loop from acting twice on one error.
 With ``D = 2`` a move costs ``D + 1 + Dy`` symbols without a timing word,
 seven for Dy 4.
 
@@ -404,6 +409,8 @@ cfg_p2_count     5     per channel: FRAME[4:0]
 cfg_frame_length 12    per channel: FRAME[27:16]
 cfg_ft_apply     2     per channel: FT_APPLY[1:0]
 ft_step          4     pulse per channel: a nonzero timing word was made
+move_load        4     pulse per channel: ``ft_step`` loads the move counter
+                       (live channel, ``cfg_ft_apply`` above 0)
 pn_req           1     per channel: read of a PN table word, held until
                        ``pn_gnt``
 pn_addr          9     per channel: word of the read
@@ -550,6 +557,12 @@ symbol more than the front end needs, which covers a word that reaches the
 front end after a ``car_sym`` that the chip counted. It does not cover a
 front end that applies a word later than its ``D``-th symbol, or that moves
 its window by any other amount.
+
+**Windows ready just after a move load.** A symbol whose end passes the
+first pipeline stage in or before the cycle of ``move_load`` is not fresh,
+but its ``win_ready`` can come up to five cycles later, after ``moved`` has
+acted. Its profile is then kept, although it measured the same error as the
+word. Holding ``moved`` for five more cycles would drop it too.
 
 **Other limits.** The P2 margin of 25 % assumes that the channel changes
 little over Dx*Dy carriers; a deep notch on one grid can hide a P2 symbol.

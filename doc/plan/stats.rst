@@ -170,13 +170,24 @@ cycle, so every timing word that leaves is counted. A depth word follows
 every timing word that leaves.
 
 A record is dropped when its channel has not been live since an engine took
-its window, or when its symbol ran long (below). ``steer`` counts per
+its window, when a timing word of its channel has loaded the move counter
+since its window was ready, or when its symbol ran long (below). ``steer`` counts per
 channel the profiles that an engine has taken (``started``) and that it has
 not yet read, with one drop mark per profile, oldest first. The engines
 serve a channel's windows in order, so the record read is always the oldest
 counted profile of its channel. A channel that is not live marks every
 counted profile, and ``dp_engine`` clears its waiting window
 (``queued``).
+
+A timing word that loads the move counter (``move_load[c]`` of
+``pilot_extract``) acts in the same way one cycle later, through the
+registered ``moved[c]``. In that cycle the channel marks every counted
+profile and the one an engine takes, clears its long-symbol waiting mark,
+and ``dp_engine`` clears its waiting window. A window ready in the cycle of
+``moved`` is kept. The register costs nothing, because no record is taken
+in the cycle of a timing word (records are at least two cycles apart), so
+``moved`` drops exactly the windows that were ready in or before the word's
+cycle. With ``cfg_ft_apply[c]`` at 0 ``move_load`` stays low.
 
 For the register read-back ``steer`` also holds the values of the last
 timing word that left, per channel, reset to 0. Channel ``c`` is in the bits
