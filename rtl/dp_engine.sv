@@ -97,7 +97,7 @@ module dp_engine
       pending <= 4'd0;
       chan <= 2'd0;
     end else begin
-      pending <= ((pending & ~started & ~moved) | (win_ready & OWN)) & chan_live;
+      pending <= ((pending & ~started) | (win_ready & OWN)) & chan_live & ~moved;
       if (take) begin
         chan <= next_chan;
       end

@@ -126,14 +126,23 @@ module steer #(
   // TIMING MOVES
   // A timing word that loads the move count drops every other profile of its
   // channel, because those windows measured the same error. The flag acts one
-  // cycle after the word, on the windows ready up to the word's cycle, and no
-  // record can be taken in the word's own cycle.
-  always_ff @(posedge clk or negedge engine_rst_n) begin
-    if (!engine_rst_n) begin
-      moved <= '0;
-    end else begin
-      moved <= move_load;
+  // cycle after the word, and no record can be taken in the word's own cycle.
+  // It holds for seven cycles, because a symbol that ended just before the
+  // word is not fresh and its window comes ready up to six cycles after it.
+  for (genvar chan = 0; chan < 4; chan++) begin : gen_moved
+    logic [2:0] moved_left;
+
+    always_ff @(posedge clk or negedge engine_rst_n) begin
+      if (!engine_rst_n) begin
+        moved_left <= '0;
+      end else if (move_load[chan]) begin
+        moved_left <= 3'd7;
+      end else if (moved_left != 3'd0) begin
+        moved_left <= moved_left - 3'd1;
+      end
     end
+
+    assign moved[chan] = moved_left != 3'd0;
   end
 
   // PROFILES IN FLIGHT

@@ -20,8 +20,8 @@ while the channel is pending is absorbed. A pulse in the cycle the channel is
 taken, or later, leaves it pending again, so it will be served once more.
 A channel that is not live (``chan_live`` low, in reset or disabled) loses
 its pending bit, and so does a channel whose ``moved`` bit from ``steer`` is
-high (one cycle after a timing word loaded its move counter). A
-``win_ready`` pulse in that cycle still sets the bit. ``queued`` shows the
+high (for seven cycles after a timing word loaded its move counter). A
+``win_ready`` pulse in those cycles does not set the bit. ``queued`` shows the
 pending bits and ``started`` the channel taken in the cycle, for ``steer``,
 which drops the records of profiles whose channel was not live, or moved,
 after they were taken.

@@ -561,12 +561,6 @@ front end after a ``car_sym`` that the chip counted. It does not cover a
 front end that applies a word later than its ``D``-th symbol, or that moves
 its window by any other amount.
 
-**Windows ready just after a move load.** A symbol whose end passes the
-first pipeline stage in or before the cycle of ``move_load`` is not fresh,
-but its ``win_ready`` can come up to five cycles later, after ``moved`` has
-acted. Its profile is then kept, although it measured the same error as the
-word. Holding ``moved`` for five more cycles would drop it too.
-
 **Other limits.** The P2 margin of 25 % assumes that the channel changes
 little over Dx*Dy carriers; a deep notch on one grid can hide a P2 symbol.
 The DVB-T2 extended carrier mode (an index offset of ``K_ext``) is not

@@ -181,14 +181,16 @@ counted profile, and ``dp_engine`` clears its waiting window
 it drops every profile that they count.
 
 A timing word that loads the move counter (``move_load[c]`` of
-``pilot_extract``) acts in the same way one cycle later, through the
-registered ``moved[c]``. In that cycle the channel marks every counted
-profile and the one an engine takes, clears its long-symbol waiting mark,
-and ``dp_engine`` clears its waiting window. A window ready in the cycle of
-``moved`` is kept. The register costs nothing, because no record is taken
-in the cycle of a timing word (records are at least two cycles apart), so
-``moved`` drops exactly the windows that were ready in or before the word's
-cycle. With ``cfg_ft_apply[c]`` at 0 ``move_load`` stays low.
+``pilot_extract``) acts in the same way from the next cycle on, through
+``moved[c]``, which stays high for seven cycles. Meanwhile the channel marks
+every counted profile and every one an engine takes, clears its long-symbol
+waiting mark, and ``dp_engine`` clears its waiting window and takes no new
+one. No record is taken in the cycle of a timing word (records are at least
+two cycles apart). A symbol whose end passes the first pipeline stage of
+``pilot_extract`` in or before the cycle of ``move_load`` is not fresh, and
+its ``win_ready`` comes up to six cycles later, so ``moved`` covers it. Later
+symbols are fresh and make no window until the leave-out span has passed.
+With ``cfg_ft_apply[c]`` at 0 ``move_load`` stays low.
 
 For the register read-back ``steer`` also holds the values of the last
 timing word that left, per channel, reset to 0. Channel ``c`` is in the bits
