@@ -310,7 +310,10 @@ class ChipModel:
 
     def _commit(self, time):
         keep = []
+        dropped = []
         for entry in self.flight:
+            if any(entry is other for other in dropped):
+                continue
             if time >= entry[1] + PROFILE_SPAN:
                 self.words.extend(entry[2])
                 self.steer.readback[entry[0]] = entry[3]
@@ -319,10 +322,20 @@ class ChipModel:
                 # run that moves the window keeps car_sym of the channel away from both.
                 for chan, kind, data, _ in entry[2]:
                     if kind == KIND_TIMING and data != 0 and not (self.soft >> (chan + 1)) & 1:
-                        self.pilots.ft_step(chan)
+                        if self.pilots.ft_step(chan):
+                            dropped += self._stale_profiles(chan, entry)
             else:
                 keep.append(entry)
-        self.flight = keep
+        self.flight = [entry for entry in keep if not any(entry is other for other in dropped)]
+
+    def _stale_profiles(self, chan, word_entry):
+        # Profiles of the channel whose window was ready when the word leaves
+        # hold symbols from before the front end's move, so they are dropped.
+        # The chip's word leaves well before PROFILE_SPAN, so a run keeps the
+        # channel's next window either well inside that span or after it.
+        leave = word_entry[1] + PROFILE_SPAN
+        return [entry for entry in self.flight
+                if entry is not word_entry and entry[0] == chan and entry[1] <= leave]
 
     def finish(self, time):
         self._commit(time + 10 * PROFILE_SPAN)

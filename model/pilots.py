@@ -169,10 +169,15 @@ class PilotExtract:
 
     # TIMING MOVES
     def ft_step(self, c):
-        """A nonzero timing word of channel c has been made; comes after any carrier of the cycle."""
+        """A nonzero timing word of channel c has been made; comes after any carrier of the cycle.
+
+        Returns whether the count to the front end's move was loaded.
+        """
         apply = self.cfg[c].ft_apply
         if apply and self.cfg[c].enable:
             self.chan[c].move_left = apply + 1
+            return True
+        return False
 
     # CP TABLE WALK
     def _cp_fetch(self, c):
