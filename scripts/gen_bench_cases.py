@@ -1045,7 +1045,65 @@ def run_length():
     run.write(0x0003, 0x1)
     run.read(0x0003, 0x00000F1F)
     readback(run, 0)
+    profile_behind_word(run, sources[1], mode)
     return run
+
+
+# PROFILE WAITING BEHIND A TIMING WORD (length)
+# Channel 1 goes on alone with FT_MARGIN 4, so its next word is 4 where the
+# front end's last move left it at 0. Its symbol n has carriers every 12th
+# car_clk edge, the last about 12,270 core cycles after its car_sym, and
+# symbol n + 1 comes at the minimum spacing with its carriers on consecutive
+# edges. n + 1 ends about 2,190 cycles after n, whose word leaves about 3,550
+# cycles after its last carrier, so the profile of n + 1 waits for the
+# engine or is under way when that word leaves and must be dropped. No word
+# may leave for QUEUE_QUIET core cycles after the pair of n, which covers
+# the turn of n + 1 on the engine. The front end moves its window at the
+# next car_sym, the two symbols from there are left out, and the next
+# profile comes from the two after them.
+#
+# CP_COUNT is set to 0 with the margin, which holds rho at 0. The depth word
+# of n may carry the rho of n + 1, because n + 1 ends before the record of
+# n, and with no CPs both are the same.
+QUEUE_MARGIN = 4
+QUEUE_PACE = 12
+QUEUE_QUIET = 5000
+QUEUE_GAP = 2500                # core cycles from the last carrier of n to that of n + 1, at most
+
+
+def profile_behind_word(run, source, mode):
+    chan = 1
+    words = timing_words(run, chan)
+    assert words[-1][1] == 0, f"channel {chan} ends the run's first part with timing words {words}"
+    heard = {symbol for symbol, _, _ in words}
+    moves = []
+    run.pause()
+    run.write(chain.channel_base(chan) + 0x03, 0)
+    run.write(chain.channel_base(chan) + 0x06, QUEUE_MARGIN)
+    run.resume()
+
+    run.paced([(chan, source.next(), QUEUE_PACE, 0)])
+    slow = run.model.symbol[chan] - 1
+    end = run.time
+    run.symbols([(chan, source.next())])
+    gap = (run.time - end) * 6 // 5
+    assert gap < QUEUE_GAP, f"symbol {slow + 1} of channel {chan} ends {gap} core cycles after symbol {slow}"
+    run.pause()
+    run.drain()
+    run.op(OP_QUIET, 0, 1)
+    wait_parked(run, QUEUE_QUIET)
+    run.op(OP_QUIET, 0, 0)
+    run.resume()
+    for _ in range(2 + mode.dy):
+        front_end_moves(run, chan, source, mode, heard, moves)
+        run.symbols([(chan, source.next())])
+    run.drain()
+
+    words = [word for word in timing_words(run, chan) if word[0] >= slow]
+    assert [symbol for symbol, _, _ in words] == [slow, slow + 3 + mode.dy], \
+        f"channel {chan} gives profiles for symbols {words}"
+    assert words[0][1] != 0 and words[1][1] == 0, f"channel {chan} gives timing words {words}"
+    assert source.l < source.frame_length and source.l > P2_COUNT[mode.fft], "a P2 run falls inside the case"
 
 
 def run_spi():
