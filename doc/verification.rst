@@ -413,14 +413,19 @@ quantized with a unit-power data cell at 256.
        noise: in the symbol of its first profile and the next one, carriers
        every 12th car_clk edge, so a symbol spans 91% of the spacing,
        ending just after channel 1. Its other symbols come one carrier per
-       edge together with channel 0.
+       edge together with channel 0. Then channel 1 alone for six more
+       symbols with FT_MARGIN 4 and CP_COUNT 0, the first with carriers
+       every 12th edge and the second ending before the first one's timing
+       word (see A profile behind a timing word).
      - length-error bit, no words for the short symbol, a gain word and no
        profile for the long one; channel 1: DOPPLER after the moved symbol
        and after the first symbol measured behind the move, exactly and at
        least threshold 2, and the first profile after the move; channel 3:
        DELAY and RMS_DELAY of the profile whose load overlaps its next
        symbol; DOPPLER of channel 0 after the symbol that follows the short
-       one, which is still that of the long symbol
+       one, which is still that of the long symbol; channel 1 alone: no
+       word for 5,000 core cycles after the slow symbol's pair, and the
+       next profile five symbols after the slow one, with timing word 0
      - DR-4, R2-1, R2-2
    * - spi
      - While one PP2 channel runs (5 symbols): CHIP_ID and CONTROL, all
@@ -794,6 +799,64 @@ commit 9764ce1 and of commit 5efe245, which adds them, ``isdbt`` took 2.4 s
 and 4.1 s, and the twelve runs 41.3 s and 37.8 s. The two checks ran ten
 minutes apart at loads of about 19 and 5 on the build machine's 15 cores, so
 the sums do not compare, and the twelve runs stay close to 40 s.
+
+A profile behind a timing word
+------------------------------
+
+The last case of ``length`` checks that a timing word which starts the
+count to the front end's move also drops the channel's profiles that wait
+for the engine or are under way when it leaves. Their windows hold symbols
+from before the move, and their words would have the front end apply the
+same error twice.
+
+After the run's other cases, with the stream parked, the host writes
+CP_COUNT 0 and FT_MARGIN 4 for channel 1 (DVB-T2 1K PP2, FT_APPLY 1). The
+front end's last move left the channel at timing word 0 with a margin of
+8, so its next word is 4. Channel 1 then sends, alone:
+
+* Symbol 9 with a carrier every 12th car_clk edge, so its last carrier
+  comes about 12,270 core cycles after its car_sym.
+* Symbol 10 at the minimum spacing, with its carriers on consecutive edges.
+  It ends about 2,190 core cycles after symbol 9, while symbol 9's profile
+  is in the engine, so its own profile waits for the engine. Symbol 9's
+  word leaves about 3,550 cycles after its last carrier.
+* Symbols 11 to 14 at the minimum spacing. The generator's front end
+  moves the window by 4 bins at symbol 11, the first car_sym after the
+  word.
+
+The stream parks after symbol 10 until symbol 9's pair has come, and then
+no word may leave for 5,000 core cycles (QUIET), which covers the turn of
+symbol 10's profile on the engine. Symbols 11 and 12 are left out, so the
+next profile comes with symbol 14 from the new timing, with timing word 0.
+The generator checks that symbol 10 ends less than 2,500 core cycles after
+symbol 9.
+
+CP_COUNT 0 holds rho at 0. Symbol 10 ends before symbol 9's record, so the
+depth word of symbol 9 may carry the rho of symbol 10 (Interface of
+pma_chip, section Carrier bus), and without CPs both are the same. The model
+drops a profile of the channel whose window was ready before the model's
+commit of the word, 3,500 car_clk cycles after its own window. That is later
+than the chip's word, so symbol 10's window is placed well inside the span.
+
+On the RTL of commit eca03b5 the run fails with two lines, the pair of
+symbol 10 about 2,896 core cycles after that of symbol 9:
+
+.. code-block:: text
+
+   ERROR 1843701.7 ns: result word chan 1 kind 1 data 0004 while no word may leave
+   ERROR 1843718.3 ns: result word chan 1 kind 2 data 0000 while no word may leave
+
+The profile of symbol 14 still matches there, because the second word
+reloads the count before symbol 11 and the front end of the run follows the
+model's words, which move the window once. A real front end would also
+move the window by the second word.
+
+The case adds 672 us of stream to ``length``, which takes it to 2,149 us and
+so gives the run a WATCHDOG step. In the bench checks of commit eca03b5 and
+of commit 4e409c2, which adds the case, ``length`` took 5.0 s and 5.1 s of
+wall time and the twelve runs 56 s and 52 s. The machine's load changed
+between the two checks, so the sums do not compare. At the 450 us per second
+of the second check the case costs about 0.7 s.
 
 Known failures
 --------------
