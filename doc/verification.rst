@@ -818,8 +818,9 @@ front end's last move left the channel at timing word 0 with a margin of
   comes about 12,270 core cycles after its car_sym.
 * Symbol 10 at the minimum spacing, with its carriers on consecutive edges.
   It ends about 2,190 core cycles after symbol 9, while symbol 9's profile
-  is in the engine, so its own profile waits for the engine. Symbol 9's
-  word leaves about 3,550 cycles after its last carrier.
+  is in the engine. The engine takes symbol 10's profile about 2,900 cycles
+  after symbol 9, so that profile is under way when symbol 9's word leaves,
+  about 3,550 cycles after its last carrier.
 * Symbols 11 to 14 at the minimum spacing. The generator's front end
   moves the window by 4 bins at symbol 11, the first car_sym after the
   word.
@@ -849,7 +850,9 @@ symbol 10 about 2,896 core cycles after that of symbol 9:
 The profile of symbol 14 still matches there, because the second word
 reloads the count before symbol 11 and the front end of the run follows the
 model's words, which move the window once. A real front end would also
-move the window by the second word.
+move the window by the second word. The case has no profile that still
+waits for the engine when the word leaves, which needs another channel's
+profile on the engine at that time.
 
 The case adds 672 us of stream to ``length``, which takes it to 2,149 us and
 so gives the run a WATCHDOG step. In the bench checks of commit eca03b5 and

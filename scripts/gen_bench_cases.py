@@ -1049,18 +1049,18 @@ def run_length():
     return run
 
 
-# PROFILE WAITING BEHIND A TIMING WORD (length)
+# PROFILE BEHIND A TIMING WORD (length)
 # Channel 1 goes on alone with FT_MARGIN 4, so its next word is 4 where the
 # front end's last move left it at 0. Its symbol n has carriers every 12th
 # car_clk edge, the last about 12,270 core cycles after its car_sym, and
 # symbol n + 1 comes at the minimum spacing with its carriers on consecutive
-# edges. n + 1 ends about 2,190 cycles after n, whose word leaves about 3,550
-# cycles after its last carrier, so the profile of n + 1 waits for the
-# engine or is under way when that word leaves and must be dropped. No word
-# may leave for QUEUE_QUIET core cycles after the pair of n, which covers
-# the turn of n + 1 on the engine. The front end moves its window at the
-# next car_sym, the two symbols from there are left out, and the next
-# profile comes from the two after them.
+# edges. n + 1 ends about 2,190 cycles after n and the engine takes it about
+# 2,900 cycles after n, so it is under way when the word of n leaves, about
+# 3,550 cycles after n, and must be dropped. No word may leave for
+# QUEUE_QUIET core cycles after the pair of n, which covers the turn of
+# n + 1 on the engine. The front end moves its window at the next car_sym,
+# the two symbols from there are left out, and the next profile comes from
+# the two after them.
 #
 # CP_COUNT is set to 0 with the margin, which holds rho at 0. The depth word
 # of n may carry the rho of n + 1, because n + 1 ends before the record of
