@@ -850,7 +850,10 @@ symbol 10 about 2,896 core cycles after that of symbol 9:
 The profile of symbol 14 still matches there, because the second word
 reloads the count before symbol 11 and the front end of the run follows the
 model's words, which move the window once. A real front end would also
-move the window by the second word. The case has no profile that still
+move the window by the second word. With the ``rtl/`` of commit a7ab168,
+whose ``steer`` and engine drop the profile when the word loads the count,
+copied outside the repository and built with the bench check's Verilator
+command, all twelve runs pass. The case has no profile that still
 waits for the engine when the word leaves, which needs another channel's
 profile on the engine at that time.
 
