@@ -270,3 +270,89 @@ Second round
        memory enables low while scan_en is high.
      - wrapper assertion; our scan shift simulation of the final netlist,
        run 49 (48 SRAM enable pins watched, none active during shift)
+
+Third round
+-----------
+
+The third round took only the requirements and the plan, after the rules on
+the core reset, timing moves, long symbols, the engine reset, the self-test
+request pair and the CP walk had changed, and worked cases through the
+changed rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - A channel's next symbol ends before the timing word of its previous
+       profile leaves (ends 11,600 cycles apart with four channels, or a
+       slow symbol followed by a fast one on one channel). Its window is
+       pending or loaded when the word leaves, and nothing drops it, so
+       the front end applies the same error twice or the window mixes both
+       timings.
+     - serious
+     - Fixed in the specification, model and RTL. A word that loads the
+       move count drops every other profile of its channel whose symbol
+       ended before the word, waiting or under way (``moved`` in ``steer``,
+       held for seven cycles to cover symbols already in the pipeline).
+     - bench run ``length`` (channel 1: a profile under way when the
+       word leaves); a profile still waiting for the engine is not run
+   * - R3-2
+     - rst_n clears the move count while a word is pending at the front
+       end, so the first window after the reset mixes both timings.
+     - serious
+     - Fixed in the specification: after rst_n the host keeps each channel
+       disabled for FT_APPLY + 1 of its symbol periods, unless the front
+       end has dropped its pending moves.
+     - a host rule, not checked by the chip
+   * - R3-3
+     - With the core reset asserting on the second core edge, a rst_n
+       pulse of three core periods releases the result reset on edge 5 of
+       res_clk, not edge 7 as the release table states.
+     - lesser
+     - Fixed in the specification: rst_n stays low for at least five core
+       periods.
+     - a system rule; every rst_n pulse of the bench is 10 or 20 core
+       cycles long
+   * - R3-4
+     - The clear of the flops behind the CP and SP memory pins is not
+       timed (clear-to-output arcs), so with a slow reset tree the pins
+       could move after the next edge with MEN still high.
+     - serious
+     - Fixed in the RTL. Each requester's request is cut by its own resets
+       before the memory multiplexers, so MEN is low at the first edge
+       after any reset asserts, through an ordinary timed path.
+     - sign-off setup and hold (the path from the reset flops to MEN);
+       a constant check on the synthesized netlist outside the repository
+   * - R3-5
+     - An MBIST_CTRL start written while the core is in reset is lost, and
+       rst_n during a run stops it, so done stays 0 and a tester that polls
+       for done waits for ever.
+     - lesser
+     - Fixed in the specification: the core is out of reset at the start
+       write, and rst_n stays high until MBIST_STAT has been read with done
+       set.
+     - a host rule; bench run ``mbist`` cuts a run by rst_n and starts a
+       new one
+   * - R3-6
+     - The result reset asserts at once, so res_valid can fall at any point
+       of a res_clk cycle, against the output timing of the result bus.
+     - lesser
+     - Fixed in the specification: the receiver ignores the bus from the
+       fall of rst_n until the result logic has left reset.
+     - a receiver rule
+   * - R3-7
+     - The plan left out what the engine reset and a disabled channel do to
+       the long-symbol and drop marks, which profile takes a mark in the
+       cycle an engine starts it, and that a withheld long symbol leaves the
+       next symbol's words only above the symbol-end spacing. Stale text
+       said the move count clears on a channel reset, that FT_APPLY = 0
+       loads a count, and that every flop is in reset while rst_n is low.
+     - lesser
+     - Fixed in the specification, as the RTL does it.
+     - bench run ``resets`` (engine resets across records, long symbol)
