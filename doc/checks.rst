@@ -143,7 +143,11 @@ tck at the TAP_SCAN_CLOCK frequency (25 MHz), tms, tdi and trst_n from a
 list of vectors, the compliance pins at their COMPLIANCE_PATTERNS levels,
 and every other input at 0 or at a random level. core_clk and car_clk get
 no clock, only the random levels of their cells. The outputs are sampled
-just before each rising edge of tck.
+just before each rising edge of tck. An error line of the RTL's own
+assertions in the simulation log fails the check too. On the RTL of commit
+9764ce1 with the memory wrapper's pin-change assertion added, the check
+fails with 16 such lines, because rst_n and the random clock levels move
+the CP memory pins between clock edges there.
 
 The reader takes the subset of BSDL that ``scripts/gen_bsdl.py`` writes and
 fails on any other statement, cell type or function. Before the simulation

@@ -425,6 +425,12 @@ def simulate(work, model, inputs, outputs, vectors, timeout):
         handle.write(result.stdout + result.stderr)
     if result.returncode != 0 or f"BSDL_TB DONE {len(vectors)}" not in result.stdout:
         fail(f"the simulation stopped early (vvp exited with {result.returncode})")
+    # The RTL's own assertions report through the simulator and must stay quiet.
+    errors = [line for line in (result.stdout + result.stderr).splitlines()
+              if line.startswith("ERROR") or "Assertion failed" in line]
+    if errors:
+        print("\n".join(errors[:10]))
+        fail(f"the RTL reports {len(errors)} errors in the simulation")
     samples = open(os.path.join(work, "samples.txt")).read().split()
     if len(samples) != len(vectors) or any(len(sample) != len(outputs) for sample in samples):
         fail("the sample file does not hold one full line per vector")
