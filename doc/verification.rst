@@ -1161,9 +1161,9 @@ Not covered here
   that reset.
 * The skew of the two MBIST request lines is run only in ``mbist_ctrl_tb``,
   because the chip's zero-delay simulation raises both lines on one edge.
-* ``scripts/check_bsdl.py`` does not look for assertion failures in its
-  simulation log. On the RTL of commit 9764ce1 it passed while the log held
-  16 failures of ``pins_clk_low``.
+  That bench runs in Icarus, which skips concurrent assertions, so
+  ``request_pair_skew`` is never exercised; the bench checks the start
+  itself.
 
 Points settled in the interface
 -------------------------------
