@@ -686,17 +686,28 @@ module dp_engine
                      || bf_valid[6] || power_valid;
 
   // PEAK
+  // The three compares run side by side rather than a compare of the pair
+  // feeding a compare with the peak, because the written words often come
+  // from the other buffer's channel, across the banks.
   logic [31:0] peak;
+  logic        low_wins;
+  logic        low_above;
+  logic        high_above;
+  logic        raise;
   logic [31:0] peak_pair;
 
-  assign peak_pair = (wr_data[0] > wr_data[1]) ? wr_data[0] : wr_data[1];
+  assign low_wins = wr_data[0] > wr_data[1];
+  assign low_above = wr_data[0] > peak;
+  assign high_above = wr_data[1] > peak;
+  assign raise = low_wins ? low_above : high_above;
+  assign peak_pair = low_wins ? wr_data[0] : wr_data[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       peak <= 32'd0;
     end else if (issue && (stage == 4'd8) && (bfly == 8'd0)) begin
       peak <= 32'd0;
-    end else if (power_valid && (peak_pair > peak)) begin
+    end else if (power_valid && raise) begin
       peak <= peak_pair;
     end
   end
