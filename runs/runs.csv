@@ -53,3 +53,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 50_clean_rebuild,2026-12-23,da3a21d from an empty build,make signoff (SIGNOFF PASS; every own check passes; 6_final.v and 6_final.def byte-identical to run 49),0.224,0,0.002,0,0,1373622,53.41
 51_tdo_three_state,2026-12-23,"e6b31c2 from an empty build to the second ECO round, then d75ef4a from the first ECO round on",make signoff (SIGNOFF FAIL: parasitics of one net, hold -0.050 ns in shift and -0.023 ns in func, tck port spread 1.225 ns),0.134,0,-0.050,0,0,1444335,54.99
 53_main_rebuild,2026-12-23,c474bba from an empty build,make signoff (SIGNOFF PASS; pads four-state BSDL and pin map checks pass; later own checks not finished when recorded; 6_final.v and 6_final.def byte-identical to run 50),0.224,0,0.002,0,0,1373622,53.41
+54_mends_trial,2026-12-24,68fbd38 from an empty build,detailed routing (stopped when later RTL mends landed),0.30,0,,,,,
+55_peak_split,2026-12-24,392060b from an empty build,second ECO round (stopped: setup not converging on tb_wr_data to peak),-1.365,-39.986,0.099,,,,
