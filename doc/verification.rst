@@ -1638,6 +1638,10 @@ round RTL          bench                                         all (26)   cont
 14    5b04c80      channel 1's disable in ``p2``                 29 of 30   17 of 20
 15    d759f90      ingress reset in mid-symbol and GAIN before   28 of 30   17 of 20
                    the first gain word in ``resets``
+16    68fbd38      cases of the RTL mends (section Cases of the   29 of 30   16 of 20
+                   RTL mends)
+17    392060b      MBIST_STAT read after a clear alone           29 of 30   17 of 20
+18    5f1be2e      as round 17, peak compares side by side       28 of 30   17 of 20
 ===== ============ ============================================= ========== ==========
 
 Round 15 is the mutant check of run 49's sign-off run. Mutant 8, which the
@@ -1657,6 +1661,17 @@ holds through each readout, which is the condition under which mutant 105
 equals the design, and the planted fault ``peak_cleared_in_readout`` shows
 that assertion failing (section Planted faults). Mutants run without
 assertions, so 105 still survives.
+
+Rounds 16 to 18 are the CI runs of those commits. In round 16 a new
+survivor in control, 90 (``mbist_ctrl.sv:116``, a clear request never
+acting), showed that no run checked a clear alone, because every start
+clears the result as well. The bench now writes MBIST_CTRL = 0b10 after
+each self-test that it polls to done and requires MBIST_STAT to read 0,
+which fails ``mbist`` and ``fading`` on a copy of the RTL with that mutant,
+and round 17 catches it. In round 17 the tool proved mutant 8 equivalent
+again, and in round 18, after the peak change, it left it undecided once
+more. The survivors of rounds 17 and 18 are otherwise 9, and in control 93,
+106 and 109, the mutants 92, 105 and 108 of round 15 under new numbers.
 
 Since round 8 both bars are met. In rounds 9 to 11 neither has a mutant to
 spare. Round 10 (``signoff run signoff/pma_chip.toml --only mutants``) ran on
