@@ -158,3 +158,7 @@ IOVDD and one IOVSS pad on each side. Every supply pad must be bonded,
 because the static IR drop is judged with the bond pad of each of them as a
 source. car_clk must keep running after the last carrier of a symbol, since
 the word needs further car_clk edges to reach the core.
+core_clk must run while rst_n is low, because the core reset asserts on the
+second core_clk edge after rst_n falls, and rst_n must stay low for at least
+five core_clk periods (Interface of pma_chip, section Resets). A board that
+holds rst_n low from power-up while core_clk starts meets both.
