@@ -1548,8 +1548,13 @@ def reset_in_writes(run, mode):
     run.model.chip_reset()
     run.count = [0] * 4
     sources = [Source(mode, still(35.0, 113 + chan), 1102 + chan) for chan in range(2)]
+    # Slots beyond the PN table have no defined contents from power-up, so the
+    # host writes a pattern into the slots that it reads back.
+    frame_length = default_frame_length(mode)
     for chan in range(2):
         configure(run, chan, mode, cp_entries=8, profiles=False)
+        for slot in range(len(pn_table_words(frame_length)), frame_length // 8 + 4):
+            run.write(0x6000 + 0x200 * chan + slot, (0x5A + slot) << 24)
     enable(run, 0x3)
     run.resume()
     for _ in range(P2_COUNT[mode.fft] + 2):
@@ -1568,7 +1573,6 @@ def reset_in_writes(run, mode):
     run.pause()
     run.drain()
 
-    frame_length = default_frame_length(mode)
     for chan in range(2):
         for entry in range(8):
             run.read(0x4000 + 0x200 * chan + entry, 0xFF000000)
