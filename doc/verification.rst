@@ -1295,10 +1295,11 @@ for 15.6 ms. They also pass in the bench check of commit eca03b5
 items). The bench's run time (``rtl_simulation_s``) is the sum of the times
 of its twelve runs, so it follows the load of the build machine. The
 sign-off tool asks for 40 s and notes a longer bench without failing it.
-With the cases of the RTL mends the sum is above that, at 51 to 66 s in the
-bench check of commit eca03b5 at loads of 10 to 20 on the build machine's
-15 cores. The figure without load comes from the next sign-off run and is
-not measured yet.
+With the cases of the RTL mends the sum is above that: 51 to 66 s in bench
+checks of commits a1cfd16 and eca03b5 at loads of 10 to 20 on the build
+machine's 15 cores, and 56 s in the second sign-off run of run 56, with the
+tool's other checks running beside it. A figure on an idle machine was not
+measured.
 
 On commit a49b9b1 the twelve runs pass in the CI check (the command of
 ``make ci-bench`` with ``-j 3``), in 32.3 s, and in a check of design and

@@ -55,3 +55,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 53_main_rebuild,2026-12-23,c474bba from an empty build,make signoff (SIGNOFF PASS; pads four-state BSDL and pin map checks pass; later own checks not finished when recorded; 6_final.v and 6_final.def byte-identical to run 50),0.224,0,0.002,0,0,1373622,53.41
 54_mends_trial,2026-12-24,68fbd38 from an empty build,detailed routing (stopped when later RTL mends landed),0.30,0,,,,,
 55_peak_split,2026-12-24,392060b from an empty build,second ECO round (stopped: setup not converging on tb_wr_data to peak),-1.365,-39.986,0.099,,,,
+56_mends,2026-12-24,"5f1be2e from an empty build; make signoff again at 75bdfa5 in the same build, no stage redone",make signoff (first at 5f1be2e: SIGNOFF FAIL on gatesim of one bench case reading undefined memory contents; second at 75bdfa5: SIGNOFF PASS; every own check passes),0.182,0,0.023,0,0,1384237,53.65

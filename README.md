@@ -9,72 +9,58 @@ engine, built for a 120 MHz core clock at the slow corner (1.08 V, 125 C)
 with 5% OCV. The die is flat, so timing across a hierarchy of hardened
 blocks does not apply: sign-off times the whole die at once.
 
-![final layout, run 49](runs/49_ingress_resync/layout.png)
+![final layout, run 56](runs/56_mends/layout.png)
 
-Run 50 ran `make signoff` once, from an empty `build/`, at commit da3a21d
-and gave **SIGNOFF PASS** (30 checks passed, the planted-fault check among
-them) with **every one of our own checks passing**, so the current design
-is **signed off** by the project's rule (runs/50_clean_rebuild.rst). Its
-final netlist and DEF are byte for byte those of run 49, which had reached
-the same verdict on a build made by three commits in turn
-(runs/49_ingress_resync.rst), so the figures below are those of both runs.
-The RTL, flow, constraints, bench and sign-off configuration of the
-current commit equal those of da3a21d. Since then only the pin map check
-was added. Run 53 built commit c474bba from an empty `build/` to the same
-final netlist and DEF and gave SIGNOFF PASS again, with the pin map check
-passing inside `make signoff`; its later own checks had not finished when
-it was recorded (runs/53_main_rebuild.rst).
+Run 56 built commit 5f1be2e from an empty `build/` with `make signoff`, and
+ran `make signoff` again in the same build at commit 75bdfa5, which changed
+one bench case and no input of the flow, so no stage was redone. The second
+sign-off gave **SIGNOFF PASS** (runs/56_mends.rst). Every one of our own checks passed after it, as they had after the first sign-off on the same database. The figures
+below come from that run. Later commits change documents and run records
+only.
 
-A three-state tdo, as IEEE 1149.1 asks, was built in run 51 and failed
-sign-off (see Open), so it is kept on the branch `tdo-three-state` and is
-not part of this design.
-
-Since run 48 the RTL has changed in one place: after an ingress reset every
-channel drops carriers until its own next car_sym (commit 93dd39e), as the
-interface document states, and the engine asserts that its peak holds
-through each readout. Our IR check now measures the full and MBIST loads
-from VCDs of the final netlist, and the measured MBIST load is the highest
-of the three. The sign-off configuration plants seven faults, and `make
-views` writes a BSDL file that our own check simulates.
+The design of run 56 holds the RTL mends of eight faults found in the
+design of runs 49 and 50, and the mends of a third design review round
+(Design review, section Third round). Each mend has a test that fails on the
+RTL of commit 9764ce1 (Top-level verification, sections Cases of the RTL
+mends and Failures on the RTL of commit 9764ce1). The layout of runs 49 and
+50 was not changed by an ECO: the new RTL was laid out once, so no ECO
+script or patch of that layout is left over. The three timing ECO rounds of
+`flow/scripts/7_eco.tcl` are stages of every build.
 
 ## Targets and measured results
 
-| target | limit | run 47 (bcb51e6, clean build, bench of 9c6e3ac) | runs 49 and 50 (run 50: da3a21d, clean build) |
+| target | limit | runs 49 and 50 (run 50: da3a21d, the RTL before the mends) | run 56 (5f1be2e, sign-off at 75bdfa5) |
 |---|---|---|---|
-| setup at the slow corner, routed and extracted, every mode | WNS 0 | passes (+0.161 ns, func and capture) | passes (+0.224 ns, func and capture) |
-| hold, every mode and corner | 0 | passes (+0.041 ns, shift at the fast corner) | passes (+0.002 ns, shift at the fast corner) |
+| setup at the slow corner, routed and extracted, every mode | WNS 0 | passes (+0.224 ns, func and capture) | passes (+0.182 ns) |
+| hold, every mode and corner | 0 | passes (+0.002 ns, shift at the fast corner) | passes (+0.023 ns) |
 | slope, load and fanout limits | none over | passes | passes |
-| clock slope, typical corner | 150 ps | passes (131.7 ps) | passes (121.6 ps) |
-| tck port registers in shift | 1.2 ns from the mean | 0.735 ns | 1.119 ns |
+| clock slope, typical corner | 150 ps | passes (121.6 ps) | passes (130.6 ps) |
+| tck port registers in shift | 1.2 ns from the mean | 1.119 ns | passes (1.149 ns) |
 | carrier inputs against the car_clk pin, [0, 4] ns | as stated | passes | passes |
 | AGC latency, pin to pin, bus idle | 18 core cycles | 16 | 16 |
 | profile latency, four channels of 1K | 13,440 core cycles | 12,232 | 12,232 |
 | MBIST from start to done, through the TAP | 49,999 cycles | 20,491 | 20,491 |
-| logic cells, ABC buffers left out | 64,000 ceiling (32,000 planned) | 54,516 | 54,603 |
-| core utilization at RTL freeze | 52% | 53.49% | 53.41% |
+| logic cells, ABC buffers left out | 64,000 ceiling (32,000 planned) | 54,603 | 54,710 |
+| core utilization at RTL freeze | 52% | 53.41% | 53.65% |
 | bench runs passing | 12 | 12 on the RTL and on both netlists from every start | 12 on the RTL and on both netlists from every start |
-| bench run time | 40 s | 27.3 s for the bench check at -j 12 | 27.7 s for the bench check at -j 12 |
-| RTL coverage | 90% of lines and branches | 99.4% and 99.4% | 99.4% and 99.4% |
-| mutants caught | 85% and 70% | 29 of 30, 17 of 20 in control | 28 of 30, 17 of 20 in control |
-| planted faults caught (sign-off `faults`) | every one | none listed | 7 of 7 |
-| clock insertion and skew, every domain and corner (`check_clocks.py`) | 3.5 ns, 0.6 ns | passes: worst skew 0.503 ns (core_clk), insertion 3.411 ns (tck) | passes: worst skew 0.560 ns (tck), insertion 3.200 ns (core_clk) |
-| hold buffers | under 8% of cell area | 0.85% | 0.80% |
+| bench run time | 40 s | 27.7 s for the bench check at -j 12 | 56 s in the second sign-off run of run 56, beside its other checks (the tool notes it) |
+| RTL coverage | 90% of lines and branches | 99.4% and 99.4% | passes (99.3% and 99.2%) |
+| mutants caught | 85% and 70% | 28 of 30, 17 of 20 in control | 28 of 30, 17 of 20 in control |
+| planted faults caught (sign-off `faults`) | every one | 7 of 7 | 7 of 7 |
+| clock insertion and skew, every domain and corner (`check_clocks.py`) | 3.5 ns, 0.6 ns | passes: worst skew 0.560 ns (tck), insertion 3.200 ns (core_clk) | passes: worst skew 0.542 ns (core_clk), insertion 3.303 ns (core_clk) |
+| hold buffers | under 8% of cell area | 0.80% | 0.79% |
 | scan chains | four within 10 flops, lockups at tree changes | passes | passes |
 | scan shift and launch-on-capture on the final netlist | chains intact, two pulses per tree | pass, pass | pass, pass |
-| power, sign-off workload | none | 88.22 mW | 87.99 mW |
-| static IR drop at the workload | 1.6% | 0.52% | 0.51% |
-| static IR drop at 1.25 x the highest load (`check_ir.py`) | 2% | 0.83%, full load (MBIST estimated at 82.62 mW) | 1.57%, MBIST load of 131.39 mW measured from a VCD |
-| BSDL file against the RTL driven at its pins (`check_bsdl.py`) | no difference | not run | passes |
-| BSDL pad numbers against the final pad ring (`check_pin_map.py`) | no difference | not run | passes (by hand on run 50's database, in run 53's make signoff) |
+| power, sign-off workload | none | 87.99 mW | 88.75 mW |
+| static IR drop at the workload | 1.6% | 0.51% | passes (0.49%) |
+| static IR drop at 1.25 x the highest load (`check_ir.py`) | 2% | 1.57%, MBIST load of 131.39 mW | 1.21%, MBIST load of 132.20 mW |
+| BSDL file against the RTL driven at its pins (`check_bsdl.py`) | no difference | passes | passes |
+| BSDL pad numbers against the final pad ring (`check_pin_map.py`) | no difference | passes | passes |
 | detailed route and ECO route | no violation | 0 | 0 |
 | antenna ratios with each diffusion counted at the layers that join it (`check_antennas.py`) | 200 | passes: no marker | passes: no marker |
 | DRC | no marker | none | none |
 | LVS | clean | clean | clean |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-
-Run 47's IR figure judged the full load because its MBIST load was a
-vectorless estimate; measured, the MBIST load is the highest, and run 49
-judges it.
 
 ## What is closed and what is open
 
@@ -124,20 +110,38 @@ Closed:
   writes of 2K PP2 with frame counting run in its set `short` (commit
   00d680a), which fails on an altered expected SP and on six altered RTL
   copies that passed every set before (Pilot extraction and SP window).
-- Sign-off of the current design: runs 49 and 50, SIGNOFF PASS in every mode at
-  every corner (setup, hold, slopes and loads, clock slope, port budgets,
-  DRC, LVS, antennas, density fill, power and IR drop, the bench on the RTL
-  and both netlists, coverage, mutants and planted faults) with every own
-  check passing. Runs 35, 41, 45, 47 and 48 signed off earlier RTL the same
-  way, and runs 41 and 48 rebuilt the databases of runs 40 and 47 byte for
-  byte.
+- Eight faults of the RTL of runs 49 and 50, each mended at its cause with
+  a test that fails on that RTL (Top-level verification, section Cases of
+  the RTL mends): a left-out P2 symbol restarts the window row (`isdbt`); a
+  channel reset or a cleared enable bit drops the channel's profiles
+  waiting or under way, and the move count goes on through them (`isdbt`);
+  the engine reset drops a record that steer has not sent, and the
+  long-symbol mark belongs to the long symbol's own profile (`resets`); a
+  CP read after an escape never takes the cycle of a due write (`echo`); a
+  write of both MBIST_CTRL bits is one start whichever request line
+  resolves first (`mbist_ctrl_tb +request_skew`); the core reset asserts at
+  a core_clk edge, so no reset moves the CP or SP memory pins between
+  edges (a pin-change assertion in the memory wrapper, `resets`, `mbist`,
+  `tap`); and the BIST_EN guard assertions pause in the chip reset
+  (`mbist`). The interface document and the plan state the new rules, and
+  twelve corrections and gaps of those documents are settled.
+- Third design review round on the changed rules (Design review): a timing
+  word drops every other profile of its channel measured before the move
+  (`length`), each requester's CP and SP memory request is cut by its own
+  reset through a timed path, and host, receiver and board rules around
+  rst_n (least low time of five core periods, channels kept disabled after
+  rst_n, a self-test not cut by rst_n, the result bus ignored in reset).
+- Sign-off of the current design: run 56, SIGNOFF PASS in every mode at every corner (setup, hold, slopes and loads, clock slope, port budgets, DRC, LVS, antennas, density fill, power and IR drop, the bench on the RTL and both netlists, coverage, mutants and planted faults) with every own check passing. Runs 49 and 50 signed
+  off the RTL before the mends the same way, as did runs 35, 41, 45, 47 and
+  48 for earlier RTL, and runs 41 and 48 rebuilt the databases of runs 40
+  and 47 byte for byte.
 - Seven planted faults, which the sign-off tool puts into a copy of the
   project and which must each fail a named run or check: a stuck cell of
   the 512x32 memories, a stuck read bit of port B of the 256x32 banks,
   BIST_EN falling with no guard cycle, the engine's peak cleared in
   mid-readout, an inverter after a pad, a reset and an SRAM enable
-  disturbed in shift, and an open core capture gate. Run 49 caught all
-  seven (Top-level verification, section Planted faults).
+  disturbed in shift, and an open core capture gate. Runs 49 and 56
+  caught all seven (Top-level verification, section Planted faults).
 - Clock insertion and skew in every domain at every corner: the tree is
   balanced on Metal4's clock wire values, the builder's drivers of register
   clocks stand beside their loads, the tck leaves aim at the latest tck
@@ -149,16 +153,16 @@ Closed:
 - Antennas: a diode at every SRAM input before global routing, the router's
   repair, and in the last ECO round a diode beside every gate input at 90%
   of its limit or more leave no marker in our stricter check (each
-  diffusion counted only at the layers that join it) in runs 45, 47 and
-  49.
+  diffusion counted only at the layers that join it) in runs 45, 47, 49
+  and 56.
 - IR drop: the TopMetal2 straps run at 50 um, and our IR check takes every
   load's activity from a VCD of the final netlist: the scan shift
   simulation for the shift load, and the bench runs `workload` and `mbist`,
   traced with Verilator's `-fno-localize` (which avoids the internal error
-  that stopped tracing before), for the full and MBIST loads. In run 49 the
-  MBIST load (131.39 mW, 46.55 mW of it in the macros) is above the full
-  load (87.99 mW) and the shift load (65.11 mW), and its drop at 1.25 times
-  is 1.57% on VDD, so all 12 macros are tested at once (Project checks,
+  that stopped tracing before), for the full and MBIST loads. In run 56 the
+  MBIST load (132.20 mW, 46.55 mW of it in the macros) is above the full
+  load (88.75 mW) and the shift load (65.36 mW), and its drop at 1.25 times
+  is 1.21% of the supply, so all 12 macros are tested at once (Project checks,
   sections Activity runs and IR drop).
 - The carrier inputs timed against the car_clk pin, and the scan inputs
   driven on the falling edge of tck.
@@ -180,29 +184,48 @@ Closed:
 - A BSDL file for board test, written from the RTL, the pad ring and the
   tck constraint (`make bsdl`, also in `make views`), and our own check
   that simulates the RTL from its pins against it (`make check-bsdl`, in
-  `make ci` and `make signoff`). It passed in run 49 and fails on a copy
-  with two cells swapped (Project checks, section BSDL file).
+  `make ci` and `make signoff`). It passed in run 56 and fails on a copy
+  with two cells swapped, and on the RTL of commit 9764ce1 through the
+  memory wrapper's pin-change assertion, since it now reads the RTL's own
+  assertion failures (Project checks, section BSDL file).
 
 Open (`signoff/pending` is empty):
 
 - Mutants surviving with reasons only, none proved by us: one CP entry
   fewer read ahead of an idle channel's first car_sym (9), a two-port
-  march that skips port B (92), which a good memory cannot show (the
+  march that skips port B (93), which a good memory cannot show (the
   planted port B fault is caught with the design as it is), and the profile
-  peak loaded at every readout bin (105), which equals the design while the
+  peak loaded at every readout bin (106), which equals the design while the
   peak holds through a readout, as an assertion now checks in every bench
-  run. Control mutant 108 (channel 2 takes a P2 symbol as good) has no
+  run. Control mutant 109 (channel 2 takes a P2 symbol as good) has no
   defined input that we know of. Mutant 8, proved equivalent by the tool in
-  runs 47 and 48, has been left undecided within the tool's time since the
-  RTL of commit 93dd39e (runs 49 and 50 and the CI runs of commits
-  e1c56e6 and 2804ecf, the last with no other job on the machine), so it
-  counts as a survivor. On the RTL of the tdo branch the same proof ended
-  in all three mutant runs. We have not found why.
-- Thin margins in runs 49 and 50: the worst hold is +0.002 ns in shift at the fast
-  corner, from a carrier FIFO word (carrier tree) to the FIFO read register
-  (core tree), both clocked by tck in shift, and no repair step looks at
-  shift-mode hold; the tck port registers spread 1.119 ns from their mean
-  against 1.2 ns; setup is +0.224 ns.
+  runs 47 and 48 and in the CI run of commit 392060b, is left undecided
+  within the tool's time in most runs since the RTL of commit 93dd39e (run
+  56 and the CI run of 5f1be2e among them), so it counts as a survivor. We
+  have not found why.
+- Margins in run 56: setup +0.182 ns, hold +0.023 ns, and the tck port
+  registers in shift spread 1.149 ns from their mean against 1.2 ns. The engine's path
+  from the transform write data to the peak register crosses two banks
+  whenever the placer splits the engine between the two butterfly
+  channels; run 55 missed it by 1.1 to 1.4 ns that way before the compares
+  were put side by side (runs/55_peak_split.rst). No repair step looks at
+  shift-mode hold.
+- Weak points of the new cases, each listed in the verification notes: no
+  car_sym reaches a channel while it is in reset in the move-count case, so
+  a count that stops while the channel is off would pass; the disabled-
+  channel version of that case, a profile still waiting for the engine at
+  a timing word, and a clear just before a word leaves are not run; the
+  engine-reset sweep samples the cycles around a record; the reset edge of
+  the reset-in-writes case was probed on a different stream position than
+  the merged run's; `request_pair_skew` never runs, since `mbist_ctrl_tb`
+  runs in Icarus; the model decides drops at a timing move about 650 core
+  cycles later than the chip. The host, receiver and board rules around
+  rst_n are stated, not checked. The reset gating of the memory requests
+  is covered by timing; a check that MEN is constant 0 in each reset was
+  run on a synthesized netlist outside the repository only.
+- The twelve bench runs now take 45 to 69 s in all on a loaded machine,
+  above the 40 s that the sign-off tool asks for (it notes this and does
+  not fail), and 56 s in run 56; no figure on an idle machine was measured.
 - We have not traced why the vectorless shift estimate put 32.78 mW in the
   clock network where the shift VCD gives 11.52 mW. Each measured load
   comes from one seed and one window of its run.
@@ -215,7 +238,7 @@ Open (`signoff/pending` is empty):
   diodes placed so far and reruns itself once in a new session. The fault
   is the router's, and the retry is a workaround.
 - DVB-T2 16K and 32K, PP6 and PP8 and ISDB-T modes 2 and 3 are not run in
-  the top-level bench, to keep all runs within 40 s; the pilot unit
+  the top-level bench, to keep its run time down; the pilot unit
   testbench runs them. The FIFO overflow is reached only by captures in
   test mode with core_clk stopped.
 - Two points of the TAP are outside IEEE 1149.1 and stated in the BSDL
@@ -227,12 +250,13 @@ Open (`signoff/pending` is empty):
   parasitics (LVS clean), hold -0.050 ns in shift and -0.023 ns in func,
   and a tck port spread of 1.225 ns. The third ECO round had trimmed 6,683
   of 9,523 core flops (8,828 buffers, 17 mW more) against a single late
-  flop at 3.223 ns (runs/51_tdo_three_state.rst). That trim needs a bound
-  before the branch is built again.
-- The pin map check (`make check-pin-map`, Project checks, section Pin
-  map) is part of `make signoff` and `make ci`. It passed on run 50's final
-  database by hand and in run 53's `make signoff`, and CI ran it on the
-  placed database at commit c94617a.
+  flop at 3.223 ns (runs/51_tdo_three_state.rst). Main now bounds that
+  trim (commit aa9e7a3; in run 56 it trimmed 24 flops and its reference did
+  not move); the branch, which predates the RTL mends, has not been built
+  again.
+- Run 53's own checks after the pin map check (clocks to antennas) had not
+  ended when it was recorded, and their results were lost with that
+  machine's build folder; run 56's passed.
 
 ## Layout of the repository
 
@@ -289,5 +313,6 @@ netlist record those of the workload and MBIST loads. On this machine the
 whole target took 2 h 05 min in run 47, with the flow on eight threads and
 the sign-off run on 12 cores; in run 49 the flow took 1 h 21 min and the
 sign-off command with our own checks 59 min, and run 50 took 2 h 10 min
-as one command. `runs/signoff.csv` holds the figures that runs 49 and 50
-recorded, which are the same.
+as one command. Run 56 took 2 h 21 min as one command, with a CI run beside
+it for part of the time. `runs/signoff.csv` holds the figures that the
+sign-off runs recorded.
