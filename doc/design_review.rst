@@ -6,7 +6,8 @@ concrete cases through it, and a second round of cases was worked through
 later. Each row gives the failing case, its severity, the fix now in the plan
 or the reason there is none, and the test or run that covers it. Where the
 covering check needs the layout, the row names the check and the sign-off
-run in which it passed, run 49 (SIGNOFF PASS).
+run in which it passed: run 49 for the first two rounds and run 56 for the
+third (both SIGNOFF PASS).
 
 First round
 -----------

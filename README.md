@@ -20,9 +20,14 @@ only.
 
 The design of run 56 holds the RTL mends of eight faults found in the
 design of runs 49 and 50, and the mends of a third design review round
-(Design review, section Third round). Each mend has a test that fails on the
-RTL of commit 9764ce1 (Top-level verification, sections Cases of the RTL
-mends and Failures on the RTL of commit 9764ce1). The layout of runs 49 and
+(Design review, section Third round). Each of the eight has a test that
+fails on the RTL of commit 9764ce1 (Top-level verification, sections Cases
+of the RTL mends and Failures on the RTL of commit 9764ce1). The drop of
+profiles at a timing move has a case that fails on the RTL of commit
+eca03b5, and the reset gating of the memory requests is covered by timing
+alone. The first sign-off of run 56, at 5f1be2e, failed only the gate-level
+simulations, on a bench case that compared the undefined power-up contents
+of SP memory bits; 75bdfa5 mends the case. The layout of runs 49 and
 50 was not changed by an ECO: the new RTL was laid out once, so no ECO
 script or patch of that layout is left over. The three timing ECO rounds of
 `flow/scripts/7_eco.tcl` are stages of every build.
