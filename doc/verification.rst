@@ -233,7 +233,8 @@ files from 14.1 ms to 18.5 ms, as the generator counts it: ``isdbt`` from
 843 us to 986 us and ``mbist`` from 509 us to 524 us, with about 0.24 ms
 more of simulated time in ``mbist`` while the stream is parked. The
 sign-off design check allows twelve runs, so these cases extend existing
-runs instead of adding new ones.
+runs instead of adding new ones. The case of the segment boundaries of
+modes 2 and 3 takes ``isdbt`` from 2,341 us to 2,984 us.
 
 Frames, PN chips and timing moves
 ---------------------------------
@@ -361,7 +362,10 @@ quantized with a unit-power data cell at 256.
        while their first profile is under way. Channel 1 goes on for 13
        periods as ISDB-T with FT_APPLY 3, and the host resets it after its
        first timing word has left and releases it before the next car_sym.
-     - profiles through the per-segment PRBS restart; maximum echo delay in
+       Last, after a chip reset, ISDB-T mode 2 in 700 carriers on channel 2
+       and mode 3 in 1,000 carriers on channel 3, 5 symbols (see Segment
+       boundaries of modes 2 and 3).
+     - profiles through the per-segment PRBS restart, in modes 1, 2 and 3; maximum echo delay in
        226 to 236 bins and first path in -3 to 3 bins, independent of the
        model; channel 2: no profile with the first data symbol after the
        P2 run, and timing word 0 with the second; channels 3 and 0: no word
@@ -747,6 +751,32 @@ STEERING.
 The run parks for 4,500 core cycles after its last symbol before the drain.
 The drain counts every word, so without the wait it could end before
 channel 2's last profile when words leave that the model does not give.
+
+Segment boundaries of modes 2 and 3
+-----------------------------------
+
+The last case of ``isdbt`` runs ISDB-T modes 2 and 3 over more than two
+segments each, which no other case reaches: every other ISDB-T channel of
+the bench runs mode 1. The chip is reset first (CHIP_RESET), so both
+channels start from the reset values of their registers. Channel 2 takes
+mode 2 in its first 700 carriers (segment positions 0 to 3, boundaries at
+carriers 216, 432 and 648) and channel 3 mode 3 in its first 1,000
+(positions 0 to 2, boundaries at 432 and 864), each with the seeds of the
+positions that it reaches, no CP entry, a path at 0 and one of -8 dB at 12
+samples, and 35 dB SNR. Five symbols give one profile on each channel,
+whose words and read-back registers are compared with the model.
+
+Each segment position starts the PRBS from its own seed, which is not the
+state that the position before it ends in. A boundary counted one carrier
+late or early therefore gives the SPs of every later position the signs of
+another part of the sequence, and the profile changes. With the mode-3
+boundary at 433 carriers in a copy of the RTL (the ``isdbt_mode3_segment``
+fault, which sign-off plants), ``isdbt`` failed at the timing word of channel
+3's profile (data 0xFEFD, model 0xFFF7), and with the mode-2 boundary at
+217 carriers, in a copy outside the repository, at that of channel 2
+(0xFEF9, model 0xFFF6). Both copies passed every other run. The bench of
+commit 9ff747c, before this case, passed all twelve runs with either
+change.
 
 A profile behind a timing word
 ------------------------------

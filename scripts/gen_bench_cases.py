@@ -744,7 +744,42 @@ def escape_checks(run, chan):
 def run_isdbt():
     run = echo_run("isdbt", channel.Mode(1, 1), 1, 61)
     moved_p2_and_dropped_profiles(run)
+    segment_boundaries(run)
     return run
+
+
+# SEGMENT BOUNDARIES OF MODES 2 AND 3
+# After a chip reset, channel 2 runs ISDB-T mode 2 over its first 700
+# carriers (segments of 216) and channel 3 mode 3 over its first 1000
+# (segments of 432), one profile each. Each segment position starts from its
+# own seed, so a boundary counted one carrier early or late gives the pilots
+# of every later segment the signs of another PRBS run, and with them the
+# profile and its words.
+SEGMENT_CASES = {2: (2, 700, 131), 3: (3, 1000, 132)}     # channel: FFT code, carriers, seed
+
+
+def segment_boundaries(run):
+    run.pause()
+    run.op(OP_CHIP_RESET, 0, 20)
+    run.model.chip_reset()
+    run.count = [0] * 4
+    before = {chan: len(timing_words(run, chan)) for chan in SEGMENT_CASES}
+    sources = {}
+    for chan, (fft, carriers, seed) in SEGMENT_CASES.items():
+        mode = channel.Mode(1, fft)
+        assert carriers > 2 * channel.ISDBT_SEGMENT_CARRIERS[fft], "the case must reach a third segment"
+        configure(run, chan, narrow(mode, carriers), carriers=carriers, cp_entries=0)
+        test_channel = channel.Channel([channel.Path(0.0), channel.Path(12.0, -8.0)], snr_db=35.0, seed=seed)
+        sources[chan] = (Source(mode, test_channel, 10 * seed), carriers)
+    enable(run, sum(1 << chan for chan in SEGMENT_CASES))
+    run.resume()
+    for _ in range(channel.Mode(1, 1).dy + 1):
+        run.symbols([(chan, source.next()[:carriers]) for chan, (source, carriers) in sources.items()])
+    run.drain()
+    for chan in SEGMENT_CASES:
+        words = timing_words(run, chan)[before[chan]:]
+        assert len(words) == 1, f"channel {chan} gives {len(words)} profiles after the chip reset"
+        readback(run, chan)
 
 
 def run_echo():

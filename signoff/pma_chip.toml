@@ -248,6 +248,13 @@ name = "peak_cleared_in_readout"
 patch = "tests/cases/faults/peak_cleared_in_readout.patch"
 fails = "bench:run/test=workload"
 
+# Mode 3 segments one carrier long, which the segment case of the isdbt run must catch at the result
+# words.
+[[fault]]
+name = "isdbt_mode3_segment"
+patch = "tests/cases/faults/isdbt_mode3_segment.patch"
+fails = "bench:run/test=isdbt"
+
 # These damage a copy of a built netlist, and the project's own checks must fail on it.
 [[fault]]
 name = "pad_inverter"
