@@ -8,7 +8,7 @@ SDC_FILES := $(wildcard flow/sdc/*.sdc)
 COMMON := flow/scripts/libraries.tcl flow/scripts/settings.py
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: views bsdl check-bsdl check-bsdl-fails check-pin-map check-pin-map-placed check-pin-map-fails check-four-state-final scan-swap cts repair groute groute-repair hold route eco final gds check-scan-shift check-capture check-activity check-activity-fails check-ir check-ir-fails check-utilization check-utilization-fails check-antennas check-antennas-fails signoff ci ci-bench ci-early check-pads check-four-state views check-clocks check-hold-buffers check-chains synth synth-engines floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-constraints layout-image clean-flow FORCE
+.PHONY: views bsdl check-bsdl check-bsdl-fails check-pin-map check-pin-map-placed check-pin-map-fails check-four-state-final scan-swap cts repair groute groute-repair hold route eco final gds check-scan-shift check-capture check-activity check-activity-fails check-ir check-ir-fails check-utilization check-utilization-fails check-antennas check-antennas-fails check-tm2-space check-tm2-space-fails signoff ci ci-bench ci-early check-pads check-four-state views check-clocks check-hold-buffers check-chains synth synth-engines floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-constraints layout-image clean-flow FORCE
 FORCE:
 
 # A stage reruns when the hash of its inputs changes, never on timestamps alone. Its inputs are the
@@ -457,12 +457,27 @@ check-antennas-fails:
 	  echo "the antenna check passed a report with a flagged gate"; exit 1; fi
 	grep -q "^FAIL: 1 gates over the antenna limit" $(REPORTS)/bad_antenna_report.log
 
+# The kit's rule TM2.bR in the final GDS: space beside TopMetal2 lines wider than 5.0 um
+# (scripts/check_tm2_space.py). The kit's deck as run here gives no marker for it.
+TM2_GDS ?= $(OUT)/6_final.gds
+
+check-tm2-space:
+	python3 scripts/check_tm2_space.py $(TM2_GDS)
+
+# The check must fail on a GDS with two wide lines too close over a long run, and count only that pair.
+check-tm2-space-fails:
+	@mkdir -p $(CHECKS) $(REPORTS)
+	python3 tests/cases/checks/tm2_close_lines.py $(CHECKS)/bad_tm2_close_lines.gds
+	if python3 scripts/check_tm2_space.py $(CHECKS)/bad_tm2_close_lines.gds > $(REPORTS)/bad_tm2_space.log 2>&1; then \
+	  echo "the TopMetal2 space check passed two wide lines 2 um apart"; exit 1; fi
+	grep -q "^FAIL: 1 TM2.bR markers$$" $(REPORTS)/bad_tm2_space.log
+
 # SIGN-OFF
 # Everything from a clean checkout: the flow to GDS, the sign-off run in full, and the project's own
 # checks on the final database. An own check that fails does not stop the others. The antenna check
 # runs beside the sign-off command, since it takes the longest.
 OWN_CHECKS := check-pads check-four-state check-four-state-final check-bsdl check-pin-map check-clocks check-hold-buffers check-chains check-utilization \
-  check-scan-shift check-activity check-ir check-capture
+  check-scan-shift check-activity check-ir check-capture check-tm2-space
 
 # SIGNOFF_ARGS passes options to the command, such as -j 12 --record.
 SIGNOFF_ARGS ?=
@@ -492,7 +507,7 @@ ci-early: ci-flow
 	signoff run signoff/pma_chip.toml --early $(PLACED) --out build/signoff-early
 
 ci: ci-bench ci-flow ci-early check-pads check-four-state check-bsdl check-bsdl-fails check-pin-map-placed \
-  check-pin-map-fails check-antennas-fails
+  check-pin-map-fails check-antennas-fails check-tm2-space-fails
 
 # A small picture of the placed design for the run records: make layout-image RUN=04_place
 layout-image: $(OUT)/4_place.odb

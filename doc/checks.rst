@@ -45,6 +45,9 @@ script                       reads                            target
 ``check_antennas.py``        final GDS                        no antenna ratio over the kit's
                                                               limit, each diffusion counted
                                                               only at the layers that join it
+``check_tm2_space.py``       final GDS                        5.0 um beside TopMetal2 lines
+                                                              wider than 5.0 um over runs of
+                                                              more than 50 um (TM2.bR)
 ============================ ================================ =================================
 
 ``make signoff`` runs every one of them after the sign-off run, except the
@@ -920,3 +923,30 @@ data pin) and 200.3 (an ``sg13g2_a21oi_1`` input), 18 markers. On the GDS
 of runs 37 and 40 (diodes back, clock drivers moved) it found no marker and
 passed, in ``make signoff``.
 
+TopMetal2 beside wide lines
+---------------------------
+
+``python3 scripts/check_tm2_space.py GDS`` measures the kit's rule TM2.bR
+(Layout Rules, TopMetal2): at least 5.0 um between TopMetal2 lines where
+one of them is wider than 5.0 um and their parallel run is more than
+50.0 um. The kit's KLayout deck writes this rule as a separation between
+TopMetal2 and its own wide part; with the KLayout installed here that
+separation comes out empty, and the deck's TopMetal2 table, run on the
+power grid of the design before this check (6 um ring lines 2 um apart),
+gave no marker. The check takes the wide part as the deck does (TopMetal2
+less the inductor marker, shrunk and grown by half of 5.0 um), measures the
+space between all TopMetal2 edges with a projection of more than 50.0 um,
+and counts each short space whose gap touches a wide part. Layer numbers
+come from the kit's layer definitions and the three values from its rule
+table. A missing kit file or entry, a missing GDS or top cell, and a top
+cell without TopMetal2 are failures.
+
+On a GDS streamed from the power-grid database of that earlier grid it
+failed with two markers, 2.00 um apart over 2,135.68 um, at (1400.16,
+331.20) and (1400.16, 2466.00): the bottom and top sides of the ring. On
+the same stage with the ring of 4.5 um lines 5.0 um apart it passed.
+``make check-tm2-space-fails`` writes a GDS with four pairs of lines
+(``tests/cases/checks/tm2_close_lines.py``), of which only the 6 um lines
+2 um apart over 100 um break the rule, and must see the check fail with
+exactly one marker; CI runs it. ``make signoff`` runs the check on the
+final GDS.

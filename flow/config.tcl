@@ -43,8 +43,14 @@ set TRACK_PITCH_X 0.48
 set TRACK_PITCH_Y 0.42
 
 # POWER GRID
-set RING_WIDTH 6.0
-set RING_SPACING 2.0
+# The kit's rule TM2.bR (Layout Rules, TopMetal2) wants 5.0 um beside a TopMetal2 line wider than
+# 5.0 um over a run of more than 50 um, and the ring's lines run the length of each side. Lines of
+# 4.5 um, 5.0 um apart, keep the ring's outer and inner edges where 6 um lines 2 um apart had them,
+# so the pad rails and straps join it as before. With 6 um lines 5 um apart, the outer line came
+# 3 um nearer the pad cells, and pdngen then drew one pad rail of each side as a VDD line across the
+# die in place of the first VSS strap.
+set RING_WIDTH 4.5
+set RING_SPACING 5.0
 set RING_OFFSET 2.0
 set FOLLOWPIN_WIDTH 0.44
 set CORE_STRAP_WIDTH 6.0

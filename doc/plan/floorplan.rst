@@ -254,7 +254,7 @@ Power grid
      - joins
    * - TopMetal1, TopMetal2
      - core ring, VDD and VSS
-     - 6 um, 2 um apart, 2 um outside the core
+     - 4.5 um, 5 um apart, 2 um outside the core
      - pad supply pins on each side
    * - TopMetal1 (vertical)
      - core straps
@@ -282,6 +282,10 @@ orientation. Signals use Metal1 to Metal5.
 Most of the static drop lies in the feed of the Metal1 follow-pins, so it
 is nearly even over the die. TopMetal2 runs at half the pitch of TopMetal1
 because it joins only TopMetal1 and takes no track from the signal layers.
+The ring's lines run the length of each side, and the kit's rule TM2.bR
+(Layout Rules, TopMetal2) wants 5 um beside a TopMetal2 line wider than 5 um
+over such a run: the lines are 4.5 um wide and 5 um apart, so that the ring
+keeps the outer and inner edges at which the pad rails and straps join it.
 On run 43's final cells our IR check read 2.15% with both at 100 um and
 1.57% with TopMetal2 at 50 um, at 1.25 times the vectorless shift load of
 150 mW. A VCD of the scan shift simulation later put the shift load below
