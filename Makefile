@@ -8,7 +8,7 @@ SDC_FILES := $(wildcard flow/sdc/*.sdc)
 COMMON := flow/scripts/libraries.tcl flow/scripts/settings.py
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: views bsdl check-bsdl check-bsdl-fails check-pin-map check-pin-map-placed check-pin-map-fails check-four-state-final scan-swap cts repair groute groute-repair hold route eco final gds check-scan-shift check-capture check-activity check-activity-fails check-ir check-ir-fails check-utilization check-utilization-fails check-antennas check-antennas-fails check-tm2-space check-tm2-space-fails signoff ci ci-bench ci-early check-pads check-four-state views check-clocks check-hold-buffers check-chains synth synth-engines floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-constraints layout-image clean-flow FORCE
+.PHONY: views bsdl check-bsdl check-bsdl-fails check-pin-map check-pin-map-placed check-pin-map-fails check-four-state-final scan-swap cts repair groute groute-repair hold route eco shift-hold final gds check-scan-shift check-capture check-activity check-activity-fails check-ir check-ir-fails check-utilization check-utilization-fails check-antennas check-antennas-fails check-tm2-space check-tm2-space-fails signoff ci ci-bench ci-early check-pads check-four-state views check-clocks check-hold-buffers check-chains synth synth-engines floorplan pdn place ci-flow check-floorplan check-floorplan-fails check-constraints layout-image clean-flow FORCE
 FORCE:
 
 # A stage reruns when the hash of its inputs changes, never on timestamps alone. Its inputs are the
@@ -207,13 +207,39 @@ $(OUT)/5_8_eco.odb: $(STAMPS)/eco_3.sha
 	STAGE_IN=$(OUT)/5_7_eco.odb OUT=$@ ROUND=3 SDC=flow/sdc/func.sdc SPEF=$(OUT)/5_8_eco.spef REPORTS=$(REPORTS) \
 	  $(OPENROAD) -log $(OUT)/5_8_eco.log flow/scripts/7_eco.tcl
 
+# Hold in shift after the ECO rounds (flow/scripts/7_shift_hold.tcl): the endpoints under the margin at
+# the fast corner, their setup slack at the slow corner in every mode, one corner and mode a session
+# on the last round's extraction, then delay cells and an incremental route, and the output's
+# extraction with the hold in shift read again.
+SHIFT_HOLD := $(OUT)/5_9_shift_hold
+shift-hold: $(SHIFT_HOLD).odb
+
+$(STAMPS)/shift_hold.sha: $(OUT)/5_8_eco.odb flow/scripts/7_shift_hold.tcl flow/scripts/pad_fence.tcl $(COMMON) $(SDC_FILES) FORCE
+	$(call stamp,KIT FLOORPLAN ROUTING "SHIFT HOLD")
+
+$(SHIFT_HOLD).odb: $(STAMPS)/shift_hold.sha
+	PHASE=list CORNER=fast MODE=shift STAGE_IN=$(OUT)/5_8_eco.odb SPEF=$(OUT)/5_8_eco_fast.spef \
+	  OUT=$(SHIFT_HOLD)_candidates.txt $(OPENROAD) -log $(SHIFT_HOLD)_candidates.log flow/scripts/7_shift_hold.tcl
+	for mode in $(MODES); do \
+	  PHASE=list CORNER=slow MODE=$$mode STAGE_IN=$(OUT)/5_8_eco.odb SPEF=$(OUT)/5_8_eco_slow.spef \
+	    CANDIDATES=$(SHIFT_HOLD)_candidates.txt OUT=$(SHIFT_HOLD)_setup_$$mode.txt \
+	    $(OPENROAD) -log $(SHIFT_HOLD)_setup_$$mode.log flow/scripts/7_shift_hold.tcl || exit 1; \
+	done
+	PHASE=repair STAGE_IN=$(OUT)/5_8_eco.odb OUT=$@ CANDIDATES=$(SHIFT_HOLD)_candidates.txt \
+	  SETUPS="$(foreach mode,$(MODES),$(SHIFT_HOLD)_setup_$(mode).txt)" REPORTS=$(REPORTS) \
+	  $(OPENROAD) -log $(SHIFT_HOLD).log flow/scripts/7_shift_hold.tcl
+	PHASE=extract STAGE_IN=$@ SPEF=$(SHIFT_HOLD) $(OPENROAD) -log $(SHIFT_HOLD)_extract.log flow/scripts/7_shift_hold.tcl
+	PHASE=list CORNER=fast MODE=shift STAGE_IN=$@ SPEF=$(SHIFT_HOLD)_fast.spef OUT=$(SHIFT_HOLD)_after.txt \
+	  $(OPENROAD) -log $(SHIFT_HOLD)_after.log flow/scripts/7_shift_hold.tcl
+	grep -h "^shift hold\|^hold fast shift" $(SHIFT_HOLD).log $(SHIFT_HOLD)_candidates.log $(SHIFT_HOLD)_after.log
+
 # The final netlist is the hand-off netlist for simulation; the parasitics file serves the project's
 # own reports.
-$(STAMPS)/final.sha: $(OUT)/5_8_eco.odb flow/scripts/8_final.tcl $(COMMON) FORCE
+$(STAMPS)/final.sha: $(SHIFT_HOLD).odb flow/scripts/8_final.tcl $(COMMON) FORCE
 	$(call stamp,KIT ROUTING)
 
 $(OUT)/6_final.odb: $(STAMPS)/final.sha
-	STAGE_IN=$(OUT)/5_8_eco.odb OUT=$@ NETLIST=$(OUT)/6_final.v SPEF=$(OUT)/6_final.spef REPORTS=$(REPORTS) \
+	STAGE_IN=$(SHIFT_HOLD).odb OUT=$@ NETLIST=$(OUT)/6_final.v SPEF=$(OUT)/6_final.spef REPORTS=$(REPORTS) \
 	  $(OPENROAD) -log $(OUT)/6_final.log flow/scripts/8_final.tcl
 
 # GDS
@@ -294,15 +320,15 @@ $(BSDL): scripts/gen_bsdl.py $(shell python3 scripts/gen_bsdl.py --sources)
 
 # PROJECT CHECKS
 # Targets that the sign-off tool does not measure. They judge the final database unless told
-# otherwise. The clock check reads the last ECO round's extraction at the slow and fast corners,
+# otherwise. The clock check reads the shift-hold stage's extraction at the slow and fast corners,
 # which scales capacitance as sign-off does (1.12 and 0.88), and the final extraction at the typical
 # corner.
 CHECKS := $(OUT)/checks
 TREE_DB ?= $(OUT)/6_final.odb
 TREE_LOG ?= $(OUT)/5_2_repair.log
 TREE_SPEF ?= $(OUT)/6_final.spef
-TREE_SPEF_SLOW ?= $(OUT)/5_8_eco_slow.spef
-TREE_SPEF_FAST ?= $(OUT)/5_8_eco_fast.spef
+TREE_SPEF_SLOW ?= $(SHIFT_HOLD)_slow.spef
+TREE_SPEF_FAST ?= $(SHIFT_HOLD)_fast.spef
 
 check-pads: $(OUT)/1_synth.v
 	python3 scripts/check_pads.py $<

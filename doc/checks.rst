@@ -60,8 +60,8 @@ the final database in ``make signoff`` and the placed one in ``make ci``.
 The others read the final database, its netlist and chain view, or its GDS. The clock check
 reads the flow's own extraction of the final database, with its capacitance
 scaled by 1.12 at the slow corner and 0.88 at the fast one as sign-off
-scales it (the extraction of the last ECO round, whose wires the final
-database keeps), and leaves the divider flop and the flops of the capture
+scales it (the extraction of the shift-hold stage after the last ECO
+round, whose wires the final database keeps), and leaves the divider flop and the flops of the capture
 gates, which sit ahead of the test clock muxes, out of their domains.
 
 Pad registration

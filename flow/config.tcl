@@ -68,6 +68,12 @@ set SETUP_MARGIN 0.0
 # HOLD
 set HOLD_MARGIN 0.05
 
+# SHIFT HOLD
+# After the ECO rounds: shift-mode endpoints under this hold slack at the fast corner get a delay cell
+# (about 0.26 ns there) if their setup slack at the slow corner is at least SHIFT_HOLD_SETUP in every mode.
+set SHIFT_HOLD_MARGIN 0.05
+set SHIFT_HOLD_SETUP 1.0
+
 # ROUTING
 set FILL_CELLS [list sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1]
 set DROUTE_END_ITER 30

@@ -546,3 +546,26 @@ through the tree stage) are closed. These margins remain thin:
   ``u_cp_mem[2]`` at +0.041 ns.
 * The result trunk takes its path from the two banks of ``u_tb_mem[1]`` and
   must follow them if the macros move.
+
+Hold in shift after routing
+---------------------------
+
+In shift the carrier and core trees both carry tck, so the FIFO write
+pointer into its synchronizer and the FIFO entries into the core's read
+registers become paths of one clock, and the scan flops' Liberty checks
+hold at D whatever SCE holds. The hold stage repairs them on placement
+estimates, but the three ECO rounds repair func alone and trim core clocks.
+In run 57 sign-off read -0.024 ns in shift at the fast corner, on
+``u_car_ingress.u_write_sync`` bit 4 and two read registers
+(``in_im[5]``, ``in_im[1]``), where the carrier tree delivered tck about
+0.6 ns before the core tree. The stage after the last ECO round
+(``flow/scripts/7_shift_hold.tcl``) reads that round's extraction one
+corner and mode a session, as sign-off times them: it lists the endpoints
+under 0.05 ns of hold in shift at the fast corner, reads their setup slack
+at the slow corner in each of the four modes, and puts an
+``sg13g2_dlygate4sd3_1`` in front of each endpoint whose setup slack is at
+least 1.0 ns in every mode, then routes the touched nets incrementally. A
+cell in front of a D pin only delays the paths into that pin. On run 57's
+database it found 12 endpoints from -0.024 to +0.049 ns, all with at least
+4.0 ns of setup slack in every mode, and after its route and extraction
+none was under 0.05 ns.
