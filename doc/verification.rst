@@ -1979,11 +1979,11 @@ is caught by the test-mode check in ``tap``.
 Planted faults
 --------------
 
-Seven faults of this design stand under ``[[fault]]`` in the sign-off
+Eight faults of this design stand under ``[[fault]]`` in the sign-off
 configuration. The sign-off tool plants each one in a copy of the project
 and its build, and the named bench run or command must fail there while it
-passes on a clean copy. Four patches in ``tests/cases/faults/`` damage the
-memories, the self-test or the engine. The other three damage a copy of a
+passes on a clean copy. Five patches in ``tests/cases/faults/`` damage the
+memories, the self-test, the engine or the pilot extraction. The other three damage a copy of a
 built netlist with the generators of the project checks' bad inputs
 (Project checks).
 
@@ -2002,6 +2002,9 @@ bist_en_guard            BIST_EN falls in the cycle after the last march  ``mbis
 peak_cleared_in_readout  the engine clears its peak at readout bin 100,   ``workload``: the assertion
                          after dp_stats has taken it, so no result word   ``peak_held_in_readout``
                          changes                                          of the engine
+isdbt_mode3_segment      ISDB-T mode-3 segments end at carrier 432 of     ``isdbt``: the timing word
+                         the segment, not 431                             of channel 3's profile in
+                                                                          the segment case
 pad_inverter             an inverter after the car_valid pad in           ``check_pads.py``: passes
                          ``1_synth.v``                                    sg13g2_inv_1 u_bad_inverter
 shift_disturb            RESET_B of flop 600 of chain 0 on the core       ``sim_scan_shift.py``: A_MEN
@@ -2015,7 +2018,8 @@ The table comes from ``signoff run signoff/pma_chip.toml --only faults`` on
 the configuration and patches of this section, with the synthesized
 netlist, final netlist and chain view of run 48 in the build folder. All six
 were caught, in 553 s with 8 jobs, and with the seventh added all seven, in
-678 s with 4 jobs. The port B fault is the defect that
+678 s with 4 jobs. Runs 57 and 58 caught all eight in ``make signoff``
+(597 s and 761 s beside the other checks). The port B fault is the defect that
 control mutant 92 (a march that skips port B) would let through. The bench
 catches the defect with the design as it stands, but it still cannot tell
 that mutant from the design, because a good memory reads the same on both

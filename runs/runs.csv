@@ -56,3 +56,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 54_mends_trial,2026-12-24,68fbd38 from an empty build,detailed routing (stopped when later RTL mends landed),0.30,0,,,,,
 55_peak_split,2026-12-24,392060b from an empty build,second ECO round (stopped: setup not converging on tb_wr_data to peak),-1.365,-39.986,0.099,,,,
 56_mends,2026-12-24,"5f1be2e from an empty build; make signoff again at 75bdfa5 in the same build, no stage redone",make signoff (first at 5f1be2e: SIGNOFF FAIL on gatesim of one bench case reading undefined memory contents; second at 75bdfa5: SIGNOFF PASS; every own check passes),0.182,0,0.023,0,0,1384237,53.65
+57_ring,2026-12-25,309086f from an empty build,make signoff (SIGNOFF FAIL on slack alone: hold -0.024 ns in shift at the fast corner on 3 endpoints; every own check passes, the clock check on the extraction of the shift-hold trial),0.173,0,-0.024,0,0,1383847,53.64
+58_shift_hold,2026-12-25,"aca3157 on a copy of run 57's build: the new stage 7_shift_hold and the stages after it",make signoff (SIGNOFF PASS; every own check passes),0.173,0,0.049,0,0,1384042,53.64

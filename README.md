@@ -9,61 +9,66 @@ engine, built for a 120 MHz core clock at the slow corner (1.08 V, 125 C)
 with 5% OCV. The die is flat, so timing across a hierarchy of hardened
 blocks does not apply: sign-off times the whole die at once.
 
-![final layout, run 56](runs/56_mends/layout.png)
+![final layout, run 58](runs/58_shift_hold/layout.png)
 
-Run 56 built commit 5f1be2e from an empty `build/` with `make signoff`, and
-ran `make signoff` again in the same build at commit 75bdfa5, which changed
-one bench case and no input of the flow, so no stage was redone. The second
-sign-off gave **SIGNOFF PASS** (runs/56_mends.rst). Every one of our own checks passed after it, as they had after the first sign-off on the same database. The figures
-below come from that run. Later commits change documents and run records
-only.
+Run 58 gave **SIGNOFF PASS** at commit aca3157 (runs/58_shift_hold.rst).
+It ran `make signoff` on a copy of run 57's build folder: run 57 built
+commit 309086f from an empty `build/` and failed sign-off on hold in shift
+alone (-0.024 ns at the fast corner), and aca3157 adds the flow stage
+`7_shift_hold` after the ECO rounds, so run 58 redid that stage and the
+ones after it and no stage before. Every one of our own checks passed on
+run 58's database. The figures below come from run 58. Later commits change
+documents and run records only.
 
-The design of run 56 holds the RTL mends of eight faults found in the
-design of runs 49 and 50, and the mends of a third design review round
-(Design review, section Third round). Each of the eight has a test that
-fails on the RTL of commit 9764ce1 (Top-level verification, sections Cases
-of the RTL mends and Failures on the RTL of commit 9764ce1). The drop of
-profiles at a timing move has a case that fails on the RTL of commit
-eca03b5, and the reset gating of the memory requests is covered by timing
-alone. The first sign-off of run 56, at 5f1be2e, failed only the gate-level
-simulations, on a bench case that compared the undefined power-up contents
-of SP memory bits; 75bdfa5 mends the case. The layout of runs 49 and
-50 was not changed by an ECO: the new RTL was laid out once, so no ECO
-script or patch of that layout is left over. The three timing ECO rounds of
-`flow/scripts/7_eco.tcl` are stages of every build.
+Since run 56 the core ring is 4.5 um lines 5.0 um apart, for the kit's rule
+TM2.bR (`pma_chip:drc:rule/TM2.bR`), which the 6 um lines 2 um apart broke
+on the bottom and top sides, and which our own check now measures; the
+bench runs ISDB-T modes 2 and 3 across their segment boundaries; and sign-off
+plants an eighth fault, a mode-3 segment one carrier long.
+
+The design holds the RTL mends of eight faults found in the design of runs
+49 and 50, and the mends of a third design review round (Design review,
+section Third round). Each of the eight has a test that fails on the RTL
+of commit 9764ce1 (Top-level verification, sections Cases of the RTL mends
+and Failures on the RTL of commit 9764ce1). The drop of profiles at a
+timing move has a case that fails on the RTL of commit eca03b5, and the
+reset gating of the memory requests is covered by timing alone. The three
+timing ECO rounds of `flow/scripts/7_eco.tcl` and the shift-hold stage of
+`flow/scripts/7_shift_hold.tcl` are stages of every build.
 
 ## Targets and measured results
 
-| target | limit | runs 49 and 50 (run 50: da3a21d, the RTL before the mends) | run 56 (5f1be2e, sign-off at 75bdfa5) |
+| target | limit | run 56 (5f1be2e, sign-off at 75bdfa5) | run 58 (aca3157, on run 57's build of 309086f) |
 |---|---|---|---|
-| setup at the slow corner, routed and extracted, every mode | WNS 0 | passes (+0.224 ns, func and capture) | passes (+0.182 ns) |
-| hold, every mode and corner | 0 | passes (+0.002 ns, shift at the fast corner) | passes (+0.023 ns) |
+| setup at the slow corner, routed and extracted, every mode | WNS 0 | passes (+0.182 ns) | passes (+0.173 ns) |
+| hold, every mode and corner | 0 | passes (+0.023 ns) | passes (+0.049 ns; shift +0.056 ns at the fast corner, run 57 -0.024 ns) |
 | slope, load and fanout limits | none over | passes | passes |
-| clock slope, typical corner | 150 ps | passes (121.6 ps) | passes (130.6 ps) |
-| tck port registers in shift | 1.2 ns from the mean | 1.119 ns | passes (1.149 ns) |
+| clock slope, typical corner | 150 ps | passes (130.6 ps) | passes (117.1 ps) |
+| tck port registers in shift | 1.2 ns from the mean | passes (1.149 ns) | passes (1.123 ns) |
 | carrier inputs against the car_clk pin, [0, 4] ns | as stated | passes | passes |
 | AGC latency, pin to pin, bus idle | 18 core cycles | 16 | 16 |
 | profile latency, four channels of 1K | 13,440 core cycles | 12,232 | 12,232 |
 | MBIST from start to done, through the TAP | 49,999 cycles | 20,491 | 20,491 |
-| logic cells, ABC buffers left out | 64,000 ceiling (32,000 planned) | 54,603 | 54,710 |
-| core utilization at RTL freeze | 52% | 53.41% | 53.65% |
+| logic cells, ABC buffers left out | 64,000 ceiling (32,000 planned) | 54,710 | 54,708 |
+| core utilization at RTL freeze | 52% | 53.65% | 53.64% |
 | bench runs passing | 12 | 12 on the RTL and on both netlists from every start | 12 on the RTL and on both netlists from every start |
-| bench run time | 40 s | 27.7 s for the bench check at -j 12 | 56 s in the second sign-off run of run 56, beside its other checks (the tool notes it) |
-| RTL coverage | 90% of lines and branches | 99.4% and 99.4% | passes (99.3% and 99.2%) |
+| bench run time | 40 s | 56 s beside the other checks (the tool notes it) | under 40 s (no note; `rtl_simulation_s` 33.8 s) |
+| RTL coverage | 90% of lines and branches | passes (99.3% and 99.2%) | passes (99.3% and 99.2%) |
 | mutants caught | 85% and 70% | 28 of 30, 17 of 20 in control | 28 of 30, 17 of 20 in control |
-| planted faults caught (sign-off `faults`) | every one | 7 of 7 | 7 of 7 |
-| clock insertion and skew, every domain and corner (`check_clocks.py`) | 3.5 ns, 0.6 ns | passes: worst skew 0.560 ns (tck), insertion 3.200 ns (core_clk) | passes: worst skew 0.542 ns (core_clk), insertion 3.303 ns (core_clk) |
-| hold buffers | under 8% of cell area | 0.80% | 0.79% |
+| planted faults caught (sign-off `faults`) | every one | 7 of 7 | 8 of 8 |
+| clock insertion and skew, every domain and corner (`check_clocks.py`) | 3.5 ns, 0.6 ns | passes: worst skew 0.542 ns (core_clk), insertion 3.303 ns (core_clk) | passes: worst skew 0.542 ns (core_clk), insertion 3.293 ns (core_clk) |
+| hold buffers | under 8% of cell area | 0.79% | 0.79% |
 | scan chains | four within 10 flops, lockups at tree changes | passes | passes |
 | scan shift and launch-on-capture on the final netlist | chains intact, two pulses per tree | pass, pass | pass, pass |
-| power, sign-off workload | none | 87.99 mW | 88.75 mW |
-| static IR drop at the workload | 1.6% | 0.51% | passes (0.49%) |
-| static IR drop at 1.25 x the highest load (`check_ir.py`) | 2% | 1.57%, MBIST load of 131.39 mW | 1.21%, MBIST load of 132.20 mW |
+| power, sign-off workload | none | 88.75 mW | 88.75 mW |
+| static IR drop at the workload | 1.6% | passes (0.49%) | passes (0.56%) |
+| static IR drop at 1.25 x the highest load (`check_ir.py`) | 2% | 1.21%, MBIST load of 132.20 mW | 1.37%, MBIST load of 132.22 mW (the narrower ring; limit 2%) |
 | BSDL file against the RTL driven at its pins (`check_bsdl.py`) | no difference | passes | passes |
 | BSDL pad numbers against the final pad ring (`check_pin_map.py`) | no difference | passes | passes |
 | detailed route and ECO route | no violation | 0 | 0 |
 | antenna ratios with each diffusion counted at the layers that join it (`check_antennas.py`) | 200 | passes: no marker | passes: no marker |
-| DRC | no marker | none | none |
+| TopMetal2 space beside lines wider than 5.0 um, TM2.bR (`check_tm2_space.py`) | 5.0 um over runs of more than 50 um | fails: two markers, ring lines 2.00 um apart (the check came later, and read them on a GDS of the power-grid stage with that ring) | passes |
+| DRC (sign-off, the kit's deck) | no marker | none | none |
 | LVS | clean | clean | clean |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
@@ -136,17 +141,39 @@ Closed:
   reset through a timed path, and host, receiver and board rules around
   rst_n (least low time of five core periods, channels kept disabled after
   rst_n, a self-test not cut by rst_n, the result bus ignored in reset).
-- Sign-off of the current design: run 56, SIGNOFF PASS in every mode at every corner (setup, hold, slopes and loads, clock slope, port budgets, DRC, LVS, antennas, density fill, power and IR drop, the bench on the RTL and both netlists, coverage, mutants and planted faults) with every own check passing. Runs 49 and 50 signed
-  off the RTL before the mends the same way, as did runs 35, 41, 45, 47 and
-  48 for earlier RTL, and runs 41 and 48 rebuilt the databases of runs 40
-  and 47 byte for byte.
-- Seven planted faults, which the sign-off tool puts into a copy of the
+- Sign-off of the current design: run 58, SIGNOFF PASS in every mode at every corner (setup, hold, slopes and loads, clock slope, port budgets, DRC, LVS, antennas, density fill, power and IR drop, the bench on the RTL and both netlists, coverage, mutants and planted faults) with every own check passing. Run 56 signed off the same RTL with the earlier ring, runs 49 and 50
+  the RTL before the mends, runs 35, 41, 45, 47 and 48 earlier RTL, and
+  runs 41 and 48 rebuilt the databases of runs 40 and 47 byte for byte.
+- `pma_chip:drc:rule/TM2.bR`, TopMetal2 space beside a line wider than
+  5.0 um over a run of more than 50 um: the core ring's 6 um TopMetal2
+  lines, 2 um apart along the bottom and top sides, broke it at (1400.16,
+  331.20) and (1400.16, 2466.00) in run 56 and in every earlier run (the
+  ring's settings date from the first flow commit), though the sign-off DRC
+  passed them. The ring is now 4.5 um lines 5.0 um apart with the same
+  outer and inner edges, so the pad rails and straps join it as before. The
+  kit's deck, as the installed KLayout runs it, gives no marker for this
+  rule, so our own check `check_tm2_space.py` measures it on the final GDS
+  in `make signoff` (passing in runs 57 and 58) and is seen to fail on a
+  generated GDS in `make ci` (Project checks, section TopMetal2 beside wide
+  lines).
+- Hold in shift after routing: the stage `7_shift_hold` after the ECO rounds
+  puts a delay cell in front of each shift endpoint under 0.05 ns of hold at
+  the fast corner whose setup slack is at least 1.0 ns in every mode (Clock
+  trees, section Hold in shift after routing). Run 57, without it,
+  missed by 0.024 ns; run 58 closed shift hold at +0.056 ns.
+- ISDB-T modes 2 and 3 across their segment boundaries in the top-level
+  bench (`isdbt`, 700 and 1,000 carriers): a segment of mode 2 or 3 one
+  carrier long, which the twelve runs of commit 9ff747c passed, fails it
+  at the timing word (Top-level verification, section Segment boundaries of
+  modes 2 and 3).
+- Eight planted faults, which the sign-off tool puts into a copy of the
   project and which must each fail a named run or check: a stuck cell of
   the 512x32 memories, a stuck read bit of port B of the 256x32 banks,
   BIST_EN falling with no guard cycle, the engine's peak cleared in
-  mid-readout, an inverter after a pad, a reset and an SRAM enable
-  disturbed in shift, and an open core capture gate. Runs 49 and 56
-  caught all seven (Top-level verification, section Planted faults).
+  mid-readout, ISDB-T mode-3 segments one carrier long, an inverter after
+  a pad, a reset and an SRAM enable disturbed in shift, and an open core
+  capture gate. Runs 57 and 58 caught all eight, runs 49 and 56 the seven
+  other ones (Top-level verification, section Planted faults).
 - Clock insertion and skew in every domain at every corner: the tree is
   balanced on Metal4's clock wire values, the builder's drivers of register
   clocks stand beside their loads, the tck leaves aim at the latest tck
@@ -158,17 +185,18 @@ Closed:
 - Antennas: a diode at every SRAM input before global routing, the router's
   repair, and in the last ECO round a diode beside every gate input at 90%
   of its limit or more leave no marker in our stricter check (each
-  diffusion counted only at the layers that join it) in runs 45, 47, 49
-  and 56.
+  diffusion counted only at the layers that join it) in runs 45, 47, 49,
+  56, 57 and 58.
 - IR drop: the TopMetal2 straps run at 50 um, and our IR check takes every
   load's activity from a VCD of the final netlist: the scan shift
   simulation for the shift load, and the bench runs `workload` and `mbist`,
   traced with Verilator's `-fno-localize` (which avoids the internal error
-  that stopped tracing before), for the full and MBIST loads. In run 56 the
-  MBIST load (132.20 mW, 46.55 mW of it in the macros) is above the full
-  load (88.75 mW) and the shift load (65.36 mW), and its drop at 1.25 times
-  is 1.21% of the supply, so all 12 macros are tested at once (Project checks,
-  sections Activity runs and IR drop).
+  that stopped tracing before), for the full and MBIST loads. In run 58 the
+  MBIST load (132.22 mW, 46.55 mW of it in the macros) is above the full
+  load (88.75 mW) and the shift load (65.35 mW), and its drop at 1.25 times
+  is 1.37% of the supply (1.21% in run 56, with 6 um ring lines), so all 12
+  macros are tested at once (Project checks, sections Activity runs and IR
+  drop).
 - The carrier inputs timed against the car_clk pin, and the scan inputs
   driven on the falling edge of tck.
 - Scan: four chains stitched by placement, a lockup latch at each tree
@@ -208,13 +236,21 @@ Open (`signoff/pending` is empty):
   within the tool's time in most runs since the RTL of commit 93dd39e (run
   56 and the CI run of 5f1be2e among them), so it counts as a survivor. We
   have not found why.
-- Margins in run 56: setup +0.182 ns, hold +0.023 ns, and the tck port
-  registers in shift spread 1.149 ns from their mean against 1.2 ns. The engine's path
+- Margins in run 58: setup +0.173 ns, hold +0.049 ns, and the tck port
+  registers in shift spread 1.123 ns from their mean against 1.2 ns. The engine's path
   from the transform write data to the peak register crosses two banks
   whenever the placer splits the engine between the two butterfly
   channels; run 55 missed it by 1.1 to 1.4 ns that way before the compares
-  were put side by side (runs/55_peak_split.rst). No repair step looks at
-  shift-mode hold.
+  were put side by side (runs/55_peak_split.rst). Hold in shift is repaired
+  before routing and again after the ECO rounds, not by the ECO rounds
+  themselves, whose clock trims move it.
+- Run 58 is not a build from an empty `build/`: it ran on a copy of run
+  57's build folder (commit 309086f, built from empty), in which only the
+  stage `7_shift_hold` and the stages after it are new, and that stage's
+  output came from a trial in run 57's folder with the same script and
+  settings. A build of commit aca3157 from an empty folder has not been run.
+- TM2.bR is measured by our own check, because the kit's deck as run here
+  gives no marker for it; the sign-off DRC does not show it.
 - Weak points of the new cases, each listed in the verification notes: no
   car_sym reaches a channel while it is in reset in the move-count case, so
   a count that stops while the channel is off would pass; the disabled-
@@ -228,9 +264,13 @@ Open (`signoff/pending` is empty):
   rst_n are stated, not checked. The reset gating of the memory requests
   is covered by timing; a check that MEN is constant 0 in each reset was
   run on a synthesized netlist outside the repository only.
-- The twelve bench runs now take 45 to 69 s in all on a loaded machine,
-  above the 40 s that the sign-off tool asks for (it notes this and does
-  not fail), and 56 s in run 56; no figure on an idle machine was measured.
+- The twelve bench runs took 45 to 69 s in all on a loaded machine, and
+  56 s in run 56, above the 40 s that the sign-off tool asks for (it notes
+  this and does not fail). In runs 57 and 58, on another machine and with
+  the segment case added, it printed no such note; the CI runs of commits
+  309086f and aca3157, each beside a flow or sign-off run, noted 56 s and
+  45 s. No figure on an idle machine was
+  measured.
 - We have not traced why the vectorless shift estimate put 32.78 mW in the
   clock network where the shift VCD gives 11.52 mW. Each measured load
   comes from one seed and one window of its run.
@@ -242,9 +282,10 @@ Open (`signoff/pending` is empty):
   runs did not meet it. The route stage then writes the database with the
   diodes placed so far and reruns itself once in a new session. The fault
   is the router's, and the retry is a workaround.
-- DVB-T2 16K and 32K, PP6 and PP8 and ISDB-T modes 2 and 3 are not run in
-  the top-level bench, to keep its run time down; the pilot unit
-  testbench runs them. The FIFO overflow is reached only by captures in
+- DVB-T2 16K and 32K and PP6 and PP8 are not run in the top-level bench,
+  to keep its run time down, and ISDB-T modes 2 and 3 run there only over
+  their first 700 and 1,000 carriers, one profile each; the pilot unit
+  testbench runs them all. The FIFO overflow is reached only by captures in
   test mode with core_clk stopped.
 - Two points of the TAP are outside IEEE 1149.1 and stated in the BSDL
   file and the integration notes: tdo is never high-impedance, and the
@@ -261,7 +302,10 @@ Open (`signoff/pending` is empty):
   again.
 - Run 53's own checks after the pin map check (clocks to antennas) had not
   ended when it was recorded, and their results were lost with that
-  machine's build folder; run 56's passed.
+  machine's build folder; those of runs 56 to 58 passed. Run 57's clock
+  check read the extraction of the shift-hold trial against run 57's final
+  database, because its checkout's Makefile was replaced while its own
+  checks ran (the clock nets are the same in both).
 
 ## Layout of the repository
 
@@ -282,7 +326,7 @@ Open (`signoff/pending` is empty):
 The project needs the installed `signoff` command (the sign-off tool; only
 its verdict SIGNOFF PASS counts as signed off), Yosys 0.69 with `read_slang`,
 OpenROAD, Verilator 5.046, Icarus Verilog, KLayout, Magic, Netgen, Python
-3.11 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds
+3.11 with numpy and the klayout module, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds
 everything that is built.
 
 ## Test command
@@ -298,7 +342,8 @@ shown failing on a turned macro), `signoff run --early` on the placed
 database, the pad and four-state checks, the BSDL check (also shown
 failing on a BSDL file with two cells swapped), and the pin map check on
 the placed database (also shown failing on two BSDL files with pad numbers
-exchanged). `.ci/run` calls it.
+exchanged), and the failures of the antenna check on a hand-written report
+and of the TopMetal2 space check on a generated GDS. `.ci/run` calls it.
 
 ## Sign-off
 
@@ -319,5 +364,6 @@ whole target took 2 h 05 min in run 47, with the flow on eight threads and
 the sign-off run on 12 cores; in run 49 the flow took 1 h 21 min and the
 sign-off command with our own checks 59 min, and run 50 took 2 h 10 min
 as one command. Run 56 took 2 h 21 min as one command, with a CI run beside
-it for part of the time. `runs/signoff.csv` holds the figures that the
+it for part of the time, and run 57, on another machine, 2 h 27 min; run
+58, which redid only the stages from `7_shift_hold` on, took 1 h 25 min. `runs/signoff.csv` holds the figures that the
 sign-off runs recorded.
