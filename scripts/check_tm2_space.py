@@ -2,9 +2,9 @@
 
 The kit's Layout Rules (TopMetal2) ask for at least 5.0 um between TopMetal2 lines where at least one
 line is wider than 5.0 um and the parallel run is more than 50.0 um. The kit's KLayout deck measures it
-as a separation between TopMetal2 and its wide part, which the KLayout installed here finds empty when
-both come from the same layer, so its run here gives no marker for two such lines 2 um apart. This
-check measures the space itself: the wide part is TopMetal2 less the inductor marker, shrunk and grown
+as a separation between TopMetal2 and its wide part, which with the KLayout installed here came out
+empty on the core ring's lines 2 um apart, where a space check of TopMetal2 finds them. This check
+measures the space itself: the wide part is TopMetal2 less the inductor marker, shrunk and grown
 by half the width limit as the deck does, and every space shorter than the limit with a projection
 over the run limit, between any TopMetal2 edges, counts where the gap touches a wide part.
 
