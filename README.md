@@ -266,11 +266,11 @@ Open (`signoff/pending` is empty):
   run on a synthesized netlist outside the repository only.
 - The twelve bench runs took 45 to 69 s in all on a loaded machine, and
   56 s in run 56, above the 40 s that the sign-off tool asks for (it notes
-  this and does not fail). In runs 57 and 58, on another machine and with
-  the segment case added, it printed no such note; the CI runs of commits
-  309086f and aca3157, each beside a flow or sign-off run, noted 56 s and
-  45 s. No figure on an idle machine was
-  measured.
+  this and does not fail). On this session's machine, with the segment case
+  added, runs 57 and 58 and the CI run of commit 4b10be7, alone on the
+  machine, printed no such note (`rtl_simulation_s` 35.9 s in that CI run);
+  the CI runs of commits 309086f and aca3157, each beside a flow or
+  sign-off run, noted 56 s and 45 s. The margin under 40 s is thin.
 - We have not traced why the vectorless shift estimate put 32.78 mW in the
   clock network where the shift VCD gives 11.52 mW. Each measured load
   comes from one seed and one window of its run.
